@@ -1,0 +1,227 @@
+Jasper-JTP specification
+========================
+
+Jasper-JTP computes the zero-forcing transmit weights that a lead access point and up to three
+peers apply together. For every tone group it takes the stacked channel of four access points with
+four antennas each and up to eight user streams, and returns a 16 x 8 complex weight matrix in
+which no access point exceeds its power limit. The block is one hardened level, ``jtp``, with the
+top module ``jtp_top``. It is built in ASAP7 on a stack cut to M7 and runs at 1.44 GHz.
+
+The ports, registers, framing and resets are in the *Jasper-JTP interface*. The arithmetic of the
+QR array and the solve is in *Jasper-JTP datapath*, and that of the scaler in *Jasper-JTP power
+scaler*. The reference model in ``model/`` is bit-exact to all three.
+
+Function
+--------
+
+The channel of a tone group is held as ``A = H^H``, 16 rows by 8 columns. Row ``r`` is transmit
+antenna ``r``, so access point ``a`` owns rows ``4a`` to ``4a + 3``. Column ``j`` is user stream
+``j``. The zero-forcing precoder is ``W = A (A^H A)^-1``, so that ``H W`` is diagonal. Each tone
+group passes through five steps:
+
+1. The ingest conjugates each CSI user's channel row into a column of ``A``, zeroes the rows of
+   absent access points, and scales the column by a power of two so that its 2-norm lies below
+   1.0 (section *Ingest scaling*).
+2. The QR array orthogonalizes the columns by modified Gram-Schmidt, in place in the buffer.
+3. The triangular solve forms ``W`` from the orthogonal columns and the coefficients of the
+   factorization, in place, one column at a time from column 7 down to column 0. Each column of
+   ``W`` is shifted to fit 16 bits.
+4. The power scaler sets every column to the same power, then finds a gain for each user so that
+   the power of each access point's rows stays within its limit, and writes the scaled weights
+   back in place. Scaling columns keeps ``H W`` diagonal.
+5. The output unit reads the weights and sends them to the PHY.
+
+Per-column scaling by a positive number changes no direction of ``W``. Steps 1 and 3 therefore
+need no record of their shifts beyond the tone group, because the scaler sets every column's
+power itself.
+
+Ingest scaling
+~~~~~~~~~~~~~~
+
+For each CSI user the ingest holds the user's eight beats, after conjugation and after zeroing
+the rows of absent access points. It forms the exact energy ``E``, the sum of the squares of all
+32 parts, as a 36-bit unsigned number. The shift ``s`` is the largest integer from -3 to 14 for
+which ``E * 4^s < 2^30``, or 0 when ``E`` is 0. Each part ``x`` is then stored as ``x << s`` for
+``s >= 0`` and as ``x >>> -s`` (arithmetic, toward minus infinity) for ``s < 0``. Conjugation
+negates the imaginary part and saturates -32768 to 32767. No stored part can overflow, because a
+left shift keeps every part below ``sqrt(E * 4^s) < 2^15``, and a right shift halves the range.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock gate
+   * - Ingest
+     - ``jtp_ingest``
+     - own root gate
+   * - Buffers and their ports
+     - ``jtp_buffer`` (3), ``jtp_sram`` (24), ``jtp_compute_port``
+     - free-running
+   * - QR array and solve
+     - ``jtp_qr``, ``jtp_cmac_lane`` (LANES), ``jtp_dot_tree``
+     - own root gate
+   * - Reciprocal square root
+     - ``jtp_rsqrt``
+     - with the QR array
+   * - Power scaler
+     - ``jtp_scaler``, ``jtp_scale_lane`` (LANES/2)
+     - own root gate
+   * - Output
+     - ``jtp_output``
+     - own root gate, port flip-flops free-running
+   * - Sequencer
+     - ``jtp_sequencer``
+     - free-running
+   * - Registers
+     - ``jtp_regs``
+     - free-running, on ``aclk``
+   * - Clock gates and reset pipes
+     - ``jtp_clock_gate``, ``jtp_reset_pipe``
+     -
+
+``LANES`` is a parameter of ``jtp_top``. Only 8 and 4 elaborate, because the buffer word carries
+eight elements in four 64-bit slices, and only those two values keep every lane on its own slice
+and meet 2,048/``LANES`` cycles a tone group. Any other value stops elaboration. The block is built
+with 8.
+
+Buffers
+-------
+
+There are three buffers, B0 to B2. Each has eight ``fakeram_256x64`` single-port macros and holds
+32 tone groups. The macros of a buffer form two halves of four. Half ``h`` holds rows ``8h`` to
+``8h + 7`` of every column. Macro ``m`` of a half holds rows ``8h + 2m`` (bits 31 to 0) and
+``8h + 2m + 1`` (bits 63 to 32). The four macros of a half together form a 256-bit word, with row
+``8h + i`` in bits ``32i + 31`` to ``32i``. Tone group ``t``, column ``c`` is at address
+``8t + c`` in both halves.
+
+A buffer passes through four states, and the sequencer keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Next state
+   * - FREE
+     - holds nothing
+     - OPEN, when a frame or the continuation of a frame takes it
+   * - OPEN
+     - the ingest writes tone groups, and the QR array may start each one as soon as it is written
+     - CLOSED, after 32 tone groups or at the end of the frame
+   * - CLOSED
+     - the QR array, the solve and the scaler finish its tone groups
+     - DRAIN, when its last tone group is scaled
+   * - DRAIN
+     - the output sends its tone groups
+     - FREE, when the last beat is taken
+
+Buffers are used in the order in which they were opened, and each tone group passes every unit in
+that order. The QR array may therefore work on the last tone group of one buffer and the first of
+the next. A frame always opens a new buffer, so its last buffer may be partial.
+
+Each buffer keeps the configuration record of its frame (limits, access-point mask, user map and
+pass count), copied from the committed set when the frame starts, or from the previous buffer
+when a frame continues into a new buffer.
+
+Buffer ports
+~~~~~~~~~~~~
+
+Each buffer has three users: the ingest writes 64 bits into one macro at a time, the compute port
+reads and writes 256-bit words of one half, and the output reads 256-bit words. A macro does one
+read or one write in a cycle.
+
+The compute port serves the QR array and the scaler in two-cycle slots. A slot starts on every
+other ``clk`` cycle. In the cycle ``t`` that starts a slot, a unit requests a buffer, an address
+and whether the slot writes back. The QR array has priority, and the grant is given in the same
+cycle. The port reads half 0 and then half 1 of that address, and returns the words in cycles
+``t + 3`` and ``t + 4`` (``READ_LATENCY`` is 3). A slot that writes back takes the new half-0 word
+in cycle ``t + 11`` and the half-1 word in cycle ``t + 12`` (``WRITE_LATENCY`` is 11). Because the
+write latency is odd, a write always falls on a cycle in which the other half is being read, and
+two slots never write in the same cycle. Both numbers are parameters in ``jtp_pkg``.
+
+The ingest writes a macro in any cycle in which the compute port leaves that macro's half free,
+and waits otherwise. The output reads a DRAIN buffer, which nothing else touches.
+
+Sequencer
+---------
+
+The sequencer hands each unit its next tone group as a valid and accept pair, and counts for
+each buffer the tone groups written, solved and scaled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gets
+     - May start when
+     - Reports
+   * - Ingest
+     - a FREE buffer
+     - a buffer is FREE
+     - buffer opened, tone group written, buffer closed, frame end
+   * - QR array
+     - buffer, tone group, active columns
+     - the tone group is written
+     - tone group solved, with its singular columns
+   * - Scaler
+     - buffer, tone group, limits, pass count
+     - the tone group is solved
+     - tone group scaled
+   * - Output
+     - buffer, number of tone groups, frame start and end flags
+     - the buffer is CLOSED and every tone group in it is scaled
+     - tone group sent, frame sent, buffer drained
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Logic
+   * - ``clk``
+     - ``clk``
+     - 694.444 ps
+     - everything except the AXI4-Lite slave
+   * - ``aclk``
+     - ``aclk``
+     - 1388.889 ps
+     - AXI4-Lite slave and register file
+
+Each reset is registered at its port (stage 1) and passes two more stages (stages 2 and 3) to the
+logic, which it resets at the edges after stage 3 falls. The port handshake flip-flops reset from
+stage 1, and a fourth stage releases them one edge after the logic. Every root clock gate is open
+while stage 3 holds its domain in reset, so that the synchronous reset reaches gated flip-flops.
+The interface document gives the resulting edges.
+
+Configuration crosses into ``clk`` by a request and acknowledge pair: the register file raises a
+request on a ``COMMIT`` write, the ``clk`` domain copies the staging set and raises the
+acknowledge, and each side lowers its signal after seeing the other's. Status events from ``clk``
+are held for two ``clk`` cycles, so that exactly one ``aclk`` edge sees each one.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - ``clk`` 694.444 ps, ``aclk`` 1388.889 ps
+   * - ``shift``
+     - 1
+     - ``clk`` and ``aclk`` 10 ns
+
+Every flip-flop is a scan flip-flop on one of 16 chains. Chains 0 to 14 hold the ``clk``
+flip-flops and chain 15 the ``aclk`` ones. Clock gates are ICG cells behind ``jtp_clock_gate``,
+and the test enable of every one is ``scan_en``.

@@ -1,0 +1,25 @@
+// Jasper-JTP shared constants
+
+package jtp_pkg;
+
+  // Buffer geometry
+  localparam int BUFFERS       = 3;
+  localparam int TG_PER_BUFFER = 32;
+  localparam int COLUMNS       = 8;
+  localparam int ROWS          = 16;
+  localparam int ADDR_WIDTH    = 8;
+  localparam int WORD_WIDTH    = 256;
+  localparam int SLICE_WIDTH   = 64;
+
+  // Compute port slot timing, in clk cycles from the slot start
+  localparam int READ_LATENCY  = 3;
+  localparam int WRITE_LATENCY = 11;
+
+  // Element format
+  localparam int PART_WIDTH    = 16;
+  localparam int ELEMENT_WIDTH = 32;
+
+  // Reciprocal square root operand
+  localparam int RSQRT_IN_WIDTH = 40;
+
+endpackage
