@@ -19,7 +19,10 @@ package jtp_pkg;
   localparam int PART_WIDTH    = 16;
   localparam int ELEMENT_WIDTH = 32;
 
-  // Reciprocal square root operand
-  localparam int RSQRT_IN_WIDTH = 40;
+  // Reciprocal square root operand, result and pipeline depth
+  localparam int RSQRT_IN_WIDTH    = 40;
+  localparam int RSQRT_MANT_WIDTH  = 18;
+  localparam int RSQRT_SHIFT_WIDTH = 5;
+  localparam int RSQRT_LATENCY     = 12;
 
 endpackage
