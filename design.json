@@ -1,0 +1,28 @@
+{
+  "top": "jtp_top",
+  "files": [
+    "rtl/jtp_pkg.sv",
+    "rtl/jtp_reset_pipe.sv",
+    "rtl/jtp_clock_gate.sv",
+    "rtl/jtp_regs.sv",
+    "rtl/jtp_config.sv",
+    "rtl/jtp_sram.sv",
+    "rtl/jtp_buffer.sv",
+    "rtl/jtp_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.694444, "target_ns": 0.694444},
+    {"port": "aclk", "period_ns": 1.388889, "target_ns": 1.388889}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/jtp_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
