@@ -7,6 +7,340 @@ modified Gram-Schmidt on the columns and then a triangular solve, and the only d
 is the reciprocal square root of a column's squared norm. The reciprocal square root unit
 (``jtp_rsqrt``) is shared with the power scaler.
 
+
+Interface
+---------
+
+``jtp_qr`` takes a tone group from the sequencer, works on it in place through the compute port,
+and reports it solved. It is a client of ``jtp_rsqrt`` (section *Reciprocal square root*), which is
+instantiated beside it. Every port is on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock and synchronous reset, active low
+   * - ``slot_start``
+     - in
+     - 1
+     - High in the first cycle of every compute port slot
+   * - ``job_valid``
+     - in
+     - 1
+     - A written tone group is waiting
+   * - ``job_accept``
+     - out
+     - 1
+     - The QR array takes the job in this cycle (with ``job_valid``)
+   * - ``job_buffer``, ``job_tg``, ``job_active``
+     - in
+     - 2, 5, 8
+     - Buffer, tone group and active columns of the job
+   * - ``done_valid``
+     - out
+     - 1
+     - One-cycle pulse, a tone group is solved and written
+   * - ``done_buffer``, ``done_tg``, ``done_singular``
+     - out
+     - 2, 5, 8
+     - Buffer and tone group of the solved tone group, and its singular columns
+   * - ``cp_req``
+     - out
+     - 1
+     - Compute port request, only in a cycle with ``slot_start``
+   * - ``cp_grant``
+     - in
+     - 1
+     - Grant in the same cycle, always given to the QR array
+   * - ``cp_buffer``, ``cp_addr``, ``cp_write``
+     - out
+     - 2, 8, 1
+     - Buffer, address ``8 tg + column``, and whether the slot writes back
+   * - ``cp_rvalid``, ``cp_rdata``
+     - in
+     - 1, 256
+     - Read words, half 0 in cycle ``t + 3`` and half 1 in ``t + 4``
+   * - ``cp_wdata``
+     - out
+     - 256
+     - Write words, half 0 in cycle ``t + 11`` and half 1 in ``t + 12``
+   * - ``rsqrt_req``, ``rsqrt_operand``
+     - out
+     - 1, 40
+     - Request to the QR port of ``jtp_rsqrt``
+   * - ``rsqrt_valid``, ``rsqrt_scaler``, ``rsqrt_mant``, ``rsqrt_shift``
+     - in
+     - 1, 1, 18, 5
+     - Result of ``jtp_rsqrt``, used when ``rsqrt_valid`` is high and ``rsqrt_scaler`` low
+   * - ``busy``
+     - out
+     - 1
+     - The QR array or the solve holds a tone group, for the root clock gate
+
+``job_accept`` is high only in a ``slot_start`` cycle. The sequencer must keep ``job_buffer``,
+``job_tg`` and ``job_active`` stable while ``job_valid`` is high. ``done_valid`` rises one cycle
+after the last write word of the tone group has been presented, so the scaler may read it from the
+next slot on.
+
+The QR array assumes that a read slot that starts 14 or more cycles after a write slot to the same
+address returns the written data. The solve keeps that distance between the write of a weight
+column and every later read of it.
+
+Arithmetic
+----------
+
+All numbers are two's-complement integers. Buffer parts are 16-bit, and the value of an element is
+its integer part pair in units of one LSB. Every right shift is arithmetic and rounds toward minus
+infinity, and that is the only rounding in the QR array and the solve. The model in
+``model/jtp_qr.py`` (``qr_phase`` and ``solve_phase``) is the reference for every bit.
+
+The channel is ``A``, eight columns ``a_j`` of 16 rows. The ingest keeps each column's norm below
+``2^15`` LSB, so every element of a column and of every residual of it lies within 16 bits in
+exact arithmetic. The QR array forms an orthogonal basis ``u_k`` without normalizing it, so that
+``A = U C`` with ``C`` unit upper triangular, and ``c_kj = u_k^H v_j / |u_k|^2``. The weights
+follow from ``W = U D^-2 C^-H`` with ``D = diag(|u_k|)``, so column ``k`` is
+
+.. math::
+
+   w_k = u_k / |u_k|^2 - \sum_{j > k} w_j \overline{c_{kj}}
+
+which the solve forms from column 7 down to column 0. The only division is
+``1 / |u_k|^2 = y_k^2``, with ``y_k`` from the reciprocal square root.
+
+Gram-Schmidt windows
+~~~~~~~~~~~~~~~~~~~~
+
+The QR array runs eight windows, ``w = 0`` to ``7``. Window ``w`` reads columns ``w`` to ``7``,
+updates each one with the coefficients of window ``w - 1`` and writes it back in the same slot.
+The updated column ``w`` is ``u_w``. Its squared norm ``n_w`` and the dot products
+``d_wj = u_w^H v_j`` of the other updated columns go to the coefficients of window ``w + 1``.
+Window 0 uses coefficients of zero, so it writes the columns back unchanged, except that an
+inactive column is read as zero and written as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Definition
+     - Width
+   * - Update
+     - ``v' = sat16(v - (c~ * u~ >> 16))``, complex, each part saturated to -32768 to 32767
+     - product 35 bits
+   * - Dot product
+     - ``d_wj = sum over 16 rows of conj(u_w) v'_j``, exact
+     - 37 bits a part
+   * - Norm
+     - ``n_w = sum over 16 rows of |u_w|^2``, exact
+     - 36 bits
+   * - Regular pivot
+     - ``n_w >= 2^18``
+     -
+   * - Root
+     - ``(mant_w, sh_w) = rsqrt(n_w)``
+     - 18 and 5 bits
+   * - Lane shift
+     - ``z_w = max(0, 14 - sh_w)`` for a regular pivot, else 0
+     - 0 to 5
+   * - Pivot held in the lanes
+     - ``u~_w = u_w << z_w``
+     - 16 bits a part
+   * - Coefficient
+     - for each part ``d`` of ``d_wj``: ``a = sat26(d >> (sh_w - 8))``,
+       ``q = (a mant_w) >> 20``,
+       ``c~ = sat19((q mant_w) >> (20 + max(0, sh_w - 14)))``, and 0 for an irregular pivot
+     - 19 bits a part
+   * - Square for the solve
+     - ``g_w = mant_w^2 >> 17`` for a regular pivot, else 0
+     - 18 bits
+
+``satN`` limits to ``-(2^(N-1) - 1)`` to ``2^(N-1) - 1``, so a coefficient can be negated without
+overflow. The scaled coefficient is ``c~_wj = c_wj 2^(16 - z_w)``, and ``c~ u~ = c u``, because
+``u~`` carries the factor ``2^z_w`` that keeps the pivot's largest part near full scale. That
+keeps ``|c~|`` below 2 for every regular pivot and gives the update a coefficient error below one
+LSB. The coefficient is formed from ``y`` twice instead of ``y^2`` once, so that each product fits
+a 26 by 18 or 23 by 18 multiplier.
+
+Where a bound holds only in exact arithmetic, the result saturates. That applies to the update
+(truncation can lift a residual part past full scale by a few LSB), to ``a`` and to ``c~``. The
+dot products and norms are exact and cannot overflow their widths.
+
+A pivot with ``n_w < 2^18`` (a residual norm below ``2^-6`` of full scale) is irregular. Its
+coefficients are zero, so no later column is projected on it, and ``g_w`` is zero, so its weight
+column comes out zero. The other columns are then the zero-forcing weights of the remaining users.
+An active column with an irregular pivot is reported in ``done_singular``. The threshold is set
+where the residual has kept at most 9 significant bits of its 16, so its weights would carry
+errors of more than ``2^-8`` of their size, and the user would cost at least 36 dB more transmit
+power than a column of full norm. An inactive column reads as zero and is never reported.
+
+Solve
+~~~~~
+
+The solve holds each finished weight column as 16-bit parts ``w^_j`` with a column exponent
+``E_j``, so that ``w_j = w^_j 2^E_j``. The terms of column ``k`` are
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Element
+     - Factor
+     - Exponent ``X``
+   * - Own
+     - ``u_k`` from the buffer
+     - ``g_k``
+     - ``X_u = -(17 + 2 sh_k)``
+   * - Earlier weight ``j >= k + 2``, from 7 down
+     - ``w^_j`` from the buffer
+     - ``-conj(c~_kj)``
+     - ``E_j + z_k - 16``
+   * - Last weight ``j = k + 1``
+     - ``w^_(k+1)`` held in the lanes
+     - ``-conj(c~_k(k+1))``
+     - ``E_(k+1) + z_k - 16``
+
+A weight column that came out zero has no exponent and gives no term. The running sum uses the
+exponent ``B_k``, the largest ``X`` of the own term and the earlier weights, and adds each product
+``P`` as ``P >> min(B_k - X, 63)``. Every product is below ``2^34``, so eight terms fit a 38-bit
+sum. The last term is added when its exponent is known, at the end of the column, as
+
+.. math::
+
+   F_k = \max(B_k, X_{k+1}), \quad
+   s = (\mathrm{sum} \gg \min(F_k - B_k, 63)) + (P \gg \min(F_k - X_{k+1}, 63))
+
+in 39 bits. Because each exponent is the largest of its terms, the largest term is never shifted,
+and no exponent is an estimate. The total is then normalized. ``L`` is the bit length of a part
+without its sign (of ``x`` for ``x >= 0`` and of ``-x - 1`` otherwise), and ``L_max`` the largest
+over the 32 parts. The stored column is ``s >> (L_max - 15)`` or ``s << (15 - L_max)``, and
+``E_k = F_k + L_max - 15``. Every part then lies in -32768 to 32767, and at least one has a
+magnitude of ``2^14`` or more. A column with ``L_max = 0`` is written as zero. Exponents stay
+within -70 to 70 and are kept in 8 bits.
+
+Schedule
+--------
+
+Every step of the QR array has a fixed latency, and the QR array always wins the compute port,
+so the windows run on a fixed program. The solve of the previous tone group takes every slot that
+the program leaves free, as soon as its own dependencies allow. The two share the lanes slot by
+slot, and each keeps its own lane state (the pivots for the windows, the sums and the last weight
+column for the solve) and its own coefficient bank.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A slot starts in cycle ``t``. Lane ``i`` takes row ``i`` of half 0 and then row ``8 + i`` of
+half 1, one cycle apart. The table gives the cycle in which each stage holds the half-0 element.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - ``t + 3``
+     - Read word on ``cp_rdata``. Scalars for the slot (coefficient, shifts) in the central register
+   * - ``t + 4``
+     - Lane input register
+   * - ``t + 5``, ``t + 6``
+     - Complex product ``c~ u~`` (windows) or element times factor (solve), two stages
+   * - ``t + 7``
+     - Windows: updated element ``v'``. Solve: shifted product
+   * - ``t + 8``
+     - Windows: dot and norm products, first stage. Solve: sum, or total at the last term
+   * - ``t + 9``
+     - Windows: dot and norm products summed
+   * - ``t + 10``
+     - Lane output register. Solve: bit length ``L`` of the four total parts, largest in the lane
+   * - ``t + 11``
+     - Write word on ``cp_wdata`` (half 0). Tree input register
+   * - ``t + 12``, ``t + 13``
+     - Dot tree, two stages. Solve: largest ``L`` over the lanes
+   * - ``t + 14``
+     - Half 1 added to half 0. Solve: shift and exponent in the central register
+   * - ``t + 15``
+     - Dot product or norm of the column. Solve: shift in the lane input register
+   * - ``t + 16``
+     - Solve: normalized weight column in the lanes
+
+Windows
+~~~~~~~
+
+Window ``w`` starts at cycle ``T_w = T_0 + 30 w`` and uses the ``8 - w`` slots from ``T_w``, one
+per column. The window loop is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``T_w``
+     - Slot for column ``w``
+   * - ``T_w + 15``
+     - ``n_w`` complete, request to ``jtp_rsqrt``
+   * - ``T_w + 2 i + 15``
+     - ``d_w(w+i)`` complete
+   * - ``T_w + 27``
+     - ``mant_w`` and ``sh_w`` back from ``jtp_rsqrt``
+   * - ``T_w + 28`` to ``T_w + 33``
+     - Coefficient pipeline: ``a``, two stages for ``q``, two for ``q mant``, then shift and
+       saturation. ``c~_w(w+1+i)`` is in the central register at ``T_w + 33 + 2 i``
+   * - ``T_w + 30``
+     - ``T_(w+1)``. The lanes replace their pivot by ``u_w << z_w``
+   * - ``T_w + 34 + 2 i``
+     - ``c~_w(w+1+i)`` meets column ``w + 1 + i`` in the lane input register
+
+The program ends at ``T_0 + 240``, after ``g_7`` has been stored, and the next tone group's program
+may start in that cycle. Each write of window ``w`` is read again by window ``w + 1`` 17 cycles
+after its data.
+
+Solve operations
+~~~~~~~~~~~~~~~~
+
+The solve issues these operations in order, one in each slot that the windows leave free and in
+which its condition holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Slot
+     - Issued when
+   * - Own term ``U_k``
+     - read column ``k``
+     - always. It is the first term of column ``k``, and the last one of column 7
+   * - Earlier term ``R_j``, ``j = 7`` down to ``k + 2``
+     - read column ``j``
+     - at least 14 cycles after the last write operation
+   * - Write ``W_(k+1)``
+     - write column ``k + 1``
+     - at least 6 cycles after the last term of column ``k + 1``
+   * - Last term ``L_(k+1)``
+     - no port access, the lanes feed ``w^_(k+1)``
+     - at least 12 cycles after the last term of column ``k + 1``
+
+Column ``k`` (from 6 down to 0) is ``U_k``, its ``R_j``, ``W_(k+1)`` and ``L_(k+1)``. Column 7 is
+``U_7`` alone, and a final ``W_0`` follows column 0. The normalized column ``k + 1`` is in the
+lanes 15 cycles after its last term, so ``W_(k+1)`` presents it at ``t + 11`` and ``L_(k+1)``
+reads it at ``t + 3``. ``E_(k+1)`` is known 13 cycles after the last term, in time for ``L_(k+1)``.
+A slot of ``L_(k+1)`` makes no port request, and the scaler may use the port in it.
+
+Throughput
+~~~~~~~~~~
+
+A tone group's windows take 240 cycles and use 36 slots. The solve needs 44 operations, 37 of
+them port slots, and its chain of columns takes about 110 cycles when it has the port to itself.
+The windows of tone group ``n + 1`` therefore run beside the solve of tone group ``n``, and the
+QR array sustains one tone group in every 240 cycles plus the wait for the next slot start. Two
+coefficient banks alternate between tone groups. A window program starts when its bank is free,
+and a solve starts when its tone group's windows have ended and the previous solve has ended.
+Tone groups in different buffers overlap in the same way. The unit bench measures the
+cycles per tone group with jobs always waiting.
+
 Reciprocal square root
 ----------------------
 
