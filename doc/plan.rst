@@ -146,6 +146,66 @@ two slots never write in the same cycle. Both numbers are parameters in ``jtp_pk
 The ingest writes a macro in any cycle in which the compute port leaves that macro's half free,
 and waits otherwise. The output reads a DRAIN buffer, which nothing else touches.
 
+Every access passes one register beside the macro (in ``jtp_sram``) and the read word one
+register after it (in ``jtp_buffer``), so a macro path holds only the macro's own 218 ps
+clock-to-output or its 50 ps setup. A request made in cycle ``t`` is in the macro's input
+registers in cycle ``t + 1``, the macro reads at the edge that ends that cycle, and the buffer's
+read register holds the word in cycle ``t + 3``. Half 0 of a slot is accessed in the even cycles
+after a slot start and half 1 in the odd ones for reads, and the other way round for write-backs,
+so the compute port uses each half at most once in a cycle.
+
+The QR array and the scaler see the compute port through the signals below. ``<unit>`` is
+``qr`` or ``scaler``. A unit may request only in a cycle with ``slot_start`` high, and holds
+nothing after the grant, because the port carries the slot's buffer and address itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Description
+   * - ``slot_start``
+     - port
+     - 1
+     - High in the first cycle of every slot, every other cycle after reset
+   * - ``<unit>_request``
+     - unit
+     - 1
+     - Request for the slot that starts in this cycle
+   * - ``<unit>_buffer``
+     - unit
+     - 2
+     - Buffer (0 to 2)
+   * - ``<unit>_address``
+     - unit
+     - 8
+     - Word address, ``8 * tone group + column``
+   * - ``<unit>_write``
+     - unit
+     - 1
+     - The slot writes back
+   * - ``<unit>_grant``
+     - port
+     - 1
+     - Same cycle. ``qr_grant`` is ``slot_start`` and ``qr_request``; the scaler is granted when
+       the QR array does not request
+   * - ``read_data``
+     - port
+     - 256
+     - Half 0 of the granted word in cycle ``t + 3``, half 1 in cycle ``t + 4``. Shared by both
+       units
+   * - ``<unit>_write_data``
+     - unit
+     - 256
+     - Half 0 of the new word in cycle ``t + 11``, half 1 in cycle ``t + 12``, for a slot that
+       writes back
+
+The ingest sends its writes to the compute port through a queue of four entries, with one credit
+returned for each entry issued. An entry that closes a buffer, or that ends a tone group, is
+reported to the sequencer in the cycle after it is written into the macro's input registers, so
+the QR array can never read a tone group before its last word is written.
+
 Sequencer
 ---------
 
@@ -175,6 +235,66 @@ each buffer the tone groups written, solved and scaled.
      - buffer, number of tone groups, frame start and end flags
      - the buffer is CLOSED and every tone group in it is scaled
      - tone group sent, frame sent, buffer drained
+
+A unit takes a job in the cycle in which both its ``job_valid`` and ``job_accept`` are high,
+and reports each finished tone group with a one-cycle pulse. Reports come in the order in which
+the jobs were taken. The QR array reports a tone group as solved, and the scaler as scaled, only
+after the last write-back of that tone group has been granted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Description
+   * - ``qr_job_valid``, ``qr_job_accept``
+     - sequencer, QR array
+     - 1
+     - Handshake of the next tone group to solve
+   * - ``qr_job_buffer``, ``qr_job_tg``
+     - sequencer
+     - 2, 5
+     - Buffer and tone group, so its column ``c`` is at word address ``8 * qr_job_tg + c``
+   * - ``qr_job_active``
+     - sequencer
+     - 8
+     - Active columns of the frame. Inactive columns hold zeros
+   * - ``qr_solved``, ``qr_singular``
+     - QR array
+     - 1, 8
+     - Tone group solved, and its singular columns
+   * - ``scaler_job_valid``, ``scaler_job_accept``
+     - sequencer, scaler
+     - 1
+     - Handshake of the next tone group to scale
+   * - ``scaler_job_buffer``, ``scaler_job_tg``
+     - sequencer
+     - 2, 5
+     - Buffer and tone group
+   * - ``scaler_job_limit``
+     - sequencer
+     - 4 x 32
+     - ``LIMIT0`` to ``LIMIT3`` of the frame, access point ``a`` in bits ``32a + 31`` to ``32a``
+   * - ``scaler_job_passes``
+     - sequencer
+     - 3
+     - Pass count of the frame, 1 to 4
+   * - ``scaler_job_active``
+     - sequencer
+     - 8
+     - Active columns that are not singular
+   * - ``scaler_scaled``
+     - scaler
+     - 1
+     - Tone group scaled
+
+Every unit has the synchronous reset ``reset`` (active high, stage 3 of ``rst_n``) and runs on the
+output of its root clock gate. The sequencer opens the gate of the QR array while any tone group is
+written and not yet solved, that of the scaler while one is solved and not yet scaled, and keeps
+each open for 31 cycles after, so that the last write-back lands. The ingest's gate is open while
+``csi_tvalid`` is high or anything is in flight in it, and the output's while a buffer is in DRAIN
+or a word is in flight.
 
 Clocks and resets
 -----------------
