@@ -8,21 +8,48 @@
     "rtl/jtp_config.sv",
     "rtl/jtp_sram.sv",
     "rtl/jtp_buffer.sv",
+    "rtl/jtp_compute_port.sv",
+    "rtl/jtp_ingest.sv",
+    "rtl/jtp_sequencer.sv",
+    "rtl/jtp_output.sv",
     "rtl/jtp_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.694444, "target_ns": 0.694444},
-    {"port": "aclk", "period_ns": 1.388889, "target_ns": 1.388889}
+    {
+      "port": "clk",
+      "period_ns": 0.694444,
+      "target_ns": 0.694444
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.388889,
+      "target_ns": 1.388889
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": null,
   "spec": "doc/plan.rst",
   "model": "model/jtp_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

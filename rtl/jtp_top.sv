@@ -208,24 +208,240 @@ module jtp_top
     .read_data      (buffer_data[2])
   );
 
-  // Ingest, compute port, output and sequencer land next
-  assign access_slices   = '0;
-  assign access_write    = '0;
-  assign access_ingest   = '0;
-  assign access_address  = '0;
-  assign compute_data    = '0;
-  assign ingest_data     = '0;
-  assign output_read     = '0;
-  assign output_half     = 1'b0;
-  assign output_address  = '0;
-  assign singular_event  = '0;
-  assign malformed_event = 1'b0;
-  assign tg_sent         = 1'b0;
-  assign frame_sent      = 1'b0;
-  assign csi_tready      = 1'b0;
-  assign phy_valid       = 1'b0;
-  assign phy_data        = '0;
-  assign phy_first       = 1'b0;
-  assign phy_last        = 1'b0;
+  // Root clock gates, open while their domain is in reset
+  logic ingest_clk;
+  logic ingest_busy;
+  logic output_clk;
+  logic output_busy;
+  logic output_enable;
+
+  jtp_clock_gate u_ingest_gate (
+    .clk         (clk),
+    .enable      (reset || csi_tvalid || ingest_busy),
+    .test_enable (scan_en),
+    .gated_clk   (ingest_clk)
+  );
+
+  jtp_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (reset || output_enable || output_busy),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // Ingest
+  logic                   free_valid;
+  logic [1:0]             free_buffer;
+  logic                   open;
+  logic [1:0]             open_buffer;
+  logic                   open_first;
+  logic [3:0][31:0]       record_limit;
+  logic [7:0]             record_active;
+  logic [2:0]             record_passes;
+  logic                   ingest_valid;
+  logic                   ingest_close;
+  logic                   ingest_write;
+  logic [1:0]             ingest_buffer;
+  logic                   ingest_half;
+  logic [1:0]             ingest_slice;
+  logic [ADDR_WIDTH-1:0]  ingest_address;
+  logic [SLICE_WIDTH-1:0] ingest_entry_data;
+  logic                   ingest_tg_end;
+  logic                   ingest_last;
+  logic                   ingest_credit;
+
+  jtp_ingest u_ingest (
+    .clk                (clk),
+    .gated_clk          (ingest_clk),
+    .reset              (reset),
+    .port_reset         (port_reset),
+    .csi_tvalid         (csi_tvalid),
+    .csi_tready         (csi_tready),
+    .csi_tdata          (csi_tdata),
+    .csi_tlast          (csi_tlast),
+    .csi_tuser          (csi_tuser),
+    .committed_limit    (committed_limit),
+    .committed_ap_mask  (committed_ap_mask),
+    .committed_user_map (committed_user_map),
+    .committed_passes   (committed_passes),
+    .free_valid         (free_valid),
+    .free_buffer        (free_buffer),
+    .open               (open),
+    .open_buffer        (open_buffer),
+    .open_first         (open_first),
+    .record_limit       (record_limit),
+    .record_active      (record_active),
+    .record_passes      (record_passes),
+    .write_valid        (ingest_valid),
+    .write_close        (ingest_close),
+    .write_write        (ingest_write),
+    .write_buffer       (ingest_buffer),
+    .write_half         (ingest_half),
+    .write_slice        (ingest_slice),
+    .write_address      (ingest_address),
+    .write_data         (ingest_entry_data),
+    .write_tg_end       (ingest_tg_end),
+    .write_last         (ingest_last),
+    .write_credit       (ingest_credit),
+    .malformed          (malformed_event),
+    .busy               (ingest_busy)
+  );
+
+  // Compute port
+  logic                  slot_start;
+  logic                  qr_request;
+  logic [1:0]            qr_buffer;
+  logic [ADDR_WIDTH-1:0] qr_address;
+  logic                  qr_write;
+  logic                  qr_grant;
+  logic [WORD_WIDTH-1:0] qr_write_data;
+  logic                  scaler_request;
+  logic [1:0]            scaler_buffer;
+  logic [ADDR_WIDTH-1:0] scaler_address;
+  logic                  scaler_write;
+  logic                  scaler_grant;
+  logic [WORD_WIDTH-1:0] scaler_write_data;
+  logic [WORD_WIDTH-1:0] read_data;
+  logic                  tg_written;
+  logic                  buffer_closed;
+  logic [1:0]            event_buffer;
+  logic                  event_last;
+
+  jtp_compute_port u_compute_port (
+    .clk               (clk),
+    .reset             (reset),
+    .slot_start        (slot_start),
+    .qr_request        (qr_request),
+    .qr_buffer         (qr_buffer),
+    .qr_address        (qr_address),
+    .qr_write          (qr_write),
+    .qr_grant          (qr_grant),
+    .qr_write_data     (qr_write_data),
+    .scaler_request    (scaler_request),
+    .scaler_buffer     (scaler_buffer),
+    .scaler_address    (scaler_address),
+    .scaler_write      (scaler_write),
+    .scaler_grant      (scaler_grant),
+    .scaler_write_data (scaler_write_data),
+    .read_data         (read_data),
+    .ingest_valid      (ingest_valid),
+    .ingest_close      (ingest_close),
+    .ingest_write      (ingest_write),
+    .ingest_buffer     (ingest_buffer),
+    .ingest_half       (ingest_half),
+    .ingest_slice      (ingest_slice),
+    .ingest_address    (ingest_address),
+    .ingest_data       (ingest_entry_data),
+    .ingest_tg_end     (ingest_tg_end),
+    .ingest_last       (ingest_last),
+    .ingest_credit     (ingest_credit),
+    .tg_written        (tg_written),
+    .buffer_closed     (buffer_closed),
+    .event_buffer      (event_buffer),
+    .event_last        (event_last),
+    .access_slices     (access_slices),
+    .access_write      (access_write),
+    .access_ingest     (access_ingest),
+    .access_address    (access_address),
+    .compute_data      (compute_data),
+    .ingest_write_data (ingest_data),
+    .buffer_data       (buffer_data)
+  );
+
+  // Sequencer
+  logic                  qr_job_valid;
+  logic [1:0]            qr_job_buffer;
+  logic [4:0]            qr_job_tg;
+  logic [7:0]            qr_job_active;
+  logic                  qr_job_accept;
+  logic                  qr_solved;
+  logic [7:0]            qr_singular;
+  logic                  scaler_job_valid;
+  logic [1:0]            scaler_job_buffer;
+  logic [4:0]            scaler_job_tg;
+  logic [3:0][31:0]      scaler_job_limit;
+  logic [2:0]            scaler_job_passes;
+  logic [7:0]            scaler_job_active;
+  logic                  scaler_job_accept;
+  logic                  scaler_scaled;
+  logic                  output_job_valid;
+  logic [1:0]            output_job_buffer;
+  logic [5:0]            output_job_count;
+  logic                  output_job_first;
+  logic                  output_job_last;
+  logic                  output_job_accept;
+  logic                  output_drained;
+  logic                  qr_enable;
+  logic                  scaler_enable;
+
+  jtp_sequencer u_sequencer (
+    .clk               (clk),
+    .reset             (reset),
+    .free_valid        (free_valid),
+    .free_buffer       (free_buffer),
+    .open              (open),
+    .open_buffer       (open_buffer),
+    .open_first        (open_first),
+    .record_limit      (record_limit),
+    .record_active     (record_active),
+    .record_passes     (record_passes),
+    .tg_written        (tg_written),
+    .buffer_closed     (buffer_closed),
+    .event_buffer      (event_buffer),
+    .event_last        (event_last),
+    .qr_job_valid      (qr_job_valid),
+    .qr_job_buffer     (qr_job_buffer),
+    .qr_job_tg         (qr_job_tg),
+    .qr_job_active     (qr_job_active),
+    .qr_job_accept     (qr_job_accept),
+    .qr_solved         (qr_solved),
+    .qr_singular       (qr_singular),
+    .scaler_job_valid  (scaler_job_valid),
+    .scaler_job_buffer (scaler_job_buffer),
+    .scaler_job_tg     (scaler_job_tg),
+    .scaler_job_limit  (scaler_job_limit),
+    .scaler_job_passes (scaler_job_passes),
+    .scaler_job_active (scaler_job_active),
+    .scaler_job_accept (scaler_job_accept),
+    .scaler_scaled     (scaler_scaled),
+    .output_job_valid  (output_job_valid),
+    .output_job_buffer (output_job_buffer),
+    .output_job_count  (output_job_count),
+    .output_job_first  (output_job_first),
+    .output_job_last   (output_job_last),
+    .output_job_accept (output_job_accept),
+    .output_drained    (output_drained),
+    .singular          (singular_event),
+    .qr_enable         (qr_enable),
+    .scaler_enable     (scaler_enable),
+    .output_enable     (output_enable)
+  );
+
+  // Output
+  jtp_output u_output (
+    .clk          (clk),
+    .gated_clk    (output_clk),
+    .reset        (reset),
+    .port_reset   (port_reset),
+    .job_valid    (output_job_valid),
+    .job_buffer   (output_job_buffer),
+    .job_count    (output_job_count),
+    .job_first    (output_job_first),
+    .job_last     (output_job_last),
+    .job_accept   (output_job_accept),
+    .read         (output_read),
+    .read_half    (output_half),
+    .read_address (output_address),
+    .buffer_data  (buffer_data),
+    .phy_valid    (phy_valid),
+    .phy_ready    (phy_ready),
+    .phy_data     (phy_data),
+    .phy_first    (phy_first),
+    .phy_last     (phy_last),
+    .tg_sent      (tg_sent),
+    .frame_sent   (frame_sent),
+    .drained      (output_drained),
+    .busy         (output_busy)
+  );
 
 endmodule
