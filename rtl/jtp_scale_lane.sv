@@ -1,0 +1,120 @@
+// Power scaler lane
+
+module jtp_scale_lane (
+  input  logic               clk,
+
+  // Operands, sampled every cycle
+  input  logic signed [17:0] a0,
+  input  logic signed [18:0] b0,
+  input  logic signed [17:0] a1,
+  input  logic signed [18:0] b1,
+  input  logic signed [7:0]  shift0,
+  input  logic signed [7:0]  shift1,
+  input  logic               round_up,
+
+  // Results, four cycles after the operands
+  output logic [31:0]        power,
+  output logic [31:0]        element,
+  output logic [39:0]        shifted0,
+  output logic [39:0]        shifted1,
+  output logic [16:0]        mant0,
+  output logic [16:0]        mant1,
+  output logic [4:0]         exp0,
+  output logic [4:0]         exp1
+);
+
+  // Operand registers
+  logic signed [17:0] a_q [2];
+  logic signed [18:0] b_q [2];
+  logic signed [7:0]  shift_q [2];
+  logic signed [7:0]  shift_pp [2];
+  logic signed [7:0]  shift_sum [2];
+  logic               round_q;
+  logic               round_pp;
+  logic               round_sum;
+
+  always_ff @(posedge clk) begin
+    a_q[0]     <= a0;
+    b_q[0]     <= b0;
+    a_q[1]     <= a1;
+    b_q[1]     <= b1;
+    shift_q[0] <= shift0;
+    shift_q[1] <= shift1;
+    round_q    <= round_up;
+  end
+
+  // Partial products, 18 by 10 and 18 by 9 bits
+  logic signed [28:0] low_pp [2];
+  logic signed [27:0] high_pp [2];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      low_pp[m]   <= a_q[m] * $signed({1'b0, b_q[m][9:0]});
+      high_pp[m]  <= a_q[m] * $signed(b_q[m][18:10]);
+      shift_pp[m] <= shift_q[m];
+    end
+    round_pp <= round_q;
+  end
+
+  // Product
+  logic signed [36:0] product [2];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      product[m]   <= (37'(high_pp[m]) <<< 10) + 37'(low_pp[m]);
+      shift_sum[m] <= shift_pp[m];
+    end
+    round_sum <= round_pp;
+  end
+
+  // Shift by a signed exponent, rounding down or up
+  function automatic logic [39:0] scale_by(input logic [35:0] value, input logic signed [7:0] shift,
+                                           input logic up);
+    logic [39:0] wide;
+    logic [39:0] result;
+    logic        lost;
+    wide = 40'(value);
+    if (shift >= 0) begin
+      result = wide << shift[2:0];
+      lost   = 1'b0;
+    end else begin
+      result = wide >> (-shift);
+      lost   = (result << (-shift)) != wide;
+    end
+    return result + 40'(up && lost);
+  endfunction
+
+  // Float form with at most 16 significant bits, rounded up
+  function automatic logic [21:0] float_up(input logic [35:0] value);
+    int          length;
+    int          exponent;
+    logic [35:0] head;
+    logic        lost;
+    length = 0;
+    for (int i = 0; i < 36; i++)
+      if (value[i])
+        length = i + 1;
+    exponent = (length > 16) ? length - 16 : 0;
+    head = value >> exponent;
+    lost = (head << exponent) != value;
+    return {5'(exponent), 17'(head + 36'(lost))};
+  endfunction
+
+  // Part times gain over 2^16, rounded toward zero
+  function automatic logic [15:0] truncate(input logic signed [36:0] value);
+    logic signed [36:0] biased;
+    biased = value + (value < 0 ? 37'sd65535 : 37'sd0);
+    return 16'(biased >>> 16);
+  endfunction
+
+  // Rounded results
+  always_ff @(posedge clk) begin
+    power    <= 32'(product[0]) + 32'(product[1]);
+    element  <= {truncate(product[1]), truncate(product[0])};
+    shifted0 <= scale_by(36'(product[0]), shift_sum[0], round_sum);
+    shifted1 <= scale_by(36'(product[1]), shift_sum[1], round_sum);
+    {exp0, mant0} <= float_up(36'(product[0]));
+    {exp1, mant1} <= float_up(36'(product[1]));
+  end
+
+endmodule

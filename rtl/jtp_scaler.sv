@@ -1,0 +1,735 @@
+// Power scaler
+
+module jtp_scaler
+  import jtp_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  slot_start,
+
+  // Job
+  input  logic                  job_valid,
+  output logic                  job_accept,
+  input  logic [1:0]            job_buffer,
+  input  logic [4:0]            job_tg,
+  input  logic [127:0]          job_limit,
+  input  logic [2:0]            job_passes,
+  output logic                  done_valid,
+  output logic [1:0]            done_buffer,
+  output logic [4:0]            done_tg,
+
+  // Compute port
+  output logic                  cp_req,
+  input  logic                  cp_grant,
+  output logic [1:0]            cp_buffer,
+  output logic [ADDR_WIDTH-1:0] cp_addr,
+  output logic                  cp_write,
+  input  logic [WORD_WIDTH-1:0] cp_rdata,
+  output logic [WORD_WIDTH-1:0] cp_wdata,
+
+  // Reciprocal square root
+  output logic                  rs_valid,
+  output logic [39:0]           rs_operand,
+  input  logic                  rs_grant,
+  input  logic                  rs_result_valid,
+  input  logic [17:0]           rs_mant,
+  input  logic [4:0]            rs_shift,
+
+  output logic                  busy
+);
+
+  // Only 8 and 4 lanes keep every scale lane on its own slice. Any other value names a module
+  // that does not exist, so elaboration stops.
+  if (LANES != 8 && LANES != 4) begin : gen_unsupported_lanes
+    jtp_lanes_must_be_8_or_4 u_unsupported_lanes ();
+  end
+
+  localparam int LANE_COUNT      = LANES / 2;
+  localparam int MULTIPLIERS     = LANES;
+  localparam int PER_LANE        = 16 / LANES;
+  localparam int CONSUME_CYCLES  = 2 * PER_LANE;
+  localparam int USER_STEPS      = 8 / LANES;
+  localparam int TERM_STEPS      = 32 / LANES;
+  localparam int TERMS_PER_POINT = LANES / 4;
+  localparam int LANE_DELAY      = 4;
+  localparam int READ_GAP        = 2 * PER_LANE;
+  localparam int SWEEP_GAP       = 4;
+  localparam bit SAME_SLOT       = (PER_LANE <= 2);
+  localparam int SWEEP_SLOTS     = SAME_SLOT ? 8 : 16;
+  localparam int GROUP_LANES     = LANE_COUNT / 2;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    SQUARE,
+    TERM,
+    ROOT,
+    GAIN,
+    SWEEP
+  } state_t;
+
+  typedef enum logic [2:0] {
+    NONE,
+    POWER,
+    SCALE,
+    SQUARE_OP,
+    TERM_OP,
+    GAIN_OP
+  } mode_t;
+
+  typedef struct packed {
+    mode_t      mode;
+    logic       half;
+    logic [1:0] index;
+    logic [2:0] step;
+    logic [2:0] column;
+    logic       first;
+  } tag_t;
+
+  state_t state;
+
+  // Job registers
+  logic [1:0]  buffer_q;
+  logic [4:0]  tg_q;
+  logic [2:0]  passes_q;
+  logic [1:0]  pass_index;
+  logic [3:0]  step;
+  logic        last_pass;
+
+  assign last_pass  = (3'(pass_index) + 3'd1) == passes_q;
+  assign job_accept = (state == IDLE);
+  assign busy       = (state != IDLE) || done_valid;
+
+  // Limit operands
+  logic [17:0]       limit_head [4];
+  logic [3:0]        limit_trim [4];
+  logic [17:0]       root_mant [4];
+  logic signed [7:0] root_exp [4];
+
+  // Column statistics
+  logic [16:0] power_mant [4][8];
+  logic [4:0]  power_exp [4][8];
+  logic [7:0]  share [4];
+  logic [7:0]  nonzero [4];
+  logic [35:0] column_power [8];
+  logic [3:0]  columns_done;
+
+  // Gains and their squares
+  logic [15:0] gain [8];
+  logic [16:0] square_mant [8];
+  logic [4:0]  square_exp [8];
+
+  // Smallest factor of each column
+  logic              min_valid [8];
+  logic [17:0]       min_mant [8];
+  logic signed [7:0] min_exp [8];
+
+  // Power sums
+  logic [39:0] point_sum [4];
+  logic [37:0] pre_sum [4];
+  logic        pre_valid;
+  logic        pre_first;
+
+  // Words of the compute port
+  logic [WORD_WIDTH-1:0] word_in [2];
+  logic [WORD_WIDTH-1:0] word_out [2];
+
+  //--------------------------------------------------------------------------------------------
+  // Compute port slots
+
+  logic [4:0] slots_issued;
+  logic [2:0] slot_gap;
+  logic       want_slot;
+  logic       slot_capture;
+  logic [2:0] slot_column;
+  logic [READ_LATENCY+1:1]  read_pipe;
+  logic [WRITE_LATENCY+1:1] write_pipe;
+  logic [3:0] writes_done;
+
+  always_comb begin
+    want_slot    = 1'b0;
+    slot_capture = 1'b1;
+    cp_write     = 1'b0;
+    slot_column  = slots_issued[2:0];
+    if (state == READ) begin
+      want_slot = slots_issued < 5'd8;
+    end else if (state == SWEEP) begin
+      want_slot = slots_issued < 5'(SWEEP_SLOTS);
+      if (SAME_SLOT) begin
+        cp_write = 1'b1;
+      end else begin
+        slot_column  = slots_issued[3:1];
+        cp_write     = slots_issued[0];
+        slot_capture = !slots_issued[0];
+      end
+    end
+  end
+
+  assign cp_req    = want_slot && slot_start && (slot_gap == 3'd0);
+  assign cp_buffer = buffer_q;
+  assign cp_addr   = {tg_q, slot_column};
+  assign cp_wdata  = write_pipe[WRITE_LATENCY+1] ? word_out[1] : word_out[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_gap   <= '0;
+      read_pipe  <= '0;
+      write_pipe <= '0;
+    end else begin
+      read_pipe  <= {read_pipe[READ_LATENCY:1], cp_req && cp_grant && slot_capture};
+      write_pipe <= {write_pipe[WRITE_LATENCY:1], cp_req && cp_grant && cp_write};
+      if (cp_req && cp_grant)
+        slot_gap <= 3'((state == READ) ? READ_GAP - 1 : SWEEP_GAP - 1);
+      else if (slot_gap != 3'd0)
+        slot_gap <= slot_gap - 3'd1;
+    end
+  end
+
+  // Capture both halves
+  always_ff @(posedge clk) begin
+    if (read_pipe[READ_LATENCY])
+      word_in[0] <= cp_rdata;
+    if (read_pipe[READ_LATENCY+1])
+      word_in[1] <= cp_rdata;
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Element feed, one element per lane and cycle
+
+  logic       consume_active;
+  logic [2:0] consume_index;
+  logic [2:0] consume_column;
+  logic       consume_half;
+  logic [1:0] consume_element;
+
+  assign consume_half    = consume_index >= 3'(PER_LANE);
+  assign consume_element = 2'(consume_index - (consume_half ? 3'(PER_LANE) : 3'd0));
+
+  // Part m of the element of lane k goes to multiplier 2k + m
+  logic [15:0] consume_part [MULTIPLIERS];
+
+  for (genvar n = 0; n < MULTIPLIERS; n++) begin : gen_part
+    assign consume_part[n] = word_in[consume_half][32 * ((n / 2) * PER_LANE + int'(consume_element))
+                                                   + 16 * (n % 2) +: 16];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      consume_active <= 1'b0;
+      consume_index  <= '0;
+      consume_column <= '0;
+    end else if (state == IDLE) begin
+      consume_column <= '0;
+    end else begin
+      if (consume_active) begin
+        consume_index <= consume_index + 3'd1;
+        if (consume_index == 3'(CONSUME_CYCLES - 1)) begin
+          consume_active <= 1'b0;
+          consume_column <= consume_column + 3'd1;
+        end
+      end
+
+      // The next slot's half 0 may land in the last cycle of this one
+      if (read_pipe[READ_LATENCY]) begin
+        consume_active <= 1'b1;
+        consume_index  <= '0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Lane operands
+
+  logic signed [17:0] operand_a [MULTIPLIERS];
+  logic signed [18:0] operand_b [MULTIPLIERS];
+  logic signed [7:0]  operand_shift [MULTIPLIERS];
+  logic               operand_round;
+  tag_t               issue_tag;
+
+  always_comb begin
+    issue_tag     = '0;
+    operand_round = 1'b0;
+    for (int n = 0; n < MULTIPLIERS; n++) begin
+      operand_a[n]     = '0;
+      operand_b[n]     = '0;
+      operand_shift[n] = '0;
+    end
+
+    if (consume_active) begin
+      issue_tag.mode   = (state == SWEEP) ? SCALE : POWER;
+      issue_tag.half   = consume_half;
+      issue_tag.index  = consume_element;
+      issue_tag.column = consume_column;
+      for (int n = 0; n < MULTIPLIERS; n++) begin
+        operand_a[n] = 18'(signed'(consume_part[n]));
+        if (state == SWEEP)
+          operand_b[n] = 19'({1'b0, gain[consume_column]});
+        else
+          operand_b[n] = 19'(signed'(consume_part[n]));
+      end
+    end else if (state == SQUARE && int'(step) < USER_STEPS) begin
+      issue_tag.mode = SQUARE_OP;
+      issue_tag.step = 3'(step);
+      for (int n = 0; n < MULTIPLIERS; n++) begin
+        operand_a[n] = 18'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
+        operand_b[n] = 19'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
+      end
+    end else if (state == TERM && int'(step) < TERM_STEPS) begin
+      issue_tag.mode  = TERM_OP;
+      issue_tag.first = (step == 4'd0);
+      operand_round   = 1'b1;
+      for (int n = 0; n < MULTIPLIERS; n++) begin
+        operand_a[n]     = 18'(square_mant[int'(step) * TERMS_PER_POINT + n / 4]);
+        operand_b[n]     = 19'(power_mant[n % 4][int'(step) * TERMS_PER_POINT + n / 4]);
+        operand_shift[n] = 8'(square_exp[int'(step) * TERMS_PER_POINT + n / 4])
+                           + 8'(power_exp[n % 4][int'(step) * TERMS_PER_POINT + n / 4]) - 8'sd29;
+      end
+    end else if (state == GAIN && int'(step) < USER_STEPS) begin
+      issue_tag.mode = GAIN_OP;
+      issue_tag.step = 3'(step);
+      for (int n = 0; n < MULTIPLIERS; n++) begin
+        operand_a[n] = 18'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
+        if (min_valid[int'(step) * MULTIPLIERS + n]) begin
+          operand_b[n]     = 19'(min_mant[int'(step) * MULTIPLIERS + n]);
+          operand_shift[n] = min_exp[int'(step) * MULTIPLIERS + n];
+        end else begin
+          // Keep the gain of a column that no access point bounds: G * 2^17 * 2^-17
+          operand_b[n]     = 19'sd131072;
+          operand_shift[n] = -8'sd17;
+        end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Lanes
+
+  logic [31:0] lane_power [LANE_COUNT];
+  logic [31:0] lane_element [LANE_COUNT];
+  logic [39:0] lane_shifted [MULTIPLIERS];
+  logic [16:0] lane_mant [MULTIPLIERS];
+  logic [4:0]  lane_exp [MULTIPLIERS];
+
+  for (genvar k = 0; k < LANE_COUNT; k++) begin : gen_lane
+    jtp_scale_lane u_lane (
+      .clk      (clk),
+      .a0       (operand_a[2 * k]),
+      .b0       (operand_b[2 * k]),
+      .a1       (operand_a[2 * k + 1]),
+      .b1       (operand_b[2 * k + 1]),
+      .shift0   (operand_shift[2 * k]),
+      .shift1   (operand_shift[2 * k + 1]),
+      .round_up (operand_round),
+      .power    (lane_power[k]),
+      .element  (lane_element[k]),
+      .shifted0 (lane_shifted[2 * k]),
+      .shifted1 (lane_shifted[2 * k + 1]),
+      .mant0    (lane_mant[2 * k]),
+      .mant1    (lane_mant[2 * k + 1]),
+      .exp0     (lane_exp[2 * k]),
+      .exp1     (lane_exp[2 * k + 1])
+    );
+  end
+
+  // Tags follow the operands through the lanes
+  tag_t tag_pipe [1:LANE_DELAY];
+  tag_t result_tag;
+
+  assign result_tag = tag_pipe[LANE_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int d = 1; d <= LANE_DELAY; d++)
+        tag_pipe[d] <= '0;
+    end else begin
+      tag_pipe[1] <= issue_tag;
+      for (int d = 2; d <= LANE_DELAY; d++)
+        tag_pipe[d] <= tag_pipe[d - 1];
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // First read: partial powers of each access point
+
+  logic [33:0] lane_sum [LANE_COUNT];
+  logic        word_valid;
+  logic        word_half;
+  logic [2:0]  word_column;
+  logic [33:0] group_sum [2];
+  logic [33:0] half_power [2];
+  logic        finish_valid;
+  logic [2:0]  finish_column;
+  logic [33:0] finish_power [4];
+  logic [35:0] finish_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      word_valid <= 1'b0;
+    else
+      word_valid <= (result_tag.mode == POWER) && (result_tag.index == 2'(PER_LANE - 1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_tag.mode == POWER) begin
+      for (int k = 0; k < LANE_COUNT; k++)
+        lane_sum[k] <= ((result_tag.index == 2'd0) ? 34'd0 : lane_sum[k]) + 34'(lane_power[k]);
+      word_half   <= result_tag.half;
+      word_column <= result_tag.column;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_sum[g] = '0;
+      for (int k = 0; k < GROUP_LANES; k++)
+        group_sum[g] = group_sum[g] + lane_sum[g * GROUP_LANES + k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finish_valid <= 1'b0;
+    else
+      finish_valid <= word_valid && word_half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && !word_half)
+      half_power <= group_sum;
+    if (word_valid && word_half) begin
+      finish_power[0] <= half_power[0];
+      finish_power[1] <= half_power[1];
+      finish_power[2] <= group_sum[0];
+      finish_power[3] <= group_sum[1];
+      finish_total    <= 36'(half_power[0]) + 36'(half_power[1]) + 36'(group_sum[0])
+                         + 36'(group_sum[1]);
+      finish_column   <= word_column;
+    end
+  end
+
+  // Float form with at most 16 significant bits, rounded up
+  function automatic logic [21:0] float_up(input logic [33:0] value);
+    int          length;
+    int          exponent;
+    logic [33:0] head;
+    logic        lost;
+    length = 0;
+    for (int i = 0; i < 34; i++)
+      if (value[i])
+        length = i + 1;
+    exponent = (length > 16) ? length - 16 : 0;
+    head = value >> exponent;
+    lost = (head << exponent) != value;
+    return {5'(exponent), 17'(head + 34'(lost))};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (finish_valid) begin
+      column_power[finish_column] <= finish_total;
+      for (int a = 0; a < 4; a++) begin
+        {power_exp[a][finish_column], power_mant[a][finish_column]} <= float_up(finish_power[a]);
+        nonzero[a][finish_column] <= finish_power[a] != 34'd0;
+        share[a][finish_column]   <= (finish_power[a] != 34'd0)
+                                     && ({finish_power[a], 3'b000} >= 37'(finish_total));
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Reciprocal square root requests and results
+
+  logic [3:0] request_index;
+  logic [3:0] result_index;
+  logic       request_ready;
+  logic [2:0] factors_done;
+
+  always_comb begin
+    request_ready = 1'b0;
+    rs_operand    = '0;
+    if (state == READ) begin
+      if (request_index < 4'd4) begin
+        request_ready = 1'b1;
+        rs_operand    = 40'(limit_head[request_index[1:0]]) << limit_trim[request_index[1:0]];
+      end else if (request_index < 4'd12) begin
+        request_ready = (request_index - 4'd4) < columns_done;
+        rs_operand    = 40'(column_power[3'(request_index - 4'd4)]);
+      end
+    end else if (state == ROOT && request_index < 4'd4) begin
+      request_ready = 1'b1;
+      rs_operand    = point_sum[request_index[1:0]];
+    end
+  end
+
+  assign rs_valid = request_ready;
+
+  // Ratio multiplier: square roots of the limits, then the factors of each pass
+  logic              ratio_in_valid;
+  logic [17:0]       ratio_in_factor;
+  logic signed [7:0] ratio_in_base;
+  logic              ratio_valid;
+  logic [1:0]        ratio_point;
+  logic [17:0]       ratio_mant;
+  logic signed [7:0] ratio_exp;
+
+  always_comb begin
+    ratio_in_valid  = 1'b0;
+    ratio_in_factor = limit_head[result_index[1:0]];
+    ratio_in_base   = $signed({4'd0, limit_trim[result_index[1:0]]}) - 8'sd17;
+    if (rs_result_valid && result_index < 4'd4) begin
+      if (state == READ) begin
+        ratio_in_valid = 1'b1;
+      end else if (state == ROOT) begin
+        ratio_in_valid  = 1'b1;
+        ratio_in_factor = root_mant[result_index[1:0]];
+        ratio_in_base   = root_exp[result_index[1:0]] - 8'sd14;
+      end
+    end
+  end
+
+  jtp_scaler_ratio u_ratio (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (ratio_in_valid),
+    .in_point  (result_index[1:0]),
+    .in_factor (ratio_in_factor),
+    .in_mant   (rs_mant),
+    .in_shift  (rs_shift),
+    .in_base   (ratio_in_base),
+    .out_valid (ratio_valid),
+    .out_point (ratio_point),
+    .out_mant  (ratio_mant),
+    .out_exp   (ratio_exp)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ratio_valid && state == READ) begin
+      root_mant[ratio_point] <= ratio_mant;
+      root_exp[ratio_point]  <= ratio_exp;
+    end
+  end
+
+  // Running minimum of the factors over each column's access points
+  always_ff @(posedge clk) begin
+    if (state == TERM) begin
+      for (int j = 0; j < 8; j++)
+        min_valid[j] <= 1'b0;
+    end else if (ratio_valid) begin
+      for (int j = 0; j < 8; j++) begin
+        logic member;
+        logic smaller;
+        member  = last_pass ? nonzero[ratio_point][j] : share[ratio_point][j];
+        smaller = !min_valid[j]
+                  || (ratio_mant == 18'd0)
+                  || ((min_mant[j] != 18'd0)
+                      && ((ratio_exp < min_exp[j])
+                          || ((ratio_exp == min_exp[j]) && (ratio_mant < min_mant[j]))));
+        if (member && smaller) begin
+          min_valid[j] <= 1'b1;
+          min_mant[j]  <= ratio_mant;
+          min_exp[j]   <= ratio_exp;
+        end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Gains
+
+  function automatic logic [15:0] saturate(input logic [39:0] value);
+    return (value > 40'd65535) ? 16'hFFFF : value[15:0];
+  endfunction
+
+  function automatic logic [15:0] start_gain(input logic [17:0] mant, input logic [4:0] shift);
+    if (mant == 18'd0)
+      return 16'd0;
+    if (shift <= 5'd13)
+      return 16'hFFFF;
+    return saturate(40'(mant >> (shift - 5'd13)));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (state == READ && rs_result_valid && result_index >= 4'd4)
+      gain[3'(result_index - 4'd4)] <= start_gain(rs_mant, rs_shift);
+    if (result_tag.mode == GAIN_OP) begin
+      for (int n = 0; n < MULTIPLIERS; n++)
+        gain[int'(result_tag.step) * MULTIPLIERS + n] <= saturate(lane_shifted[n]);
+    end
+    if (result_tag.mode == SQUARE_OP) begin
+      for (int n = 0; n < MULTIPLIERS; n++) begin
+        square_mant[int'(result_tag.step) * MULTIPLIERS + n] <= lane_mant[n];
+        square_exp[int'(result_tag.step) * MULTIPLIERS + n]  <= lane_exp[n];
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Power sums: the accumulator adds one registered operand in its cycle
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pre_valid <= 1'b0;
+    else
+      pre_valid <= (result_tag.mode == TERM_OP);
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_tag.mode == TERM_OP) begin
+      for (int a = 0; a < 4; a++) begin
+        logic [37:0] total;
+        total = '0;
+        for (int t = 0; t < TERMS_PER_POINT; t++)
+          total = total + 38'(lane_shifted[4 * t + a]);
+        pre_sum[a] <= total;
+      end
+      pre_first <= result_tag.first;
+    end
+    if (pre_valid) begin
+      for (int a = 0; a < 4; a++)
+        point_sum[a] <= (pre_first ? 40'd0 : point_sum[a]) + 40'(pre_sum[a]);
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Scaled words
+
+  always_ff @(posedge clk) begin
+    if (result_tag.mode == SCALE) begin
+      for (int k = 0; k < LANE_COUNT; k++)
+        word_out[result_tag.half][32 * (k * PER_LANE + int'(result_tag.index)) +: 32] <= lane_element[k];
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Sequence of steps
+
+  function automatic logic [3:0] limit_trim_of(input logic [32:0] operand);
+    int length;
+    length = 0;
+    for (int i = 0; i < 33; i++)
+      if (operand[i])
+        length = i + 1;
+    return 4'((length > 18) ? length - 18 : 0);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_accept) begin
+      buffer_q <= job_buffer;
+      tg_q     <= job_tg;
+      for (int a = 0; a < 4; a++) begin
+        logic [32:0] operand;
+        logic [3:0]  trim;
+        operand       = {job_limit[32 * a +: 32], 1'b0};
+        trim          = limit_trim_of(operand);
+        limit_head[a] <= 18'(operand >> trim);
+        limit_trim[a] <= trim;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      passes_q      <= 3'd1;
+      pass_index    <= '0;
+      step          <= '0;
+      slots_issued  <= '0;
+      writes_done   <= '0;
+      columns_done  <= '0;
+      request_index <= '0;
+      result_index  <= '0;
+      factors_done  <= '0;
+      done_valid    <= 1'b0;
+    end else begin
+      done_valid <= 1'b0;
+
+      if (cp_req && cp_grant)
+        slots_issued <= slots_issued + 5'd1;
+      if (rs_valid && rs_grant)
+        request_index <= request_index + 4'd1;
+      if (rs_result_valid)
+        result_index <= result_index + 4'd1;
+      if (finish_valid)
+        columns_done <= columns_done + 4'd1;
+
+      case (state)
+        IDLE: begin
+          if (job_valid) begin
+            state         <= READ;
+            passes_q      <= (job_passes == 3'd0) ? 3'd1 : (job_passes > 3'd4) ? 3'd4 : job_passes;
+            pass_index    <= '0;
+            slots_issued  <= '0;
+            columns_done  <= '0;
+            request_index <= '0;
+            result_index  <= '0;
+          end
+        end
+
+        READ: begin
+          step <= '0;
+          if (result_index == 4'd12)
+            state <= SQUARE;
+        end
+
+        SQUARE: begin
+          step <= step + 4'd1;
+          if (step == 4'(USER_STEPS - 1 + LANE_DELAY)) begin
+            state <= TERM;
+            step  <= '0;
+          end
+        end
+
+        TERM: begin
+          step <= step + 4'd1;
+          if (step == 4'(TERM_STEPS + LANE_DELAY)) begin
+            state         <= ROOT;
+            step          <= '0;
+            request_index <= '0;
+            result_index  <= '0;
+            factors_done  <= '0;
+          end
+        end
+
+        ROOT: begin
+          if (ratio_valid)
+            factors_done <= factors_done + 3'd1;
+          if (ratio_valid && factors_done == 3'd3) begin
+            state <= GAIN;
+            step  <= '0;
+          end
+        end
+
+        GAIN: begin
+          step <= step + 4'd1;
+          if (last_pass && step == 4'(USER_STEPS - 1)) begin
+            // The sweep reads column 0 no earlier than five cycles on, when its gain is written
+            state        <= SWEEP;
+            slots_issued <= '0;
+            writes_done  <= '0;
+          end else if (step == 4'(USER_STEPS - 1 + LANE_DELAY)) begin
+            state      <= SQUARE;
+            step       <= '0;
+            pass_index <= pass_index + 2'd1;
+          end
+        end
+
+        SWEEP: begin
+          if (write_pipe[WRITE_LATENCY+1]) begin
+            writes_done <= writes_done + 4'd1;
+            if (writes_done == 4'd7) begin
+              state      <= IDLE;
+              done_valid <= 1'b1;
+            end
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign done_buffer = buffer_q;
+  assign done_tg     = tg_q;
+
+endmodule
