@@ -1,0 +1,373 @@
+// Power scaler unit bench
+
+`timescale 1ns / 1ps
+
+module tb_scaler;
+  import jtp_pkg::*;
+
+  parameter int LANES = 8;
+
+  localparam int CASE_LINES = 34;
+  localparam int MAX_CASES  = 64;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic slot_start = 1'b0;
+
+  logic         job_valid = 1'b0;
+  logic         job_accept;
+  logic [1:0]   job_buffer = '0;
+  logic [4:0]   job_tg = '0;
+  logic [127:0] job_limit = '0;
+  logic [2:0]   job_passes = '0;
+  logic         done_valid;
+  logic [1:0]   done_buffer;
+  logic [4:0]   done_tg;
+
+  logic         cp_req;
+  logic         cp_grant;
+  logic [1:0]   cp_buffer;
+  logic [7:0]   cp_addr;
+  logic         cp_write;
+  logic [255:0] cp_rdata = '0;
+  logic [255:0] cp_wdata;
+
+  logic         rs_valid;
+  logic [39:0]  rs_operand;
+  logic         rs_grant;
+  logic         result_valid;
+  logic         result_scaler;
+  logic [17:0]  rs_mant;
+  logic [4:0]   rs_shift;
+  logic         busy;
+
+  logic         qr_rsqrt_req = 1'b0;
+  logic [39:0]  qr_rsqrt_operand = '0;
+
+  jtp_scaler #(.LANES(LANES)) dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .slot_start      (slot_start),
+    .job_valid       (job_valid),
+    .job_accept      (job_accept),
+    .job_buffer      (job_buffer),
+    .job_tg          (job_tg),
+    .job_limit       (job_limit),
+    .job_passes      (job_passes),
+    .done_valid      (done_valid),
+    .done_buffer     (done_buffer),
+    .done_tg         (done_tg),
+    .cp_req          (cp_req),
+    .cp_grant        (cp_grant),
+    .cp_buffer       (cp_buffer),
+    .cp_addr         (cp_addr),
+    .cp_write        (cp_write),
+    .cp_rdata        (cp_rdata),
+    .cp_wdata        (cp_wdata),
+    .rs_valid        (rs_valid),
+    .rs_operand      (rs_operand),
+    .rs_grant        (rs_grant),
+    .rs_result_valid (result_valid && result_scaler),
+    .rs_mant         (rs_mant),
+    .rs_shift        (rs_shift),
+    .busy            (busy)
+  );
+
+  // The reciprocal square root unit, shared with a random QR array
+  jtp_rsqrt u_rsqrt (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .qr_req         (qr_rsqrt_req),
+    .qr_operand     (qr_rsqrt_operand),
+    .scaler_req     (rs_valid),
+    .scaler_operand (rs_operand),
+    .scaler_grant   (rs_grant),
+    .result_valid   (result_valid),
+    .result_scaler  (result_scaler),
+    .result_mant    (rs_mant),
+    .result_shift   (rs_shift)
+  );
+
+  always #0.347222 clk = !clk;
+
+  // Settings
+  int seed = 1;
+  int port_busy = 50;
+  int rsqrt_busy = 20;
+  bit reset_test = 1'b0;
+
+  // Cycle count and slot starts
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle      <= cycle + 1;
+    slot_start <= !slot_start;
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Buffer model with the compute port's slot timing
+
+  logic [255:0] memory [3][256][2];
+  logic         qr_slot = 1'b0;
+  logic         grant_read [64];
+  logic         grant_write [64];
+  logic [1:0]   grant_buffer [64];
+  logic [7:0]   grant_addr [64];
+  int           errors = 0;
+
+  assign cp_grant = cp_req && !qr_slot;
+
+  initial begin
+    for (int c = 0; c < 64; c++) begin
+      grant_read[c]  = 1'b0;
+      grant_write[c] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    int slot;
+    int late;
+
+    // The QR array takes some slots
+    if (!slot_start)
+      qr_slot <= ($urandom_range(99) < port_busy);
+
+    if (cp_req && !slot_start) begin
+      $error("cycle %0d: compute port request outside a slot start", cycle);
+      errors++;
+    end
+
+    slot = cycle % 64;
+    grant_read[slot]  <= cp_req && cp_grant;
+    grant_write[slot] <= cp_req && cp_grant && cp_write;
+    grant_buffer[slot] <= cp_buffer;
+    grant_addr[slot]   <= cp_addr;
+
+    // Read words arrive in t + 3 and t + 4, noise otherwise
+    cp_rdata <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    for (int half = 0; half < 2; half++) begin
+      late = (cycle - READ_LATENCY + 1 - half + 64) % 64;
+      if (grant_read[late])
+        cp_rdata <= memory[grant_buffer[late]][grant_addr[late]][half];
+    end
+
+    // Write words are taken in t + 11 and t + 12
+    for (int half = 0; half < 2; half++) begin
+      late = (cycle - WRITE_LATENCY - half + 64) % 64;
+      if (grant_write[late])
+        memory[grant_buffer[late]][grant_addr[late]][half] = cp_wdata;
+    end
+  end
+
+  // A random QR array at the reciprocal square root
+  always @(posedge clk) begin
+    qr_rsqrt_req     <= ($urandom_range(99) < rsqrt_busy);
+    qr_rsqrt_operand <= {$urandom, $urandom};
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Checks on the ports
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (done_valid) begin
+        $error("cycle %0d: done_valid during reset", cycle);
+        errors++;
+      end
+    end else if (done_valid && !busy) begin
+      $error("cycle %0d: done_valid while busy is low", cycle);
+      errors++;
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Cases
+
+  logic [255:0] vectors [0:1 + MAX_CASES * CASE_LINES];
+  int           case_count;
+  int           longest = 0;
+
+  function automatic longint point_power(input int buffer, input int tg, input int point);
+    longint total;
+    total = 0;
+    for (int column = 0; column < 8; column++)
+      for (int row = 4 * point; row < 4 * point + 4; row++) begin
+        logic [31:0]        element;
+        logic signed [15:0] real_part;
+        logic signed [15:0] imag_part;
+        element   = memory[buffer][8 * tg + column][row / 8][32 * (row % 8) +: 32];
+        real_part = element[15:0];
+        imag_part = element[31:16];
+        total += longint'(real_part) * real_part + longint'(imag_part) * imag_part;
+      end
+    return total;
+  endfunction
+
+  task automatic fill(input int number, input int buffer, input int tg);
+    int base;
+    base = 1 + number * CASE_LINES;
+    for (int column = 0; column < 8; column++)
+      for (int half = 0; half < 2; half++)
+        memory[buffer][8 * tg + column][half] = vectors[base + 1 + 2 * column + half];
+  endtask
+
+  task automatic check(input int number, input int buffer, input int tg);
+    int base;
+    base = 1 + number * CASE_LINES;
+    for (int column = 0; column < 8; column++)
+      for (int half = 0; half < 2; half++)
+        if (memory[buffer][8 * tg + column][half] !== vectors[base + 17 + 2 * column + half]) begin
+          $error("case %0d: column %0d half %0d is %h, expected %h", number, column, half,
+                 memory[buffer][8 * tg + column][half], vectors[base + 17 + 2 * column + half]);
+          errors++;
+        end
+    for (int point = 0; point < 4; point++) begin
+      longint limit;
+      limit = 16 * longint'(vectors[base][32 * point +: 32]);
+      if (point_power(buffer, tg, point) > limit) begin
+        $error("case %0d: access point %0d has power %0d over its limit %0d", number, point,
+               point_power(buffer, tg, point), limit);
+        errors++;
+      end
+    end
+  endtask
+
+  // Run one job and return its cycles from accept to done
+  task automatic run_job(input int number, input int buffer, input int tg, output int cycles);
+    int base;
+    int start;
+    base = 1 + number * CASE_LINES;
+
+    // Stimulus changes at falling edges, and the job is taken at the next rising edge
+    @(negedge clk);
+    job_valid  <= 1'b1;
+    job_buffer <= 2'(buffer);
+    job_tg     <= 5'(tg);
+    job_limit  <= vectors[base][127:0];
+    job_passes <= vectors[base][130:128];
+    while (!job_accept)
+      @(negedge clk);
+    @(negedge clk);
+    start = cycle;
+
+    // Nothing of the job is read after the accept
+    job_valid  <= 1'b0;
+    job_buffer <= 2'($urandom);
+    job_tg     <= 5'($urandom);
+    job_limit  <= {$urandom, $urandom, $urandom, $urandom};
+    job_passes <= 3'($urandom);
+    @(negedge clk);
+    while (!done_valid) begin
+      if (!busy) begin
+        $error("case %0d: busy low during the job", number);
+        errors++;
+      end
+      if (cycle - start > 4000) begin
+        $error("case %0d: no done_valid after 4000 cycles", number);
+        errors++;
+        break;
+      end
+      @(negedge clk);
+    end
+    cycles = cycle - start;
+    if (done_buffer !== 2'(buffer) || done_tg !== 5'(tg)) begin
+      $error("case %0d: done names buffer %0d tone group %0d", number, done_buffer, done_tg);
+      errors++;
+    end
+  endtask
+
+  // Mark the neighbours of a tone group, so that a stray write shows
+  task automatic mark(input int buffer, input int tg);
+    for (int address = 0; address < 256; address++)
+      if (address / 8 != tg)
+        for (int half = 0; half < 2; half++)
+          memory[buffer][address][half] = {8{address[7:0], 7'd0, half[0], 16'hA5C3}};
+  endtask
+
+  task automatic check_marks(input int buffer, input int tg);
+    for (int address = 0; address < 256; address++)
+      if (address / 8 != tg)
+        for (int half = 0; half < 2; half++)
+          if (memory[buffer][address][half] !== {8{address[7:0], 7'd0, half[0], 16'hA5C3}}) begin
+            $error("address %0d half %0d of buffer %0d was written", address, half, buffer);
+            errors++;
+          end
+  endtask
+
+  initial begin
+    int cycles;
+    int buffer;
+    int tg;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("port_busy=%d", port_busy));
+    void'($value$plusargs("rsqrt_busy=%d", rsqrt_busy));
+    reset_test = $test$plusargs("reset_test");
+    void'($urandom(seed));
+    $readmemh("tests/cases/scaler/scaler_vectors.hex", vectors);
+    case_count = int'(vectors[0]);
+    $display("scaler bench: %0d lanes, %0d cases, seed %0d, port %0d%% busy, rsqrt %0d%% busy",
+             LANES, case_count, seed, port_busy, rsqrt_busy);
+
+    repeat (6) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(negedge clk);
+
+    if (reset_test) begin
+      // Cut a job at a random cycle, then run a full job
+      buffer = $urandom_range(2);
+      tg     = $urandom_range(31);
+      fill(3, buffer, tg);
+      @(negedge clk);
+      job_valid  <= 1'b1;
+      job_buffer <= 2'(buffer);
+      job_tg     <= 5'(tg);
+      job_limit  <= vectors[1 + 3 * CASE_LINES][127:0];
+      job_passes <= vectors[1 + 3 * CASE_LINES][130:128];
+      @(negedge clk);
+      job_valid <= 1'b0;
+      repeat ($urandom_range(200, 1)) @(negedge clk);
+      $display("scaler bench: reset at cycle %0d", cycle);
+      rst_n <= 1'b0;
+      repeat (4) @(negedge clk);
+      rst_n <= 1'b1;
+      @(negedge clk);
+      if (busy || cp_req || rs_valid || done_valid) begin
+        $error("scaler active after reset");
+        errors++;
+      end
+      repeat (16) @(posedge clk);
+    end
+
+    for (int number = 0; number < case_count; number++) begin
+      buffer = $urandom_range(2);
+      tg     = $urandom_range(31);
+      mark(buffer, tg);
+      fill(number, buffer, tg);
+      run_job(number, buffer, tg, cycles);
+      repeat (14) @(negedge clk);
+      check(number, buffer, tg);
+      check_marks(buffer, tg);
+      if (cycles > longest)
+        longest = cycles;
+      $display("scaler bench: case %0d passes %0d took %0d cycles", number,
+               vectors[1 + number * CASE_LINES][130:128], cycles);
+    end
+
+    $display("FIGURE scaler_cycles %0d", longest);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2000000;
+    $error("watchdog");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
