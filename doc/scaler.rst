@@ -103,7 +103,7 @@ zero never raises its magnitude, so each stored element has at most ``(G_j' / 2^
 
 Rounding to nearest would break this, because each part may then gain up to half an LSB. In
 the rounding case of the unit testbench, access point 0 has a limit of 40,416 (``LIMIT0`` 2,526).
-The truncated parts give it 39,887, and the same gains rounded to nearest would give 40,737.
+The truncated parts give it 39,787, and the same gains rounded to nearest would give 40,509.
 
 Widths
 ~~~~~~
@@ -209,8 +209,8 @@ updates the running minimum of every column whose set contains the access point.
 Schedule
 --------
 
-All counts below are for a port and a reciprocal square-root unit that grant at once. Each wait
-for either adds its length.
+The counts below are for a port and a reciprocal square-root unit that grant at once, as the unit
+testbench measures them. Each wait for either adds its length.
 
 .. list-table::
    :header-rows: 1
@@ -218,29 +218,35 @@ for either adds its length.
    * - Step
      - Cycles at ``LANES`` = 8
      - Cycles at ``LANES`` = 4
-   * - First read, eight slots, one every ``2E`` cycles
-     - 32
-     - 64
-   * - Last column to its starting gain (column power, request, reciprocal square root, shift)
-     - 22
-     - 22
+   * - Job accepted to the partial powers of the last column
+     - 42
+     - 74
+   * - Last column to its starting gain, then the first pass starts
+     - 15
+     - 15
    * - Squares and power sum of one pass
-     - 13
+     - 14
      - 19
    * - Last power sum to the new gains
-     - 22
      - 23
-   * - Sweep, eight slots, to the last write word
-     - 40
-     - 72
+     - 24
+   * - Last gain multiply to ``done_valid`` (the sweep)
+     - 42
+     - 73
+   * - Whole job with ``n`` passes
+     - 95 + 37 ``n``
+     - 160 + 43 ``n``
+   * - Whole job at four passes
+     - 242
+     - 330
 
-The last power sum reaches the new gains in at most 24 cycles, as the plan requires. At eight
-lanes the reciprocal square root of ``P_0`` to ``P_3`` is requested in the four cycles after the
-sum, the results return 12 cycles after each grant, the factors and minima take three more
-cycles, and the gain multiply and its shift take four. The unit testbench measures the whole job,
-which is about 250 cycles at four passes and eight lanes without waits. That is the time of
-one tone group in the scaler, and it must stay below ``2,048 / LANES`` cycles with the waits
-added. See *Open items*.
+The last power sum reaches the new gains in at most 24 cycles, as the plan requires. In the cycle
+after the accumulators hold ``P_0`` to ``P_3``, the scaler requests their reciprocal square roots
+in four consecutive cycles. The last result returns 12 cycles after its grant, the factor and the
+minima take three more cycles, and the gain multiply, its shift and the write of the new gains take
+five. At four lanes the gain multiply needs a second cycle. The sweep starts while the last gains
+are being written, because its first lane operand comes at least five cycles after its first
+request.
 
 Buffer access
 ~~~~~~~~~~~~~
@@ -250,14 +256,14 @@ granted, and at most one slot every four cycles. A slot granted in cycle ``t`` r
 ``t + 3`` and half 1 in ``t + 4``. The lanes take element ``(h, i)`` of the slot in cycle
 ``t + 4 + hE + i``.
 
-During the first read the scaler asks for a read slot every ``2E`` cycles. During the sweep at
-eight lanes every slot reads and writes the same column. The last scaled element of half 1 is in
-its output register by cycle ``t + 11``, and the port takes half 0 in ``t + 11`` and half 1 in
-``t + 12``. At four lanes a column takes eight lane cycles, which is too late for its own slot, so
-the sweep asks for a read slot and, four or more cycles later, a write slot of the same column,
-whose read words it drops. In both cases the next read slot follows at least four cycles after a
-write slot, so its results reach the output register only after the port has taken the previous
-words.
+During the first read the scaler asks for at most one read slot every ``2E`` cycles. During the
+sweep at eight lanes every slot reads and writes the same column. The last scaled element of
+half 1 is written into its output register at the end of cycle ``t + 11``, and the port takes
+half 0 in ``t + 11`` and half 1 in ``t + 12``. At four lanes a column takes eight lane cycles,
+which is too late for its own slot, so the sweep asks for a read slot and, four or more cycles
+later, a write slot of the same column, whose read words it drops. In both cases the next read
+slot follows at least four cycles after a write slot, so its results reach the output register
+only after the port has taken the previous words.
 
 ``done_valid`` rises one cycle after the port takes the last half-1 word of the tone group.
 
@@ -328,9 +334,9 @@ Ports
      - out
      - 2, 8, 1
      - Buffer, address ``8 tg + column``, and whether the slot writes back
-   * - ``cp_rvalid``, ``cp_rdata``
+   * - ``cp_rdata``
      - in
-     - 1, 256
+     - 256
      - Read words of a granted slot, half 0 in ``t + 3`` and half 1 in ``t + 4``
    * - ``cp_wdata``
      - out
@@ -355,12 +361,14 @@ Ports
    * - ``busy``
      - out
      - 1
-     - A job is in progress, for the root clock gate
+     - A job is in progress or ``done_valid`` is high, for the root clock gate
 
 The sequencer must keep the job fields stable while ``job_valid`` is high. The scaler takes the
 job on the edge at which ``job_valid`` and ``job_accept`` are both high, and it reads nothing of the
-job ports after that edge. ``cp_rvalid`` must be high exactly in the cycles ``t + 3`` and
-``t + 4`` of the scaler's slots, and the scaler ignores ``cp_rdata`` in other cycles.
+job ports after that edge. The scaler takes ``cp_rdata`` in cycles ``t + 3`` and ``t + 4``
+(``READ_LATENCY`` after the grant, from ``jtp_pkg``) of its own slots and ignores it otherwise, so
+the port needs no valid for it. The root clock gate of the scaler must be open while ``busy`` or
+``job_valid`` is high, so that the accept edge and the last ``done_valid`` edge are clocked.
 
 Reset
 ~~~~~
@@ -368,14 +376,17 @@ Reset
 ``rst_n`` clears the control state: the job, the step and slot counters, the request and its
 pending results, and ``done_valid``. Data registers (the partial powers, gains, factors and the
 input and output words) are not reset, because nothing reads them before a job has written them.
-A job cut by the reset is lost and reports no ``done_valid``. A result of ``jtp_rsqrt`` for a
-request made before the reset may still arrive in the 12 cycles after it, so the sequencer must
-not hand the scaler a job in those cycles. The block's reset length covers this.
+A job cut by the reset is lost, reports no ``done_valid``, and may leave its tone group partly
+written. ``jtp_rsqrt`` is reset with the scaler, so no result of a request made before the reset
+arrives after it. The scaler accepts a job in the first cycle after the reset ends.
 
 Open items
 ----------
 
-The job takes longer than the plan's 64 plus 32 cycles a pass. The extra cycles come from the
-wait for the last starting gain after the first read, from the pipeline of the power sum, and from
-the tail of the sweep. Waits for the port or the reciprocal square root add to this, so a tone
-group can overrun its slot when the QR array holds both for long stretches.
+The job takes longer than the plan's 64 cycles plus 32 a pass, 242 cycles instead of 192 at four
+passes and eight lanes. The extra cycles come from the reciprocal square root of the last column
+power before the first pass, from the pipeline of the squares and the power sum in every pass,
+and from the tail of the sweep. Waits for the port or the reciprocal square root add to this. With
+half of the slots taken by the QR array at random, the unit testbench measures up to 304 cycles,
+so a tone group can overrun its 256-cycle slot when the QR array holds the port for long
+stretches.
