@@ -1,0 +1,47 @@
+# Placement
+
+source flow/design.tcl
+
+read_db $build_dir/floorplan.odb
+read_sdc $::env(PD_SDC)
+load_wire_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Spread the cells once without the pins
+global_placement -skip_io -density 0.60
+
+# Stitch the chains by location
+source flow/scan_stitch.tcl
+
+# Place the pins against their loads
+source flow/pins.tcl
+
+# Place for timing
+global_placement -timing_driven -routability_driven -density 0.60
+
+# Buffer long nets and repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup on the placed wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report placed timing
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/placed_setup.rpt
+report_design_area
+
+# Save the stage
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
