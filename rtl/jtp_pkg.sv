@@ -25,4 +25,12 @@ package jtp_pkg;
   localparam int RSQRT_SHIFT_WIDTH = 5;
   localparam int RSQRT_LATENCY     = 12;
 
+  // QR array lane operations
+  localparam logic [2:0] QR_OP_NONE    = 3'd0;
+  localparam logic [2:0] QR_OP_WINDOW  = 3'd1;
+  localparam logic [2:0] QR_OP_OWN     = 3'd2;
+  localparam logic [2:0] QR_OP_EARLIER = 3'd3;
+  localparam logic [2:0] QR_OP_LAST    = 3'd4;
+  localparam logic [2:0] QR_OP_WRITE   = 3'd5;
+
 endpackage

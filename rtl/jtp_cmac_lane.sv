@@ -1,0 +1,418 @@
+// QR array complex multiply-accumulate lane
+
+module jtp_cmac_lane
+  import jtp_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Operation of this cycle, from the central register
+  input  logic [2:0]         op_kind,
+  input  logic               op_half,
+  input  logic               op_first,
+  input  logic               op_last,
+  input  logic               op_pivot,
+  input  logic               op_zero,
+  input  logic               op_mask,
+  input  logic signed [18:0] op_coeff_re,
+  input  logic signed [18:0] op_coeff_im,
+  input  logic [5:0]         op_shift,
+  input  logic [5:0]         op_align,
+  input  logic [31:0]        read_element,
+
+  // Pivot and normalization events
+  input  logic               pivot_load,
+  input  logic [2:0]         pivot_shift,
+  input  logic               norm_load,
+  input  logic signed [5:0]  norm_shift,
+
+  output logic [31:0]        write_element,
+  output logic signed [32:0] dot_re,
+  output logic signed [32:0] dot_im,
+  output logic [5:0]         length
+);
+
+  // Lane state
+  logic signed [15:0] pivot_re [2];
+  logic signed [15:0] pivot_im [2];
+  logic signed [15:0] next_re [2];
+  logic signed [15:0] next_im [2];
+  logic signed [37:0] sum_re [2];
+  logic signed [37:0] sum_im [2];
+  logic signed [38:0] total_re [2];
+  logic signed [38:0] total_im [2];
+  logic signed [15:0] weight_re [2];
+  logic signed [15:0] weight_im [2];
+
+  // Stage 0: input register
+  logic [2:0] kind_0;
+  logic half_0;
+  logic first_0;
+  logic last_0;
+  logic pivot_0;
+  logic signed [15:0] element_re_0;
+  logic signed [15:0] element_im_0;
+  logic signed [15:0] value_re_0;
+  logic signed [15:0] value_im_0;
+  logic signed [18:0] coeff_re_0;
+  logic signed [18:0] coeff_im_0;
+  logic [5:0] shift_0;
+  logic [5:0] align_0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_0 <= QR_OP_NONE;
+    end else begin
+      kind_0 <= op_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_0 <= op_half;
+    first_0 <= op_first;
+    last_0 <= op_last;
+    pivot_0 <= op_pivot;
+    coeff_re_0 <= op_coeff_re;
+    coeff_im_0 <= op_coeff_im;
+    shift_0 <= op_shift;
+    align_0 <= op_align;
+    value_re_0 <= op_mask ? 16'sd0 : read_element[15:0];
+    value_im_0 <= op_mask ? 16'sd0 : read_element[31:16];
+    case (op_kind)
+      QR_OP_WINDOW: begin
+        element_re_0 <= op_zero ? 16'sd0 : pivot_re[op_half];
+        element_im_0 <= op_zero ? 16'sd0 : pivot_im[op_half];
+      end
+      QR_OP_LAST: begin
+        element_re_0 <= weight_re[op_half];
+        element_im_0 <= weight_im[op_half];
+      end
+      default: begin
+        element_re_0 <= read_element[15:0];
+        element_im_0 <= read_element[31:16];
+      end
+    endcase
+  end
+
+  // Stage 1: partial products, coefficient split at bit 10
+  logic signed [24:0] rr_high_1, ii_high_1, ri_high_1, ir_high_1;
+  logic signed [26:0] rr_low_1, ii_low_1, ri_low_1, ir_low_1;
+  logic [2:0] kind_1;
+  logic half_1;
+  logic first_1;
+  logic last_1;
+  logic pivot_1;
+  logic signed [15:0] value_re_1;
+  logic signed [15:0] value_im_1;
+  logic [5:0] shift_1;
+  logic [5:0] align_1;
+
+  logic signed [8:0] coeff_re_high;
+  logic signed [8:0] coeff_im_high;
+  logic signed [10:0] coeff_re_low;
+  logic signed [10:0] coeff_im_low;
+
+  assign coeff_re_high = coeff_re_0[18:10];
+  assign coeff_im_high = coeff_im_0[18:10];
+  assign coeff_re_low = {1'b0, coeff_re_0[9:0]};
+  assign coeff_im_low = {1'b0, coeff_im_0[9:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_1 <= QR_OP_NONE;
+    end else begin
+      kind_1 <= kind_0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rr_high_1 <= element_re_0 * coeff_re_high;
+    ii_high_1 <= element_im_0 * coeff_im_high;
+    ri_high_1 <= element_re_0 * coeff_im_high;
+    ir_high_1 <= element_im_0 * coeff_re_high;
+    rr_low_1 <= element_re_0 * coeff_re_low;
+    ii_low_1 <= element_im_0 * coeff_im_low;
+    ri_low_1 <= element_re_0 * coeff_im_low;
+    ir_low_1 <= element_im_0 * coeff_re_low;
+    half_1 <= half_0;
+    first_1 <= first_0;
+    last_1 <= last_0;
+    pivot_1 <= pivot_0;
+    value_re_1 <= value_re_0;
+    value_im_1 <= value_im_0;
+    shift_1 <= shift_0;
+    align_1 <= align_0;
+  end
+
+  // Stage 2: complex product
+  logic signed [34:0] product_re_2;
+  logic signed [34:0] product_im_2;
+  logic [2:0] kind_2;
+  logic half_2;
+  logic first_2;
+  logic last_2;
+  logic pivot_2;
+  logic signed [15:0] value_re_2;
+  logic signed [15:0] value_im_2;
+  logic [5:0] shift_2;
+  logic [5:0] align_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_2 <= QR_OP_NONE;
+    end else begin
+      kind_2 <= kind_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_re_2 <= ((35'(rr_high_1) - 35'(ii_high_1)) <<< 10) + 35'(rr_low_1) - 35'(ii_low_1);
+    product_im_2 <= ((35'(ri_high_1) + 35'(ir_high_1)) <<< 10) + 35'(ri_low_1) + 35'(ir_low_1);
+    half_2 <= half_1;
+    first_2 <= first_1;
+    last_2 <= last_1;
+    pivot_2 <= pivot_1;
+    value_re_2 <= value_re_1;
+    value_im_2 <= value_im_1;
+    shift_2 <= shift_1;
+    align_2 <= align_1;
+  end
+
+  // Stage 3: window update, or shifted term and aligned sum
+  function automatic logic signed [15:0] saturate16(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -20'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  logic signed [15:0] updated_re_3;
+  logic signed [15:0] updated_im_3;
+  logic signed [34:0] term_re_3;
+  logic signed [34:0] term_im_3;
+  logic signed [38:0] aligned_re_3;
+  logic signed [38:0] aligned_im_3;
+  logic [2:0] kind_3;
+  logic half_3;
+  logic first_3;
+  logic last_3;
+  logic pivot_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_3 <= QR_OP_NONE;
+    end else begin
+      kind_3 <= kind_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    updated_re_3 <= saturate16(20'(value_re_2) - 20'(product_re_2 >>> 16));
+    updated_im_3 <= saturate16(20'(value_im_2) - 20'(product_im_2 >>> 16));
+    term_re_3 <= product_re_2 >>> shift_2;
+    term_im_3 <= product_im_2 >>> shift_2;
+    aligned_re_3 <= 39'(sum_re[half_2]) >>> align_2;
+    aligned_im_3 <= 39'(sum_im[half_2]) >>> align_2;
+    half_3 <= half_2;
+    first_3 <= first_2;
+    last_3 <= last_2;
+    pivot_3 <= pivot_2;
+  end
+
+  // Stage 4: pivot capture, dot partial products, running sums
+  logic signed [15:0] other_re;
+  logic signed [15:0] other_im;
+  logic signed [23:0] p_re_re_high_4, p_im_im_high_4, p_re_im_high_4, p_im_re_high_4;
+  logic signed [24:0] p_re_re_low_4, p_im_im_low_4, p_re_im_low_4, p_im_re_low_4;
+  logic signed [7:0] updated_re_high;
+  logic signed [7:0] updated_im_high;
+  logic signed [8:0] updated_re_low;
+  logic signed [8:0] updated_im_low;
+  logic [2:0] kind_4;
+  logic half_4;
+  logic signed [15:0] delay_re_4;
+  logic signed [15:0] delay_im_4;
+
+  assign other_re = pivot_3 ? updated_re_3 : next_re[half_3];
+  assign other_im = pivot_3 ? updated_im_3 : next_im[half_3];
+  assign updated_re_high = updated_re_3[15:8];
+  assign updated_im_high = updated_im_3[15:8];
+  assign updated_re_low = {1'b0, updated_re_3[7:0]};
+  assign updated_im_low = {1'b0, updated_im_3[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_4 <= QR_OP_NONE;
+    end else begin
+      kind_4 <= kind_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p_re_re_high_4 <= other_re * updated_re_high;
+    p_im_im_high_4 <= other_im * updated_im_high;
+    p_re_im_high_4 <= other_re * updated_im_high;
+    p_im_re_high_4 <= other_im * updated_re_high;
+    p_re_re_low_4 <= other_re * updated_re_low;
+    p_im_im_low_4 <= other_im * updated_im_low;
+    p_re_im_low_4 <= other_re * updated_im_low;
+    p_im_re_low_4 <= other_im * updated_re_low;
+    half_4 <= half_3;
+    delay_re_4 <= updated_re_3;
+    delay_im_4 <= updated_im_3;
+    if (kind_3 == QR_OP_WINDOW && pivot_3) begin
+      next_re[half_3] <= updated_re_3;
+      next_im[half_3] <= updated_im_3;
+    end
+    case (kind_3)
+      QR_OP_OWN, QR_OP_EARLIER: begin
+        if (first_3) begin
+          sum_re[half_3] <= 38'(term_re_3);
+          sum_im[half_3] <= 38'(term_im_3);
+        end else begin
+          sum_re[half_3] <= sum_re[half_3] + 38'(term_re_3);
+          sum_im[half_3] <= sum_im[half_3] + 38'(term_im_3);
+        end
+        if (last_3) begin
+          total_re[half_3] <= 39'(term_re_3);
+          total_im[half_3] <= 39'(term_im_3);
+        end
+      end
+      QR_OP_LAST: begin
+        total_re[half_3] <= aligned_re_3 + 39'(term_re_3);
+        total_im[half_3] <= aligned_im_3 + 39'(term_im_3);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Stage 5: dot product and norm summed, write data delayed
+  logic signed [32:0] dot_re_5;
+  logic signed [32:0] dot_im_5;
+  logic [2:0] kind_5;
+  logic half_5;
+  logic signed [15:0] delay_re_5;
+  logic signed [15:0] delay_im_5;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_5 <= QR_OP_NONE;
+    end else begin
+      kind_5 <= kind_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dot_re_5 <= ((33'(p_re_re_high_4) + 33'(p_im_im_high_4)) <<< 8)
+              + 33'(p_re_re_low_4) + 33'(p_im_im_low_4);
+    dot_im_5 <= ((33'(p_re_im_high_4) - 33'(p_im_re_high_4)) <<< 8)
+              + 33'(p_re_im_low_4) - 33'(p_im_re_low_4);
+    half_5 <= half_4;
+    delay_re_5 <= delay_re_4;
+    delay_im_5 <= delay_im_4;
+  end
+
+  // Stage 6: lane outputs
+  logic [2:0] kind_6;
+  logic half_6;
+  logic signed [15:0] delay_re_6;
+  logic signed [15:0] delay_im_6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_6 <= QR_OP_NONE;
+    end else begin
+      kind_6 <= kind_5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dot_re <= dot_re_5;
+    dot_im <= dot_im_5;
+    half_6 <= half_5;
+    delay_re_6 <= delay_re_5;
+    delay_im_6 <= delay_im_5;
+  end
+
+  // Write word at t + 11 and t + 12
+  always_ff @(posedge clk) begin
+    case (kind_6)
+      QR_OP_WINDOW: write_element <= {delay_im_6, delay_re_6};
+      QR_OP_WRITE:  write_element <= {weight_im[half_6], weight_re[half_6]};
+      default:      write_element <= '0;
+    endcase
+  end
+
+  // Bit length of the totals for the normalization
+  function automatic logic [5:0] bits(input logic signed [38:0] value);
+    logic [38:0] magnitude;
+    magnitude = value[38] ? ~value : value;
+    bits = '0;
+    for (int b = 0; b < 39; b++) begin
+      if (magnitude[b]) begin
+        bits = 6'(b + 1);
+      end
+    end
+  endfunction
+
+  logic [5:0] length_h0;
+  logic [5:0] length_h1;
+
+  assign length_h0 = (bits(total_re[0]) > bits(total_im[0])) ? bits(total_re[0]) : bits(total_im[0]);
+  assign length_h1 = (bits(total_re[1]) > bits(total_im[1])) ? bits(total_re[1]) : bits(total_im[1]);
+
+  always_ff @(posedge clk) begin
+    length <= (length_h0 > length_h1) ? length_h0 : length_h1;
+  end
+
+  // Pivot and normalization events
+  logic pivot_load_0;
+  logic [2:0] pivot_shift_0;
+  logic norm_load_0;
+  logic signed [5:0] norm_shift_0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_load_0 <= 1'b0;
+      norm_load_0 <= 1'b0;
+    end else begin
+      pivot_load_0 <= pivot_load;
+      norm_load_0 <= norm_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pivot_shift_0 <= pivot_shift;
+    norm_shift_0 <= norm_shift;
+  end
+
+  function automatic logic signed [15:0] normalize(input logic signed [38:0] value,
+                                                   input logic signed [5:0] shift);
+    logic signed [38:0] shifted;
+    if (shift >= 0) begin
+      shifted = value >>> shift;
+    end else begin
+      shifted = value <<< (-shift);
+    end
+    return shifted[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (pivot_load_0) begin
+      for (int h = 0; h < 2; h++) begin
+        pivot_re[h] <= next_re[h] <<< pivot_shift_0;
+        pivot_im[h] <= next_im[h] <<< pivot_shift_0;
+      end
+    end
+    if (norm_load_0) begin
+      for (int h = 0; h < 2; h++) begin
+        weight_re[h] <= normalize(total_re[h], norm_shift_0);
+        weight_im[h] <= normalize(total_im[h], norm_shift_0);
+      end
+    end
+  end
+
+endmodule

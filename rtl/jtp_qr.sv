@@ -1,0 +1,851 @@
+// QR array and triangular solve
+
+module jtp_qr
+  import jtp_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         slot_start,
+
+  // Jobs from the sequencer
+  input  logic                         job_valid,
+  output logic                         job_accept,
+  input  logic [1:0]                   job_buffer,
+  input  logic [4:0]                   job_tg,
+  input  logic [7:0]                   job_active,
+
+  // Solved tone groups
+  output logic                         done_valid,
+  output logic [1:0]                   done_buffer,
+  output logic [4:0]                   done_tg,
+  output logic [7:0]                   done_singular,
+
+  // Compute port
+  output logic                         cp_req,
+  input  logic                         cp_grant,
+  output logic [1:0]                   cp_buffer,
+  output logic [ADDR_WIDTH-1:0]        cp_addr,
+  output logic                         cp_write,
+  input  logic                         cp_rvalid,
+  input  logic [WORD_WIDTH-1:0]        cp_rdata,
+  output logic [WORD_WIDTH-1:0]        cp_wdata,
+
+  // Reciprocal square root client
+  output logic                         rsqrt_req,
+  output logic [RSQRT_IN_WIDTH-1:0]    rsqrt_operand,
+  input  logic                         rsqrt_valid,
+  input  logic                         rsqrt_scaler,
+  input  logic [RSQRT_MANT_WIDTH-1:0]  rsqrt_mant,
+  input  logic [RSQRT_SHIFT_WIDTH-1:0] rsqrt_shift,
+
+  output logic                         busy
+);
+
+  // Only 8 lanes are built. Any other value names a module that does not exist.
+  if (LANES != 8) begin : g_lanes_unsupported
+    jtp_qr_lanes_unsupported u_stop ();
+  end
+
+  // Window program and coefficient banks
+  logic run;
+  logic starting;
+  logic [2:0] window;
+  logic [4:0] offset;
+  logic run_bank;
+  logic [1:0] run_buffer;
+  logic [4:0] run_tg;
+  logic [7:0] run_active;
+  logic next_bank;
+  logic [1:0] pend_buffer;
+  logic [4:0] pend_tg;
+  logic [7:0] pend_active;
+  logic [1:0] bank_busy;
+  logic [1:0] bank_ready;
+  logic [1:0] bank_buffer [2];
+  logic [4:0] bank_tg [2];
+  logic [7:0] bank_active [2];
+
+  logic signed [18:0] bank_coeff_re [2][8][8];
+  logic signed [18:0] bank_coeff_im [2][8][8];
+  logic [17:0] bank_square [2][8];
+  logic [4:0] bank_pivot_shift [2][8];
+  logic [2:0] bank_lane_shift [2][8];
+  logic [7:0] bank_regular [2];
+
+  logic program_end;
+  logic can_accept;
+  logic job_take;
+
+  assign program_end = run && window == 3'd7 && offset == 5'd29;
+  assign can_accept = !starting && (!run || (window == 3'd7 && offset == 5'd28)) && !bank_busy[next_bank];
+  assign job_accept = slot_start && can_accept && rst_n;
+  assign job_take = job_accept && job_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      starting <= 1'b0;
+      window <= '0;
+      offset <= '0;
+      run_bank <= 1'b0;
+      next_bank <= 1'b0;
+      bank_busy <= '0;
+      bank_ready <= '0;
+    end else begin
+      starting <= job_take;
+      if (job_take) begin
+        next_bank <= !next_bank;
+        bank_busy[next_bank] <= 1'b1;
+      end
+      if (starting) begin
+        run <= 1'b1;
+        window <= '0;
+        offset <= '0;
+        run_bank <= !next_bank;
+      end else if (program_end) begin
+        run <= 1'b0;
+      end else if (run) begin
+        if (offset == 5'd29) begin
+          offset <= '0;
+          window <= window + 3'd1;
+        end else begin
+          offset <= offset + 5'd1;
+        end
+      end
+      if (program_end) begin
+        bank_ready[run_bank] <= 1'b1;
+      end
+      if (solve_start) begin
+        bank_ready[solve_bank] <= 1'b0;
+      end
+      if (solve_done) begin
+        bank_busy[solve_bank] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      pend_buffer <= job_buffer;
+      pend_tg <= job_tg;
+      pend_active <= job_active;
+    end
+    if (starting) begin
+      run_buffer <= pend_buffer;
+      run_tg <= pend_tg;
+      run_active <= pend_active;
+    end
+    if (program_end) begin
+      bank_buffer[run_bank] <= run_buffer;
+      bank_tg[run_bank] <= run_tg;
+      bank_active[run_bank] <= run_active;
+    end
+  end
+
+  // Window slot in the next cycle
+  logic [2:0] window_next;
+  logic [4:0] offset_next;
+  logic window_slot;
+  logic [2:0] window_column;
+
+  always_comb begin
+    window_next = window;
+    offset_next = offset + 5'd1;
+    if (offset == 5'd29) begin
+      window_next = window + 3'd1;
+      offset_next = '0;
+    end
+    window_slot = 1'b0;
+    window_column = '0;
+    if (starting) begin
+      window_next = '0;
+      offset_next = '0;
+      window_slot = 1'b1;
+    end else if (run && !program_end && !offset_next[0]
+                 && {1'b0, offset_next[4:1]} < 5'd8 - {2'b0, window_next}) begin
+      window_slot = 1'b1;
+    end
+    window_column = window_next + offset_next[3:1];
+  end
+
+  // Solve issue
+  localparam logic [2:0] STEP_OWN = 3'd0;
+  localparam logic [2:0] STEP_EARLIER = 3'd1;
+  localparam logic [2:0] STEP_WRITE = 3'd2;
+  localparam logic [2:0] STEP_LAST = 3'd3;
+  localparam logic [2:0] STEP_FINAL = 3'd4;
+
+  logic solve_run;
+  logic solve_bank;
+  logic solve_start;
+  logic solve_done;
+  logic [1:0] solve_buffer;
+  logic [4:0] solve_tg;
+  logic [7:0] solve_active;
+  logic [2:0] solve_column;
+  logic [2:0] solve_step;
+  logic [2:0] solve_earlier;
+  logic [3:0] term_age;
+  logic [3:0] write_age;
+  logic [3:0] done_count;
+  logic solve_finished;
+  logic solve_ready;
+  logic solve_issue;
+
+  assign solve_start = !solve_run && bank_ready[solve_bank];
+
+  always_comb begin
+    case (solve_step)
+      STEP_OWN:     solve_ready = 1'b1;
+      STEP_EARLIER: solve_ready = write_age >= 4'd13;
+      STEP_WRITE:   solve_ready = term_age >= 4'd5;
+      STEP_LAST:    solve_ready = term_age >= 4'd11;
+      default:      solve_ready = term_age >= 4'd5;
+    endcase
+  end
+
+  // Decide one cycle ahead of the slot start
+  assign solve_issue = solve_run && !solve_finished && !slot_start && !window_slot && solve_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      solve_run <= 1'b0;
+      solve_bank <= 1'b0;
+      solve_finished <= 1'b0;
+      solve_column <= 3'd7;
+      solve_step <= STEP_OWN;
+      solve_earlier <= 3'd7;
+      term_age <= 4'd15;
+      write_age <= 4'd15;
+      done_count <= '0;
+    end else begin
+      if (solve_start) begin
+        solve_run <= 1'b1;
+        solve_finished <= 1'b0;
+        solve_column <= 3'd7;
+        solve_step <= STEP_OWN;
+        term_age <= 4'd15;
+        write_age <= 4'd15;
+      end else begin
+        if (term_age != 4'd15) term_age <= term_age + 4'd1;
+        if (write_age != 4'd15) write_age <= write_age + 4'd1;
+      end
+      if (solve_issue) begin
+        case (solve_step)
+          STEP_OWN: begin
+            if (solve_column == 3'd7) begin
+              solve_column <= 3'd6;
+              term_age <= '0;
+            end else if (solve_column <= 3'd5) begin
+              solve_step <= STEP_EARLIER;
+              solve_earlier <= 3'd7;
+            end else begin
+              solve_step <= STEP_WRITE;
+            end
+          end
+          STEP_EARLIER: begin
+            if (solve_earlier == solve_column + 3'd2) begin
+              solve_step <= STEP_WRITE;
+            end
+            solve_earlier <= solve_earlier - 3'd1;
+          end
+          STEP_WRITE: begin
+            solve_step <= STEP_LAST;
+            write_age <= '0;
+          end
+          STEP_LAST: begin
+            term_age <= '0;
+            if (solve_column == 3'd0) begin
+              solve_step <= STEP_FINAL;
+            end else begin
+              solve_column <= solve_column - 3'd1;
+              solve_step <= STEP_OWN;
+            end
+          end
+          default: begin
+            solve_finished <= 1'b1;
+            done_count <= 4'd13;
+          end
+        endcase
+      end
+      if (done_count != '0) begin
+        done_count <= done_count - 4'd1;
+      end
+      if (solve_done) begin
+        solve_run <= 1'b0;
+        solve_bank <= !solve_bank;
+      end
+    end
+  end
+
+  assign solve_done = solve_run && solve_finished && done_count == 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (solve_start) begin
+      solve_buffer <= bank_buffer[solve_bank];
+      solve_tg <= bank_tg[solve_bank];
+      solve_active <= bank_active[solve_bank];
+    end
+  end
+
+  // Done report
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= solve_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (solve_done) begin
+      done_buffer <= solve_buffer;
+      done_tg <= solve_tg;
+      done_singular <= solve_active & ~bank_regular[solve_bank];
+    end
+  end
+
+  assign busy = run || starting || solve_run || (bank_busy != '0);
+
+  // Slot request and operation record, registered into the slot start
+  logic issue_valid;
+  logic [2:0] issue_kind;
+  logic [2:0] issue_column;
+  logic [2:0] issue_solve_column;
+  logic issue_first;
+  logic issue_last;
+  logic issue_pivot;
+  logic issue_zero;
+  logic issue_mask;
+  logic issue_request;
+  logic issue_write;
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_kind = QR_OP_NONE;
+    issue_column = '0;
+    issue_solve_column = solve_column;
+    issue_first = 1'b0;
+    issue_last = 1'b0;
+    issue_pivot = 1'b0;
+    issue_zero = 1'b0;
+    issue_mask = 1'b0;
+    issue_request = 1'b0;
+    issue_write = 1'b0;
+    if (window_slot) begin
+      issue_valid = 1'b1;
+      issue_kind = QR_OP_WINDOW;
+      issue_column = window_column;
+      issue_pivot = offset_next[3:1] == 3'd0;
+      issue_zero = window_next == 3'd0;
+      issue_mask = window_next == 3'd0 && !(starting ? pend_active[window_column] : run_active[window_column]);
+      issue_request = 1'b1;
+      issue_write = 1'b1;
+    end else if (solve_issue) begin
+      issue_valid = 1'b1;
+      case (solve_step)
+        STEP_OWN: begin
+          issue_kind = QR_OP_OWN;
+          issue_column = solve_column;
+          issue_first = 1'b1;
+          issue_last = solve_column == 3'd7;
+          issue_request = 1'b1;
+        end
+        STEP_EARLIER: begin
+          issue_kind = QR_OP_EARLIER;
+          issue_column = solve_earlier;
+          issue_request = 1'b1;
+        end
+        STEP_WRITE: begin
+          issue_kind = QR_OP_WRITE;
+          issue_column = solve_column + 3'd1;
+          issue_request = 1'b1;
+          issue_write = 1'b1;
+        end
+        STEP_LAST: begin
+          issue_kind = QR_OP_LAST;
+          issue_column = solve_column + 3'd1;
+          issue_last = 1'b1;
+        end
+        default: begin
+          issue_kind = QR_OP_WRITE;
+          issue_column = 3'd0;
+          issue_request = 1'b1;
+          issue_write = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  logic [3:0] rec_valid;
+  logic [2:0] rec_kind [4];
+  logic [2:0] rec_column [4];
+  logic [2:0] rec_solve_column [4];
+  logic [3:0] rec_first;
+  logic [3:0] rec_last;
+  logic [3:0] rec_pivot;
+  logic [3:0] rec_zero;
+  logic [3:0] rec_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid <= '0;
+      cp_req <= 1'b0;
+    end else begin
+      rec_valid <= {rec_valid[2:0], issue_valid};
+      cp_req <= issue_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec_kind[0] <= issue_kind;
+    rec_column[0] <= issue_column;
+    rec_solve_column[0] <= issue_solve_column;
+    rec_first[0] <= issue_first;
+    rec_last[0] <= issue_last;
+    rec_pivot[0] <= issue_pivot;
+    rec_zero[0] <= issue_zero;
+    rec_mask[0] <= issue_mask;
+    for (int s = 1; s < 4; s++) begin
+      rec_kind[s] <= rec_kind[s-1];
+      rec_column[s] <= rec_column[s-1];
+      rec_solve_column[s] <= rec_solve_column[s-1];
+      rec_first[s] <= rec_first[s-1];
+      rec_last[s] <= rec_last[s-1];
+      rec_pivot[s] <= rec_pivot[s-1];
+      rec_zero[s] <= rec_zero[s-1];
+      rec_mask[s] <= rec_mask[s-1];
+    end
+    cp_write <= issue_write;
+    if (window_slot) begin
+      cp_buffer <= starting ? pend_buffer : run_buffer;
+      cp_addr <= {starting ? pend_tg : run_tg, window_column};
+    end else begin
+      cp_buffer <= solve_buffer;
+      cp_addr <= {solve_tg, issue_column};
+    end
+  end
+
+  // Lanes and reduction
+  logic signed [32:0] lane_dot_re [LANES];
+  logic signed [32:0] lane_dot_im [LANES];
+  logic [5:0] lane_length [LANES];
+  logic signed [36:0] tree_re;
+  logic signed [36:0] tree_im;
+  logic [5:0] tree_length;
+
+  logic [2:0] lane_kind;
+  logic lane_half;
+  logic lane_first;
+  logic lane_last;
+  logic lane_pivot;
+  logic lane_zero;
+  logic lane_mask;
+  logic signed [18:0] lane_coeff_re;
+  logic signed [18:0] lane_coeff_im;
+  logic [5:0] lane_shift;
+  logic [5:0] lane_align;
+  logic pivot_load;
+  logic [2:0] pivot_shift;
+  logic norm_load;
+  logic signed [5:0] norm_shift;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    jtp_cmac_lane u_lane (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .op_kind       (lane_kind),
+      .op_half       (lane_half),
+      .op_first      (lane_first),
+      .op_last       (lane_last),
+      .op_pivot      (lane_pivot),
+      .op_zero       (lane_zero),
+      .op_mask       (lane_mask),
+      .op_coeff_re   (lane_coeff_re),
+      .op_coeff_im   (lane_coeff_im),
+      .op_shift      (lane_shift),
+      .op_align      (lane_align),
+      .read_element  (cp_rdata[32*l +: 32]),
+      .pivot_load    (pivot_load),
+      .pivot_shift   (pivot_shift),
+      .norm_load     (norm_load),
+      .norm_shift    (norm_shift),
+      .write_element (cp_wdata[32*l +: 32]),
+      .dot_re        (lane_dot_re[l]),
+      .dot_im        (lane_dot_im[l]),
+      .length        (lane_length[l])
+    );
+  end
+
+  jtp_dot_tree #(.LANES(LANES)) u_tree (
+    .clk         (clk),
+    .lane_re     (lane_dot_re),
+    .lane_im     (lane_dot_im),
+    .lane_length (lane_length),
+    .sum_re      (tree_re),
+    .sum_im      (tree_im),
+    .length      (tree_length)
+  );
+
+  // Pivot norm to the reciprocal square root
+  logic window_regular;
+  logic signed [36:0] window_dot_re [7];
+  logic signed [36:0] window_dot_im [7];
+
+  assign rsqrt_req = run && offset == 5'd15;
+  assign rsqrt_operand = RSQRT_IN_WIDTH'(tree_re[35:0]);
+
+  always_ff @(posedge clk) begin
+    if (run && offset == 5'd15) begin
+      window_regular <= tree_re >= 37'sd262144;
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (run && offset == 5'(17 + 2 * i)) begin
+        window_dot_re[i] <= tree_re;
+        window_dot_im[i] <= tree_im;
+      end
+    end
+  end
+
+  // Root of the pivot, its square and the lane shift
+  logic [17:0] root_mant;
+  logic [4:0] root_shift;
+  logic root_regular;
+  logic [35:0] square_high;
+  logic [35:0] square_low;
+  logic [35:0] square_sum;
+  logic [2:0] lane_shift_new;
+
+  always_ff @(posedge clk) begin
+    if (run && offset == 5'd27) begin
+      root_mant <= rsqrt_mant;
+      root_shift <= rsqrt_shift;
+      root_regular <= window_regular;
+      square_high <= 36'(rsqrt_mant) * 36'(rsqrt_mant[17:9]);
+      square_low <= 36'(rsqrt_mant) * 36'(rsqrt_mant[8:0]);
+    end
+  end
+
+  assign square_sum = {square_high[26:0], 9'd0} + square_low;
+  assign lane_shift_new = (root_regular && root_shift < 5'd14) ? 3'(5'd14 - root_shift) : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (run && offset == 5'd28) begin
+      bank_square[run_bank][window] <= root_regular ? square_sum[34:17] : 18'd0;
+      bank_pivot_shift[run_bank][window] <= root_shift;
+      bank_lane_shift[run_bank][window] <= lane_shift_new;
+      bank_regular[run_bank][window] <= root_regular;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_load <= 1'b0;
+    end else begin
+      pivot_load <= run && offset == 5'd28;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pivot_shift <= lane_shift_new;
+  end
+
+  // Coefficient pipeline, one entry every other cycle from T + 27
+  logic coeff_active;
+  logic [2:0] coeff_left;
+  logic [2:0] coeff_index;
+  logic coeff_phase;
+  logic coeff_enter;
+  logic [5:1] coeff_valid;
+  logic [2:0] coeff_row [6];
+  logic [2:0] coeff_col [6];
+  logic [2:0] coeff_entry_row;
+
+  assign coeff_enter = (run && offset == 5'd27 && window != 3'd7)
+                    || (coeff_active && coeff_phase && coeff_left != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coeff_active <= 1'b0;
+      coeff_left <= '0;
+      coeff_index <= '0;
+      coeff_phase <= 1'b0;
+      coeff_valid <= '0;
+    end else begin
+      coeff_valid <= {coeff_valid[4:1], coeff_enter};
+      if (run && offset == 5'd27 && window != 3'd7) begin
+        coeff_active <= 1'b1;
+        coeff_left <= 3'd6 - window;
+        coeff_index <= 3'd1;
+        coeff_phase <= 1'b0;
+      end else if (coeff_active) begin
+        coeff_phase <= !coeff_phase;
+        if (coeff_phase) begin
+          if (coeff_left == '0) begin
+            coeff_active <= 1'b0;
+          end else begin
+            coeff_left <= coeff_left - 3'd1;
+            coeff_index <= coeff_index + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  logic [2:0] entry_index;
+  logic [4:0] entry_shift;
+  logic [17:0] entry_mant;
+
+  assign entry_index = (run && offset == 5'd27) ? 3'd0 : coeff_index;
+  assign entry_shift = (run && offset == 5'd27) ? rsqrt_shift : root_shift;
+  assign coeff_entry_row = (run && offset == 5'd27) ? window : coeff_row[0];
+
+  function automatic logic signed [25:0] saturate26(input logic signed [36:0] value);
+    if (value > 37'sd33554431) begin
+      return 26'sd33554431;
+    end else if (value < -37'sd33554431) begin
+      return -26'sd33554431;
+    end
+    return value[25:0];
+  endfunction
+
+  function automatic logic signed [18:0] saturate19(input logic signed [40:0] value);
+    if (value > 41'sd262143) begin
+      return 19'sd262143;
+    end else if (value < -41'sd262143) begin
+      return -19'sd262143;
+    end
+    return value[18:0];
+  endfunction
+
+  logic signed [25:0] scaled_re_1, scaled_im_1;
+  logic signed [35:0] partial_re_high_2, partial_re_low_2, partial_im_high_2, partial_im_low_2;
+  logic signed [22:0] quotient_re_3, quotient_im_3;
+  logic signed [32:0] partial_re_high_4, partial_re_low_4, partial_im_high_4, partial_im_low_4;
+  logic signed [41:0] product_re_5, product_im_5;
+  logic signed [18:0] coeff_new_re;
+  logic signed [18:0] coeff_new_im;
+  logic signed [43:0] quotient_re_sum, quotient_im_sum;
+  logic signed [9:0] mant_high;
+  logic signed [9:0] mant_low;
+
+  assign mant_high = {1'b0, root_mant[17:9]};
+  assign mant_low = {1'b0, root_mant[8:0]};
+
+  always_ff @(posedge clk) begin
+    // Stage 1: dot part scaled by the pivot exponent
+    scaled_re_1 <= saturate26(window_dot_re[entry_index] >>> (entry_shift - 5'd8));
+    scaled_im_1 <= saturate26(window_dot_im[entry_index] >>> (entry_shift - 5'd8));
+    coeff_row[0] <= coeff_entry_row;
+    coeff_col[0] <= coeff_entry_row + entry_index + 3'd1;
+
+    // Stage 2: times the mantissa, split at bit 9
+    partial_re_high_2 <= scaled_re_1 * mant_high;
+    partial_re_low_2 <= scaled_re_1 * mant_low;
+    partial_im_high_2 <= scaled_im_1 * mant_high;
+    partial_im_low_2 <= scaled_im_1 * mant_low;
+
+    // Stage 3: first quotient
+    quotient_re_3 <= 23'(quotient_re_sum >>> 20);
+    quotient_im_3 <= 23'(quotient_im_sum >>> 20);
+
+    // Stage 4: times the mantissa again
+    partial_re_high_4 <= quotient_re_3 * mant_high;
+    partial_re_low_4 <= quotient_re_3 * mant_low;
+    partial_im_high_4 <= quotient_im_3 * mant_high;
+    partial_im_low_4 <= quotient_im_3 * mant_low;
+
+    // Stage 5: coefficient before its shift
+    product_re_5 <= (42'(partial_re_high_4) <<< 9) + 42'(partial_re_low_4);
+    product_im_5 <= (42'(partial_im_high_4) <<< 9) + 42'(partial_im_low_4);
+
+    for (int s = 1; s < 5; s++) begin
+      coeff_row[s] <= coeff_row[s-1];
+      coeff_col[s] <= coeff_col[s-1];
+    end
+  end
+
+  assign quotient_re_sum = (44'(partial_re_high_2) <<< 9) + 44'(partial_re_low_2);
+  assign quotient_im_sum = (44'(partial_im_high_2) <<< 9) + 44'(partial_im_low_2);
+
+  // Shift and saturate, zero for an irregular pivot
+  logic [4:0] coeff_extra;
+
+  assign coeff_extra = (root_shift > 5'd14) ? root_shift - 5'd14 : 5'd0;
+  assign coeff_new_re = root_regular ? saturate19(41'(product_re_5 >>> (5'd20 + coeff_extra))) : 19'sd0;
+  assign coeff_new_im = root_regular ? saturate19(41'(product_im_5 >>> (5'd20 + coeff_extra))) : 19'sd0;
+
+  always_ff @(posedge clk) begin
+    if (coeff_valid[5]) begin
+      bank_coeff_re[run_bank][coeff_row[4]][coeff_col[4]] <= coeff_new_re;
+      bank_coeff_im[run_bank][coeff_row[4]][coeff_col[4]] <= coeff_new_im;
+    end
+  end
+
+  // Solve scalars: column exponent, term shift and factor
+  logic signed [7:0] exponent [8];
+  logic [7:0] nonzero;
+  logic signed [8:0] column_base;
+  logic signed [8:0] own_exponent;
+  logic signed [8:0] earlier_max;
+  logic earlier_any;
+  logic [2:0] k_0;
+  logic [2:0] j_0;
+  logic [2:0] z_0;
+
+  assign k_0 = rec_solve_column[0];
+  assign j_0 = rec_column[0];
+  assign z_0 = bank_lane_shift[solve_bank][k_0];
+  assign own_exponent = -9'sd17 - 9'(signed'({1'b0, bank_pivot_shift[solve_bank][k_0], 1'b0}));
+
+  always_comb begin
+    earlier_any = 1'b0;
+    earlier_max = -9'sd256;
+    for (int j = 0; j < 8; j++) begin
+      if (j >= int'(k_0) + 2 && nonzero[j]) begin
+        if (!earlier_any || 9'(exponent[j]) > earlier_max) begin
+          earlier_max = 9'(exponent[j]);
+        end
+        earlier_any = 1'b1;
+      end
+    end
+  end
+
+  logic [2:0] j_1;
+  logic [2:0] z_1;
+  logic signed [8:0] own_exponent_1;
+  logic signed [18:0] factor_re_1;
+  logic signed [18:0] factor_im_1;
+  logic signed [8:0] own_base;
+
+  always_comb begin
+    own_base = own_exponent;
+    if (earlier_any && earlier_max + 9'(signed'({1'b0, z_0})) - 9'sd16 > own_exponent) begin
+      own_base = earlier_max + 9'(signed'({1'b0, z_0})) - 9'sd16;
+    end
+  end
+
+  // The exponent of the last weight is read one cycle after the issue, when it is known
+  always_ff @(posedge clk) begin
+    if (rec_valid[0] && rec_kind[0] == QR_OP_OWN) begin
+      column_base <= own_base;
+    end
+    j_1 <= j_0;
+    z_1 <= z_0;
+    own_exponent_1 <= own_exponent;
+    if (rec_kind[0] == QR_OP_OWN) begin
+      factor_re_1 <= 19'(signed'({1'b0, bank_square[solve_bank][k_0]}));
+      factor_im_1 <= '0;
+    end else begin
+      factor_re_1 <= -bank_coeff_re[solve_bank][k_0][j_0];
+      factor_im_1 <= bank_coeff_im[solve_bank][k_0][j_0];
+    end
+  end
+
+  logic signed [8:0] term_exponent_1;
+  logic term_nonzero_1;
+
+  assign term_exponent_1 = (rec_kind[1] == QR_OP_OWN) ? own_exponent_1
+                         : 9'(exponent[j_1]) + 9'(signed'({1'b0, z_1})) - 9'sd16;
+  assign term_nonzero_1 = (rec_kind[1] == QR_OP_OWN) || nonzero[j_1];
+
+  function automatic logic [5:0] limit63(input logic signed [9:0] value);
+    if (value > 10'sd63) begin
+      return 6'd63;
+    end else if (value < 10'sd0) begin
+      return 6'd0;
+    end
+    return value[5:0];
+  endfunction
+
+  logic signed [8:0] last_final;
+  logic [5:0] term_shift_2;
+  logic [5:0] term_align_2;
+  logic signed [18:0] factor_re_2;
+  logic signed [18:0] factor_im_2;
+  logic signed [8:0] norm_base;
+  logic [2:0] norm_column;
+
+  assign last_final = (term_nonzero_1 && term_exponent_1 > column_base) ? term_exponent_1 : column_base;
+
+  always_ff @(posedge clk) begin
+    factor_re_2 <= factor_re_1;
+    factor_im_2 <= factor_im_1;
+    term_align_2 <= '0;
+    if (!term_nonzero_1) begin
+      term_shift_2 <= 6'd63;
+    end else if (rec_kind[1] == QR_OP_LAST) begin
+      term_shift_2 <= limit63(10'(last_final) - 10'(term_exponent_1));
+    end else begin
+      term_shift_2 <= limit63(10'(column_base) - 10'(term_exponent_1));
+    end
+    if (rec_kind[1] == QR_OP_LAST) begin
+      term_align_2 <= limit63(10'(last_final) - 10'(column_base));
+    end
+    if (rec_valid[1] && rec_last[1]) begin
+      norm_base <= (rec_kind[1] == QR_OP_LAST) ? last_final : column_base;
+      norm_column <= rec_solve_column[1];
+    end
+  end
+
+  // Lane operation register, half 0 from the record at t + 2, half 1 at t + 3
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_kind <= QR_OP_NONE;
+    end else if (rec_valid[2]) begin
+      lane_kind <= rec_kind[2];
+    end else if (rec_valid[3]) begin
+      lane_kind <= rec_kind[3];
+    end else begin
+      lane_kind <= QR_OP_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_half <= !rec_valid[2];
+    lane_first <= rec_valid[2] ? rec_first[2] : rec_first[3];
+    lane_last <= rec_valid[2] ? rec_last[2] : rec_last[3];
+    lane_pivot <= rec_valid[2] ? rec_pivot[2] : rec_pivot[3];
+    lane_zero <= rec_valid[2] ? rec_zero[2] : rec_zero[3];
+    lane_mask <= rec_valid[2] ? rec_mask[2] : rec_mask[3];
+    if (rec_valid[2]) begin
+      if (rec_kind[2] == QR_OP_WINDOW) begin
+        lane_coeff_re <= rec_zero[2] ? 19'sd0 : coeff_new_re;
+        lane_coeff_im <= rec_zero[2] ? 19'sd0 : coeff_new_im;
+        lane_shift <= '0;
+        lane_align <= '0;
+      end else begin
+        lane_coeff_re <= factor_re_2;
+        lane_coeff_im <= factor_im_2;
+        lane_shift <= term_shift_2;
+        lane_align <= term_align_2;
+      end
+    end
+  end
+
+  // Normalization 12 cycles after the last term of a column
+  logic [12:1] last_age;
+  logic [5:0] norm_length;
+  logic signed [8:0] norm_exponent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_age <= '0;
+      norm_load <= 1'b0;
+    end else begin
+      last_age <= {last_age[11:1], rec_valid[0] && rec_last[0]};
+      norm_load <= last_age[12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_age[12]) begin
+      norm_shift <= 6'(signed'({1'b0, tree_length}) - 7'sd15);
+      exponent[norm_column] <= 8'(norm_base + 9'(signed'({1'b0, tree_length})) - 9'sd15);
+      nonzero[norm_column] <= tree_length != '0;
+    end
+  end
+
+endmodule
