@@ -1,0 +1,99 @@
+# Jasper-JTP build
+
+SHELL := /bin/bash
+NUM_THREADS ?= 8
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+TOP := jtp_top
+BUILD := build
+export NUM_THREADS
+
+STACK_DIR := $(BUILD)/stack
+SYNTH_DIR := $(BUILD)/synth
+EQCHECK_DIR := $(BUILD)/eqcheck
+FUNC_SDC := constraints/jtp_func.sdc
+SHIFT_SDC := constraints/jtp_shift.sdc
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+include tools/tools.mk
+
+.PHONY: all stack synth eqcheck check-slvt test signoff-design early clean-synth
+
+all: synth
+
+# Write the hash of a list of files and words into a stamp, but only when it changes. Each
+# stage depends on its stamp, so it is redone when its inputs' content changes, not their dates.
+define stamp
+$(shell mkdir -p $(dir $(1)); \
+  sum=$$( (sha256sum $(2); echo '$(3)') | sha256sum | cut -c1-64); \
+  [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] || echo "$$sum" > $(1))$(1)
+endef
+
+# Reduced M1-M7 stack
+STACK_INPUTS := scripts/make_stack.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/KLayout/asap7.lyp
+STACK_STAMP := $(call stamp,$(STACK_DIR)/inputs.sha,$(STACK_INPUTS),$(abspath $(STACK_DIR)))
+
+stack: $(STACK_DIR)/asap7_tech_m7.lef
+
+$(STACK_DIR)/asap7_tech_m7.lef: $(STACK_STAMP)
+	$(PYTHON) scripts/make_stack.py --out $(STACK_DIR)
+
+# Synthesis of the top against SS with the functional constraints. Clock gate test pins
+# that synthesis ties low are moved to scan_en afterwards.
+SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+  scripts/connect_test_enable.py $(STACK_INPUTS)
+SYNTH_STAMP := $(call stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(PLATFORM))
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP) $(STACK_DIR)/asap7_tech_m7.lef
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN)
+	$(PYTHON) scripts/connect_test_enable.py $(SYNTH_DIR)/$(TOP).mapped.v $@.new
+	mv $@.new $@
+	$(PYTHON) scripts/check_slvt.py $@
+
+check-slvt: $(SYNTH_DIR)/$(TOP).v
+	$(PYTHON) scripts/check_slvt.py $<
+
+# Equivalence of the synthesized netlist with the RTL
+EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQCHECK_LIBERTY = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib* \
+  $(PLATFORM)/lib/NLDM/fakeram_256x64.lib | sed "s/.*/'&'/" | paste -sd, -)
+EQCHECK_STAMP = $(call stamp,$(EQCHECK_DIR).sha,$(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in,$(EQCHECK_VERSION))
+
+eqcheck: $(EQCHECK_DIR)/passed
+
+$(EQCHECK_DIR)/passed: $(SYNTH_DIR)/$(TOP).v $(EQCHECK_STAMP)
+	$(EQCHECK_RUN)
+	touch $@
+
+# Project tests that need no layout
+test:
+	$(PYTHON_EXE) tests/test_gds_layers.py
+	$(PYTHON) tests/test_check_slvt.py
+
+# Sign-off configuration on the RTL alone, and the early constraint check on the netlist
+signoff-design:
+	signoff run signoff/jtp.toml --only lock,design
+
+early: $(SYNTH_DIR)/$(TOP).v
+	signoff run signoff/jtp.toml --early $< --out $(BUILD)/signoff/early-synth
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+
+# Layout stages
+-include flow/flow.mk
+
+ifeq ($(wildcard flow/flow.mk),)
+.PHONY: floorplan place cts route finish
+floorplan place cts route finish:
+	@echo "$@: the layout stages are not in place yet"; exit 1
+endif
+
+.PHONY: views signoff check model
+views signoff check model:
+	@echo "$@: not in place yet"; exit 1
