@@ -1,0 +1,713 @@
+// Jasper-JTP testbench runs
+
+  // ---------------------------------------------------------------------------
+  // Shared steps
+
+  // Send segments back to back, committing each configuration after the previous frame has started
+  task automatic send_segments(input int first, input int last);
+    for (int i = first; i <= last; i++) begin
+      if (seg_flag(i, F_COMMIT)) commit_config(i);
+      csi_release(seg_word(i, W_CSI_START), seg_word(i, W_CSI_COUNT));
+      while (seg_word(i, W_CSI_COUNT) > 0 && csi_index == seg_word(i, W_CSI_START)) next_sample();
+    end
+  endtask
+
+  task automatic csi_put(input int index, input logic [1:0] user, input logic last, input logic [63:0] data);
+    csi_mem[index] = {4'h0, 1'b0, user, last, data};
+  endtask
+
+  // Offer the first beat of a segment for clk edge target and check that it is taken there
+  task automatic release_at(input int index, input longint target);
+    while (cycle + 1 < target - 1) next_sample();
+    csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
+  endtask
+
+  // Wait for the write handshake of COMMIT and give its aclk edge
+  task automatic watch_commit(output longint coming_edge);
+    coming_edge = -1;
+    while (coming_edge < 0) begin
+      next_sample();
+      if (aclk_edge_next() && axil_awvalid && axil_awready && axil_wvalid && axil_wready &&
+          axil_awaddr[7:2] == REG_COMMIT[7:2] && axil_wdata[0])
+        coming_edge = acycle + 1;
+    end
+  endtask
+
+  // Check that the outcome switches at most once as the offset grows, and has switched by bound.
+  // With primary_late the trials go from the alternative set to the primary one, else the reverse.
+  task automatic check_switch(input string what, input int first_seg, input int count, input int offsets [],
+                              input bit primary_late, input int bound);
+    int late;
+    int choice;
+    late = primary_late ? 1 : 2;
+    for (int t = 0; t < count; t++) begin
+      choice = seg_choice[first_seg + t];
+      if (choice == 0) fail($sformatf("%s: trial %0d has no outcome", what, t));
+      note($sformatf("%s: offset %0d gives the %s set", what, offsets[t], choice == 1 ? "primary" : "alternative"));
+    end
+    for (int t = 0; t < count; t++) begin
+      choice = seg_choice[first_seg + t];
+      for (int u = 0; u < count; u++)
+        if (offsets[u] > offsets[t] && choice == late && seg_choice[first_seg + u] != late)
+          fail($sformatf("%s: outcome switched back between offsets %0d and %0d", what, offsets[t], offsets[u]));
+      if (offsets[t] >= bound && choice != late)
+        fail($sformatf("%s: offset %0d is past %0d and has not switched", what, offsets[t], bound));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained frame at full CSI and PHY rate
+
+  task automatic run_workload();
+    int tone_groups;
+    int first_tg;
+    longint span;
+    watchdog_cycles = 60000;
+    load_vectors("workload");
+    first_reset();
+    phy_mode = 0;
+    csi_gap_pct = 0;
+    send_segments(0, segments - 1);
+    wait_phy_done(50000);
+    tone_groups = seg_word(0, W_PHY_COUNT) / TG_BEATS;
+    if (tone_groups < 2) fail("workload needs two tone groups");
+
+    // Take the interval from the end of the first full buffer, because a buffer leaves in a burst
+    // at 64 cycles a tone group and an interval from the first tone group would hide the rate.
+    first_tg = tone_groups > 32 ? 31 : 0;
+    span = tg_done_edge[tone_groups - 1] - tg_done_edge[first_tg];
+    $display("FIGURE cycles_per_precoder %0d", span / (tone_groups - 1 - first_tg));
+    $display("FIGURE frame_cycles %0d", phy_last_take - csi_first_edge);
+    $display("FIGURE frame_tone_groups %0d", tone_groups);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // PHY backpressure, toggling every cycle and then at random
+
+  task automatic run_backpressure();
+    watchdog_cycles = 40000;
+    load_vectors("backpressure");
+    first_reset();
+    phy_mode = 1;
+    send_segments(0, segments - 1);
+    wait_segment_out(0, 30000);
+    note("toggling ready done, random ready next");
+    phy_mode = 2;
+    phy_ready_pct = 40;
+    wait_phy_done(30000);
+    phy_mode = 0;
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CSI gaps and malformed framing
+
+  task automatic run_csi_stall();
+    watchdog_cycles = 40000;
+    load_vectors("csi_stall");
+    first_reset();
+    csi_gap_pct = 40;
+    send_segments(0, 0);
+    csi_gap_pct = 10;
+    send_segments(1, segments - 1);
+    phy_mode = 2;
+    phy_ready_pct = 80;
+    wait_phy_done(40000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-to-back frames of other settings, and commits around a frame start
+
+  task automatic run_frames();
+    int plain;
+    int trials;
+    int offsets [];
+    longint written;
+    longint target;
+    watchdog_cycles = 60000;
+    load_vectors("frames");
+    first_reset();
+    plain = 0;
+    while (plain < segments && !seg_flag(plain, F_ALT)) plain++;
+    note($sformatf("%0d back-to-back frames", plain));
+    send_segments(0, plain - 1);
+    wait_segment_out(plain - 1, 40000);
+
+    // Sweep the first beat of a one-tone-group frame across the commit that completes near it
+    trials = segments - plain;
+    offsets = new[trials];
+    for (int t = 0; t < trials; t++) begin
+      int index;
+      index = plain + t;
+      write_config(index, 1'b0);
+      if (t == 0) begin
+        csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
+        while (csi_index == seg_word(index, W_CSI_START)) next_sample();
+        axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
+      end else begin
+        fork
+          axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
+          begin
+            watch_commit(target);
+            release_at(index, 2 * target + t);
+          end
+        join
+        while (csi_index == seg_word(index, W_CSI_START)) next_sample();
+      end
+      offsets[t] = int'(csi_take_edge[seg_word(index, W_CSI_START)] - 2 * written);
+      commit_wait(written, 8);
+      wait_segment_out(index, 20000);
+    end
+    check_switch("commit against frame start", plain, trials, offsets, 1'b1, 17);
+    for (int t = 0; t < trials; t++)
+      if (offsets[t] <= 0 && seg_choice[plain + t] != 2)
+        fail($sformatf("a commit written at offset %0d reached a frame that had already started", offsets[t]));
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // Poll COMMIT after a write at aclk edge written
+  task automatic commit_wait(input longint written, input int bound);
+    logic [31:0] data;
+    longint taken;
+    do begin
+      axi_read_timed(REG_COMMIT, 0, data, taken);
+      if (taken < 0) fail("COMMIT read cut by a reset");
+      if (data[0] && taken > written + bound)
+        fail($sformatf("COMMIT still pending at aclk edge %0d, written at %0d", taken, written));
+    end while (data[0] === 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Absent users and peers, singular columns, correlated full-scale channels
+
+  task automatic run_absent();
+    watchdog_cycles = 60000;
+    load_vectors("absent");
+    first_reset();
+    send_segments(0, segments - 1);
+    wait_phy_done(50000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power limits on the output weights, with unequal loads
+
+  task automatic run_power();
+    watchdog_cycles = 60000;
+    load_vectors("power");
+    first_reset();
+    phy_mode = 2;
+    phy_ready_pct = 70;
+    send_segments(0, segments - 1);
+    wait_phy_done(50000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+
+  function automatic logic [31:0] clamp_passes(input logic [2:0] value);
+    if (value == 0) return 1;
+    if (value > 4) return 4;
+    return 32'(value);
+  endfunction
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] value, input logic [3:0] strb);
+    logic [31:0] result;
+    for (int b = 0; b < 4; b++) result[8 * b +: 8] = strb[b] ? value[8 * b +: 8] : old[8 * b +: 8];
+    return result;
+  endfunction
+
+  logic [31:0] shadow [16];
+  logic [31:0] field_mask [16];
+
+  task automatic check_all_registers(input string what);
+    for (int r = 0; r < 16; r++)
+      if (field_mask[r] != 0) expect_reg(8'(4 * r), shadow[r], field_mask[r], what);
+  endtask
+
+  // Send four beats with an early csi_tlast, opening a frame first when asked
+  int trigger_next = 0;
+  task automatic send_trigger(input bit open_frame);
+    int first;
+    first = trigger_next;
+    for (int b = 0; b < 4; b++)
+      csi_put(first + b, (b == 0 && open_frame) ? 2'b01 : 2'b00, b == 3, {$urandom, $urandom});
+    trigger_next += 4;
+    csi_release(first, 4);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [3:0] strb;
+    longint w_taken;
+    longint r_taken;
+    longint a_release;
+    longint set_edge;
+    int same_edge;
+    int set_delay;
+    int write_latency;
+    logic [7:0] rw_regs [7];
+    logic [7:0] other [9];
+    watchdog_cycles = 30000;
+    segments = 0;
+    first_reset();
+
+    // Reset values
+    note("reset values");
+    for (int r = 0; r < 16; r++) begin
+      shadow[r] = '0;
+      field_mask[r] = '0;
+    end
+    shadow[0] = ID_VALUE;              field_mask[0] = 32'hFFFFFFFF;
+    shadow[2] = 0;                     field_mask[2] = 32'h1;
+    for (int a = 0; a < 4; a++) begin
+      shadow[4 + a] = LIMIT_RESET;
+      field_mask[4 + a] = 32'hFFFFFFFF;
+    end
+    shadow[8] = AP_MASK_RESET;         field_mask[8] = 32'hF;
+    shadow[9] = USER_MAP_RESET;        field_mask[9] = 32'hFFFFFFFF;
+    shadow[10] = PASSES_RESET;         field_mask[10] = 32'h7;
+    shadow[12] = 0;                    field_mask[12] = STATUS_FIELDS;
+    shadow[13] = 0;                    field_mask[13] = STATUS_FIELDS;
+    shadow[14] = 0;                    field_mask[14] = 32'hFFFFFFFF;
+    shadow[15] = 0;                    field_mask[15] = 32'hFFFFFFFF;
+    check_all_registers("reset value");
+    other = '{8'h04, 8'h0C, 8'h2C, 8'h40, 8'h44, 8'h7C, 8'h80, 8'hC0, 8'hFC};
+    foreach (other[i]) expect_reg(other[i], 0, 32'hFFFFFFFF, "unlisted address");
+    expect_reg(8'h03, ID_VALUE, 32'hFFFFFFFF, "ID with address bits 1 and 0 set");
+    expect_reg(8'h26, USER_MAP_RESET, 32'hFFFFFFFF, "USER_MAP with address bit 1 set");
+
+    // Read and write
+    note("read and write");
+    rw_regs = '{8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h34};
+    repeat (3) begin
+      foreach (rw_regs[i]) begin
+        value = $urandom;
+        axi_write(rw_regs[i], value);
+        shadow[rw_regs[i] >> 2] = value;
+        expect_reg(rw_regs[i], value, field_mask[rw_regs[i] >> 2], "write then read");
+      end
+    end
+    axi_write(REG_IRQ_ENABLE, 0);
+    shadow[13] = 0;
+    check_all_registers("after writes");
+
+    // Byte strobes
+    note("byte strobes");
+    for (int s = 0; s < 16; s++) begin
+      logic [7:0] addr;
+      longint taken;
+      addr = rw_regs[s % 6];
+      value = $urandom;
+      strb = 4'(s);
+      axi_write_timed(addr, value, strb, 0, 0, 0, taken);
+      shadow[addr >> 2] = merge(shadow[addr >> 2], value, strb);
+      expect_reg(addr, shadow[addr >> 2], field_mask[addr >> 2], $sformatf("strobe %b", strb));
+    end
+
+    // Writes that must change nothing, and an aliased address that must
+    note("read-only and unlisted writes");
+    axi_write(REG_ID, 32'h0);
+    axi_write(REG_TG_COUNT, 32'hFFFF_FFFF);
+    axi_write(REG_FRAME_COUNT, 32'h1234_5678);
+    foreach (other[i]) axi_write(other[i], $urandom);
+    foreach (other[i]) expect_reg(other[i], 0, 32'hFFFFFFFF, "unlisted address after a write");
+    check_all_registers("after writes that change nothing");
+    value = $urandom;
+    axi_write(8'h1B, value);
+    shadow[6] = value;
+    check_all_registers("after a write to an aliased address");
+
+    // Pass count clamping
+    note("pass count");
+    for (int v = 7; v >= 0; v--) begin
+      axi_write(REG_PASSES, v);
+      shadow[10] = clamp_passes(3'(v));
+      expect_reg(REG_PASSES, shadow[10], 32'h7, $sformatf("PASSES after writing %0d", v));
+    end
+    begin
+      longint taken;
+      axi_write_timed(REG_PASSES, 32'h0, 4'b1110, 0, 0, 0, taken);
+      expect_reg(REG_PASSES, shadow[10], 32'h7, "PASSES after a write without byte 0");
+      axi_write(REG_PASSES, 32'h3);
+      shadow[10] = 3;
+    end
+
+    // Address and data in different cycles, slow responses
+    note("split handshakes");
+    for (int k = 0; k < 4; k++) begin
+      longint taken;
+      value = $urandom;
+      axi_write_timed(8'h1C, value, 4'hF, k == 0 ? 3 : 0, k == 1 ? 4 : k == 3 ? 1 : 0, k, taken);
+      shadow[7] = value;
+      axi_read_timed(8'h1C, k * 2, data, r_taken);
+      if (data !== value) fail($sformatf("split write: read %h, expected %h", data, value));
+    end
+
+    // Read and write of one register on one edge
+    note("read and write on one edge");
+    same_edge = 0;
+    for (int k = 0; k < 6; k++) begin
+      logic [7:0] addr;
+      logic [31:0] mask;
+      logic [31:0] written;
+      addr = (k == 5) ? REG_PASSES : rw_regs[k % 6];
+      mask = field_mask[addr >> 2];
+      old = shadow[addr >> 2];
+      value = (k == 5) ? 32'h7 : $urandom;
+      written = (k == 5) ? 32'h4 : value;
+      fork
+        axi_write_timed(addr, value, 4'hF, 0, 0, 0, w_taken);
+        axi_read_timed(addr, 0, data, r_taken);
+      join
+      shadow[addr >> 2] = written;
+      if (w_taken == r_taken) begin
+        same_edge++;
+        if ((data & mask) !== (old & mask))
+          fail($sformatf("read on the write's edge returned %h, expected the old %h", data, old));
+      end else if (r_taken < w_taken) begin
+        if ((data & mask) !== (old & mask)) fail("read before the write returned new data");
+      end else if ((data & mask) !== (written & mask)) begin
+        fail("read after the write returned old data");
+      end
+      expect_reg(addr, written, mask, "after the collision");
+    end
+    if (same_edge == 0) fail("no read and write were ever taken on one edge");
+
+    // Commit, its pending bit, and a read on the commit's edge
+    note("commit");
+    fork
+      axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, w_taken);
+      axi_read_timed(REG_COMMIT, 0, data, r_taken);
+    join
+    if (w_taken == r_taken && data[0] !== 1'b0) fail("COMMIT read on its own write's edge returned 1");
+    commit_wait(w_taken, 8);
+    axi_write(REG_COMMIT, 32'h0);
+    expect_reg(REG_COMMIT, 0, 32'h1, "COMMIT after writing 0");
+
+    // Status, write-1-to-clear and irq
+    note("status and irq");
+    axi_write(REG_IRQ_ENABLE, 32'h3FF);
+    read_status(data, 32'h3FF);
+    if (data[9:0] !== 10'b0) fail("STATUS set before any event");
+    if (irq !== 1'b0) fail("irq high with STATUS clear");
+    send_trigger(1'b1);
+    idle_cycles(60);
+    read_status(data, 32'h3FF);
+    if (data[9:0] !== 10'h200) fail($sformatf("STATUS %h after an early csi_tlast, expected MALFORMED", data));
+    axi_write(REG_IRQ_ENABLE, 32'h1FF);
+    read_status(data, 32'h1FF);
+    if (irq !== 1'b0) fail("irq high with MALFORMED not enabled");
+    axi_write(REG_IRQ_ENABLE, 32'h200);
+    read_status(data, 32'h200);
+    axi_write(REG_STATUS, 32'h1FF);
+    read_status(data, 32'h200);
+    if (data[9] !== 1'b1) fail("MALFORMED cleared by writing 1 to other bits");
+    axi_write(REG_STATUS, 32'h200);
+    read_status(data, 32'h200);
+    if (data[9:0] !== 10'b0) fail("MALFORMED not cleared by writing 1 to it");
+    if (irq !== 1'b0) fail("irq high after the clear");
+
+    // Find the aclk edge that sets MALFORMED after a trigger, from the rise of irq
+    note("status event against a clear");
+    next_sample();
+    while (!aclk_edge_next()) next_sample();
+    a_release = acycle;
+    send_trigger(1'b0);
+    set_edge = -1;
+    repeat (200) begin
+      next_sample();
+      if (aclk_edge_next() && irq === 1'b1) begin
+        set_edge = acycle;
+        break;
+      end
+    end
+    if (set_edge < 0) fail("MALFORMED never raised irq");
+    set_delay = int'(set_edge - a_release);
+    note($sformatf("MALFORMED is set %0d aclk edges after the trigger is released", set_delay));
+    axi_write(REG_STATUS, 32'h200);
+    read_status(data, 32'h200);
+
+    // Measure how long an idle write takes from its first offer
+    begin
+      longint taken;
+      next_sample();
+      while (!aclk_edge_next()) next_sample();
+      a_release = acycle + 3;
+      axi_write_from(REG_STATUS, 32'h200, 4'hF, 0, 0, 0, a_release, taken);
+      write_latency = int'(taken - a_release);
+    end
+
+    // Clear one edge before, on, and one edge after the setting edge
+    for (int delta = -1; delta <= 1; delta++) begin
+      longint taken;
+      next_sample();
+      while (!aclk_edge_next()) next_sample();
+      a_release = acycle;
+      send_trigger(1'b0);
+      axi_write_from(REG_STATUS, 32'h200, 4'hF, 0, 0, 0, a_release + set_delay + delta - write_latency, taken);
+      if (taken != a_release + set_delay + delta)
+        fail($sformatf("clear taken at aclk edge %0d, not at %0d", taken, a_release + set_delay + delta));
+      idle_cycles(8);
+      read_status(data, 32'h200);
+      if (data[9] !== (delta <= 0))
+        fail($sformatf("MALFORMED is %b after a clear %0d edges from its setting edge", data[9], delta));
+      axi_write(REG_STATUS, 32'h200);
+    end
+    read_status(data, 32'h200);
+    if (data[9:0] !== 10'b0) fail("STATUS not clear at the end");
+
+    // Nothing reached the PHY, and the counters stayed at zero
+    expect_reg(REG_TG_COUNT, 0, 32'hFFFFFFFF, "TG_COUNT");
+    expect_reg(REG_FRAME_COUNT, 0, 32'hFFFFFFFF, "FRAME_COUNT");
+    if (phy_beats != 0) fail("PHY beats without a complete tone group");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+
+  // Wait until the PHY is inside a tone group of segment index
+  task automatic wait_phy_inside(input int index, input int beat, input int limit);
+    int guard;
+    guard = 0;
+    while (!(sb_seg == index && sb_beat >= beat)) begin
+      next_sample();
+      guard++;
+      if (guard > limit) fail($sformatf("segment %0d never reached beat %0d at the PHY", index, beat));
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    watchdog_cycles = 60000;
+    load_vectors("reset_core");
+    if (segments != 6) fail("reset_core needs six segments");
+    first_reset();
+
+    // Cut a frame at the PHY while the next one streams in, then keep sending its beats
+    send_segments(0, 1);
+    wait_phy_inside(0, 20 + $urandom_range(30), 20000);
+    if (csi_index >= csi_end) note("the CSI stream had ended before the cut");
+    resync_request = 2;
+    while (aclk_edge_next()) next_sample();
+    core_reset(4);
+    wait_core_ready();
+    csi_wait_done();
+    send_segments(2, 2);
+    wait_segment_out(2, 20000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+    for (int a = 0; a < 4; a++)
+      expect_reg(REG_LIMIT0 + 8'(4 * a), seg_word(1, W_CONFIG + a), 32'hFFFFFFFF, "LIMIT kept through the core reset");
+
+    // Cut again on the other clk phase and offer the next frame's first beat in the first cycle after
+    send_segments(3, 4);
+    wait_phy_inside(3, 5 + $urandom_range(40), 20000);
+    resync_request = 5;
+    while (!aclk_edge_next()) next_sample();
+    fork
+      core_reset(5);
+      begin
+        idle_cycles(3);
+        csi_abort = 1'b1;
+      end
+    join
+    to_sample();
+    csi_release(seg_word(5, W_CSI_START), seg_word(5, W_CSI_COUNT));
+    while (csi_index == seg_word(5, W_CSI_START)) next_sample();
+    if (csi_take_edge[seg_word(5, W_CSI_START)] != core_r + 5)
+      fail($sformatf("frame start offered from edge R+1 taken at edge %0d, R is %0d",
+                     csi_take_edge[seg_word(5, W_CSI_START)], core_r));
+    wait_segment_out(5, 20000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register reset alone
+
+  task automatic run_reset_axi();
+    logic [31:0] data;
+    longint taken;
+    watchdog_cycles = 60000;
+    load_vectors("reset_axi");
+    if (segments != 2) fail("reset_axi needs two segments");
+    first_reset();
+
+    // Finish one frame so that FRAME_DONE raises irq
+    send_segments(0, 0);
+    wait_segment_out(0, 20000);
+    axi_write(REG_IRQ_ENABLE, 32'h100);
+    read_status(data, 32'h100);
+    if (irq !== 1'b1) fail("irq low with FRAME_DONE set and enabled");
+
+    // Cut a write that waits for its response, in mid-traffic
+    send_segments(1, 1);
+    wait_phy_inside(1, 10, 20000);
+    fork
+      axi_write_timed(REG_LIMIT0 + 8'h4, 32'h1357_9BDF, 4'hF, 0, 0, 1000, taken);
+      begin
+        idle_cycles(6);
+        axi_reset(4);
+      end
+    join
+    if (taken < 0) fail("the write before the register reset was not taken");
+    status_events = '0;
+
+    // Offer a write in the first cycle after the reset
+    axi_write_from(REG_LIMIT0 + 8'h8, 32'h2468_ACE0, 4'hF, 0, 0, 0, axi_r + 1, taken);
+    if (taken != axi_r + 5) fail($sformatf("write offered from aclk edge R+1 taken at %0d, R is %0d", taken, axi_r));
+    if (irq !== 1'b0) fail("irq high after the register reset");
+    expect_reg(REG_LIMIT0 + 8'h4, LIMIT_RESET, 32'hFFFFFFFF, "LIMIT1 after the register reset");
+    expect_reg(REG_LIMIT0 + 8'h8, 32'h2468_ACE0, 32'hFFFFFFFF, "LIMIT2 written after the register reset");
+    expect_reg(REG_LIMIT0, LIMIT_RESET, 32'hFFFFFFFF, "LIMIT0 after the register reset");
+    expect_reg(REG_AP_MASK, AP_MASK_RESET, 32'hF, "AP_MASK after the register reset");
+    expect_reg(REG_USER_MAP, USER_MAP_RESET, 32'hFFFFFFFF, "USER_MAP after the register reset");
+    expect_reg(REG_PASSES, PASSES_RESET, 32'h7, "PASSES after the register reset");
+    expect_reg(REG_IRQ_ENABLE, 0, STATUS_FIELDS, "IRQ_ENABLE after the register reset");
+
+    // Cut a read that waits for its data, then offer a read in the first cycle after
+    fork
+      axi_read_timed(REG_ID, 1000, data, taken);
+      begin
+        idle_cycles(6);
+        axi_reset(4);
+      end
+    join
+    if (taken >= 0) fail("the read cut by the register reset gave data");
+    status_events = '0;
+    axi_read_timed(REG_ID, 0, data, taken);
+    if (taken != axi_r + 5) fail($sformatf("read offered from aclk edge R+1 taken at %0d, R is %0d", taken, axi_r));
+    if (data !== ID_VALUE) fail("ID wrong after the register reset");
+    expect_reg(REG_STATUS, 0, STATUS_FIELDS, "STATUS after the register reset");
+    wait_phy_done(30000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Both resets
+
+  task automatic run_reset_both();
+    logic [31:0] data;
+    longint taken;
+    watchdog_cycles = 60000;
+    load_vectors("reset_both");
+    if (segments != 4) fail("reset_both needs four segments");
+    first_reset();
+
+    // Both on one edge, in mid-traffic, with accesses offered in the first cycle after
+    send_segments(0, 1);
+    wait_phy_inside(0, 30, 20000);
+    resync_request = 2;
+    while (aclk_edge_next()) next_sample();
+    fork
+      core_reset(4);
+      axi_reset(4);
+      begin
+        idle_cycles(3);
+        csi_abort = 1'b1;
+      end
+      begin
+        wait (core_r != NEVER && core_r > core_e);
+        to_sample();
+        csi_release(seg_word(2, W_CSI_START), seg_word(2, W_CSI_COUNT));
+      end
+    join
+    if (core_e != 2 * axi_e) fail("resets not on one edge");
+    status_events = '0;
+    axi_write_from(REG_IRQ_ENABLE, 32'h100, 4'hF, 0, 0, 0, axi_r + 1, taken);
+    if (taken != axi_r + 5) fail($sformatf("write offered from aclk edge R+1 taken at %0d, R is %0d", taken, axi_r));
+    while (csi_index == seg_word(2, W_CSI_START)) next_sample();
+    if (csi_take_edge[seg_word(2, W_CSI_START)] != core_r + 5) fail("frame start not taken at R+5");
+    expect_reg(REG_LIMIT0, LIMIT_RESET, 32'hFFFFFFFF, "LIMIT0 after both resets");
+    wait_segment_out(2, 20000);
+    read_status(data, 32'h100);
+
+    // Overlapping: the core reset starts first and ends first
+    commit_config(3);
+    resync_request = 3;
+    fork
+      core_reset(6);
+      begin
+        repeat (3) next_drive();
+        axi_reset(5);
+      end
+    join
+    status_events = '0;
+    wait_core_ready();
+    wait_axi_ready();
+    expect_reg(REG_IRQ_ENABLE, 0, STATUS_FIELDS, "IRQ_ENABLE after both resets");
+    expect_reg(REG_TG_COUNT, 0, 32'hFFFFFFFF, "TG_COUNT after both resets");
+    send_segments(3, 3);
+    wait_phy_done(20000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets at every cycle of the commit crossing
+
+  task automatic run_reset_commit();
+    int core_trials;
+    int axi_trials;
+    int core_offsets [];
+    int axi_offsets [];
+    longint written;
+    longint coming_edge;
+    int index;
+    watchdog_cycles = 60000;
+    load_vectors("reset_commit");
+    core_trials = seg_word(0, 24);
+    axi_trials = seg_word(0, 25);
+    if (core_trials + axi_trials != segments) fail("reset_commit segment counts disagree");
+    first_reset();
+
+    // Core reset at a growing offset from the commit write
+    core_offsets = new[core_trials];
+    for (int t = 0; t < core_trials; t++) begin
+      index = t;
+      write_config(index, 1'b0);
+      resync_request = index;
+      fork
+        axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
+        begin
+          watch_commit(coming_edge);
+          repeat (t < 12 ? t : 13 + 3 * (t - 12)) next_sample();
+          core_reset(4);
+        end
+      join
+      core_offsets[t] = int'(core_e - 2 * written);
+      wait_core_ready();
+      commit_wait(written, 1000);
+      csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
+      wait_segment_out(index, 20000);
+    end
+    check_switch("core reset against commit", 0, core_trials, core_offsets, 1'b0, 18);
+
+    // Register reset at a growing offset from the commit write
+    axi_offsets = new[axi_trials];
+    for (int t = 0; t < axi_trials; t++) begin
+      index = core_trials + t;
+      write_config(index, 1'b1);
+      commit(written);
+      write_config(index, 1'b0);
+      fork
+        axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
+        begin
+          watch_commit(coming_edge);
+          repeat (2 * t) next_sample();
+          axi_reset(4);
+        end
+      join
+      axi_offsets[t] = int'(axi_e - written);
+      status_events = '0;
+      wait_axi_ready();
+      expect_reg(REG_COMMIT, 0, 32'h1, "COMMIT after the register reset");
+      csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
+      wait_segment_out(index, 20000);
+    end
+    check_switch("register reset against commit", core_trials, axi_trials, axi_offsets, 1'b1, 9);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
