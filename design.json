@@ -46,7 +46,7 @@
     "fakeram_256x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/jtp_func.sdc", "constraints/jtp_shift.sdc"]},
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -1,0 +1,43 @@
+# Jasper-JTP sign-off configuration
+
+include = ["signoff/jtp.limits.toml", "signoff/jtp.bumps.toml"]
+design = "design.json"
+
+# aclk is clk divided by two outside the block, rising with it
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/synth/jtp_top.v"
+def = "build/pd/final.def"
+gds = "build/pd/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/jtp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jtp_shift.sdc"]
+
+# Buffer SRAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Reduced stack first, then the kit's cells and SRAM
+[platform]
+lef = [
+  "build/stack/asap7_tech_m7.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef",
+]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan cells and stitched into chains after the floorplan"
