@@ -67,21 +67,19 @@ module jtp_scale_lane (
     round_sum <= round_pp;
   end
 
-  // Shift by a signed exponent, rounding down or up
+  // Shift by a signed exponent from -34 to 5, rounding down or up. One right shifter of the
+  // value moved five places up serves both directions.
   function automatic logic [39:0] scale_by(input logic [35:0] value, input logic signed [7:0] shift,
                                            input logic up);
-    logic [39:0] wide;
-    logic [39:0] result;
+    logic [40:0] wide;
+    logic [40:0] result;
+    logic [7:0]  distance;
     logic        lost;
-    wide = 40'(value);
-    if (shift >= 0) begin
-      result = wide << shift[2:0];
-      lost   = 1'b0;
-    end else begin
-      result = wide >> (-shift);
-      lost   = (result << (-shift)) != wide;
-    end
-    return result + 40'(up && lost);
+    wide     = {value, 5'b00000};
+    distance = 8'sd5 - shift;
+    result   = (distance > 8'd40) ? 41'd0 : wide >> distance;
+    lost     = (distance > 8'd40) ? (value != 36'd0) : ((result << distance) != wide);
+    return 40'(result) + 40'(up && lost);
   endfunction
 
   // Float form with at most 16 significant bits, rounded up

@@ -359,8 +359,11 @@ module jtp_scaler
   logic [2:0]  word_column;
   logic [33:0] group_sum [2];
   logic [33:0] half_power [2];
+  logic        total_valid;
   logic        finish_valid;
+  logic [2:0]  total_column;
   logic [2:0]  finish_column;
+  logic [33:0] total_power [4];
   logic [33:0] finish_power [4];
   logic [35:0] finish_total;
 
@@ -389,23 +392,31 @@ module jtp_scaler
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      total_valid  <= 1'b0;
       finish_valid <= 1'b0;
-    else
-      finish_valid <= word_valid && word_half;
+    end else begin
+      total_valid  <= word_valid && word_half;
+      finish_valid <= total_valid;
+    end
   end
 
+  // Collect the column, then add its four partial powers in a cycle of their own
   always_ff @(posedge clk) begin
     if (word_valid && !word_half)
       half_power <= group_sum;
     if (word_valid && word_half) begin
-      finish_power[0] <= half_power[0];
-      finish_power[1] <= half_power[1];
-      finish_power[2] <= group_sum[0];
-      finish_power[3] <= group_sum[1];
-      finish_total    <= 36'(half_power[0]) + 36'(half_power[1]) + 36'(group_sum[0])
-                         + 36'(group_sum[1]);
-      finish_column   <= word_column;
+      total_power[0] <= half_power[0];
+      total_power[1] <= half_power[1];
+      total_power[2] <= group_sum[0];
+      total_power[3] <= group_sum[1];
+      total_column   <= word_column;
+    end
+    if (total_valid) begin
+      finish_power  <= total_power;
+      finish_total  <= 36'(total_power[0]) + 36'(total_power[1]) + 36'(total_power[2])
+                       + 36'(total_power[3]);
+      finish_column <= total_column;
     end
   end
 
@@ -472,6 +483,8 @@ module jtp_scaler
   logic [1:0]        ratio_point;
   logic [17:0]       ratio_mant;
   logic signed [7:0] ratio_exp;
+  logic [17:0]       factor_mant;
+  logic signed [7:0] factor_exp;
 
   always_comb begin
     ratio_in_valid  = 1'b0;
@@ -500,7 +513,9 @@ module jtp_scaler
     .out_valid (ratio_valid),
     .out_point (ratio_point),
     .out_mant  (ratio_mant),
-    .out_exp   (ratio_exp)
+    .out_exp     (ratio_exp),
+    .factor_mant (factor_mant),
+    .factor_exp  (factor_exp)
   );
 
   always_ff @(posedge clk) begin
@@ -521,14 +536,14 @@ module jtp_scaler
         logic smaller;
         member  = last_pass ? nonzero[ratio_point][j] : share[ratio_point][j];
         smaller = !min_valid[j]
-                  || (ratio_mant == 18'd0)
+                  || (factor_mant == 18'd0)
                   || ((min_mant[j] != 18'd0)
-                      && ((ratio_exp < min_exp[j])
-                          || ((ratio_exp == min_exp[j]) && (ratio_mant < min_mant[j]))));
+                      && ((factor_exp < min_exp[j])
+                          || ((factor_exp == min_exp[j]) && (factor_mant < min_mant[j]))));
         if (member && smaller) begin
           min_valid[j] <= 1'b1;
-          min_mant[j]  <= ratio_mant;
-          min_exp[j]   <= ratio_exp;
+          min_mant[j]  <= factor_mant;
+          min_exp[j]   <= factor_exp;
         end
       end
     end

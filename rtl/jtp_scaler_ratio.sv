@@ -16,14 +16,17 @@ module jtp_scaler_ratio (
   output logic              out_valid,
   output logic [1:0]        out_point,
   output logic [17:0]       out_mant,
-  output logic signed [7:0] out_exp
+  output logic signed [7:0] out_exp,
+
+  // The same for a factor, whose product is zero or lies in [2^33, 2^35)
+  output logic [17:0]       factor_mant,
+  output logic signed [7:0] factor_exp
 );
 
-  // Partial products, 18 by 9 bits each
+  // Partial products, 18 by 6 bits each, because the mantissa arrives late from the unit
   logic              pp_valid;
   logic [1:0]        pp_point;
-  logic [26:0]       low_pp;
-  logic [26:0]       high_pp;
+  logic [23:0]       partial [3];
   logic signed [7:0] pp_exp;
 
   always_ff @(posedge clk) begin
@@ -35,8 +38,8 @@ module jtp_scaler_ratio (
 
   always_ff @(posedge clk) begin
     pp_point <= in_point;
-    low_pp   <= in_factor * in_mant[8:0];
-    high_pp  <= in_factor * in_mant[17:9];
+    for (int p = 0; p < 3; p++)
+      partial[p] <= in_factor * in_mant[6 * p +: 6];
     pp_exp   <= in_base - $signed({3'b000, in_shift});
   end
 
@@ -55,7 +58,7 @@ module jtp_scaler_ratio (
 
   always_ff @(posedge clk) begin
     sum_point <= pp_point;
-    product   <= (36'(high_pp) << 9) + 36'(low_pp);
+    product   <= (36'(partial[2]) << 12) + (36'(partial[1]) << 6) + 36'(partial[0]);
     sum_exp   <= pp_exp;
   end
 
@@ -73,5 +76,9 @@ module jtp_scaler_ratio (
   assign out_point = sum_point;
   assign out_mant  = (length >= 18) ? 18'(product >> (length - 18)) : 18'(product << (18 - length));
   assign out_exp   = (length == 0) ? 8'sd0 : sum_exp + 8'(length - 18);
+
+  // Select between two positions only, because the factor feeds the minimum in the same cycle
+  assign factor_mant = product[34] ? product[34:17] : product[33:16];
+  assign factor_exp  = (product[34:33] == 2'b00) ? 8'sd0 : sum_exp + (product[34] ? 8'sd17 : 8'sd16);
 
 endmodule
