@@ -74,7 +74,9 @@ Starting gain
    ``(mant, s) = rsqrt(p_j)`` and ``G_j = min(65535, floor(mant 2^(13 - s)))``.
 
 Power sum
-   ``(sm_j, se_j) = up(G_j^2)`` and ``(cm_aj, ce_aj) = up(c_aj)``. Each term is
+   ``se_j = max(0, 2 bitlength(G_j) - 16)``, ``sm_j = ceil(G_j^2 / 2^se_j)`` and
+   ``(cm_aj, ce_aj) = up(c_aj)``. The exponent of a square comes from the gain alone, so that the
+   lane's shifter can form ``sm_j`` without a search for the leading one. Each term is
    ``ceil(sm_j cm_aj 2^(se_j + ce_aj - 29))``, and ``P_a`` is the sum of the eight terms, in units
    of ``2^-3`` LSB squared.
 
@@ -94,7 +96,7 @@ Sweep
 Why every limit holds
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every rounding in the chain goes the safe way. The float forms of ``G_j^2`` and ``c_aj`` and the
+Every rounding in the chain goes the safe way. The compact forms of ``G_j^2`` and ``c_aj`` and the
 ceiling of each term make ``P_a / 8`` at least the true power ``sum_j (G_j / 2^16)^2 c_aj``. The
 square root of the limit, the reciprocal square root and the factor all round down, so
 ``f_a^2 P_a / 8 <= L_a``. The last pass gives ``G_j' <= G_j f_a`` for every ``a`` with
@@ -165,9 +167,9 @@ Datapath
 
 Each scale lane holds two multipliers of 18 by 19 signed bits, which every step of the unit
 shares. A lane registers its operands, forms two partial products of 18 by 10 and 18 by 9 bits in
-the next cycle and their sum in the cycle after, and in a third cycle rounds the sum for the sweep,
-adds the two products for the first read, shifts them for the power sum and the gain update, and
-converts them to the float form for the squares. An operand issued in cycle ``c`` gives its
+the next cycle and their sum in the cycle after. In a third cycle it rounds the sum for the sweep,
+adds the two products for the first read, and shifts each product by a signed exponent for the
+squares, the power sum and the gain update, rounding up or down as the step requires. An operand issued in cycle ``c`` gives its
 product in cycle ``c + 3`` and the rounded forms in cycle ``c + 4``.
 
 .. list-table::
@@ -181,7 +183,7 @@ product in cycle ``c + 3`` and the rounded forms in cycle ``c + 4``.
      - element power
    * - Squares
      - ``G_j`` by ``G_j``
-     - ``up(G_j^2)``
+     - ``sm_j``, ceiling shift
    * - Power sum
      - ``sm_j`` by ``cm_aj``
      - term, ceiling shift
@@ -202,9 +204,12 @@ of a pass take ``32 / LANES`` cycles. Multiplier ``n`` of the cycle serves acces
 the 40-bit accumulator of the access point adds that sum alone in the next cycle. The operand of
 the accumulator is always a register, which is what lets it close at 694 ps.
 
-A ratio multiplier of 18 by 18 bits in ``jtp_scaler`` forms ``x_h mant`` for the limits and
-``lm_a mant`` for the factors, in two cycles, and a third cycle normalizes the product and
-updates the running minimum of every column whose set contains the access point.
+A ratio multiplier of 18 by 18 bits (``jtp_scaler_ratio``) forms ``x_h mant`` for the limits and
+``lm_a mant`` for the factors in two cycles. It takes the mantissa from ``jtp_rsqrt`` into three
+partial products of 18 by 6 bits, because the mantissa arrives late in its cycle. In the next
+cycle the scaler normalizes the product and updates the running minimum of every column whose set
+contains the access point. A factor's product is zero or lies in ``[2^33, 2^35)``, so its
+normalization is a choice between two positions.
 
 Schedule
 --------
@@ -219,8 +224,8 @@ testbench measures them. Each wait for either adds its length.
      - Cycles at ``LANES`` = 8
      - Cycles at ``LANES`` = 4
    * - Job accepted to the partial powers of the last column
-     - 42
-     - 74
+     - 43
+     - 75
    * - Last column to its starting gain, then the first pass starts
      - 15
      - 15
@@ -230,15 +235,15 @@ testbench measures them. Each wait for either adds its length.
    * - Last power sum to the new gains
      - 23
      - 24
-   * - Last gain multiply to ``done_valid`` (the sweep)
+   * - Sweep, from the last gain multiply to ``done_valid``
      - 42
-     - 73
+     - 74
    * - Whole job with ``n`` passes
-     - 95 + 37 ``n``
+     - 96 + 37 ``n``
      - 160 + 43 ``n``
    * - Whole job at four passes
-     - 242
-     - 330
+     - 244
+     - 332
 
 The last power sum reaches the new gains in at most 24 cycles, as the plan requires. In the cycle
 after the accumulators hold ``P_0`` to ``P_3``, the scaler requests their reciprocal square roots
@@ -383,10 +388,18 @@ arrives after it. The scaler accepts a job in the first cycle after the reset en
 Open items
 ----------
 
-The job takes longer than the plan's 64 cycles plus 32 a pass, 242 cycles instead of 192 at four
+The job takes longer than the plan's 64 cycles plus 32 a pass, 244 cycles instead of 192 at four
 passes and eight lanes. The extra cycles come from the reciprocal square root of the last column
 power before the first pass, from the pipeline of the squares and the power sum in every pass,
 and from the tail of the sweep. Waits for the port or the reciprocal square root add to this. With
 half of the slots taken by the QR array at random, the unit testbench measures up to 304 cycles,
 so a tone group can overrun its 256-cycle slot when the QR array holds the port for long
 stretches.
+
+The unit is larger than the plan's estimate of 12,000 cells. Trial synthesis of ``jtp_scaler``
+alone at eight lanes, at the SS corner with LVT cells and every register kept, gives about 33,700
+cells, of which 5,700 are registers: four lanes of about 3,800 cells, 1,950 in the ratio
+multiplier and 16,700 in the rest. The rest holds the two 512-bit word registers, the 32 partial
+powers and the step control. The same run estimates that the first stage of the lane multipliers
+and the path from ``rs_mant`` miss the 694 ps clock by up to 46 ps before placement. These are
+estimates, not results of the flow.

@@ -27,6 +27,12 @@ def float_up(value, bits=FLOAT_BITS):
     return mant, exp
 
 
+def square_float(gain):
+    """Return (mant, exp) with mant * 2**exp >= gain**2, the exponent taken from the gain alone."""
+    exp = max(0, 2 * gain.bit_length() - FLOAT_BITS)
+    return shift_ceil(gain * gain, -exp), exp
+
+
 def normalize_down(value, bits=RATIO_BITS):
     """Return (mant, exp) with mant * 2**exp <= value and bit bits-1 of mant set, or (0, 0)."""
     if value == 0:
@@ -80,7 +86,7 @@ def start_gain(column_power):
 
 def access_point_power(gains, cfloat):
     """Return the 40-bit power sums P[a] in units of 2**-3 LSB squared, rounded up."""
-    squares = [float_up(gain * gain) for gain in gains]
+    squares = [square_float(gain) for gain in gains]
     sums = []
     for point in range(ACCESS_POINTS):
         total = 0

@@ -16,11 +16,7 @@ module jtp_scale_lane (
   output logic [31:0]        power,
   output logic [31:0]        element,
   output logic [39:0]        shifted0,
-  output logic [39:0]        shifted1,
-  output logic [16:0]        mant0,
-  output logic [16:0]        mant1,
-  output logic [4:0]         exp0,
-  output logic [4:0]         exp1
+  output logic [39:0]        shifted1
 );
 
   // Operand registers
@@ -78,31 +74,13 @@ module jtp_scale_lane (
     wide     = {value, 5'b00000};
     distance = 8'sd5 - shift;
     result   = (distance > 8'd40) ? 41'd0 : wide >> distance;
-    lost     = (distance > 8'd40) ? (value != 36'd0) : ((result << distance) != wide);
+    lost     = |(wide & ~({41{1'b1}} << distance));
     return 40'(result) + 40'(up && lost);
-  endfunction
-
-  // Float form with at most 16 significant bits, rounded up
-  function automatic logic [21:0] float_up(input logic [35:0] value);
-    int          length;
-    int          exponent;
-    logic [35:0] head;
-    logic        lost;
-    length = 0;
-    for (int i = 0; i < 36; i++)
-      if (value[i])
-        length = i + 1;
-    exponent = (length > 16) ? length - 16 : 0;
-    head = value >> exponent;
-    lost = (head << exponent) != value;
-    return {5'(exponent), 17'(head + 36'(lost))};
   endfunction
 
   // Part times gain over 2^16, rounded toward zero
   function automatic logic [15:0] truncate(input logic signed [36:0] value);
-    logic signed [36:0] biased;
-    biased = value + (value < 0 ? 37'sd65535 : 37'sd0);
-    return 16'(biased >>> 16);
+    return 16'(value >>> 16) + 16'(value[36] && (value[15:0] != 16'd0));
   endfunction
 
   // Rounded results
@@ -111,8 +89,6 @@ module jtp_scale_lane (
     element  <= {truncate(product[1]), truncate(product[0])};
     shifted0 <= scale_by(36'(product[0]), shift_sum[0], round_sum);
     shifted1 <= scale_by(36'(product[1]), shift_sum[1], round_sum);
-    {exp0, mant0} <= float_up(36'(product[0]));
-    {exp1, mant1} <= float_up(36'(product[1]));
   end
 
 endmodule

@@ -242,6 +242,16 @@ module jtp_scaler
   //--------------------------------------------------------------------------------------------
   // Lane operands
 
+  // Exponent of a gain's square, max(0, 2 bitlength(G) - 16)
+  function automatic logic [4:0] square_shift(input logic [15:0] value);
+    logic [4:0] length;
+    length = '0;
+    for (int i = 0; i < 16; i++)
+      if (value[i])
+        length = 5'(i + 1);
+    return (length > 5'd8) ? 5'(2 * length - 5'd16) : 5'd0;
+  endfunction
+
   logic signed [17:0] operand_a [MULTIPLIERS];
   logic signed [18:0] operand_b [MULTIPLIERS];
   logic signed [7:0]  operand_shift [MULTIPLIERS];
@@ -272,9 +282,11 @@ module jtp_scaler
     end else if (state == SQUARE && int'(step) < USER_STEPS) begin
       issue_tag.mode = SQUARE_OP;
       issue_tag.step = 3'(step);
+      operand_round  = 1'b1;
       for (int n = 0; n < MULTIPLIERS; n++) begin
-        operand_a[n] = 18'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
-        operand_b[n] = 19'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
+        operand_a[n]     = 18'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
+        operand_b[n]     = 19'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
+        operand_shift[n] = -8'(square_shift(gain[int'(step) * MULTIPLIERS + n]));
       end
     end else if (state == TERM && int'(step) < TERM_STEPS) begin
       issue_tag.mode  = TERM_OP;
@@ -309,8 +321,6 @@ module jtp_scaler
   logic [31:0] lane_power [LANE_COUNT];
   logic [31:0] lane_element [LANE_COUNT];
   logic [39:0] lane_shifted [MULTIPLIERS];
-  logic [16:0] lane_mant [MULTIPLIERS];
-  logic [4:0]  lane_exp [MULTIPLIERS];
 
   for (genvar k = 0; k < LANE_COUNT; k++) begin : gen_lane
     jtp_scale_lane u_lane (
@@ -325,11 +335,7 @@ module jtp_scaler
       .power    (lane_power[k]),
       .element  (lane_element[k]),
       .shifted0 (lane_shifted[2 * k]),
-      .shifted1 (lane_shifted[2 * k + 1]),
-      .mant0    (lane_mant[2 * k]),
-      .mant1    (lane_mant[2 * k + 1]),
-      .exp0     (lane_exp[2 * k]),
-      .exp1     (lane_exp[2 * k + 1])
+      .shifted1 (lane_shifted[2 * k + 1])
     );
   end
 
@@ -432,7 +438,7 @@ module jtp_scaler
         length = i + 1;
     exponent = (length > 16) ? length - 16 : 0;
     head = value >> exponent;
-    lost = (head << exponent) != value;
+    lost = |(value & ~({34{1'b1}} << exponent));
     return {5'(exponent), 17'(head + 34'(lost))};
   endfunction
 
@@ -573,8 +579,9 @@ module jtp_scaler
     end
     if (result_tag.mode == SQUARE_OP) begin
       for (int n = 0; n < MULTIPLIERS; n++) begin
-        square_mant[int'(result_tag.step) * MULTIPLIERS + n] <= lane_mant[n];
-        square_exp[int'(result_tag.step) * MULTIPLIERS + n]  <= lane_exp[n];
+        square_mant[int'(result_tag.step) * MULTIPLIERS + n] <= 17'(lane_shifted[n]);
+        square_exp[int'(result_tag.step) * MULTIPLIERS + n]
+          <= square_shift(gain[int'(result_tag.step) * MULTIPLIERS + n]);
       end
     end
   end
