@@ -39,14 +39,46 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "jtp_tb",
+    "files": [
+      "tb/jtp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/top"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=csi_stall",
+      "+test=frames",
+      "+test=absent",
+      "+test=power",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=reset_commit"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/jtp_model.py",
   "macros": [
     "fakeram_256x64"
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/jtp_func.sdc", "constraints/jtp_shift.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/jtp_func.sdc",
+      "constraints/jtp_shift.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
