@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/jtp_func.sdc",
-      "constraints/jtp_shift.sdc"
+      "constraints/jtp_func.sdc"
     ]
   },
   "goal": null,
