@@ -55,8 +55,8 @@ Every shift below is a floor shift unless it is called a ceiling. Two compact nu
 used.
 
 Float up
-   ``up(v) = (m, e)`` with ``m = v, e = 0`` for ``v < 2^16``, and otherwise ``e = bitlength(v) - 16``
-   and ``m = ceil(v / 2^e)``. It never lies below ``v``, and ``m <= 2^16``.
+   ``up(v) = (m, e)`` with ``m = v, e = 0`` for ``v < 2^16``, and otherwise
+   ``e = bitlength(v) - 16`` and ``m = ceil(v / 2^e)``. It never lies below ``v``, and ``m <= 2^16``.
 
 Normalize down
    ``down(v) = (m, e)`` with ``e = bitlength(v) - 18`` and ``m = floor(v 2^-e)``, so that bit 17
@@ -169,8 +169,9 @@ Each scale lane holds two multipliers of 18 by 19 signed bits, which every step 
 shares. A lane registers its operands, forms two partial products of 18 by 10 and 18 by 9 bits in
 the next cycle and their sum in the cycle after. In a third cycle it rounds the sum for the sweep,
 adds the two products for the first read, and shifts each product by a signed exponent for the
-squares, the power sum and the gain update, rounding up or down as the step requires. An operand issued in cycle ``c`` gives its
-product in cycle ``c + 3`` and the rounded forms in cycle ``c + 4``.
+squares, the power sum and the gain update, rounding up or down as the step requires. An operand
+issued in cycle ``c`` gives its product in cycle ``c + 3`` and the rounded forms in cycle
+``c + 4``.
 
 .. list-table::
    :header-rows: 1
