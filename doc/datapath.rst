@@ -222,6 +222,33 @@ over the 32 parts. The stored column is ``s >> (L_max - 15)`` or ``s << (15 - L_
 magnitude of ``2^14`` or more. A column with ``L_max = 0`` is written as zero. Exponents stay
 within -70 to 70 and are kept in 8 bits.
 
+Accuracy
+~~~~~~~~
+
+The weights are compared with floating-point zero forcing on the same 16-bit channel by
+``tests/unit/qr/check_model.py``. For a channel of condition number ``k``, the model must keep
+the largest interference term of ``H W`` within ``k^2 2^-13`` of the wanted gain of its column, and
+the direction error of every weight column within ``k 2^-11``. The error comes from the 16-bit
+basis in the buffer, so it grows with the conditioning and not with the solve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels (40 tone groups each)
+     - Condition number
+     - Interference against its limit
+     - Direction error against its limit
+   * - Independent users
+     - 2.6 to 4.8
+     - 3.0 dB below
+     - 0.88 of the limit
+   * - Correlated users
+     - 27 to 134
+     - 11.0 dB below
+     - 0.39 of the limit
+
+For independent users this is interference 54 dB or more below the wanted signal.
+
 Schedule
 --------
 
@@ -258,14 +285,18 @@ half 1, one cycle apart. The table gives the cycle in which each stage holds the
      - Lane output register. Solve: bit length ``L`` of the four total parts, largest in the lane
    * - ``t + 11``
      - Write word on ``cp_wdata`` (half 0). Tree input register
-   * - ``t + 12``, ``t + 13``
-     - Dot tree, two stages. Solve: largest ``L`` over the lanes
+   * - ``t + 12``
+     - Dot tree, first stage. Solve: largest ``L`` over the lanes
+   * - ``t + 13``
+     - Dot tree, second stage. Solve: shift and ``E_k`` in the central register
    * - ``t + 14``
-     - Half 1 added to half 0. Solve: shift and exponent in the central register
+     - Half 1 added to half 0. Solve: shift in the lane input register
    * - ``t + 15``
-     - Dot product or norm of the column. Solve: shift in the lane input register
-   * - ``t + 16``
-     - Solve: normalized weight column in the lanes
+     - Dot product or norm of the column. Solve: normalized weight column in the lanes
+
+The central register that feeds the lane input register is loaded in cycle ``t + 2`` for half 0
+and ``t + 3`` for half 1. Its coefficient and shifts come from the coefficient pipeline for a
+window slot and from the solve's scalar stages for a solve slot, and they stay for both halves.
 
 Windows
 ~~~~~~~
@@ -326,20 +357,32 @@ which its condition holds.
 Column ``k`` (from 6 down to 0) is ``U_k``, its ``R_j``, ``W_(k+1)`` and ``L_(k+1)``. Column 7 is
 ``U_7`` alone, and a final ``W_0`` follows column 0. The normalized column ``k + 1`` is in the
 lanes 15 cycles after its last term, so ``W_(k+1)`` presents it at ``t + 11`` and ``L_(k+1)``
-reads it at ``t + 3``. ``E_(k+1)`` is known 13 cycles after the last term, in time for ``L_(k+1)``.
-A slot of ``L_(k+1)`` makes no port request, and the scaler may use the port in it.
+reads it at ``t + 3``. ``E_(k+1)`` is in its register 13 cycles after the last term, and the
+solve reads a term's exponent in cycle ``t + 1``, so ``L_(k+1)`` gets the new value. A slot of
+``L_(k+1)`` makes no port request, and the scaler may use the port in it.
+
+Each operation passes two scalar stages before the central register. In cycle ``t`` the solve
+forms ``B_k`` (for ``U_k``) and reads the factor from the coefficient bank. In cycle ``t + 1`` it
+reads the term's exponent and forms the shifts ``min(B_k - X, 63)`` or, for ``L_(k+1)``, ``F_k``
+and both alignment shifts. ``B_k`` only needs ``E_(k+2)`` and older exponents, which are known by
+then because ``U_k`` follows ``L_(k+2)``.
 
 Throughput
 ~~~~~~~~~~
 
 A tone group's windows take 240 cycles and use 36 slots. The solve needs 44 operations, 37 of
-them port slots, and its chain of columns takes about 110 cycles when it has the port to itself.
-The windows of tone group ``n + 1`` therefore run beside the solve of tone group ``n``, and the
-QR array sustains one tone group in every 240 cycles plus the wait for the next slot start. Two
-coefficient banks alternate between tone groups. A window program starts when its bank is free,
-and a solve starts when its tone group's windows have ended and the previous solve has ended.
-Tone groups in different buffers overlap in the same way. The unit bench measures the
-cycles per tone group with jobs always waiting.
+them port slots. It takes 154 cycles from its start to ``done_valid`` when it has the port to
+itself and 216 cycles beside the windows of the next tone group, so the windows set the rate. The
+QR array takes the next job in cycle ``T_0 + 238`` of the running program, and the next program
+starts at ``T_0 + 240``. With jobs always waiting it solves one tone group every 240 cycles,
+against the 256 of 2,048/``LANES``.
+
+Two coefficient banks alternate between tone groups. A job is taken when the bank that it will
+use is free, which is when the solve of the tone group two before it has ended. A solve starts
+when its tone group's windows have ended and the previous solve has ended. Tone groups in
+different buffers overlap in the same way, because each program and each solve carries its own
+buffer and tone group. A tone group that arrives while the QR array is idle reaches
+``done_valid`` about 400 cycles after its job is taken.
 
 Reciprocal square root
 ----------------------

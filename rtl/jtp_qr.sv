@@ -596,7 +596,6 @@ module jtp_qr
 
   logic [2:0] entry_index;
   logic [4:0] entry_shift;
-  logic [17:0] entry_mant;
 
   assign entry_index = (run && offset == 5'd27) ? 3'd0 : coeff_index;
   assign entry_shift = (run && offset == 5'd27) ? rsqrt_shift : root_shift;
@@ -827,8 +826,6 @@ module jtp_qr
 
   // Normalization 12 cycles after the last term of a column
   logic [12:1] last_age;
-  logic [5:0] norm_length;
-  logic signed [8:0] norm_exponent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -847,5 +844,14 @@ module jtp_qr
       nonzero[norm_column] <= tree_length != '0;
     end
   end
+
+`ifndef SYNTHESIS
+  // Port and square-root timing that the fixed program relies on
+  a_granted: assert property (@(posedge clk) disable iff (!rst_n) cp_req |-> cp_grant);
+  a_read_word: assert property (@(posedge clk) disable iff (!rst_n)
+                                rec_valid[3] && rec_kind[3] != QR_OP_LAST |-> cp_rvalid);
+  a_root: assert property (@(posedge clk) disable iff (!rst_n)
+                           run && offset == 5'd27 |-> rsqrt_valid && !rsqrt_scaler);
+`endif
 
 endmodule

@@ -136,7 +136,7 @@ module tb_qr;
     if (scaler_req && scaler_grant) scaler_req <= 1'b0;
     else if (!scaler_req && ($urandom % 4 == 0)) begin
       scaler_req <= 1'b1;
-      scaler_operand <= {$urandom, $urandom};
+      scaler_operand <= 40'({$urandom, $urandom});
     end
   end
 
@@ -269,9 +269,13 @@ module tb_qr;
       $error("busy after the last tone group");
       errors++;
     end
-    if (solved == count && count - first > 4) begin
-      $display("tb_qr: cycles per tone group %0d (first done at cycle %0d, last at %0d)",
-               (done_cycles[count - 1] - done_cycles[first + 1]) / (count - first - 2), done_cycles[first], done_cycles[count - 1]);
+    // Steady state over the second half of the run. The last solve runs alone, so it is left out.
+    if (solved == count && count - first > 8) begin
+      int from;
+      from = first + (count - first) / 2;
+      $display("tb_qr: cycles per tone group %0d.%02d (tone groups %0d to %0d, jobs always waiting when gap is 0)",
+               (done_cycles[count - 2] - done_cycles[from]) / (count - 2 - from),
+               (done_cycles[count - 2] - done_cycles[from]) * 100 / (count - 2 - from) % 100, from, count - 2);
     end
     if (errors != 0) $fatal(1, "tb_qr: FAIL with %0d errors", errors);
     $display("tb_qr: PASS, %0d tone groups", solved);

@@ -82,12 +82,12 @@ module tb_rsqrt;
       if (scaler_req && granted) scaler_req = 1'b0;
       if (!scaler_req && next_scaler < count && ($urandom % 2 == 0)) begin
         scaler_req = 1'b1;
-        scaler_operand = vectors[1 + 2 * next_scaler];
+        scaler_operand = 40'(vectors[1 + 2 * next_scaler]);
         scaler_index = next_scaler;
         next_scaler++;
       end
       qr_req = next_qr < count && ($urandom % 3 != 0);
-      if (qr_req) qr_operand = vectors[1 + 2 * next_qr];
+      if (qr_req) qr_operand = 40'(vectors[1 + 2 * next_qr]);
       #0.1;
       if (scaler_grant !== (scaler_req && !qr_req)) begin
         $error("scaler_grant %b with requests %b %b", scaler_grant, qr_req, scaler_req);

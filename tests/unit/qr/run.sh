@@ -1,0 +1,44 @@
+#!/bin/sh
+# QR array unit tests
+set -e
+cd "$(dirname "$0")/../../.."
+out=build/qr/unit
+mkdir -p "$out"
+
+# Check that the committed vectors are what the model writes
+echo "run: regenerating vectors"
+python3 tests/unit/qr/gen_vectors.py --out "$out/cases"
+for name in rsqrt_vectors.hex qr_vectors.hex; do
+  cmp "$out/cases/$name" "tests/cases/qr/$name"
+done
+
+echo "run: model against floating point"
+python3 tests/unit/qr/check_model.py
+
+cat > "$out/rsqrt.f" <<LIST
+rtl/jtp_pkg.sv
+rtl/jtp_rsqrt.sv
+tests/unit/qr/tb_rsqrt.sv
+LIST
+cat > "$out/qr.f" <<LIST
+rtl/jtp_pkg.sv
+rtl/jtp_rsqrt.sv
+rtl/jtp_cmac_lane.sv
+rtl/jtp_dot_tree.sv
+rtl/jtp_qr.sv
+tests/unit/qr/tb_qr.sv
+LIST
+
+echo "run: simulator"
+poppy sim -f "$out/rsqrt.f" --top tb_rsqrt +seed=3
+poppy sim -f "$out/qr.f" --top tb_qr +gap=0
+poppy sim -f "$out/qr.f" --top tb_qr +gap=300 +seed=5
+
+echo "run: Verilator"
+verilator --binary --timing -j 4 -Wno-fatal --top-module tb_rsqrt -Mdir "$out/verilator_rsqrt" -f "$out/rsqrt.f" > "$out/verilator_rsqrt.log"
+"$out/verilator_rsqrt/Vtb_rsqrt" +seed=9
+verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -Mdir "$out/verilator_qr" -f "$out/qr.f" > "$out/verilator_qr.log"
+"$out/verilator_qr/Vtb_qr" +gap=0
+"$out/verilator_qr/Vtb_qr" +gap=40 +seed=11
+
+echo "run: PASS"
