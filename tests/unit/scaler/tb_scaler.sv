@@ -233,13 +233,15 @@ module tb_scaler;
   endtask
 
   // Run one job and return its cycles from accept to done
-  task automatic run_job(input int number, input int buffer, input int tg, output int cycles);
+  task automatic run_job(input int number, input int buffer, input int tg, input bit at_once,
+                         output int cycles);
     int base;
     int start;
     base = 1 + number * CASE_LINES;
 
     // Stimulus changes at falling edges, and the job is taken at the next rising edge
-    @(negedge clk);
+    if (!at_once)
+      @(negedge clk);
     job_valid  <= 1'b1;
     job_buffer <= 2'(buffer);
     job_tg     <= 5'(tg);
@@ -330,13 +332,13 @@ module tb_scaler;
       $display("scaler bench: reset at cycle %0d", cycle);
       rst_n <= 1'b0;
       repeat (4) @(negedge clk);
-      rst_n <= 1'b1;
-      @(negedge clk);
-      if (busy || cp_req || rs_valid || done_valid) begin
-        $error("scaler active after reset");
+      if (busy || cp_req || rs_valid || done_valid || !job_accept) begin
+        $error("scaler active or not ready in reset");
         errors++;
       end
-      repeat (16) @(posedge clk);
+
+      // The first job comes with the first rising edge out of reset
+      rst_n <= 1'b1;
     end
 
     for (int number = 0; number < case_count; number++) begin
@@ -344,7 +346,7 @@ module tb_scaler;
       tg     = $urandom_range(31);
       mark(buffer, tg);
       fill(number, buffer, tg);
-      run_job(number, buffer, tg, cycles);
+      run_job(number, buffer, tg, reset_test && number == 0, cycles);
       repeat (14) @(negedge clk);
       check(number, buffer, tg);
       check_marks(buffer, tg);
