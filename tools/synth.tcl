@@ -42,7 +42,13 @@ set_reset_inputs {rst_n aresetn}
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
 
 # Read the design and its functional constraints
-read_rtl -top $top $sources
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$parameters $sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
