@@ -56,7 +56,8 @@ used.
 
 Float up
    ``up(v) = (m, e)`` with ``m = v, e = 0`` for ``v < 2^16``, and otherwise
-   ``e = bitlength(v) - 16`` and ``m = ceil(v / 2^e)``. It never lies below ``v``, and ``m <= 2^16``.
+   ``e = bitlength(v) - 16`` and ``m = ceil(v / 2^e)``. It never lies below ``v``, and
+   ``m <= 2^16``.
 
 Normalize down
    ``down(v) = (m, e)`` with ``e = bitlength(v) - 18`` and ``m = floor(v 2^-e)``, so that bit 17
@@ -231,8 +232,8 @@ testbench measures them. Each wait for either adds its length.
      - 15
      - 15
    * - Squares and power sum of one pass
-     - 14
-     - 19
+     - 13
+     - 18
    * - Last power sum to the new gains
      - 23
      - 24
@@ -240,17 +241,19 @@ testbench measures them. Each wait for either adds its length.
      - 42
      - 74
    * - Whole job with ``n`` passes
-     - 96 + 37 ``n``
-     - 160 + 43 ``n``
+     - 96 + 35 ``n``
+     - 160 + 41 ``n``
    * - Whole job at four passes
-     - 244
-     - 332
+     - 236
+     - 324
 
 The last power sum reaches the new gains in at most 24 cycles, as the plan requires. In the cycle
 after the accumulators hold ``P_0`` to ``P_3``, the scaler requests their reciprocal square roots
 in four consecutive cycles. The last result returns 12 cycles after its grant, the factor and the
 minima take three more cycles, and the gain multiply, its shift and the write of the new gains take
-five. At four lanes the gain multiply needs a second cycle. The sweep starts while the last gains
+five. At four lanes the gain multiply needs a second cycle. The squares of the next pass start in
+the cycle in which the new gains are written and take them straight from the lanes, and the first
+terms take their squares from the lanes in the same way. The sweep starts while the last gains
 are being written, because its first lane operand comes at least five cycles after its first
 request.
 
@@ -389,18 +392,18 @@ arrives after it. The scaler accepts a job in the first cycle after the reset en
 Open items
 ----------
 
-The job takes longer than the plan's 64 cycles plus 32 a pass, 244 cycles instead of 192 at four
+The job takes longer than the plan's 64 cycles plus 32 a pass, 236 cycles instead of 192 at four
 passes and eight lanes. The extra cycles come from the reciprocal square root of the last column
 power before the first pass, from the pipeline of the squares and the power sum in every pass,
 and from the tail of the sweep. Waits for the port or the reciprocal square root add to this. With
-half of the slots taken by the QR array at random, the unit testbench measures up to 304 cycles,
+half of the slots taken by the QR array at random, the unit testbench measures up to 286 cycles,
 so a tone group can overrun its 256-cycle slot when the QR array holds the port for long
 stretches.
 
-The unit is larger than the plan's estimate of 12,000 cells. Trial synthesis of ``jtp_scaler``
-alone at eight lanes, at the SS corner with LVT cells and every register kept, gives about 33,700
-cells, of which 5,700 are registers: four lanes of about 3,800 cells, 1,950 in the ratio
-multiplier and 16,700 in the rest. The rest holds the two 512-bit word registers, the 32 partial
-powers and the step control. The same run estimates that the first stage of the lane multipliers
-and the path from ``rs_mant`` miss the 694 ps clock by up to 46 ps before placement. These are
-estimates, not results of the flow.
+The unit is larger than the plan's estimate of 12,000 cells. Trial synthesis of ``jtp_scaler`` alone
+at eight lanes, at the SS corner with LVT cells and every register kept, gives about 34,200 cells,
+of which 5,600 are registers: four lanes of about 3,800 cells, 1,950 in the ratio multiplier and the
+rest in ``jtp_scaler`` itself. The rest holds the two 512-bit word registers, the 32 partial powers
+and the step control. The same run estimates that the first stage of the lane multipliers and the
+path from ``rs_mant`` miss the 694 ps clock by up to 25 ps before placement. These are estimates,
+not results of the flow.

@@ -119,7 +119,6 @@ module jtp_scaler
   // Gains and their squares
   logic [15:0] gain [8];
   logic [16:0] square_mant [8];
-  logic [4:0]  square_exp [8];
 
   // Smallest factor of each column
   logic              min_valid [8];
@@ -242,6 +241,21 @@ module jtp_scaler
   //--------------------------------------------------------------------------------------------
   // Lane operands
 
+  function automatic logic [15:0] saturate(input logic [39:0] value);
+    return (value > 40'd65535) ? 16'hFFFF : value[15:0];
+  endfunction
+
+  // Squares start in the cycle in which the new gains are written, and take them from the lanes
+  logic [15:0] square_gain [MULTIPLIERS];
+
+  always_comb begin
+    for (int n = 0; n < MULTIPLIERS; n++)
+      if (result_tag.mode == GAIN_OP && result_tag.step == 3'(step))
+        square_gain[n] = saturate(lane_shifted[n]);
+      else
+        square_gain[n] = gain[int'(step) * MULTIPLIERS + n];
+  end
+
   // Exponent of a gain's square, max(0, 2 bitlength(G) - 16)
   function automatic logic [4:0] square_shift(input logic [15:0] value);
     logic [4:0] length;
@@ -251,6 +265,14 @@ module jtp_scaler
         length = 5'(i + 1);
     return (length > 5'd8) ? 5'(2 * length - 5'd16) : 5'd0;
   endfunction
+
+  logic [31:0] lane_power [LANE_COUNT];
+  logic [31:0] lane_element [LANE_COUNT];
+  logic [39:0] lane_shifted [MULTIPLIERS];
+  tag_t        tag_pipe [1:LANE_DELAY];
+  tag_t        result_tag;
+
+  assign result_tag = tag_pipe[LANE_DELAY];
 
   logic signed [17:0] operand_a [MULTIPLIERS];
   logic signed [18:0] operand_b [MULTIPLIERS];
@@ -284,18 +306,21 @@ module jtp_scaler
       issue_tag.step = 3'(step);
       operand_round  = 1'b1;
       for (int n = 0; n < MULTIPLIERS; n++) begin
-        operand_a[n]     = 18'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
-        operand_b[n]     = 19'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
-        operand_shift[n] = -8'(square_shift(gain[int'(step) * MULTIPLIERS + n]));
+        operand_a[n]     = 18'({1'b0, square_gain[n]});
+        operand_b[n]     = 19'({1'b0, square_gain[n]});
+        operand_shift[n] = -8'(square_shift(square_gain[n]));
       end
     end else if (state == TERM && int'(step) < TERM_STEPS) begin
       issue_tag.mode  = TERM_OP;
       issue_tag.first = (step == 4'd0);
       operand_round   = 1'b1;
       for (int n = 0; n < MULTIPLIERS; n++) begin
-        operand_a[n]     = 18'(square_mant[int'(step) * TERMS_PER_POINT + n / 4]);
+        if (result_tag.mode == SQUARE_OP && result_tag.step == 3'd0 && step == 4'd0)
+          operand_a[n] = 18'(lane_shifted[n / 4][16:0]);
+        else
+          operand_a[n] = 18'(square_mant[int'(step) * TERMS_PER_POINT + n / 4]);
         operand_b[n]     = 19'(power_mant[n % 4][int'(step) * TERMS_PER_POINT + n / 4]);
-        operand_shift[n] = 8'(square_exp[int'(step) * TERMS_PER_POINT + n / 4])
+        operand_shift[n] = 8'(square_shift(gain[int'(step) * TERMS_PER_POINT + n / 4]))
                            + 8'(power_exp[n % 4][int'(step) * TERMS_PER_POINT + n / 4]) - 8'sd29;
       end
     end else if (state == GAIN && int'(step) < USER_STEPS) begin
@@ -318,9 +343,6 @@ module jtp_scaler
   //--------------------------------------------------------------------------------------------
   // Lanes
 
-  logic [31:0] lane_power [LANE_COUNT];
-  logic [31:0] lane_element [LANE_COUNT];
-  logic [39:0] lane_shifted [MULTIPLIERS];
 
   for (genvar k = 0; k < LANE_COUNT; k++) begin : gen_lane
     jtp_scale_lane u_lane (
@@ -340,10 +362,6 @@ module jtp_scaler
   end
 
   // Tags follow the operands through the lanes
-  tag_t tag_pipe [1:LANE_DELAY];
-  tag_t result_tag;
-
-  assign result_tag = tag_pipe[LANE_DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -558,9 +576,6 @@ module jtp_scaler
   //--------------------------------------------------------------------------------------------
   // Gains
 
-  function automatic logic [15:0] saturate(input logic [39:0] value);
-    return (value > 40'd65535) ? 16'hFFFF : value[15:0];
-  endfunction
 
   function automatic logic [15:0] start_gain(input logic [17:0] mant, input logic [4:0] shift);
     if (mant == 18'd0)
@@ -580,8 +595,6 @@ module jtp_scaler
     if (result_tag.mode == SQUARE_OP) begin
       for (int n = 0; n < MULTIPLIERS; n++) begin
         square_mant[int'(result_tag.step) * MULTIPLIERS + n] <= 17'(lane_shifted[n]);
-        square_exp[int'(result_tag.step) * MULTIPLIERS + n]
-          <= square_shift(gain[int'(result_tag.step) * MULTIPLIERS + n]);
       end
     end
   end
@@ -696,7 +709,7 @@ module jtp_scaler
 
         SQUARE: begin
           step <= step + 4'd1;
-          if (step == 4'(USER_STEPS - 1 + LANE_DELAY)) begin
+          if (step == 4'(USER_STEPS - 2 + LANE_DELAY)) begin
             state <= TERM;
             step  <= '0;
           end
@@ -729,7 +742,7 @@ module jtp_scaler
             state        <= SWEEP;
             slots_issued <= '0;
             writes_done  <= '0;
-          end else if (step == 4'(USER_STEPS - 1 + LANE_DELAY)) begin
+          end else if (step == 4'(USER_STEPS - 2 + LANE_DELAY)) begin
             state      <= SQUARE;
             step       <= '0;
             pass_index <= pass_index + 2'd1;
