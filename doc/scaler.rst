@@ -229,8 +229,8 @@ testbench measures them. Each wait for either adds its length.
      - 43
      - 75
    * - Last column to its starting gain, then the first pass starts
-     - 15
-     - 15
+     - 13
+     - 13
    * - Squares and power sum of one pass
      - 13
      - 18
@@ -241,11 +241,11 @@ testbench measures them. Each wait for either adds its length.
      - 42
      - 74
    * - Whole job with ``n`` passes
-     - 96 + 35 ``n``
-     - 160 + 41 ``n``
+     - 94 + 35 ``n``
+     - 158 + 41 ``n``
    * - Whole job at four passes
-     - 236
-     - 324
+     - 234
+     - 322
 
 The last power sum reaches the new gains in at most 24 cycles, as the plan requires. In the cycle
 after the accumulators hold ``P_0`` to ``P_3``, the scaler requests their reciprocal square roots
@@ -392,11 +392,11 @@ arrives after it. The scaler accepts a job in the first cycle after the reset en
 Open items
 ----------
 
-The job takes longer than the plan's 64 cycles plus 32 a pass, 236 cycles instead of 192 at four
+The job takes longer than the plan's 64 cycles plus 32 a pass, 234 cycles instead of 192 at four
 passes and eight lanes. The extra cycles come from the reciprocal square root of the last column
 power before the first pass, from the pipeline of the squares and the power sum in every pass,
 and from the tail of the sweep. Waits for the port or the reciprocal square root add to this. With
-half of the slots taken by the QR array at random, the unit testbench measures up to 286 cycles,
+half of the slots taken by the QR array at random, the unit testbench measures up to 274 cycles,
 so a tone group can overrun its 256-cycle slot when the QR array holds the port for long
 stretches.
 

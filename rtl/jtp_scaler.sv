@@ -488,8 +488,12 @@ module jtp_scaler
         request_ready = 1'b1;
         rs_operand    = 40'(limit_head[request_index[1:0]]) << limit_trim[request_index[1:0]];
       end else if (request_index < 4'd12) begin
+        // Take the newest column power before it is stored
         request_ready = (request_index - 4'd4) < columns_done;
-        rs_operand    = 40'(column_power[3'(request_index - 4'd4)]);
+        if (finish_valid && finish_column == 3'(request_index - 4'd4))
+          rs_operand = 40'(finish_total);
+        else
+          rs_operand = 40'(column_power[3'(request_index - 4'd4)]);
       end
     end else if (state == ROOT && request_index < 4'd4) begin
       request_ready = 1'b1;
@@ -685,7 +689,7 @@ module jtp_scaler
         request_index <= request_index + 4'd1;
       if (rs_result_valid)
         result_index <= result_index + 4'd1;
-      if (finish_valid)
+      if (total_valid)
         columns_done <= columns_done + 4'd1;
 
       case (state)
@@ -703,7 +707,7 @@ module jtp_scaler
 
         READ: begin
           step <= '0;
-          if (result_index == 4'd12)
+          if (rs_result_valid && result_index == 4'd11)
             state <= SQUARE;
         end
 
