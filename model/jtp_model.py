@@ -28,7 +28,7 @@ def precode(tone_group):
     import jtp_scaler
 
     config = tone_group["config"]
-    weights, singular = jtp_qr.solve(tone_group["matrix"], tone_group["active"])
+    weights, singular, _ = jtp_qr.solve_tone_group(tone_group["matrix"], tone_group["active"])
     weights = jtp_scaler.scale(weights, config.limit, config.passes, tone_group["active"] & ~singular)
     return weights, singular
 
