@@ -12,6 +12,13 @@
     "rtl/jtp_ingest.sv",
     "rtl/jtp_sequencer.sv",
     "rtl/jtp_output.sv",
+    "rtl/jtp_rsqrt.sv",
+    "rtl/jtp_dot_tree.sv",
+    "rtl/jtp_cmac_lane.sv",
+    "rtl/jtp_qr.sv",
+    "rtl/jtp_scaler_ratio.sv",
+    "rtl/jtp_scale_lane.sv",
+    "rtl/jtp_scaler.sv",
     "rtl/jtp_top.sv"
   ],
   "inc": [],

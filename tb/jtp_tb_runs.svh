@@ -151,7 +151,7 @@
           axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
           begin
             watch_commit(target);
-            release_at(index, 2 * target + t);
+            release_at(index, 2 * target + (t <= 12 ? t : 12 + 3 * (t - 12)));
           end
         join
         while (csi_index == seg_word(index, W_CSI_START)) next_sample();
@@ -352,18 +352,23 @@
     // Read and write of one register on one edge
     note("read and write on one edge");
     same_edge = 0;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 8; k++) begin
       logic [7:0] addr;
       logic [31:0] mask;
       logic [31:0] written;
-      addr = (k == 5) ? REG_PASSES : rw_regs[k % 6];
+      addr = (k == 7) ? REG_PASSES : rw_regs[k % 6];
       mask = field_mask[addr >> 2];
       old = shadow[addr >> 2];
-      value = (k == 5) ? 32'h7 : $urandom;
-      written = (k == 5) ? 32'h4 : value;
+      value = (k == 7) ? 32'h7 : $urandom;
+      written = (k == 7) ? 32'h4 : value;
+
+      // Offer the read up to three edges after the write, so that some pair meets on one edge
       fork
         axi_write_timed(addr, value, 4'hF, 0, 0, 0, w_taken);
-        axi_read_timed(addr, 0, data, r_taken);
+        begin
+          repeat (k % 4) next_adrive();
+          axi_read_timed(addr, 0, data, r_taken);
+        end
       join
       shadow[addr >> 2] = written;
       if (w_taken == r_taken) begin
@@ -626,8 +631,9 @@
     wait_segment_out(2, 20000);
     read_status(data, 32'h100);
 
-    // Overlapping: the core reset starts first and ends first
-    commit_config(3);
+    // Overlapping: the core reset starts first and ends first, after a commit that must not survive it
+    write_config(3, 1'b1);
+    commit(taken);
     resync_request = 3;
     fork
       core_reset(6);
@@ -659,8 +665,8 @@
     int index;
     watchdog_cycles = 60000;
     load_vectors("reset_commit");
-    core_trials = seg_word(0, 24);
-    axi_trials = seg_word(0, 25);
+    core_trials = seg_mem[24];
+    axi_trials = seg_mem[25];
     if (core_trials + axi_trials != segments) fail("reset_commit segment counts disagree");
     first_reset();
 
