@@ -76,6 +76,40 @@ def rounding_case():
             return weights, limits, rounded, stored
 
 
+def rounded_down(weights, limits, passes, part):
+    """Return the output with the power terms or the squares rounded down instead of up."""
+    ceil, square = scaler.shift_ceil, scaler.square_float
+
+    def square_down(gain):
+        exp = max(0, 2 * gain.bit_length() - scaler.FLOAT_BITS)
+        return scaler.shift_floor(gain * gain, -exp), exp
+
+    def square_up(gain):
+        exp = max(0, 2 * gain.bit_length() - scaler.FLOAT_BITS)
+        return ceil(gain * gain, -exp), exp
+
+    try:
+        if part == "terms":
+            scaler.shift_ceil, scaler.square_float = scaler.shift_floor, square_up
+        else:
+            scaler.square_float = square_down
+        return scaler.scale(weights, limits, passes)
+    finally:
+        scaler.shift_ceil, scaler.square_float = ceil, square
+
+
+def small_power_case(rng, part):
+    """Find small weights and limits whose output depends on rounding the terms or squares up."""
+    while True:
+        shift = rng.randint(4, 12)
+        weights = [[(re >> shift, im >> shift) for re, im in column]
+                   for column in random_weights(rng)]
+        limits = [rng.randrange(1, 64) for _ in range(4)]
+        passes = rng.randint(1, 4)
+        if scaler.scale(weights, limits, passes) != rounded_down(weights, limits, passes, part):
+            return weights, limits, passes
+
+
 def cases():
     rng = random.Random(2026)
     result = []
@@ -97,6 +131,11 @@ def cases():
     weights, limits, rounded, stored = rounding_case()
     print(f"rounding case: {stored} stored, {rounded} to nearest, limit {16 * limits[0]}")
     result.append(("rounding", weights, limits, 1))
+
+    # Small powers, where rounding a term or a square down would change the gains
+    for part in ("terms", "squares"):
+        weights, limits, passes = small_power_case(random.Random(11), part)
+        result.append((f"small {part}", weights, limits, passes))
 
     # Zero columns, an empty tone group and a zero limit
     result.append(("zero columns", random_weights(rng, zero=(0, 3, 7)), [FULL] * 4, 3))
