@@ -289,12 +289,17 @@ after the last write-back of that tone group has been granted.
      - 1
      - Tone group scaled
 
-Every unit has the synchronous reset ``reset`` (active high, stage 3 of ``rst_n``) and runs on the
-output of its root clock gate. The sequencer opens the gate of the QR array while any tone group is
-written and not yet solved, that of the scaler while one is solved and not yet scaled, and keeps
-each open for 31 cycles after, so that the last write-back lands. The ingest's gate is open while
-``csi_tvalid`` is high or anything is in flight in it, and the output's while a buffer is in DRAIN
-or a word is in flight.
+The QR array, the reciprocal square root and the scaler take ``rst_n`` (stage 3 of the core reset,
+inverted) and report ``busy`` for their root clock gates. The QR array's gate, which also clocks
+the reciprocal square root, is open while either unit is busy or has a job waiting, and the
+scaler's while the scaler is busy or has a job waiting. The ingest's gate is open while
+``csi_tvalid`` is high or anything is in flight in it, and the output's while a buffer is in
+DRAIN or a word is in flight. Every gate is also open while stage 3 holds the core in reset.
+
+Each pointer of the sequencer (the next job of the QR array and of the scaler, the next buffer
+to send and to free) moves round the buffers in the order in which they are opened, and every
+buffer counts the jobs that each unit has taken from it, so a pointer that comes back to a buffer
+that is still being sent finds nothing left to take.
 
 Clocks and resets
 -----------------
