@@ -24,6 +24,7 @@ module jtp_compute_port
   input  logic [WORD_WIDTH-1:0]                   scaler_write_data,
 
   output logic [WORD_WIDTH-1:0]                   read_data,
+  output logic                                    qr_read_valid,
 
   // Ingest writes and buffer events, in order
   input  logic                                    ingest_valid,
@@ -81,6 +82,7 @@ module jtp_compute_port
   slot_t                               write_half0;
   slot_t                               write_half1;
   logic [READ_LATENCY:1][1:0]          read_buffer;
+  logic [READ_LATENCY:1]               read_qr;
   logic [BUFFERS-1:0][1:0]             compute_busy;
   ingest_entry_t [QUEUE_DEPTH-1:0]     queue;
   logic [$clog2(QUEUE_DEPTH)-1:0]      queue_head;
@@ -264,5 +266,19 @@ module jtp_compute_port
   end
 
   assign read_data = buffer_data[read_buffer[READ_LATENCY]];
+
+  // Mark the words of QR array slots
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_qr <= '0;
+    end else begin
+      read_qr[1] <= qr_grant || (slot_pipe[1].valid && !slot_pipe[1].scaler);
+      for (int stage = 2; stage <= READ_LATENCY; stage++) begin
+        read_qr[stage] <= read_qr[stage-1];
+      end
+    end
+  end
+
+  assign qr_read_valid = read_qr[READ_LATENCY];
 
 endmodule

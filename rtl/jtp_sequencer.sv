@@ -27,6 +27,7 @@ module jtp_sequencer
   output logic [7:0]                   qr_job_active,
   input  logic                         qr_job_accept,
   input  logic                         qr_solved,
+  input  logic [1:0]                   qr_solved_buffer,
   input  logic [7:0]                   qr_singular,
 
   // Scaler
@@ -35,9 +36,9 @@ module jtp_sequencer
   output logic [4:0]                   scaler_job_tg,
   output logic [3:0][31:0]             scaler_job_limit,
   output logic [2:0]                   scaler_job_passes,
-  output logic [7:0]                   scaler_job_active,
   input  logic                         scaler_job_accept,
   input  logic                         scaler_scaled,
+  input  logic [1:0]                   scaler_scaled_buffer,
 
   // Output
   output logic                         output_job_valid,
@@ -49,8 +50,6 @@ module jtp_sequencer
   input  logic                         output_drained,
 
   output logic [7:0]                   singular,
-  output logic                         qr_enable,
-  output logic                         scaler_enable,
   output logic                         output_enable
 );
 
@@ -61,12 +60,12 @@ module jtp_sequencer
     DRAIN  = 2'd3
   } buffer_state_t;
 
-  localparam int SINGULAR_DEPTH = 4;
-
   buffer_state_t [BUFFERS-1:0]   state;
   logic [BUFFERS-1:0][5:0]       written;
   logic [BUFFERS-1:0][5:0]       solved;
   logic [BUFFERS-1:0][5:0]       scaled;
+  logic [BUFFERS-1:0][5:0]       qr_taken;
+  logic [BUFFERS-1:0][5:0]       scaler_taken;
   logic [BUFFERS-1:0]            first;
   logic [BUFFERS-1:0]            last;
   logic [BUFFERS-1:0][3:0][31:0] limit;
@@ -75,22 +74,9 @@ module jtp_sequencer
 
   logic [1:0] last_opened;
   logic [1:0] qr_buffer;
-  logic [5:0] qr_tg;
-  logic [1:0] solve_buffer;
   logic [1:0] scaler_buffer;
-  logic [5:0] scaler_tg;
-  logic [1:0] scale_buffer;
   logic [1:0] job_buffer;
   logic [1:0] drain_buffer;
-
-  logic [SINGULAR_DEPTH-1:0][7:0]    singular_queue;
-  logic [$clog2(SINGULAR_DEPTH)-1:0] singular_head;
-  logic [$clog2(SINGULAR_DEPTH)-1:0] singular_tail;
-
-  logic       qr_pending;
-  logic       scaler_pending;
-  logic [4:0] qr_linger;
-  logic [4:0] scaler_linger;
 
   function automatic logic [1:0] next_buffer(input logic [1:0] buffer);
     return buffer == 2'(BUFFERS - 1) ? 2'd0 : buffer + 2'd1;
@@ -120,6 +106,8 @@ module jtp_sequencer
         written[buffer] <= '0;
         solved[buffer]  <= '0;
         scaled[buffer]  <= '0;
+        qr_taken[buffer]     <= '0;
+        scaler_taken[buffer] <= '0;
       end
     end else begin
       if (open && state[open_buffer] == FREE) begin
@@ -127,7 +115,15 @@ module jtp_sequencer
         written[open_buffer] <= '0;
         solved[open_buffer]  <= '0;
         scaled[open_buffer]  <= '0;
+        qr_taken[open_buffer]     <= '0;
+        scaler_taken[open_buffer] <= '0;
         last_opened          <= open_buffer;
+      end
+      if (qr_job_valid && qr_job_accept) begin
+        qr_taken[qr_buffer] <= qr_taken[qr_buffer] + 6'd1;
+      end
+      if (scaler_job_valid && scaler_job_accept) begin
+        scaler_taken[scaler_buffer] <= scaler_taken[scaler_buffer] + 6'd1;
       end
       if (tg_written) begin
         written[event_buffer] <= written[event_buffer] + 6'd1;
@@ -136,13 +132,15 @@ module jtp_sequencer
         state[event_buffer] <= CLOSED;
       end
       if (qr_solved) begin
-        solved[solve_buffer] <= solved[solve_buffer] + 6'd1;
+        solved[qr_solved_buffer] <= solved[qr_solved_buffer] + 6'd1;
       end
       if (scaler_scaled) begin
-        scaled[scale_buffer] <= scaled[scale_buffer] + 6'd1;
+        scaled[scaler_scaled_buffer] <= scaled[scaler_scaled_buffer] + 6'd1;
       end
-      if (state[scale_buffer] == CLOSED && scaled[scale_buffer] == written[scale_buffer]) begin
-        state[scale_buffer] <= DRAIN;
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        if (state[buffer] == CLOSED && scaled[buffer] == written[buffer]) begin
+          state[buffer] <= DRAIN;
+        end
       end
       if (output_drained) begin
         state[drain_buffer] <= FREE;
@@ -166,35 +164,22 @@ module jtp_sequencer
     end
   end
 
-  // Hand out tone groups in the order the buffers were opened
+  // Hand out tone groups in the order the buffers were opened. A pointer moves on only from a
+  // buffer whose jobs are all taken, and skips buffers that finished before it came round again.
   always_ff @(posedge clk) begin
     if (reset) begin
       qr_buffer     <= '0;
-      qr_tg         <= '0;
-      solve_buffer  <= '0;
       scaler_buffer <= '0;
-      scaler_tg     <= '0;
-      scale_buffer  <= '0;
       job_buffer    <= '0;
       drain_buffer  <= '0;
     end else begin
-      if (qr_job_valid && qr_job_accept) begin
-        qr_tg <= qr_tg + 6'd1;
-      end else if (finished(state[qr_buffer]) && qr_tg == written[qr_buffer]) begin
+      if (finished(state[qr_buffer]) && qr_taken[qr_buffer] == written[qr_buffer]
+          && state[next_buffer(qr_buffer)] != FREE) begin
         qr_buffer <= next_buffer(qr_buffer);
-        qr_tg     <= '0;
       end
-      if (!qr_solved && finished(state[solve_buffer]) && solved[solve_buffer] == written[solve_buffer]) begin
-        solve_buffer <= next_buffer(solve_buffer);
-      end
-      if (scaler_job_valid && scaler_job_accept) begin
-        scaler_tg <= scaler_tg + 6'd1;
-      end else if (finished(state[scaler_buffer]) && scaler_tg == written[scaler_buffer]) begin
+      if (finished(state[scaler_buffer]) && scaler_taken[scaler_buffer] == written[scaler_buffer]
+          && state[next_buffer(scaler_buffer)] != FREE) begin
         scaler_buffer <= next_buffer(scaler_buffer);
-        scaler_tg     <= '0;
-      end
-      if (state[scale_buffer] == CLOSED && scaled[scale_buffer] == written[scale_buffer]) begin
-        scale_buffer <= next_buffer(scale_buffer);
       end
       if (output_job_valid && output_job_accept) begin
         job_buffer <= next_buffer(job_buffer);
@@ -205,17 +190,16 @@ module jtp_sequencer
     end
   end
 
-  assign qr_job_valid  = (state[qr_buffer] == OPEN || state[qr_buffer] == CLOSED) && qr_tg < written[qr_buffer];
+  assign qr_job_valid  = (state[qr_buffer] == OPEN || state[qr_buffer] == CLOSED) && qr_taken[qr_buffer] < written[qr_buffer];
   assign qr_job_buffer = qr_buffer;
-  assign qr_job_tg     = qr_tg[4:0];
+  assign qr_job_tg     = qr_taken[qr_buffer][4:0];
   assign qr_job_active = active[qr_buffer];
 
-  assign scaler_job_valid  = state[scaler_buffer] != FREE && scaler_tg < solved[scaler_buffer];
+  assign scaler_job_valid  = state[scaler_buffer] != FREE && scaler_taken[scaler_buffer] < solved[scaler_buffer];
   assign scaler_job_buffer = scaler_buffer;
-  assign scaler_job_tg     = scaler_tg[4:0];
+  assign scaler_job_tg     = scaler_taken[scaler_buffer][4:0];
   assign scaler_job_limit  = limit[scaler_buffer];
   assign scaler_job_passes = passes[scaler_buffer];
-  assign scaler_job_active = active[scaler_buffer] & ~singular_queue[singular_head];
 
   assign output_job_valid  = state[job_buffer] == DRAIN;
   assign output_job_buffer = job_buffer;
@@ -223,65 +207,23 @@ module jtp_sequencer
   assign output_job_first  = first[job_buffer];
   assign output_job_last   = last[job_buffer];
 
-  // Singular columns of the tone groups solved and not yet scaled
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      singular_head <= '0;
-      singular_tail <= '0;
-    end else begin
-      if (qr_solved) begin
-        singular_tail <= singular_tail + 1'b1;
-      end
-      if (scaler_job_valid && scaler_job_accept) begin
-        singular_head <= singular_head + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (qr_solved) begin
-      singular_queue[singular_tail] <= qr_singular & active[solve_buffer];
-    end
-  end
-
+  // Report singular columns that were active
   always_ff @(posedge clk) begin
     if (reset) begin
       singular <= '0;
     end else begin
-      singular <= qr_solved ? qr_singular & active[solve_buffer] : '0;
+      singular <= qr_solved ? qr_singular & active[qr_solved_buffer] : '0;
     end
   end
 
-  // Keep each unit's clock running while it has work, and for a while after so its last
-  // write-back lands.
+  // Open the output's gate while a buffer waits to be sent
   always_comb begin
-    qr_pending     = 1'b0;
-    scaler_pending = 1'b0;
-    output_enable  = 1'b0;
+    output_enable = 1'b0;
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-      if (state[buffer] != FREE && solved[buffer] != written[buffer]) begin
-        qr_pending = 1'b1;
-      end
-      if (state[buffer] != FREE && scaled[buffer] != solved[buffer]) begin
-        scaler_pending = 1'b1;
-      end
       if (state[buffer] == DRAIN) begin
         output_enable = 1'b1;
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      qr_linger     <= '0;
-      scaler_linger <= '0;
-    end else begin
-      qr_linger     <= qr_pending ? 5'd31 : qr_linger - 5'(qr_linger != '0);
-      scaler_linger <= scaler_pending ? 5'd31 : scaler_linger - 5'(scaler_linger != '0);
-    end
-  end
-
-  assign qr_enable     = qr_pending || qr_linger != '0;
-  assign scaler_enable = scaler_pending || scaler_linger != '0;
 
 endmodule

@@ -302,6 +302,7 @@ module jtp_top
   logic                  scaler_grant;
   logic [WORD_WIDTH-1:0] scaler_write_data;
   logic [WORD_WIDTH-1:0] read_data;
+  logic                  qr_read_valid;
   logic                  tg_written;
   logic                  buffer_closed;
   logic [1:0]            event_buffer;
@@ -324,6 +325,7 @@ module jtp_top
     .scaler_grant      (scaler_grant),
     .scaler_write_data (scaler_write_data),
     .read_data         (read_data),
+    .qr_read_valid     (qr_read_valid),
     .ingest_valid      (ingest_valid),
     .ingest_close      (ingest_close),
     .ingest_write      (ingest_write),
@@ -355,15 +357,16 @@ module jtp_top
   logic [7:0]            qr_job_active;
   logic                  qr_job_accept;
   logic                  qr_solved;
+  logic [1:0]            qr_solved_buffer;
   logic [7:0]            qr_singular;
   logic                  scaler_job_valid;
   logic [1:0]            scaler_job_buffer;
   logic [4:0]            scaler_job_tg;
   logic [3:0][31:0]      scaler_job_limit;
   logic [2:0]            scaler_job_passes;
-  logic [7:0]            scaler_job_active;
   logic                  scaler_job_accept;
   logic                  scaler_scaled;
+  logic [1:0]            scaler_scaled_buffer;
   logic                  output_job_valid;
   logic [1:0]            output_job_buffer;
   logic [5:0]            output_job_count;
@@ -371,8 +374,6 @@ module jtp_top
   logic                  output_job_last;
   logic                  output_job_accept;
   logic                  output_drained;
-  logic                  qr_enable;
-  logic                  scaler_enable;
 
   jtp_sequencer u_sequencer (
     .clk               (clk),
@@ -395,15 +396,16 @@ module jtp_top
     .qr_job_active     (qr_job_active),
     .qr_job_accept     (qr_job_accept),
     .qr_solved         (qr_solved),
+    .qr_solved_buffer  (qr_solved_buffer),
     .qr_singular       (qr_singular),
     .scaler_job_valid  (scaler_job_valid),
     .scaler_job_buffer (scaler_job_buffer),
     .scaler_job_tg     (scaler_job_tg),
     .scaler_job_limit  (scaler_job_limit),
     .scaler_job_passes (scaler_job_passes),
-    .scaler_job_active (scaler_job_active),
     .scaler_job_accept (scaler_job_accept),
     .scaler_scaled     (scaler_scaled),
+    .scaler_scaled_buffer (scaler_scaled_buffer),
     .output_job_valid  (output_job_valid),
     .output_job_buffer (output_job_buffer),
     .output_job_count  (output_job_count),
@@ -412,9 +414,120 @@ module jtp_top
     .output_job_accept (output_job_accept),
     .output_drained    (output_drained),
     .singular          (singular_event),
-    .qr_enable         (qr_enable),
-    .scaler_enable     (scaler_enable),
     .output_enable     (output_enable)
+  );
+
+  // QR array and solve, with the reciprocal square root that it shares with the scaler
+  logic                         qr_clk;
+  logic                         qr_busy;
+  logic                         scaler_clk;
+  logic                         scaler_busy;
+  logic                         unit_reset_n;
+  logic                         rsqrt_qr_request;
+  logic [RSQRT_IN_WIDTH-1:0]    rsqrt_qr_operand;
+  logic                         rsqrt_scaler_request;
+  logic [RSQRT_IN_WIDTH-1:0]    rsqrt_scaler_operand;
+  logic                         rsqrt_scaler_grant;
+  logic                         rsqrt_valid;
+  logic                         rsqrt_scaler;
+  logic [RSQRT_MANT_WIDTH-1:0]  rsqrt_mant;
+  logic [RSQRT_SHIFT_WIDTH-1:0] rsqrt_shift;
+  logic [4:0]                   qr_solved_tg;
+  logic [4:0]                   scaler_scaled_tg;
+
+  assign unit_reset_n = !reset;
+
+  // The square-root unit sits behind the QR array's gate, which the scaler's work also opens.
+  jtp_clock_gate u_qr_gate (
+    .clk         (clk),
+    .enable      (reset || qr_job_valid || qr_busy || scaler_job_valid || scaler_busy),
+    .test_enable (scan_en),
+    .gated_clk   (qr_clk)
+  );
+
+  jtp_clock_gate u_scaler_gate (
+    .clk         (clk),
+    .enable      (reset || scaler_job_valid || scaler_busy),
+    .test_enable (scan_en),
+    .gated_clk   (scaler_clk)
+  );
+
+  jtp_qr #(
+    .LANES (LANES)
+  ) u_qr (
+    .clk           (qr_clk),
+    .rst_n         (unit_reset_n),
+    .slot_start    (slot_start),
+    .job_valid     (qr_job_valid),
+    .job_accept    (qr_job_accept),
+    .job_buffer    (qr_job_buffer),
+    .job_tg        (qr_job_tg),
+    .job_active    (qr_job_active),
+    .done_valid    (qr_solved),
+    .done_buffer   (qr_solved_buffer),
+    .done_tg       (qr_solved_tg),
+    .done_singular (qr_singular),
+    .cp_req        (qr_request),
+    .cp_grant      (qr_grant),
+    .cp_buffer     (qr_buffer),
+    .cp_addr       (qr_address),
+    .cp_write      (qr_write),
+    .cp_rvalid     (qr_read_valid),
+    .cp_rdata      (read_data),
+    .cp_wdata      (qr_write_data),
+    .rsqrt_req     (rsqrt_qr_request),
+    .rsqrt_operand (rsqrt_qr_operand),
+    .rsqrt_valid   (rsqrt_valid),
+    .rsqrt_scaler  (rsqrt_scaler),
+    .rsqrt_mant    (rsqrt_mant),
+    .rsqrt_shift   (rsqrt_shift),
+    .busy          (qr_busy)
+  );
+
+  jtp_rsqrt u_rsqrt (
+    .clk            (qr_clk),
+    .rst_n          (unit_reset_n),
+    .qr_req         (rsqrt_qr_request),
+    .qr_operand     (rsqrt_qr_operand),
+    .scaler_req     (rsqrt_scaler_request),
+    .scaler_operand (rsqrt_scaler_operand),
+    .scaler_grant   (rsqrt_scaler_grant),
+    .result_valid   (rsqrt_valid),
+    .result_scaler  (rsqrt_scaler),
+    .result_mant    (rsqrt_mant),
+    .result_shift   (rsqrt_shift)
+  );
+
+  // Power scaler
+  jtp_scaler #(
+    .LANES (LANES)
+  ) u_scaler (
+    .clk             (scaler_clk),
+    .rst_n           (unit_reset_n),
+    .slot_start      (slot_start),
+    .job_valid       (scaler_job_valid),
+    .job_accept      (scaler_job_accept),
+    .job_buffer      (scaler_job_buffer),
+    .job_tg          (scaler_job_tg),
+    .job_limit       (scaler_job_limit),
+    .job_passes      (scaler_job_passes),
+    .done_valid      (scaler_scaled),
+    .done_buffer     (scaler_scaled_buffer),
+    .done_tg         (scaler_scaled_tg),
+    .cp_req          (scaler_request),
+    .cp_grant        (scaler_grant),
+    .cp_buffer       (scaler_buffer),
+    .cp_addr         (scaler_address),
+    .cp_write        (scaler_write),
+    .cp_rdata        (read_data),
+    .cp_wdata        (scaler_write_data),
+    .rs_valid        (rsqrt_scaler_request),
+    .rs_operand      (rsqrt_scaler_operand),
+    .rs_grant        (rsqrt_scaler_grant),
+    .rs_result_valid (rsqrt_valid && rsqrt_scaler),
+    .rs_mant         (rsqrt_mant),
+    .rs_shift        (rsqrt_shift),
+    .busy            (scaler_busy)
   );
 
   // Output
