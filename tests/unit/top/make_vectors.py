@@ -12,11 +12,6 @@ from jtp_ingest import Config  # noqa: E402
 from jtp_model import Model, csi_beats  # noqa: E402
 
 
-def identity(tone_group):
-    """Stand-in for the QR array and scaler: the stored channel passes unchanged."""
-    return tone_group["matrix"], 0
-
-
 def random_channel(rng, scale):
     return [[(rng.randint(-scale, scale), rng.randint(-scale, scale)) for _ in range(16)] for _ in range(8)]
 
@@ -66,11 +61,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("directory", type=Path)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--precoder", choices=["identity", "model"], default="identity")
     arguments = parser.parse_args()
 
     stream, commits = build(arguments.seed)
-    model = Model(precoder=identity) if arguments.precoder == "identity" else Model()
+    model = Model()
     pending = list(commits)
     for index, (data, last, user) in enumerate(stream):
         while pending and pending[0][0] == index:

@@ -3,12 +3,11 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/infra/smoke}
-precoder=${PRECODER:-identity}
 mkdir -p "$work"
 cd "$root"
 
-echo "smoke: generating vectors with the $precoder precoder"
-python3 tests/unit/top/make_vectors.py "$work" --precoder "$precoder" --seed "${SEED:-1}"
+echo "smoke: generating vectors from the model"
+python3 tests/unit/top/make_vectors.py "$work" --seed "${SEED:-1}"
 
 echo "smoke: building"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

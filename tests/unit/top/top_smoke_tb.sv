@@ -103,11 +103,6 @@ module top_smoke_tb;
   int          seed = 1;
   int          unused;
 
-  // Stand-ins for the QR array and scaler
-  bit          standin = 1'b0;
-  logic [31:0] qr_done = '0;
-  logic [31:0] scaler_done = '0;
-
   task automatic load_vectors();
     int handle;
     if (!$value$plusargs("vectors=%s", directory)) begin
@@ -116,7 +111,6 @@ module top_smoke_tb;
     unused = $value$plusargs("seed=%d", seed);
     unused = $value$plusargs("ready=%d", ready_percent);
     unused = $value$plusargs("valid=%d", valid_percent);
-    standin = $test$plusargs("standin");
     $readmemh({directory, "/csi.hex"}, csi_vectors);
     $readmemh({directory, "/phy.hex"}, phy_vectors);
     handle = $fopen({directory, "/summary.txt"}, "r");
@@ -242,34 +236,9 @@ module top_smoke_tb;
     end
   end
 
-  always @(negedge clk) begin
-    if (standin) begin
-      qr_done     <= {qr_done[30:0], dut.qr_job_valid};
-      scaler_done <= {scaler_done[30:0], dut.scaler_job_valid};
-    end
-  end
-
   initial begin
     load_vectors();
     unused = $urandom(seed);
-    if (standin) begin
-      force dut.qr_request        = 1'b0;
-      force dut.qr_buffer         = 2'd0;
-      force dut.qr_address        = '0;
-      force dut.qr_write          = 1'b0;
-      force dut.qr_write_data     = '0;
-      force dut.scaler_request    = 1'b0;
-      force dut.scaler_buffer     = 2'd0;
-      force dut.scaler_address    = '0;
-      force dut.scaler_write      = 1'b0;
-      force dut.scaler_write_data = '0;
-      force dut.qr_job_accept     = dut.qr_job_valid;
-      force dut.qr_solved         = qr_done[19];
-      force dut.qr_singular       = 8'h00;
-      force dut.scaler_job_accept = dut.scaler_job_valid;
-      force dut.scaler_scaled     = scaler_done[15];
-      $display("smoke: QR array and scaler replaced by pass-through stand-ins");
-    end
     repeat (8) @(negedge aclk);
     rst_n   = 1'b1;
     aresetn = 1'b1;
