@@ -387,7 +387,8 @@ pending results, and ``done_valid``. Data registers (the partial powers, gains, 
 input and output words) are not reset, because nothing reads them before a job has written them.
 A job cut by the reset is lost, reports no ``done_valid``, and may leave its tone group partly
 written. ``jtp_rsqrt`` is reset with the scaler, so no result of a request made before the reset
-arrives after it. The scaler accepts a job in the first cycle after the reset ends.
+arrives after it. ``job_accept`` is low while ``rst_n`` is low, and the scaler accepts a job on
+the first rising edge at which ``rst_n`` is high.
 
 Open items
 ----------

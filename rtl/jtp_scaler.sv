@@ -99,7 +99,7 @@ module jtp_scaler
   logic        last_pass;
 
   assign last_pass  = (3'(pass_index) + 3'd1) == passes_q;
-  assign job_accept = (state == IDLE);
+  assign job_accept = (state == IDLE) && rst_n;
   assign busy       = (state != IDLE) || done_valid;
 
   // Limit operands

@@ -232,12 +232,21 @@ module tb_scaler;
     end
   endtask
 
+  // Count the jobs taken, on the edges that take them
+  int accepted = 0;
+
+  always @(posedge clk)
+    if (job_valid && job_accept)
+      accepted <= accepted + 1;
+
   // Run one job and return its cycles from accept to done
   task automatic run_job(input int number, input int buffer, input int tg, input bit at_once,
                          output int cycles);
     int base;
     int start;
+    int taken;
     base = 1 + number * CASE_LINES;
+    taken = accepted;
 
     // Stimulus changes at falling edges, and the job is taken at the next rising edge
     if (!at_once)
@@ -247,8 +256,7 @@ module tb_scaler;
     job_tg     <= 5'(tg);
     job_limit  <= vectors[base][127:0];
     job_passes <= vectors[base][130:128];
-    while (!job_accept)
-      @(negedge clk);
+    wait (accepted != taken);
     @(negedge clk);
     start = cycle;
 
@@ -272,6 +280,10 @@ module tb_scaler;
       @(negedge clk);
     end
     cycles = cycle - start;
+    if (accepted != taken + 1) begin
+      $error("case %0d: %0d jobs taken for one", number, accepted - taken);
+      errors++;
+    end
     if (done_buffer !== 2'(buffer) || done_tg !== 5'(tg)) begin
       $error("case %0d: done names buffer %0d tone group %0d", number, done_buffer, done_tg);
       errors++;
@@ -332,8 +344,8 @@ module tb_scaler;
       $display("scaler bench: reset at cycle %0d", cycle);
       rst_n <= 1'b0;
       repeat (4) @(negedge clk);
-      if (busy || cp_req || rs_valid || done_valid || !job_accept) begin
-        $error("scaler active or not ready in reset");
+      if (busy || cp_req || rs_valid || done_valid || job_accept) begin
+        $error("scaler active or accepting in reset");
         errors++;
       end
 
