@@ -24,6 +24,11 @@ Cell counts
      - 31,835
      - 38,211 (with the 24 macros)
      - -214
+   * - Whole top, ``LANES`` = 8, after the QR pipeline changes that followed
+     - 162,524
+     - 32,002
+     - 38,491 (with the 24 macros)
+     - -136
    * - Top without QR array, square root and scaler
      - 17,589
      - 6,391
@@ -59,7 +64,8 @@ whole top has 2.3 times that, and the QR array alone 3.2 times. With the planned
 top would place at about 207,000 cells, against the 84,000 that the requirements state. The QR
 array does not elaborate at ``LANES`` = 4 yet, so that count was not taken. At 4 lanes the QR
 lanes would halve at most, which still leaves the top well above 84,000 placed cells.
-Synthesis chose SLVT for 18.7% of the instances (29,756 of 159,504), within the 28% limit.
+Synthesis chose SLVT for 18.7% of the instances in the first run and 21.8% in the second (35,409
+of 162,524), within the 28% limit.
 
 Worst paths
 -----------
@@ -84,10 +90,13 @@ two groups may partly follow from that and must be judged again once the long pa
    * - QR lane, alone
      - ``coeff_im_0`` to ``ri_high_1[23]``, a multiply-accumulate in one cycle
      - -122
+   * - QR dot-product tree
+     - ``u_tree.in_im[5]`` to ``u_tree.first_im[1][33]`` (second run)
+     - -136
    * - Output
      - ``phy_ready`` to ``u_output.reserved`` and ``queue_count``, the queue bookkeeping behind
        the ready input, not only the port flip-flop select
-     - -143
+     - -143 (first run), -85 (second run)
    * - Output
      - ``u_output.phy_data`` and ``phy_valid`` to their ports
      - -32 to -13
@@ -98,5 +107,4 @@ two groups may partly follow from that and must be judged again once the long pa
 Open
 ----
 
-The count must be taken again from the committed top once the QR array and scaler are connected
-there, and at ``LANES`` = 4 once the QR array accepts it. No layout has been run on this netlist.
+The count must be taken again at ``LANES`` = 4 once the QR array accepts it. No layout has been run on this netlist.
