@@ -292,7 +292,9 @@ half 1, one cycle apart. The table gives the cycle in which each stage holds the
    * - ``t + 14``
      - Half 1 added to half 0. Solve: shift in the lane input register
    * - ``t + 15``
-     - Dot product or norm of the column. Solve: normalized weight column in the lanes
+     - Dot product or norm of the column. Solve: normalized half 0 of the weight column
+   * - ``t + 16``
+     - Solve: normalized half 1, through the same shifters
 
 The central register that feeds the lane input register is loaded in cycle ``t + 2`` for half 0
 and ``t + 3`` for half 1. Its coefficient and shifts come from the coefficient pipeline for a
@@ -312,7 +314,9 @@ per column. The window loop is as follows.
    * - ``T_w``
      - Slot for column ``w``
    * - ``T_w + 15``
-     - ``n_w`` complete, request to ``jtp_rsqrt``
+     - ``n_w`` complete, request to ``jtp_rsqrt``. ``sh_w`` is taken from the leading one of
+       ``n_w`` here, since it equals the root's shift, so the coefficient pipeline needs only the
+       mantissa from the root
    * - ``T_w + 2 i + 15``
      - ``d_w(w+i)`` complete
    * - ``T_w + 27``
@@ -355,14 +359,15 @@ which its condition holds.
      - at least 12 cycles after the last term of column ``k + 1``
 
 Column ``k`` (from 6 down to 0) is ``U_k``, its ``R_j``, ``W_(k+1)`` and ``L_(k+1)``. Column 7 is
-``U_7`` alone, and a final ``W_0`` follows column 0. The normalized column ``k + 1`` is in the
-lanes 15 cycles after its last term, so ``W_(k+1)`` presents it at ``t + 11`` and ``L_(k+1)``
-reads it at ``t + 3``. ``E_(k+1)`` is in its register 13 cycles after the last term, and the
+``U_7`` alone, and a final ``W_0`` follows column 0. Half 0 of the normalized column ``k + 1`` is
+in the lanes 15 cycles after its last term and half 1 a cycle later, so ``W_(k+1)`` presents it
+at ``t + 11`` and ``t + 12`` and ``L_(k+1)`` reads it at ``t + 3`` and ``t + 4``. ``E_(k+1)`` is in its register 13 cycles after the last term, and the
 solve reads a term's exponent in cycle ``t + 1``, so ``L_(k+1)`` gets the new value. A slot of
 ``L_(k+1)`` makes no port request, and the scaler may use the port in it.
 
 Each operation passes two scalar stages before the central register. In cycle ``t`` the solve
-forms ``B_k`` (for ``U_k``) and reads the factor from the coefficient bank. In cycle ``t + 1`` it
+forms ``B_k`` (for ``U_k``) from the own exponent and the largest earlier exponent, which it
+prepares in every cycle for the current column, and reads the factor from the coefficient bank. In cycle ``t + 1`` it
 reads the term's exponent and forms the shifts ``min(B_k - X, 63)`` or, for ``L_(k+1)``, ``F_k``
 and both alignment shifts. ``B_k`` only needs ``E_(k+2)`` and older exponents, which are known by
 then because ``U_k`` follows ``L_(k+2)``.

@@ -372,21 +372,26 @@ module jtp_cmac_lane
   logic pivot_load_0;
   logic [2:0] pivot_shift_0;
   logic norm_load_0;
+  logic norm_load_1;
   logic signed [5:0] norm_shift_0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pivot_load_0 <= 1'b0;
       norm_load_0 <= 1'b0;
+      norm_load_1 <= 1'b0;
     end else begin
       pivot_load_0 <= pivot_load;
       norm_load_0 <= norm_load;
+      norm_load_1 <= norm_load_0;
     end
   end
 
   always_ff @(posedge clk) begin
     pivot_shift_0 <= pivot_shift;
-    norm_shift_0 <= norm_shift;
+    if (norm_load) begin
+      norm_shift_0 <= norm_shift;
+    end
   end
 
   function automatic logic signed [15:0] normalize(input logic signed [38:0] value,
@@ -407,11 +412,10 @@ module jtp_cmac_lane
         pivot_im[h] <= next_im[h] <<< pivot_shift_0;
       end
     end
-    if (norm_load_0) begin
-      for (int h = 0; h < 2; h++) begin
-        weight_re[h] <= normalize(total_re[h], norm_shift_0);
-        weight_im[h] <= normalize(total_im[h], norm_shift_0);
-      end
+    // Normalize half 0 and then half 1 through one pair of shifters
+    if (norm_load_0 || norm_load_1) begin
+      weight_re[norm_load_1] <= normalize(total_re[norm_load_1], norm_shift_0);
+      weight_im[norm_load_1] <= normalize(total_im[norm_load_1], norm_shift_0);
     end
   end
 

@@ -67,8 +67,8 @@ module jtp_qr
   logic [4:0] bank_tg [2];
   logic [7:0] bank_active [2];
 
-  logic signed [18:0] bank_coeff_re [2][8][8];
-  logic signed [18:0] bank_coeff_im [2][8][8];
+  logic signed [18:0] bank_coeff_re [2][28];
+  logic signed [18:0] bank_coeff_im [2][28];
   logic [17:0] bank_square [2][8];
   logic [4:0] bank_pivot_shift [2][8];
   logic [2:0] bank_lane_shift [2][8];
@@ -497,9 +497,23 @@ module jtp_qr
   assign rsqrt_req = run && offset == 5'd15;
   assign rsqrt_operand = RSQRT_IN_WIDTH'(tree_re[35:0]);
 
+  // The pivot exponent of the root is floor(lead / 2), known here 12 cycles before the root
+  logic [4:0] window_shift;
+  logic [5:0] norm_lead;
+
+  always_comb begin
+    norm_lead = '0;
+    for (int b = 0; b < 36; b++) begin
+      if (tree_re[b]) begin
+        norm_lead = 6'(b);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (run && offset == 5'd15) begin
       window_regular <= tree_re >= 37'sd262144;
+      window_shift <= norm_lead[5:1];
     end
     for (int i = 0; i < 7; i++) begin
       if (run && offset == 5'(17 + 2 * i)) begin
@@ -523,8 +537,10 @@ module jtp_qr
       root_mant <= rsqrt_mant;
       root_shift <= rsqrt_shift;
       root_regular <= window_regular;
-      square_high <= 36'(rsqrt_mant) * 36'(rsqrt_mant[17:9]);
-      square_low <= 36'(rsqrt_mant) * 36'(rsqrt_mant[8:0]);
+    end
+    if (run && offset == 5'd28) begin
+      square_high <= 36'(root_mant) * 36'(root_mant[17:9]);
+      square_low <= 36'(root_mant) * 36'(root_mant[8:0]);
     end
   end
 
@@ -532,8 +548,10 @@ module jtp_qr
   assign lane_shift_new = (root_regular && root_shift < 5'd14) ? 3'(5'd14 - root_shift) : 3'd0;
 
   always_ff @(posedge clk) begin
-    if (run && offset == 5'd28) begin
+    if (run && offset == 5'd29) begin
       bank_square[run_bank][window] <= root_regular ? square_sum[34:17] : 18'd0;
+    end
+    if (run && offset == 5'd28) begin
       bank_pivot_shift[run_bank][window] <= root_shift;
       bank_lane_shift[run_bank][window] <= lane_shift_new;
       bank_regular[run_bank][window] <= root_regular;
@@ -559,9 +577,21 @@ module jtp_qr
   logic coeff_phase;
   logic coeff_enter;
   logic [5:1] coeff_valid;
-  logic [2:0] coeff_row [6];
-  logic [2:0] coeff_col [6];
-  logic [2:0] coeff_entry_row;
+  logic [4:0] coeff_slot [6];
+  logic [4:0] coeff_entry_slot;
+
+  // Coefficient c_kj (j > k) is kept in slot first_slot(k) + j - k - 1, row by row
+  function automatic logic [4:0] first_slot(input logic [2:0] row);
+    case (row)
+      3'd0:    return 5'd0;
+      3'd1:    return 5'd7;
+      3'd2:    return 5'd13;
+      3'd3:    return 5'd18;
+      3'd4:    return 5'd22;
+      3'd5:    return 5'd25;
+      default: return 5'd27;
+    endcase
+  endfunction
 
   assign coeff_enter = (run && offset == 5'd27 && window != 3'd7)
                     || (coeff_active && coeff_phase && coeff_left != '0);
@@ -598,8 +628,8 @@ module jtp_qr
   logic [4:0] entry_shift;
 
   assign entry_index = (run && offset == 5'd27) ? 3'd0 : coeff_index;
-  assign entry_shift = (run && offset == 5'd27) ? rsqrt_shift : root_shift;
-  assign coeff_entry_row = (run && offset == 5'd27) ? window : coeff_row[0];
+  assign entry_shift = window_shift;
+  assign coeff_entry_slot = (run && offset == 5'd27) ? first_slot(window) : coeff_slot[0] + 5'd1;
 
   function automatic logic signed [25:0] saturate26(input logic signed [36:0] value);
     if (value > 37'sd33554431) begin
@@ -620,54 +650,77 @@ module jtp_qr
   endfunction
 
   logic signed [25:0] scaled_re_1, scaled_im_1;
-  logic signed [35:0] partial_re_high_2, partial_re_low_2, partial_im_high_2, partial_im_low_2;
-  logic signed [22:0] quotient_re_3, quotient_im_3;
-  logic signed [32:0] partial_re_high_4, partial_re_low_4, partial_im_high_4, partial_im_low_4;
+  logic signed [22:0] partial_2 [2][4];
+  logic signed [25:0] scaled_1 [2];
+  logic signed [22:0] partial_4 [2][4];
+  logic signed [22:0] quotient_3 [2];
   logic signed [41:0] product_re_5, product_im_5;
   logic signed [18:0] coeff_new_re;
   logic signed [18:0] coeff_new_im;
-  logic signed [43:0] quotient_re_sum, quotient_im_sum;
-  logic signed [9:0] mant_high;
-  logic signed [9:0] mant_low;
+  logic signed [43:0] quotient_sum [2];
+  logic signed [41:0] product_sum [2];
+  // Each multiplier stage has its own copy of the mantissa, to keep the fanout low
+  logic [17:0] mant_first;
+  logic [17:0] mant_second;
+  logic signed [9:0] mant_first_high;
+  logic signed [9:0] mant_first_low;
+  logic signed [9:0] mant_second_high;
+  logic signed [9:0] mant_second_low;
 
-  assign mant_high = {1'b0, root_mant[17:9]};
-  assign mant_low = {1'b0, root_mant[8:0]};
+  always_ff @(posedge clk) begin
+    if (run && offset == 5'd27) begin
+      mant_first <= rsqrt_mant;
+      mant_second <= rsqrt_mant;
+    end
+  end
+
+  assign mant_first_high = {1'b0, mant_first[17:9]};
+  assign mant_first_low = {1'b0, mant_first[8:0]};
+  assign mant_second_high = {1'b0, mant_second[17:9]};
+  assign mant_second_low = {1'b0, mant_second[8:0]};
 
   always_ff @(posedge clk) begin
     // Stage 1: dot part scaled by the pivot exponent
     scaled_re_1 <= saturate26(window_dot_re[entry_index] >>> (entry_shift - 5'd8));
     scaled_im_1 <= saturate26(window_dot_im[entry_index] >>> (entry_shift - 5'd8));
-    coeff_row[0] <= coeff_entry_row;
-    coeff_col[0] <= coeff_entry_row + entry_index + 3'd1;
+    if (coeff_enter) begin
+      coeff_slot[0] <= coeff_entry_slot;
+    end
 
-    // Stage 2: times the mantissa, split at bit 9
-    partial_re_high_2 <= scaled_re_1 * mant_high;
-    partial_re_low_2 <= scaled_re_1 * mant_low;
-    partial_im_high_2 <= scaled_im_1 * mant_high;
-    partial_im_low_2 <= scaled_im_1 * mant_low;
+    // Stages 2 and 4 multiply in four pieces of about 13 by 10 bits
+    for (int p = 0; p < 2; p++) begin
+      partial_2[p][0] <= 23'($signed(scaled_1[p][25:13]) * mant_first_high);
+      partial_2[p][1] <= 23'($signed(scaled_1[p][25:13]) * mant_first_low);
+      partial_2[p][2] <= 23'($signed({1'b0, scaled_1[p][12:0]}) * mant_first_high);
+      partial_2[p][3] <= 23'($signed({1'b0, scaled_1[p][12:0]}) * mant_first_low);
 
-    // Stage 3: first quotient
-    quotient_re_3 <= 23'(quotient_re_sum >>> 20);
-    quotient_im_3 <= 23'(quotient_im_sum >>> 20);
+      // Stage 3: first quotient
+      quotient_3[p] <= 23'(quotient_sum[p] >>> 20);
 
-    // Stage 4: times the mantissa again
-    partial_re_high_4 <= quotient_re_3 * mant_high;
-    partial_re_low_4 <= quotient_re_3 * mant_low;
-    partial_im_high_4 <= quotient_im_3 * mant_high;
-    partial_im_low_4 <= quotient_im_3 * mant_low;
+      partial_4[p][0] <= 23'($signed(quotient_3[p][22:12]) * mant_second_high);
+      partial_4[p][1] <= 23'($signed(quotient_3[p][22:12]) * mant_second_low);
+      partial_4[p][2] <= 23'($signed({1'b0, quotient_3[p][11:0]}) * mant_second_high);
+      partial_4[p][3] <= 23'($signed({1'b0, quotient_3[p][11:0]}) * mant_second_low);
+    end
 
     // Stage 5: coefficient before its shift
-    product_re_5 <= (42'(partial_re_high_4) <<< 9) + 42'(partial_re_low_4);
-    product_im_5 <= (42'(partial_im_high_4) <<< 9) + 42'(partial_im_low_4);
+    product_re_5 <= product_sum[0];
+    product_im_5 <= product_sum[1];
 
     for (int s = 1; s < 5; s++) begin
-      coeff_row[s] <= coeff_row[s-1];
-      coeff_col[s] <= coeff_col[s-1];
+      coeff_slot[s] <= coeff_slot[s-1];
     end
   end
 
-  assign quotient_re_sum = (44'(partial_re_high_2) <<< 9) + 44'(partial_re_low_2);
-  assign quotient_im_sum = (44'(partial_im_high_2) <<< 9) + 44'(partial_im_low_2);
+  assign scaled_1[0] = scaled_re_1;
+  assign scaled_1[1] = scaled_im_1;
+
+  for (genvar p = 0; p < 2; p++) begin : g_part
+    assign quotient_sum[p] = (((44'(partial_2[p][0]) <<< 9) + 44'(partial_2[p][1])) <<< 13)
+                           + (44'(partial_2[p][2]) <<< 9) + 44'(partial_2[p][3]);
+    assign product_sum[p] = (((42'(partial_4[p][0]) <<< 9) + 42'(partial_4[p][1])) <<< 12)
+                          + (42'(partial_4[p][2]) <<< 9) + 42'(partial_4[p][3]);
+  end
 
   // Shift and saturate, zero for an irregular pivot
   logic [4:0] coeff_extra;
@@ -678,8 +731,8 @@ module jtp_qr
 
   always_ff @(posedge clk) begin
     if (coeff_valid[5]) begin
-      bank_coeff_re[run_bank][coeff_row[4]][coeff_col[4]] <= coeff_new_re;
-      bank_coeff_im[run_bank][coeff_row[4]][coeff_col[4]] <= coeff_new_im;
+      bank_coeff_re[run_bank][coeff_slot[4]] <= coeff_new_re;
+      bank_coeff_im[run_bank][coeff_slot[4]] <= coeff_new_im;
     end
   end
 
@@ -693,17 +746,25 @@ module jtp_qr
   logic [2:0] k_0;
   logic [2:0] j_0;
   logic [2:0] z_0;
+  logic [4:0] slot_0;
 
   assign k_0 = rec_solve_column[0];
   assign j_0 = rec_column[0];
+  assign slot_0 = first_slot(k_0) + 5'(j_0) - 5'(k_0) - 5'd1;
   assign z_0 = bank_lane_shift[solve_bank][k_0];
   assign own_exponent = -9'sd17 - 9'(signed'({1'b0, bank_pivot_shift[solve_bank][k_0], 1'b0}));
+
+  // Prepare the own term's exponent and the largest earlier exponent of the current column
+  // every cycle. Column k is current from the issue of L_(k+2) on, and U_k comes later.
+  logic signed [8:0] column_own;
+  logic signed [8:0] column_earlier;
+  logic column_any;
 
   always_comb begin
     earlier_any = 1'b0;
     earlier_max = -9'sd256;
     for (int j = 0; j < 8; j++) begin
-      if (j >= int'(k_0) + 2 && nonzero[j]) begin
+      if (j >= int'(solve_column) + 2 && nonzero[j]) begin
         if (!earlier_any || 9'(exponent[j]) > earlier_max) begin
           earlier_max = 9'(exponent[j]);
         end
@@ -719,12 +780,13 @@ module jtp_qr
   logic signed [18:0] factor_im_1;
   logic signed [8:0] own_base;
 
-  always_comb begin
-    own_base = own_exponent;
-    if (earlier_any && earlier_max + 9'(signed'({1'b0, z_0})) - 9'sd16 > own_exponent) begin
-      own_base = earlier_max + 9'(signed'({1'b0, z_0})) - 9'sd16;
-    end
+  always_ff @(posedge clk) begin
+    column_own <= -9'sd17 - 9'(signed'({1'b0, bank_pivot_shift[solve_bank][solve_column], 1'b0}));
+    column_earlier <= earlier_max + 9'(signed'({1'b0, bank_lane_shift[solve_bank][solve_column]})) - 9'sd16;
+    column_any <= earlier_any;
   end
+
+  assign own_base = (column_any && column_earlier > column_own) ? column_earlier : column_own;
 
   // The exponent of the last weight is read one cycle after the issue, when it is known
   always_ff @(posedge clk) begin
@@ -738,8 +800,8 @@ module jtp_qr
       factor_re_1 <= 19'(signed'({1'b0, bank_square[solve_bank][k_0]}));
       factor_im_1 <= '0;
     end else begin
-      factor_re_1 <= -bank_coeff_re[solve_bank][k_0][j_0];
-      factor_im_1 <= bank_coeff_im[solve_bank][k_0][j_0];
+      factor_re_1 <= -bank_coeff_re[solve_bank][slot_0];
+      factor_im_1 <= bank_coeff_im[solve_bank][slot_0];
     end
   end
 
