@@ -7,6 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import jtp_model  # noqa: E402
 import jtp_qr  # noqa: E402
 import jtp_scaler  # noqa: E402
 from jtp_model import Config, Model, csi_beats  # noqa: E402
@@ -22,10 +23,8 @@ DEFAULT = Config()
 
 def precode(tone_group):
     """Return (weights, singular) of one stored tone group, checking the limits on the result."""
-    config = tone_group["config"]
-    weights, singular, _ = jtp_qr.solve_tone_group(tone_group["matrix"], tone_group["active"])
-    weights = jtp_scaler.scale(weights, config.limit, config.passes, tone_group["active"] & ~singular)
-    if not jtp_scaler.limit_met(weights, config.limit):
+    weights, singular = jtp_model.precode(tone_group)
+    if not jtp_scaler.limit_met(weights, tone_group["config"].limit):
         raise SystemExit("model weights above a limit")
     return weights, singular
 

@@ -598,6 +598,7 @@
   task automatic run_reset_both();
     logic [31:0] data;
     longint taken;
+    int resets_before;
     watchdog_cycles = 60000;
     load_vectors("reset_both");
     if (segments != 4) fail("reset_both needs four segments");
@@ -607,6 +608,7 @@
     send_segments(0, 1);
     wait_phy_inside(0, 30, 20000);
     resync_request = 2;
+    resets_before = core_resets;
     while (aclk_edge_next()) next_sample();
     fork
       core_reset(4);
@@ -616,7 +618,7 @@
         csi_abort = 1'b1;
       end
       begin
-        wait (core_r != NEVER && core_r > core_e);
+        wait (core_resets > resets_before && core_r != NEVER);
         to_sample();
         csi_release(seg_word(2, W_CSI_START), seg_word(2, W_CSI_COUNT));
       end
@@ -660,30 +662,44 @@
     int axi_trials;
     int core_offsets [];
     int axi_offsets [];
+    int core_plan [15] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 17, 20};
     longint written;
-    longint coming_edge;
+    longint planned;
+    longint start;
+    longint reset_edge;
+    int write_latency;
     int index;
     watchdog_cycles = 60000;
     load_vectors("reset_commit");
     core_trials = seg_mem[24];
     axi_trials = seg_mem[25];
-    if (core_trials + axi_trials != segments) fail("reset_commit segment counts disagree");
+    if (core_trials != 15 || core_trials + axi_trials != segments) fail("reset_commit segment counts disagree");
     first_reset();
 
-    // Core reset at a growing offset from the commit write
+    // Measure how long an idle write takes from its first offer, to place resets on the commit's edge
+    next_sample();
+    while (!aclk_edge_next()) next_sample();
+    start = acycle + 3;
+    axi_write_from(8'h04, 32'h0, 4'hF, 0, 0, 0, start, written);
+    write_latency = int'(written - start);
+
+    // Core reset at a planned offset in clk edges from the commit write
     core_offsets = new[core_trials];
     for (int t = 0; t < core_trials; t++) begin
       index = t;
       write_config(index, 1'b0);
       resync_request = index;
+      start = acycle + 6;
+      planned = start + write_latency;
+      reset_edge = 2 * planned + core_plan[t];
       fork
-        axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
+        axi_write_from(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, start, written);
         begin
-          watch_commit(coming_edge);
-          repeat (t < 12 ? t : 13 + 3 * (t - 12)) next_sample();
+          while (cycle + 1 < reset_edge - 1) next_sample();
           core_reset(4);
         end
       join
+      if (written != planned) fail($sformatf("commit taken at aclk edge %0d, planned %0d", written, planned));
       core_offsets[t] = int'(core_e - 2 * written);
       wait_core_ready();
       commit_wait(written, 1000);
@@ -691,22 +707,29 @@
       wait_segment_out(index, 20000);
     end
     check_switch("core reset against commit", 0, core_trials, core_offsets, 1'b0, 18);
+    for (int t = 0; t < core_trials; t++)
+      if (core_offsets[t] <= 0 && seg_choice[t] != 1)
+        fail($sformatf("a commit pending when the core reset began (offset %0d) was not carried out after it",
+                       core_offsets[t]));
 
-    // Register reset at a growing offset from the commit write
+    // Register reset at a planned offset in aclk edges from the commit write
     axi_offsets = new[axi_trials];
     for (int t = 0; t < axi_trials; t++) begin
       index = core_trials + t;
       write_config(index, 1'b1);
       commit(written);
       write_config(index, 1'b0);
+      start = acycle + 6;
+      planned = start + write_latency;
+      reset_edge = planned + t;
       fork
-        axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
+        axi_write_from(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, start, written);
         begin
-          watch_commit(coming_edge);
-          repeat (2 * t) next_sample();
+          while (!(aclk_edge_next() && acycle + 1 >= reset_edge - 1)) next_sample();
           axi_reset(4);
         end
       join
+      if (written != planned) fail($sformatf("commit taken at aclk edge %0d, planned %0d", written, planned));
       axi_offsets[t] = int'(axi_e - written);
       status_events = '0;
       wait_axi_ready();
@@ -715,5 +738,9 @@
       wait_segment_out(index, 20000);
     end
     check_switch("register reset against commit", core_trials, axi_trials, axi_offsets, 1'b1, 9);
+    for (int t = 0; t < axi_trials; t++)
+      if (axi_offsets[t] <= 0 && seg_choice[core_trials + t] != 2)
+        fail($sformatf("a commit written on the register reset's first edge (offset %0d) was not lost",
+                       axi_offsets[t]));
     check_counts_and_status(status_events, STATUS_FIELDS);
   endtask
