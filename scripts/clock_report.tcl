@@ -162,6 +162,9 @@ foreach corner $corners {
     }
     if {abs($offset) > $port_limit_ps} {
       incr outside($corner)
+      if {$outside($corner) <= 10} {
+        puts [format "clock_report: corner %s, %s %+.1f ps from the %s mean" $corner $name $offset $clock]
+      }
     }
   }
   foreach clock {clk aclk} {

@@ -287,7 +287,7 @@ def read_samples(path, cycles):
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist")
-    parser.add_argument("netlist", nargs="?", default=os.path.join(root, "build/pd/final.v"))
+    parser.add_argument("netlist", nargs="?", default=os.path.join(root, "build/pd/routed.v"))
     parser.add_argument("--top", default="jtp_top")
     parser.add_argument("--cells", default=os.path.join(root, "build/checks/cells/asap7_cells.v"))
     parser.add_argument("--models", nargs="*", default=[os.path.join(root, "tb/models/fakeram_256x64.sv")])
