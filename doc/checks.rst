@@ -1,0 +1,140 @@
+Jasper-JTP project checks
+=========================
+
+Sign-off measures most targets of the block. Five scripts cover the rest, and ``make checks``
+runs them all. Each prints its progress and a last line with PASS or FAIL, and exits non-zero on
+a failure. A missing input is a failure, never a skip. The targets are in
+``scripts/checks.mk``, and each one takes its input from a make variable, so you can point it at
+any stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input (make variable, default)
+     - Fails when
+   * - ``check-scan``
+     - ``scripts/scan_shift.py``
+     - ``CHECK_NETLIST``, ``build/pd/routed.v``
+     - a chain is open, crossed, misordered or holds flip-flops of the other clock
+   * - ``check-four-state``
+     - ``scripts/four_state.sh``, ``scripts/four_state.sv``
+     - the RTL of ``design.json``, and ``CHECK_SYNTH_NETLIST``, ``build/synth/jtp_top.v``
+     - a control output is unknown after the reset sequence
+   * - ``check-frame-time``
+     - ``scripts/frame_time.py``
+     - ``CHECK_BENCH_LOG``, ``build/tb/workload.log``
+     - a 1,000-tone-group frame takes more than 180 us
+   * - ``check-clocks``
+     - ``scripts/clock_report.tcl``
+     - ``CHECK_DB``, ``build/pd/routed.odb``
+     - a port register's clock arrives more than 30 ps from its clock's mean
+   * - ``check-cells``
+     - ``scripts/cell_count.tcl``
+     - ``CHECK_DB``, ``build/pd/routed.odb``
+     - the placed cells lie outside 75,600 to 92,400, or a cell is not placed
+
+The SLVT share is held to 28% by ``scripts/check_slvt.py`` after synthesis, so the cell count
+does not repeat it. ``make test-checks`` runs every check on cases that must pass and on planted
+faults that must fail.
+
+Scan shift
+----------
+
+The script traces each chain in the netlist from ``scan_in[i]`` through the ``SI`` pins and any
+buffers or inverters to ``scan_out[i]``, and finds the clock port of every flip-flop. It then
+simulates the netlist with zero delay from an unknown state, with ``scan_en`` at 1, in three
+phases of the same length (the longest chain plus 64 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Clocks at 100 MHz
+     - Must hold
+   * - ``both``
+     - ``clk`` and ``aclk``
+     - every output repeats its own chain's random pattern, delayed by the traced length
+   * - ``clk``
+     - ``clk`` alone
+     - chains 0 to 14 shift as in ``both``, and chain 15 stands still
+   * - ``aclk``
+     - ``aclk`` alone
+     - chain 15 shifts as in ``both``, and chains 0 to 14 stand still
+
+A chain that holds a flip-flop of the other clock shifts in the first phase but breaks when its
+own clock runs alone. After the first phase, the script also reads every flip-flop and checks
+that the one at place ``k`` holds the bit sent ``k`` cycles before the end, so a chain whose
+order differs from the netlist's fails even when its length is right. Every scan flip-flop must
+lie on a chain, and no other storage cell may be present. The run prints each chain's clock and
+length.
+
+The simulator needs models of the LVT and SLVT cells, which the kit ships only as RVT. The
+include writes renamed copies, with empty tap, filler and decap cells, to
+``build/checks/cells/asap7_cells.v``.
+
+Four-state reset
+----------------
+
+The testbench starts ``jtp_top`` with every register and memory unknown, and every input at a
+known value with no traffic. Both resets are low for four edges of their own clock, the minimum
+that *Jasper-JTP interface*, section *Resets*, allows, and the block then idles for 200
+``clk`` cycles. Each output is sampled in the middle of every cycle of its clock, from the edge
+at which the interface fixes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Known from
+   * - ``csi_tready``, ``phy_valid``
+     - ``clk`` edge ``E + 1``, so that the ports refuse from ``E + 2``
+   * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``
+     - ``aclk`` edge ``E + 1``
+   * - ``phy_first``, ``phy_last``
+     - ``clk`` edge ``R + 5``
+   * - ``irq``
+     - ``aclk`` edge ``R + 5``
+
+The same testbench runs on the RTL and on the synthesized netlist.
+
+Frame time
+----------
+
+The workload run prints the rate, the length of its frame and the cycles from the frame's first
+CSI beat to its last PHY beat. The script extends that frame to 1,000 tone groups at the
+measured rate:
+
+``cycles = frame_cycles + (1000 - frame_tone_groups) * cycles_per_precoder``
+
+The time is ``cycles`` divided by 1.44 GHz, and it must be at most 180 us, which is 259,200
+cycles. At 256 cycles a tone group, the fill at the start and the drain at the end of a frame
+must therefore stay within 3,200 cycles together. The figures are read only from a run that
+printed ``BENCH PASS``, and each must appear exactly once.
+
+Clock arrivals
+--------------
+
+The script reads the routed database and the functional constraints, extracts the parasitics
+with the reduced stack's rules, and propagates the clocks. A register's latency is taken midway
+between the early and the late arrival of its rising edge, as sign-off does. Macros and clock
+gates are not counted as sinks. For ``clk`` and ``aclk`` at each corner, it reports the number
+of sinks, their smallest, mean and largest latency, and the skew between the smallest and the
+largest. It also reports the mean latency of ``aclk`` minus that of ``clk``, which the tree
+builder should keep near zero.
+
+A port register is one that a path from an input port reaches, or from which a path reaches an
+output port, with ``clk``, ``aclk`` and ``scan_en`` left out. This includes the first and the
+last flip-flop of each scan chain. Every port register must be clocked within 30 ps of its
+clock's mean latency at every corner. The script lists up to ten registers outside that window
+at each corner. On a database that is not routed, set ``CHECK_PARASITICS=estimate`` to use
+placement estimates, which the report marks as such.
+
+Cell count
+----------
+
+Every standard cell counts, including clock tree, repair and hold buffers. Taps, fillers,
+decaps and the 24 macros do not. The count must lie within 10% of the 84,000 placed cells that
+the requirements give, and every counted cell must be placed. The report splits the count into
+flip-flops, clock gates, buffers and inverters, and other logic.
