@@ -227,8 +227,14 @@ The ingest checks the framing and keeps going on errors, as follows.
      - The frame ends after its 1,024th tone group, and ``MALFORMED`` is set. Later tone groups are
        dropped until the next frame start.
 
+A beat that is dropped still counts for these rules, so ``csi_tuser[0]`` on a dropped beat that
+is not beat 0 of a tone group also sets ``MALFORMED``.
+
 A dropped tone group never reaches the PHY port. Every complete tone group of a frame does, in
-order, unless a core reset intervenes.
+order, unless a core reset intervenes. A frame that ends with ``csi_tuser[1]`` or at its 1,024th
+tone group counts in ``FRAME_COUNT`` and sets ``FRAME_DONE`` when its last tone group has left. A
+frame that a new frame start ends sends its complete tone groups but counts in neither, because
+its last tone group may already have left when the new start arrives.
 
 The ingest takes the access-point mask and user map of the committed configuration at the frame's
 first beat, and keeps them for the whole frame. The rows of an absent access point are written as
@@ -278,7 +284,8 @@ ignored. Every response is OKAY.
      - ``COMMIT``
      - RW
      - 0
-     - Bit 0: write 1 to commit the configuration. Reads 1 while a commit is pending
+     - Bit 0: write 1 (with ``axil_wstrb[0]``) to commit the configuration. Reads 1 while a
+       commit is pending
    * - 0x10, 0x14, 0x18, 0x1C
      - ``LIMIT0`` to ``LIMIT3``
      - RW
@@ -298,7 +305,8 @@ ignored. Every response is OKAY.
      - ``PASSES``
      - RW
      - 4
-     - Bits 2 to 0: scaler pass count. A write of 0 stores 1, and a write above 4 stores 4
+     - Bits 2 to 0: scaler pass count. A write of 0 to these bits stores 1, and a write above 4
+       stores 4. Bits 31 to 3 are ignored
    * - 0x30
      - ``STATUS``
      - R/W1C
