@@ -200,11 +200,12 @@ A 256-bit word holds eight elements, and lane ``k`` takes elements ``kE`` to ``k
 ``E = 16 / LANES`` (two at eight lanes, four at four), one in each cycle. The lane that handles a
 64-bit slice of the word sits beside that slice's macros.
 
-The ``LANES`` multipliers take ``LANES / 4`` terms of each access point in a cycle, so the 32 terms
-of a pass take ``32 / LANES`` cycles. Multiplier ``n`` of the cycle serves access point
-``n mod 4``. The terms of one access point in one cycle are added in a registered pre-adder, and
-the 40-bit accumulator of the access point adds that sum alone in the next cycle. The operand of
-the accumulator is always a register, which is what lets it close at 694 ps.
+The ``LANES`` multipliers serve two access points at a time, first 0 and 1 and then 2 and 3, with
+``LANES / 2`` terms of each in a cycle, so the 32 terms of a pass take ``32 / LANES`` cycles and
+the sums of access points 0 and 1 are complete ``16 / LANES`` cycles before the others. The terms
+of one access point in one cycle are added in a registered pre-adder, and the 40-bit accumulator of
+the access point adds that sum alone in the next cycle. The operand of the accumulator is always a
+register, which is what lets it close at 694 ps.
 
 A ratio multiplier of 18 by 18 bits (``jtp_scaler_ratio``) forms ``x_h mant`` for the limits and
 ``lm_a mant`` for the factors in two cycles. It takes the mantissa from ``jtp_rsqrt`` into three
@@ -235,21 +236,22 @@ testbench measures them. Each wait for either adds its length.
      - 13
      - 18
    * - Last power sum to the new gains
-     - 23
-     - 24
+     - 21
+     - 22
    * - Sweep, from the last gain multiply to ``done_valid``
      - 42
      - 74
    * - Whole job with ``n`` passes
-     - 94 + 35 ``n``
-     - 158 + 41 ``n``
+     - 94 + 33 ``n``
+     - 158 + 39 ``n``
    * - Whole job at four passes
-     - 234
-     - 322
+     - 226
+     - 314
 
-The last power sum reaches the new gains in at most 24 cycles, as the plan requires. In the cycle
-after the accumulators hold ``P_0`` to ``P_3``, the scaler requests their reciprocal square roots
-in four consecutive cycles. The last result returns 12 cycles after its grant, the factor and the
+The last power sum reaches the new gains in at most 24 cycles, as the plan requires. The scaler
+requests the reciprocal square root of each ``P_a`` in the cycle after its sum is complete, one a
+cycle, so the requests for ``P_0`` and ``P_1`` overlap the last terms. The last result returns 12
+cycles after its grant, the factor and the
 minima take three more cycles, and the gain multiply, its shift and the write of the new gains take
 five. At four lanes the gain multiply needs a second cycle. The squares of the next pass start in
 the cycle in which the new gains are written and take them straight from the lanes, and the first
@@ -393,11 +395,11 @@ the first rising edge at which ``rst_n`` is high.
 Open items
 ----------
 
-The job takes longer than the plan's 64 cycles plus 32 a pass, 234 cycles instead of 192 at four
+The job takes longer than the plan's 64 cycles plus 32 a pass, 226 cycles instead of 192 at four
 passes and eight lanes. The extra cycles come from the reciprocal square root of the last column
 power before the first pass, from the pipeline of the squares and the power sum in every pass,
 and from the tail of the sweep. Waits for the port or the reciprocal square root add to this. With
-half of the slots taken by the QR array at random, the unit testbench measures up to 274 cycles,
+half of the slots taken by the QR array at random, the unit testbench measures up to 300 cycles,
 so a tone group can overrun its 256-cycle slot when the QR array holds the port for long
 stretches.
 

@@ -52,7 +52,8 @@ module jtp_scaler
   localparam int CONSUME_CYCLES  = 2 * PER_LANE;
   localparam int USER_STEPS      = 8 / LANES;
   localparam int TERM_STEPS      = 32 / LANES;
-  localparam int TERMS_PER_POINT = LANES / 4;
+  localparam int HALF            = LANES / 2;
+  localparam int PAIR_STEPS      = 16 / LANES;
   localparam int LANE_DELAY      = 4;
   localparam int READ_GAP        = 2 * PER_LANE;
   localparam int SWEEP_GAP       = 4;
@@ -127,9 +128,12 @@ module jtp_scaler
 
   // Power sums
   logic [39:0] point_sum [4];
-  logic [37:0] pre_sum [4];
+  logic [3:0]  point_final;
+  logic [37:0] pre_sum [2];
   logic        pre_valid;
+  logic        pre_pair;
   logic        pre_first;
+  logic        pre_last;
 
   // Words of the compute port
   logic [WORD_WIDTH-1:0] word_in [2];
@@ -311,17 +315,22 @@ module jtp_scaler
         operand_shift[n] = -8'(square_shift(square_gain[n]));
       end
     end else if (state == TERM && int'(step) < TERM_STEPS) begin
+      // Serve two access points at a time, so that the first two sums are done early
       issue_tag.mode  = TERM_OP;
-      issue_tag.first = (step == 4'd0);
+      issue_tag.step  = 3'(step);
+      issue_tag.first = (int'(step) % PAIR_STEPS == 0);
       operand_round   = 1'b1;
       for (int n = 0; n < MULTIPLIERS; n++) begin
         if (result_tag.mode == SQUARE_OP && result_tag.step == 3'd0 && step == 4'd0)
-          operand_a[n] = 18'(lane_shifted[n / 4][16:0]);
+          operand_a[n] = 18'(lane_shifted[n % HALF][16:0]);
         else
-          operand_a[n] = 18'(square_mant[int'(step) * TERMS_PER_POINT + n / 4]);
-        operand_b[n]     = 19'(power_mant[n % 4][int'(step) * TERMS_PER_POINT + n / 4]);
-        operand_shift[n] = 8'(square_shift(gain[int'(step) * TERMS_PER_POINT + n / 4]))
-                           + 8'(power_exp[n % 4][int'(step) * TERMS_PER_POINT + n / 4]) - 8'sd29;
+          operand_a[n] = 18'(square_mant[HALF * (int'(step) % PAIR_STEPS) + n % HALF]);
+        operand_b[n]     = 19'(power_mant[2 * (int'(step) / PAIR_STEPS) + n / HALF]
+                                          [HALF * (int'(step) % PAIR_STEPS) + n % HALF]);
+        operand_shift[n] = 8'(square_shift(gain[HALF * (int'(step) % PAIR_STEPS) + n % HALF]))
+                           + 8'(power_exp[2 * (int'(step) / PAIR_STEPS) + n / HALF]
+                                         [HALF * (int'(step) % PAIR_STEPS) + n % HALF])
+                           - 8'sd29;
       end
     end else if (state == GAIN && int'(step) < USER_STEPS) begin
       issue_tag.mode = GAIN_OP;
@@ -496,7 +505,7 @@ module jtp_scaler
           rs_operand = 40'(column_power[3'(request_index - 4'd4)]);
       end
     end else if (state == ROOT && request_index < 4'd4) begin
-      request_ready = 1'b1;
+      request_ready = point_final[request_index[1:0]];
       rs_operand    = point_sum[request_index[1:0]];
     end
   end
@@ -514,18 +523,15 @@ module jtp_scaler
   logic [17:0]       factor_mant;
   logic signed [7:0] factor_exp;
 
+  // Select the factor by the step alone, because the result's valid arrives late in its cycle
   always_comb begin
-    ratio_in_valid  = 1'b0;
-    ratio_in_factor = limit_head[result_index[1:0]];
-    ratio_in_base   = $signed({4'd0, limit_trim[result_index[1:0]]}) - 8'sd17;
-    if (rs_result_valid && result_index < 4'd4) begin
-      if (state == READ) begin
-        ratio_in_valid = 1'b1;
-      end else if (state == ROOT) begin
-        ratio_in_valid  = 1'b1;
-        ratio_in_factor = root_mant[result_index[1:0]];
-        ratio_in_base   = root_exp[result_index[1:0]] - 8'sd14;
-      end
+    ratio_in_valid = rs_result_valid && (result_index < 4'd4) && (state == READ || state == ROOT);
+    if (state == ROOT) begin
+      ratio_in_factor = root_mant[result_index[1:0]];
+      ratio_in_base   = root_exp[result_index[1:0]] - 8'sd14;
+    end else begin
+      ratio_in_factor = limit_head[result_index[1:0]];
+      ratio_in_base   = $signed({4'd0, limit_trim[result_index[1:0]]}) - 8'sd17;
     end
   end
 
@@ -607,26 +613,35 @@ module jtp_scaler
   // Power sums: the accumulator adds one registered operand in its cycle
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pre_valid <= 1'b0;
-    else
+    if (!rst_n) begin
+      pre_valid   <= 1'b0;
+      point_final <= '0;
+    end else begin
       pre_valid <= (result_tag.mode == TERM_OP);
+      if (state == SQUARE)
+        point_final <= '0;
+      else if (pre_valid && pre_last)
+        point_final[2 * pre_pair +: 2] <= 2'b11;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (result_tag.mode == TERM_OP) begin
-      for (int a = 0; a < 4; a++) begin
+      for (int h = 0; h < 2; h++) begin
         logic [37:0] total;
         total = '0;
-        for (int t = 0; t < TERMS_PER_POINT; t++)
-          total = total + 38'(lane_shifted[4 * t + a]);
-        pre_sum[a] <= total;
+        for (int t = 0; t < HALF; t++)
+          total = total + 38'(lane_shifted[h * HALF + t]);
+        pre_sum[h] <= total;
       end
+      pre_pair  <= int'(result_tag.step) / PAIR_STEPS != 0;
       pre_first <= result_tag.first;
+      pre_last  <= int'(result_tag.step) % PAIR_STEPS == PAIR_STEPS - 1;
     end
     if (pre_valid) begin
       for (int a = 0; a < 4; a++)
-        point_sum[a] <= (pre_first ? 40'd0 : point_sum[a]) + 40'(pre_sum[a]);
+        if (pre_pair == (a >= 2))
+          point_sum[a] <= (pre_first ? 40'd0 : point_sum[a]) + 40'(pre_sum[a % 2]);
     end
   end
 
@@ -721,7 +736,7 @@ module jtp_scaler
 
         TERM: begin
           step <= step + 4'd1;
-          if (step == 4'(TERM_STEPS + LANE_DELAY)) begin
+          if (step == 4'(TERM_STEPS - 1)) begin
             state         <= ROOT;
             step          <= '0;
             request_index <= '0;
