@@ -55,6 +55,11 @@ expect FAIL "phy_valid is x" four_state_shut env RTL_FILES="$work/four_state_shu
   WORK="$work/four_state_shut" scripts/four_state.sh rtl
 expect FAIL "phy_valid is x" four_state_no_reset env RTL_FILES=$stand_in WORK="$work/four_state_no_reset" \
   scripts/four_state.sh rtl +reset_edges=0
+python3 tests/checks/four_state_gates.py "$work/gates"
+expect PASS "four_state: PASS gate run" four_state_gates_good env CELL_MODELS="$cells" \
+  WORK="$work/four_state_gates_good" scripts/four_state.sh gate "$work/gates/four_state_gates_good.v"
+expect FAIL "phy_valid is x" four_state_gates_shut env CELL_MODELS="$cells" \
+  WORK="$work/four_state_gates_shut" scripts/four_state.sh gate "$work/gates/four_state_gates_shut.v"
 expect FAIL "four_state: FAIL missing input" four_state_missing env RTL_FILES="$work/none.sv" \
   WORK="$work/four_state_missing" scripts/four_state.sh rtl
 
