@@ -404,9 +404,9 @@ so a tone group can overrun its 256-cycle slot when the QR array holds the port 
 stretches.
 
 The unit is larger than the plan's estimate of 12,000 cells. Trial synthesis of ``jtp_scaler`` alone
-at eight lanes, at the SS corner with LVT cells and every register kept, gives about 34,200 cells,
+at eight lanes, at the SS corner with LVT cells and every register kept, gives about 33,800 cells,
 of which 5,600 are registers: four lanes of about 3,800 cells, 1,950 in the ratio multiplier and the
 rest in ``jtp_scaler`` itself. The rest holds the two 512-bit word registers, the 32 partial powers
 and the step control. The same run estimates that the first stage of the lane multipliers and the
-path from ``rs_mant`` miss the 694 ps clock by up to 25 ps before placement. These are estimates,
+path from ``rs_mant`` miss the 694 ps clock by up to 21 ps before placement. These are estimates,
 not results of the flow.
