@@ -407,6 +407,5 @@ The unit is larger than the plan's estimate of 12,000 cells. Trial synthesis of 
 at eight lanes, at the SS corner with LVT cells and every register kept, gives about 33,800 cells,
 of which 5,600 are registers: four lanes of about 3,800 cells, 1,950 in the ratio multiplier and the
 rest in ``jtp_scaler`` itself. The rest holds the two 512-bit word registers, the 32 partial powers
-and the step control. The same run estimates that the first stage of the lane multipliers and the
-path from ``rs_mant`` miss the 694 ps clock by up to 21 ps before placement. These are estimates,
-not results of the flow.
+and the step control. The same run estimates that the first stage of the lane multipliers misses the
+694 ps clock by up to 21 ps before placement. These are estimates, not results of the flow.
