@@ -1,8 +1,5 @@
 #!/bin/sh
-# Four-state reset run on the RTL or a netlist
-#
-# scripts/four_state.sh rtl
-# scripts/four_state.sh gate [NETLIST]
+# Four-state reset run
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 kind=${1:-rtl}
