@@ -1,10 +1,5 @@
 #!/bin/sh
 # Simulator call for the project's checks
-#
-# tools/run_sim.sh rtl|gate TOP FILE... [+PLUSARG...]
-#
-# The simulator runs in four states and exits 1 on $error or a failed assertion. Gate-level
-# runs leave out the cell models' specify blocks, so the netlist runs with zero delay from X.
 
 if [ $# -lt 3 ]; then
   echo "run_sim: usage: run_sim.sh rtl|gate TOP FILE..."
@@ -14,7 +9,7 @@ kind=$1
 top=$2
 shift 2
 
-# Pick the options of the run's kind
+# Leave out the cell models' specify blocks, so that a netlist runs with zero delay
 case $kind in
   rtl) options="" ;;
   gate) options="-nospecify" ;;
