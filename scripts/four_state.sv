@@ -136,6 +136,10 @@ module four_state_tb;
 
     repeat (idle_cycles) @(posedge clk);
     #1;
+    $display("four_state: csi_tready %b, phy_valid %b, phy_first %b, phy_last %b, irq %b", csi_tready,
+             phy_valid, phy_first, phy_last, irq);
+    $display("four_state: axil_awready %b, axil_wready %b, axil_bvalid %b, axil_arready %b, axil_rvalid %b",
+             axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid);
     $display("four_state: %0d samples, %0d unknown", samples, unknown);
     if (unknown > 0 || samples == 0) begin
       $display("four_state: FAIL");
