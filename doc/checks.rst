@@ -24,7 +24,7 @@ any stage of the flow.
      - a control output is unknown after the reset sequence
    * - ``check-frame-time``
      - ``scripts/frame_time.py``
-     - ``CHECK_BENCH_LOG``, ``build/tb/workload.log``
+     - ``CHECK_BENCH_LOG``, the workload log of the sign-off bench check
      - a 1,000-tone-group frame takes more than 180 us
    * - ``check-clocks``
      - ``scripts/clock_report.tcl``

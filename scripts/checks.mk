@@ -4,7 +4,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/pd/routed.v
 CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 CHECK_DB ?= $(BUILD)/pd/routed.odb
-CHECK_BENCH_LOG ?= $(BUILD)/tb/workload.log
+CHECK_BENCH_LOG ?= $(BUILD)/signoff/jtp/bench/run.test=workload.log
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CELL_SOURCES := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 

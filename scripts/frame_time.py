@@ -22,7 +22,8 @@ def log(message):
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Time of a 1,000-tone-group frame from the workload run")
-    parser.add_argument("log", nargs="?", default=os.path.join(root, "build/tb/workload.log"))
+    workload = os.path.join(root, "build/signoff/jtp/bench/run.test=workload.log")
+    parser.add_argument("log", nargs="?", default=workload)
     args = parser.parse_args()
 
     # Read the figures of a passing run
