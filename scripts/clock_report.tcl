@@ -148,6 +148,8 @@ foreach corner $corners {
   foreach clock {clk aclk} {
     set worst($clock) 0.0
     set worst_name($clock) ""
+    set earliest($clock) 0.0
+    set latest($clock) 0.0
   }
   foreach name $port_registers {
     set clock [lindex [dict get $sink_clock $name] 0]
@@ -156,6 +158,8 @@ foreach corner $corners {
       continue
     }
     set offset [expr {[dict get $arrival $name,$corner] - $mean($clock,$corner)}]
+    set earliest($clock) [expr {min($earliest($clock), $offset)}]
+    set latest($clock) [expr {max($latest($clock), $offset)}]
     if {abs($offset) > abs($worst($clock))} {
       set worst($clock) $offset
       set worst_name($clock) $name
@@ -168,8 +172,8 @@ foreach corner $corners {
     }
   }
   foreach clock {clk aclk} {
-    puts [format "clock_report: corner %s, %s port register farthest from the mean %+.1f ps (%s)" $corner \
-      $clock $worst($clock) $worst_name($clock)]
+    puts [format "clock_report: corner %s, %s port registers from %+.1f to %+.1f ps of the mean, farthest %s" \
+      $corner $clock $earliest($clock) $latest($clock) $worst_name($clock)]
   }
   if {[info exists outside($corner)]} {
     fail [format "%d port registers lie more than %.0f ps from their clock's mean arrival at corner %s" \

@@ -99,7 +99,7 @@ else
     register=$(sed -n 's/^unbalance_clock: \(.*\) now clocked.*/\1/p' "$work/unbalance.log")
     expect FAIL "more than 30 ps" clocks_unbalanced env CHECK_DB="$work/unbalanced.odb" \
       CHECK_PARASITICS=estimate $PNR scripts/clock_report.tcl
-    if [ -z "$register" ] || ! grep -q -F "($register)" "$work/clocks_unbalanced.log"; then
+    if [ -z "$register" ] || ! grep "ps from the clk mean" "$work/clocks_unbalanced.log" | grep -q -F "$register"; then
       echo "test_checks: clocks_unbalanced: WRONG, the moved register '$register' is not the one reported"
       wrong=$((wrong + 1))
     fi
