@@ -389,6 +389,24 @@ different buffers overlap in the same way, because each program and each solve c
 buffer and tone group. A tone group that arrives while the QR array is idle reaches
 ``done_valid`` about 400 cycles after its job is taken.
 
+Four lanes
+~~~~~~~~~~
+
+With ``LANES`` = 4, lane ``i`` takes rows ``i`` and ``i + 4`` of each half, so an operation feeds
+four elements to each lane, one a cycle, and the lanes keep four elements of state instead of
+two. The second element of each word is taken from a copy, because the bus carries the next word
+by then. Every operation therefore occupies the lanes for four cycles, and operations start only
+on the first slot of a frame of two slots. The port timing is unchanged, and the write words
+are still presented at ``t + 11`` and ``t + 12``.
+
+The depths that change are these. With ``E`` elements an operation (2 at eight lanes, 4 at
+four), a column value leaves the tree at ``t + 13 + E``, a window takes ``28 + E`` cycles and the
+program ``8 (28 + E)``, the root returns at ``T_w + 25 + E``, element ``e`` of a normalized weight
+column is in the lanes at ``t + 13 + E + e``, and the solve issues ``W_(k+1)`` at least ``2 E + 2``
+cycles and ``L_(k+1)`` at least ``10 + E`` cycles after the last term of column ``k + 1``. At four
+lanes the program takes 256 cycles and the solve 224 cycles alone and 352 beside the windows, so
+the QR array solves one tone group every 352 cycles against the 512 of 2,048/``LANES``.
+
 Reciprocal square root
 ----------------------
 

@@ -2,13 +2,15 @@
 
 module jtp_cmac_lane
   import jtp_pkg::*;
-(
+#(
+  parameter int ELEMENTS = 2
+) (
   input  logic               clk,
   input  logic               rst_n,
 
   // Operation of this cycle, from the central register
   input  logic [2:0]         op_kind,
-  input  logic               op_half,
+  input  logic [1:0]         op_element,
   input  logic               op_first,
   input  logic               op_last,
   input  logic               op_pivot,
@@ -18,7 +20,7 @@ module jtp_cmac_lane
   input  logic signed [18:0] op_coeff_im,
   input  logic [5:0]         op_shift,
   input  logic [5:0]         op_align,
-  input  logic [31:0]        read_element,
+  input  logic [32*ELEMENTS/2-1:0] read_elements,
 
   // Pivot and normalization events
   input  logic               pivot_load,
@@ -26,27 +28,59 @@ module jtp_cmac_lane
   input  logic               norm_load,
   input  logic signed [5:0]  norm_shift,
 
-  output logic [31:0]        write_element,
+  output logic [32*ELEMENTS/2-1:0] write_elements,
   output logic signed [32:0] dot_re,
   output logic signed [32:0] dot_im,
   output logic [5:0]         length
 );
 
   // Lane state
-  logic signed [15:0] pivot_re [2];
-  logic signed [15:0] pivot_im [2];
-  logic signed [15:0] next_re [2];
-  logic signed [15:0] next_im [2];
-  logic signed [37:0] sum_re [2];
-  logic signed [37:0] sum_im [2];
-  logic signed [38:0] total_re [2];
-  logic signed [38:0] total_im [2];
-  logic signed [15:0] weight_re [2];
-  logic signed [15:0] weight_im [2];
+  logic signed [15:0] pivot_re [ELEMENTS];
+  logic signed [15:0] pivot_im [ELEMENTS];
+  logic signed [15:0] next_re [ELEMENTS];
+  logic signed [15:0] next_im [ELEMENTS];
+  logic signed [37:0] sum_re [ELEMENTS];
+  logic signed [37:0] sum_im [ELEMENTS];
+  logic signed [38:0] total_re [ELEMENTS];
+  logic signed [38:0] total_im [ELEMENTS];
+  logic signed [15:0] weight_re [ELEMENTS];
+  logic signed [15:0] weight_im [ELEMENTS];
+
+  // Element of this cycle. With four elements a slot, the second element of each word is
+  // taken from a copy, because the bus already carries the next word.
+  localparam int PAIR = ELEMENTS / 2;
+  localparam int INDEX_BITS = (ELEMENTS == 4) ? 2 : 1;
+
+  logic [INDEX_BITS-1:0] op_index;
+
+  assign op_index = op_element[INDEX_BITS-1:0];
+
+  logic [31:0] read_element;
+
+  if (ELEMENTS == 2) begin : g_direct
+    assign read_element = read_elements;
+  end else begin : g_held
+    logic [63:0] read_held;
+    logic [63:32] read_held_twice;
+
+    always_ff @(posedge clk) begin
+      read_held <= read_elements;
+      read_held_twice <= read_held[63:32];
+    end
+
+    always_comb begin
+      case (op_element)
+        2'd0:    read_element = read_elements[31:0];
+        2'd1:    read_element = read_held[63:32];
+        2'd2:    read_element = read_held[31:0];
+        default: read_element = read_held_twice[63:32];
+      endcase
+    end
+  end
 
   // Stage 0: input register
   logic [2:0] kind_0;
-  logic half_0;
+  logic [INDEX_BITS-1:0] index_0;
   logic first_0;
   logic last_0;
   logic pivot_0;
@@ -68,7 +102,7 @@ module jtp_cmac_lane
   end
 
   always_ff @(posedge clk) begin
-    half_0 <= op_half;
+    index_0 <= op_index;
     first_0 <= op_first;
     last_0 <= op_last;
     pivot_0 <= op_pivot;
@@ -80,12 +114,12 @@ module jtp_cmac_lane
     value_im_0 <= op_mask ? 16'sd0 : read_element[31:16];
     case (op_kind)
       QR_OP_WINDOW: begin
-        element_re_0 <= op_zero ? 16'sd0 : pivot_re[op_half];
-        element_im_0 <= op_zero ? 16'sd0 : pivot_im[op_half];
+        element_re_0 <= op_zero ? 16'sd0 : pivot_re[op_index];
+        element_im_0 <= op_zero ? 16'sd0 : pivot_im[op_index];
       end
       QR_OP_LAST: begin
-        element_re_0 <= weight_re[op_half];
-        element_im_0 <= weight_im[op_half];
+        element_re_0 <= weight_re[op_index];
+        element_im_0 <= weight_im[op_index];
       end
       default: begin
         element_re_0 <= read_element[15:0];
@@ -98,7 +132,7 @@ module jtp_cmac_lane
   logic signed [24:0] rr_high_1, ii_high_1, ri_high_1, ir_high_1;
   logic signed [26:0] rr_low_1, ii_low_1, ri_low_1, ir_low_1;
   logic [2:0] kind_1;
-  logic half_1;
+  logic [INDEX_BITS-1:0] index_1;
   logic first_1;
   logic last_1;
   logic pivot_1;
@@ -134,7 +168,7 @@ module jtp_cmac_lane
     ii_low_1 <= element_im_0 * coeff_im_low;
     ri_low_1 <= element_re_0 * coeff_im_low;
     ir_low_1 <= element_im_0 * coeff_re_low;
-    half_1 <= half_0;
+    index_1 <= index_0;
     first_1 <= first_0;
     last_1 <= last_0;
     pivot_1 <= pivot_0;
@@ -148,7 +182,7 @@ module jtp_cmac_lane
   logic signed [34:0] product_re_2;
   logic signed [34:0] product_im_2;
   logic [2:0] kind_2;
-  logic half_2;
+  logic [INDEX_BITS-1:0] index_2;
   logic first_2;
   logic last_2;
   logic pivot_2;
@@ -168,7 +202,7 @@ module jtp_cmac_lane
   always_ff @(posedge clk) begin
     product_re_2 <= ((35'(rr_high_1) - 35'(ii_high_1)) <<< 10) + 35'(rr_low_1) - 35'(ii_low_1);
     product_im_2 <= ((35'(ri_high_1) + 35'(ir_high_1)) <<< 10) + 35'(ri_low_1) + 35'(ir_low_1);
-    half_2 <= half_1;
+    index_2 <= index_1;
     first_2 <= first_1;
     last_2 <= last_1;
     pivot_2 <= pivot_1;
@@ -195,7 +229,7 @@ module jtp_cmac_lane
   logic signed [38:0] aligned_re_3;
   logic signed [38:0] aligned_im_3;
   logic [2:0] kind_3;
-  logic half_3;
+  logic [INDEX_BITS-1:0] index_3;
   logic first_3;
   logic last_3;
   logic pivot_3;
@@ -213,9 +247,9 @@ module jtp_cmac_lane
     updated_im_3 <= saturate16(20'(value_im_2) - 20'(product_im_2 >>> 16));
     term_re_3 <= product_re_2 >>> shift_2;
     term_im_3 <= product_im_2 >>> shift_2;
-    aligned_re_3 <= 39'(sum_re[half_2]) >>> align_2;
-    aligned_im_3 <= 39'(sum_im[half_2]) >>> align_2;
-    half_3 <= half_2;
+    aligned_re_3 <= 39'(sum_re[index_2]) >>> align_2;
+    aligned_im_3 <= 39'(sum_im[index_2]) >>> align_2;
+    index_3 <= index_2;
     first_3 <= first_2;
     last_3 <= last_2;
     pivot_3 <= pivot_2;
@@ -231,12 +265,12 @@ module jtp_cmac_lane
   logic signed [8:0] updated_re_low;
   logic signed [8:0] updated_im_low;
   logic [2:0] kind_4;
-  logic half_4;
+  logic [INDEX_BITS-1:0] index_4;
   logic signed [15:0] delay_re_4;
   logic signed [15:0] delay_im_4;
 
-  assign other_re = pivot_3 ? updated_re_3 : next_re[half_3];
-  assign other_im = pivot_3 ? updated_im_3 : next_im[half_3];
+  assign other_re = pivot_3 ? updated_re_3 : next_re[index_3];
+  assign other_im = pivot_3 ? updated_im_3 : next_im[index_3];
   assign updated_re_high = updated_re_3[15:8];
   assign updated_im_high = updated_im_3[15:8];
   assign updated_re_low = {1'b0, updated_re_3[7:0]};
@@ -259,30 +293,30 @@ module jtp_cmac_lane
     p_im_im_low_4 <= other_im * updated_im_low;
     p_re_im_low_4 <= other_re * updated_im_low;
     p_im_re_low_4 <= other_im * updated_re_low;
-    half_4 <= half_3;
+    index_4 <= index_3;
     delay_re_4 <= updated_re_3;
     delay_im_4 <= updated_im_3;
     if (kind_3 == QR_OP_WINDOW && pivot_3) begin
-      next_re[half_3] <= updated_re_3;
-      next_im[half_3] <= updated_im_3;
+      next_re[index_3] <= updated_re_3;
+      next_im[index_3] <= updated_im_3;
     end
     case (kind_3)
       QR_OP_OWN, QR_OP_EARLIER: begin
         if (first_3) begin
-          sum_re[half_3] <= 38'(term_re_3);
-          sum_im[half_3] <= 38'(term_im_3);
+          sum_re[index_3] <= 38'(term_re_3);
+          sum_im[index_3] <= 38'(term_im_3);
         end else begin
-          sum_re[half_3] <= sum_re[half_3] + 38'(term_re_3);
-          sum_im[half_3] <= sum_im[half_3] + 38'(term_im_3);
+          sum_re[index_3] <= sum_re[index_3] + 38'(term_re_3);
+          sum_im[index_3] <= sum_im[index_3] + 38'(term_im_3);
         end
         if (last_3) begin
-          total_re[half_3] <= 39'(term_re_3);
-          total_im[half_3] <= 39'(term_im_3);
+          total_re[index_3] <= 39'(term_re_3);
+          total_im[index_3] <= 39'(term_im_3);
         end
       end
       QR_OP_LAST: begin
-        total_re[half_3] <= aligned_re_3 + 39'(term_re_3);
-        total_im[half_3] <= aligned_im_3 + 39'(term_im_3);
+        total_re[index_3] <= aligned_re_3 + 39'(term_re_3);
+        total_im[index_3] <= aligned_im_3 + 39'(term_im_3);
       end
       default: begin
       end
@@ -293,7 +327,7 @@ module jtp_cmac_lane
   logic signed [32:0] dot_re_5;
   logic signed [32:0] dot_im_5;
   logic [2:0] kind_5;
-  logic half_5;
+  logic [INDEX_BITS-1:0] index_5;
   logic signed [15:0] delay_re_5;
   logic signed [15:0] delay_im_5;
 
@@ -310,14 +344,14 @@ module jtp_cmac_lane
               + 33'(p_re_re_low_4) + 33'(p_im_im_low_4);
     dot_im_5 <= ((33'(p_re_im_high_4) - 33'(p_im_re_high_4)) <<< 8)
               + 33'(p_re_im_low_4) - 33'(p_im_re_low_4);
-    half_5 <= half_4;
+    index_5 <= index_4;
     delay_re_5 <= delay_re_4;
     delay_im_5 <= delay_im_4;
   end
 
   // Stage 6: lane outputs
   logic [2:0] kind_6;
-  logic half_6;
+  logic [INDEX_BITS-1:0] index_6;
   logic signed [15:0] delay_re_6;
   logic signed [15:0] delay_im_6;
 
@@ -332,18 +366,37 @@ module jtp_cmac_lane
   always_ff @(posedge clk) begin
     dot_re <= dot_re_5;
     dot_im <= dot_im_5;
-    half_6 <= half_5;
+    index_6 <= index_5;
     delay_re_6 <= delay_re_5;
     delay_im_6 <= delay_im_5;
   end
 
-  // Write word at t + 11 and t + 12
-  always_ff @(posedge clk) begin
-    case (kind_6)
-      QR_OP_WINDOW: write_element <= {delay_im_6, delay_re_6};
-      QR_OP_WRITE:  write_element <= {weight_im[half_6], weight_re[half_6]};
-      default:      write_element <= '0;
-    endcase
+  // Write word at t + 11 and t + 12, loaded when the first and second element pass stage 6
+  if (ELEMENTS == 2) begin : g_write_one
+    always_ff @(posedge clk) begin
+      case (kind_6)
+        QR_OP_WINDOW: write_elements <= {delay_im_6, delay_re_6};
+        QR_OP_WRITE:  write_elements <= {weight_im[index_6], weight_re[index_6]};
+        default:      write_elements <= '0;
+      endcase
+    end
+  end else begin : g_write_two
+    always_ff @(posedge clk) begin
+      case (kind_6)
+        QR_OP_WINDOW: begin
+          if (index_6 == '0) begin
+            write_elements <= {delay_im_5, delay_re_5, delay_im_6, delay_re_6};
+          end else begin
+            write_elements <= {delay_im_4, delay_re_4, delay_im_5, delay_re_5};
+          end
+        end
+        QR_OP_WRITE: begin
+          write_elements <= {weight_im[{index_6[0], 1'b1}], weight_re[{index_6[0], 1'b1}],
+                             weight_im[{index_6[0], 1'b0}], weight_re[{index_6[0], 1'b0}]};
+        end
+        default: write_elements <= '0;
+      endcase
+    end
   end
 
   // Bit length of the totals for the normalization
@@ -358,32 +411,37 @@ module jtp_cmac_lane
     end
   endfunction
 
-  logic [5:0] length_h0;
-  logic [5:0] length_h1;
-
-  assign length_h0 = (bits(total_re[0]) > bits(total_im[0])) ? bits(total_re[0]) : bits(total_im[0]);
-  assign length_h1 = (bits(total_re[1]) > bits(total_im[1])) ? bits(total_re[1]) : bits(total_im[1]);
-
   always_ff @(posedge clk) begin
-    length <= (length_h0 > length_h1) ? length_h0 : length_h1;
+    logic [5:0] longest;
+    longest = '0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (bits(total_re[e]) > longest) longest = bits(total_re[e]);
+      if (bits(total_im[e]) > longest) longest = bits(total_im[e]);
+    end
+    length <= longest;
   end
 
   // Pivot and normalization events
   logic pivot_load_0;
   logic [2:0] pivot_shift_0;
-  logic norm_load_0;
-  logic norm_load_1;
+  logic [ELEMENTS-1:0] norm_pending;
+  logic [INDEX_BITS-1:0] norm_index;
   logic signed [5:0] norm_shift_0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pivot_load_0 <= 1'b0;
-      norm_load_0 <= 1'b0;
-      norm_load_1 <= 1'b0;
+      norm_pending <= '0;
     end else begin
       pivot_load_0 <= pivot_load;
-      norm_load_0 <= norm_load;
-      norm_load_1 <= norm_load_0;
+      norm_pending <= {norm_pending[ELEMENTS-2:0], norm_load};
+    end
+  end
+
+  always_comb begin
+    norm_index = '0;
+    for (int e = 1; e < ELEMENTS; e++) begin
+      if (norm_pending[e]) norm_index = INDEX_BITS'(e);
     end
   end
 
@@ -407,15 +465,15 @@ module jtp_cmac_lane
 
   always_ff @(posedge clk) begin
     if (pivot_load_0) begin
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < ELEMENTS; h++) begin
         pivot_re[h] <= next_re[h] <<< pivot_shift_0;
         pivot_im[h] <= next_im[h] <<< pivot_shift_0;
       end
     end
-    // Normalize half 0 and then half 1 through one pair of shifters
-    if (norm_load_0 || norm_load_1) begin
-      weight_re[norm_load_1] <= normalize(total_re[norm_load_1], norm_shift_0);
-      weight_im[norm_load_1] <= normalize(total_im[norm_load_1], norm_shift_0);
+    // Normalize one element a cycle through one pair of shifters
+    if (norm_pending != '0) begin
+      weight_re[norm_index] <= normalize(total_re[norm_index], norm_shift_0);
+      weight_im[norm_index] <= normalize(total_im[norm_index], norm_shift_0);
     end
   end
 

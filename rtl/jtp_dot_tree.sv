@@ -44,23 +44,33 @@ module jtp_dot_tree #(
     end
   end
 
-  // Second stage: one value a half
-  logic signed [35:0] half_re;
-  logic signed [35:0] half_im;
-  logic signed [35:0] previous_re;
-  logic signed [35:0] previous_im;
+  // Second stage: one value an element
+  localparam int ELEMENTS = 16 / LANES;
+
+  logic signed [35:0] part_re [ELEMENTS];
+  logic signed [35:0] part_im [ELEMENTS];
 
   always_ff @(posedge clk) begin
-    half_re <= first_re[0] + first_re[1];
-    half_im <= first_im[0] + first_im[1];
-    previous_re <= half_re;
-    previous_im <= half_im;
+    part_re[0] <= first_re[0] + first_re[1];
+    part_im[0] <= first_im[0] + first_im[1];
+    for (int e = 1; e < ELEMENTS; e++) begin
+      part_re[e] <= part_re[e-1];
+      part_im[e] <= part_im[e-1];
+    end
   end
 
-  // Column value: half 1 added to half 0
+  // Column value: the last ELEMENTS values added
   always_ff @(posedge clk) begin
-    sum_re <= 37'(half_re) + 37'(previous_re);
-    sum_im <= 37'(half_im) + 37'(previous_im);
+    logic signed [36:0] total_re;
+    logic signed [36:0] total_im;
+    total_re = '0;
+    total_im = '0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      total_re = total_re + 37'(part_re[e]);
+      total_im = total_im + 37'(part_im[e]);
+    end
+    sum_re <= total_re;
+    sum_im <= total_im;
   end
 
   // Largest bit length over the lanes

@@ -43,10 +43,22 @@ module jtp_qr
   output logic                         busy
 );
 
-  // Only 8 lanes are built. Any other value names a module that does not exist.
-  if (LANES != 8) begin : g_lanes_unsupported
+  // Only 8 and 4 lanes are built. Any other value names a module that does not exist.
+  if (LANES != 8 && LANES != 4) begin : g_lanes_unsupported
     jtp_qr_lanes_unsupported u_stop ();
   end
+
+  // Each lane takes ELEMENTS elements of a slot, one a cycle, and every depth below follows
+  localparam int ELEMENTS = 16 / LANES;
+  localparam int WINDOW_CYCLES = 28 + ELEMENTS;
+  localparam int SUM_AT = 13 + ELEMENTS;
+  localparam logic [4:0] ROOT_AT = 5'(25 + ELEMENTS);
+  localparam logic [4:0] PIVOT_AT = 5'(26 + ELEMENTS);
+  localparam logic [4:0] LAST_OFFSET = 5'(WINDOW_CYCLES - 1);
+  localparam int NORM_AT = 10 + ELEMENTS;
+  localparam logic [3:0] WRITE_AGE = 4'(2 * ELEMENTS + 1);
+  localparam logic [3:0] LAST_AGE = 4'(9 + ELEMENTS);
+  localparam int RECORDS = 2 + ELEMENTS;
 
   // Window program and coefficient banks
   logic run;
@@ -78,8 +90,21 @@ module jtp_qr
   logic can_accept;
   logic job_take;
 
-  assign program_end = run && window == 3'd7 && offset == 5'd29;
-  assign can_accept = !starting && (!run || (window == 3'd7 && offset == 5'd28)) && !bank_busy[next_bank];
+  // With four lanes an operation takes two slots, and every operation starts on a frame of two
+  // slots. frame_next tells whether the coming slot start begins a frame.
+  logic frame_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_next <= 1'b1;
+    end else if (slot_start && ELEMENTS == 4) begin
+      frame_next <= !frame_next;
+    end
+  end
+
+  assign program_end = run && window == 3'd7 && offset == LAST_OFFSET;
+  assign can_accept = !starting && (!run || (window == 3'd7 && offset == LAST_OFFSET - 5'd1))
+                   && !bank_busy[next_bank] && (ELEMENTS == 2 || !frame_next);
   assign job_accept = slot_start && can_accept && rst_n;
   assign job_take = job_accept && job_valid;
 
@@ -107,7 +132,7 @@ module jtp_qr
       end else if (program_end) begin
         run <= 1'b0;
       end else if (run) begin
-        if (offset == 5'd29) begin
+        if (offset == LAST_OFFSET) begin
           offset <= '0;
           window <= window + 3'd1;
         end else begin
@@ -153,7 +178,7 @@ module jtp_qr
   always_comb begin
     window_next = window;
     offset_next = offset + 5'd1;
-    if (offset == 5'd29) begin
+    if (offset == LAST_OFFSET) begin
       window_next = window + 3'd1;
       offset_next = '0;
     end
@@ -163,11 +188,11 @@ module jtp_qr
       window_next = '0;
       offset_next = '0;
       window_slot = 1'b1;
-    end else if (run && !program_end && !offset_next[0]
-                 && {1'b0, offset_next[4:1]} < 5'd8 - {2'b0, window_next}) begin
+    end else if (run && !program_end && 5'(offset_next % ELEMENTS) == '0
+                 && 5'(offset_next / ELEMENTS) < 5'd8 - {2'b0, window_next}) begin
       window_slot = 1'b1;
     end
-    window_column = window_next + offset_next[3:1];
+    window_column = window_next + 3'(offset_next / ELEMENTS);
   end
 
   // Solve issue
@@ -200,14 +225,15 @@ module jtp_qr
     case (solve_step)
       STEP_OWN:     solve_ready = 1'b1;
       STEP_EARLIER: solve_ready = write_age >= 4'd13;
-      STEP_WRITE:   solve_ready = term_age >= 4'd5;
-      STEP_LAST:    solve_ready = term_age >= 4'd11;
-      default:      solve_ready = term_age >= 4'd5;
+      STEP_WRITE:   solve_ready = term_age >= WRITE_AGE;
+      STEP_LAST:    solve_ready = term_age >= LAST_AGE;
+      default:      solve_ready = term_age >= WRITE_AGE;
     endcase
   end
 
   // Decide one cycle ahead of the slot start
-  assign solve_issue = solve_run && !solve_finished && !slot_start && !window_slot && solve_ready;
+  assign solve_issue = solve_run && !solve_finished && !slot_start && !window_slot && solve_ready
+                    && (ELEMENTS == 2 || frame_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -338,7 +364,7 @@ module jtp_qr
       issue_valid = 1'b1;
       issue_kind = QR_OP_WINDOW;
       issue_column = window_column;
-      issue_pivot = offset_next[3:1] == 3'd0;
+      issue_pivot = 5'(offset_next / ELEMENTS) == '0;
       issue_zero = window_next == 3'd0;
       issue_mask = window_next == 3'd0 && !(starting ? pend_active[window_column] : run_active[window_column]);
       issue_request = 1'b1;
@@ -379,22 +405,22 @@ module jtp_qr
     end
   end
 
-  logic [3:0] rec_valid;
-  logic [2:0] rec_kind [4];
-  logic [2:0] rec_column [4];
-  logic [2:0] rec_solve_column [4];
-  logic [3:0] rec_first;
-  logic [3:0] rec_last;
-  logic [3:0] rec_pivot;
-  logic [3:0] rec_zero;
-  logic [3:0] rec_mask;
+  logic [RECORDS-1:0] rec_valid;
+  logic [2:0] rec_kind [RECORDS];
+  logic [2:0] rec_column [RECORDS];
+  logic [2:0] rec_solve_column [RECORDS];
+  logic [RECORDS-1:0] rec_first;
+  logic [RECORDS-1:0] rec_last;
+  logic [RECORDS-1:0] rec_pivot;
+  logic [RECORDS-1:0] rec_zero;
+  logic [RECORDS-1:0] rec_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= '0;
       cp_req <= 1'b0;
     end else begin
-      rec_valid <= {rec_valid[2:0], issue_valid};
+      rec_valid <= {rec_valid[RECORDS-2:0], issue_valid};
       cp_req <= issue_request;
     end
   end
@@ -408,7 +434,7 @@ module jtp_qr
     rec_pivot[0] <= issue_pivot;
     rec_zero[0] <= issue_zero;
     rec_mask[0] <= issue_mask;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < RECORDS; s++) begin
       rec_kind[s] <= rec_kind[s-1];
       rec_column[s] <= rec_column[s-1];
       rec_solve_column[s] <= rec_solve_column[s-1];
@@ -437,7 +463,7 @@ module jtp_qr
   logic [5:0] tree_length;
 
   logic [2:0] lane_kind;
-  logic lane_half;
+  logic [1:0] lane_element;
   logic lane_first;
   logic lane_last;
   logic lane_pivot;
@@ -453,11 +479,24 @@ module jtp_qr
   logic signed [5:0] norm_shift;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    jtp_cmac_lane u_lane (
+    logic [32*ELEMENTS/2-1:0] read_elements;
+    logic [32*ELEMENTS/2-1:0] write_elements;
+
+    // Lane l takes rows l (and l + 4 with four lanes) of each half
+    if (ELEMENTS == 2) begin : g_one
+      assign read_elements = cp_rdata[32*l +: 32];
+      assign cp_wdata[32*l +: 32] = write_elements;
+    end else begin : g_two
+      assign read_elements = {cp_rdata[32*(l+4) +: 32], cp_rdata[32*l +: 32]};
+      assign cp_wdata[32*l +: 32] = write_elements[31:0];
+      assign cp_wdata[32*(l+4) +: 32] = write_elements[63:32];
+    end
+
+    jtp_cmac_lane #(.ELEMENTS(ELEMENTS)) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .op_kind       (lane_kind),
-      .op_half       (lane_half),
+      .op_element    (lane_element),
       .op_first      (lane_first),
       .op_last       (lane_last),
       .op_pivot      (lane_pivot),
@@ -467,12 +506,12 @@ module jtp_qr
       .op_coeff_im   (lane_coeff_im),
       .op_shift      (lane_shift),
       .op_align      (lane_align),
-      .read_element  (cp_rdata[32*l +: 32]),
+      .read_elements (read_elements),
       .pivot_load    (pivot_load),
       .pivot_shift   (pivot_shift),
       .norm_load     (norm_load),
       .norm_shift    (norm_shift),
-      .write_element (cp_wdata[32*l +: 32]),
+      .write_elements (write_elements),
       .dot_re        (lane_dot_re[l]),
       .dot_im        (lane_dot_im[l]),
       .length        (lane_length[l])
@@ -494,7 +533,32 @@ module jtp_qr
   logic signed [36:0] window_dot_re [7];
   logic signed [36:0] window_dot_im [7];
 
-  assign rsqrt_req = run && offset == 5'd15;
+  // Window operations are followed to the cycle in which their column value leaves the tree
+  logic [SUM_AT:1] sample_valid;
+  logic [2:0] sample_index [SUM_AT+1];
+
+  assign sample_index[0] = rec_column[0] - window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid <= '0;
+    end else begin
+      sample_valid <= {sample_valid[SUM_AT-1:1], rec_valid[0] && rec_kind[0] == QR_OP_WINDOW};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 1; a <= SUM_AT; a++) begin
+      sample_index[a] <= sample_index[a-1];
+    end
+  end
+
+  logic pivot_sample;
+  logic dot_sample;
+
+  assign pivot_sample = sample_valid[SUM_AT] && sample_index[SUM_AT] == '0;
+  assign dot_sample = sample_valid[SUM_AT] && sample_index[SUM_AT] != '0;
+  assign rsqrt_req = pivot_sample;
   assign rsqrt_operand = RSQRT_IN_WIDTH'(tree_re[35:0]);
 
   // The pivot exponent of the root is floor(lead / 2), known here 12 cycles before the root
@@ -511,15 +575,13 @@ module jtp_qr
   end
 
   always_ff @(posedge clk) begin
-    if (run && offset == 5'd15) begin
+    if (pivot_sample) begin
       window_regular <= tree_re >= 37'sd262144;
       window_shift <= norm_lead[5:1];
     end
-    for (int i = 0; i < 7; i++) begin
-      if (run && offset == 5'(17 + 2 * i)) begin
-        window_dot_re[i] <= tree_re;
-        window_dot_im[i] <= tree_im;
-      end
+    if (dot_sample) begin
+      window_dot_re[sample_index[SUM_AT] - 3'd1] <= tree_re;
+      window_dot_im[sample_index[SUM_AT] - 3'd1] <= tree_im;
     end
   end
 
@@ -533,12 +595,12 @@ module jtp_qr
   logic [2:0] lane_shift_new;
 
   always_ff @(posedge clk) begin
-    if (run && offset == 5'd27) begin
+    if (run && offset == ROOT_AT) begin
       root_mant <= rsqrt_mant;
       root_shift <= rsqrt_shift;
       root_regular <= window_regular;
     end
-    if (run && offset == 5'd28) begin
+    if (run && offset == PIVOT_AT) begin
       square_high <= 36'(root_mant) * 36'(root_mant[17:9]);
       square_low <= 36'(root_mant) * 36'(root_mant[8:0]);
     end
@@ -548,10 +610,10 @@ module jtp_qr
   assign lane_shift_new = (root_regular && root_shift < 5'd14) ? 3'(5'd14 - root_shift) : 3'd0;
 
   always_ff @(posedge clk) begin
-    if (run && offset == 5'd29) begin
+    if (run && offset == LAST_OFFSET) begin
       bank_square[run_bank][window] <= root_regular ? square_sum[34:17] : 18'd0;
     end
-    if (run && offset == 5'd28) begin
+    if (run && offset == PIVOT_AT) begin
       bank_pivot_shift[run_bank][window] <= root_shift;
       bank_lane_shift[run_bank][window] <= lane_shift_new;
       bank_regular[run_bank][window] <= root_regular;
@@ -562,7 +624,7 @@ module jtp_qr
     if (!rst_n) begin
       pivot_load <= 1'b0;
     end else begin
-      pivot_load <= run && offset == 5'd28;
+      pivot_load <= run && offset == PIVOT_AT;
     end
   end
 
@@ -574,7 +636,8 @@ module jtp_qr
   logic coeff_active;
   logic [2:0] coeff_left;
   logic [2:0] coeff_index;
-  logic coeff_phase;
+  logic [1:0] coeff_tick;
+  logic coeff_due;
   logic coeff_enter;
   logic [5:1] coeff_valid;
   logic [4:0] coeff_slot [6];
@@ -593,26 +656,26 @@ module jtp_qr
     endcase
   endfunction
 
-  assign coeff_enter = (run && offset == 5'd27 && window != 3'd7)
-                    || (coeff_active && coeff_phase && coeff_left != '0);
+  assign coeff_enter = (run && offset == ROOT_AT && window != 3'd7)
+                    || (coeff_active && coeff_due && coeff_left != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coeff_active <= 1'b0;
       coeff_left <= '0;
       coeff_index <= '0;
-      coeff_phase <= 1'b0;
+      coeff_tick <= '0;
       coeff_valid <= '0;
     end else begin
       coeff_valid <= {coeff_valid[4:1], coeff_enter};
-      if (run && offset == 5'd27 && window != 3'd7) begin
+      if (run && offset == ROOT_AT && window != 3'd7) begin
         coeff_active <= 1'b1;
         coeff_left <= 3'd6 - window;
         coeff_index <= 3'd1;
-        coeff_phase <= 1'b0;
+        coeff_tick <= '0;
       end else if (coeff_active) begin
-        coeff_phase <= !coeff_phase;
-        if (coeff_phase) begin
+        coeff_tick <= coeff_due ? 2'd0 : coeff_tick + 2'd1;
+        if (coeff_due) begin
           if (coeff_left == '0) begin
             coeff_active <= 1'b0;
           end else begin
@@ -627,9 +690,20 @@ module jtp_qr
   logic [2:0] entry_index;
   logic [4:0] entry_shift;
 
-  assign entry_index = (run && offset == 5'd27) ? 3'd0 : coeff_index;
-  assign entry_shift = window_shift;
-  assign coeff_entry_slot = (run && offset == 5'd27) ? first_slot(window) : coeff_slot[0] + 5'd1;
+  assign entry_index = (run && offset == ROOT_AT) ? 3'd0 : coeff_index;
+  // The first entry takes the shift as sampled. The next window may sample its own pivot before
+  // the last entry of this one, so later entries use a copy.
+  logic [4:0] entry_shift_held;
+
+  always_ff @(posedge clk) begin
+    if (run && offset == ROOT_AT) begin
+      entry_shift_held <= window_shift;
+    end
+  end
+
+  assign coeff_due = coeff_tick == 2'(ELEMENTS - 1);
+  assign entry_shift = (run && offset == ROOT_AT) ? window_shift : entry_shift_held;
+  assign coeff_entry_slot = (run && offset == ROOT_AT) ? first_slot(window) : coeff_slot[0] + 5'd1;
 
   function automatic logic signed [25:0] saturate26(input logic signed [36:0] value);
     if (value > 37'sd33554431) begin
@@ -668,7 +742,7 @@ module jtp_qr
   logic signed [9:0] mant_second_low;
 
   always_ff @(posedge clk) begin
-    if (run && offset == 5'd27) begin
+    if (run && offset == ROOT_AT) begin
       mant_first <= rsqrt_mant;
       mant_second <= rsqrt_mant;
     end
@@ -851,26 +925,36 @@ module jtp_qr
     end
   end
 
-  // Lane operation register, half 0 from the record at t + 2, half 1 at t + 3
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_kind <= QR_OP_NONE;
-    end else if (rec_valid[2]) begin
-      lane_kind <= rec_kind[2];
-    end else if (rec_valid[3]) begin
-      lane_kind <= rec_kind[3];
-    end else begin
-      lane_kind <= QR_OP_NONE;
+  // Lane operation register, element e from the record at t + 2 + e
+  logic [1:0] bundle_element;
+  logic bundle_any;
+
+  always_comb begin
+    bundle_any = 1'b0;
+    bundle_element = '0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (rec_valid[2 + e]) begin
+        bundle_any = 1'b1;
+        bundle_element = 2'(e);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_half <= !rec_valid[2];
-    lane_first <= rec_valid[2] ? rec_first[2] : rec_first[3];
-    lane_last <= rec_valid[2] ? rec_last[2] : rec_last[3];
-    lane_pivot <= rec_valid[2] ? rec_pivot[2] : rec_pivot[3];
-    lane_zero <= rec_valid[2] ? rec_zero[2] : rec_zero[3];
-    lane_mask <= rec_valid[2] ? rec_mask[2] : rec_mask[3];
+    if (!rst_n) begin
+      lane_kind <= QR_OP_NONE;
+    end else begin
+      lane_kind <= bundle_any ? rec_kind[2 + bundle_element] : QR_OP_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_element <= bundle_element;
+    lane_first <= rec_first[2 + bundle_element];
+    lane_last <= rec_last[2 + bundle_element];
+    lane_pivot <= rec_pivot[2 + bundle_element];
+    lane_zero <= rec_zero[2 + bundle_element];
+    lane_mask <= rec_mask[2 + bundle_element];
     if (rec_valid[2]) begin
       if (rec_kind[2] == QR_OP_WINDOW) begin
         lane_coeff_re <= rec_zero[2] ? 19'sd0 : coeff_new_re;
@@ -886,21 +970,21 @@ module jtp_qr
     end
   end
 
-  // Normalization 12 cycles after the last term of a column
-  logic [12:1] last_age;
+  // Normalization NORM_AT cycles after the last term of a column
+  logic [NORM_AT:1] last_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_age <= '0;
       norm_load <= 1'b0;
     end else begin
-      last_age <= {last_age[11:1], rec_valid[0] && rec_last[0]};
-      norm_load <= last_age[12];
+      last_age <= {last_age[NORM_AT-1:1], rec_valid[0] && rec_last[0]};
+      norm_load <= last_age[NORM_AT];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (last_age[12]) begin
+    if (last_age[NORM_AT]) begin
       norm_shift <= 6'(signed'({1'b0, tree_length}) - 7'sd15);
       exponent[norm_column] <= 8'(norm_base + 9'(signed'({1'b0, tree_length})) - 9'sd15);
       nonzero[norm_column] <= tree_length != '0;
@@ -913,7 +997,7 @@ module jtp_qr
   a_read_word: assert property (@(posedge clk) disable iff (!rst_n)
                                 rec_valid[3] && rec_kind[3] != QR_OP_LAST |-> cp_rvalid);
   a_root: assert property (@(posedge clk) disable iff (!rst_n)
-                           run && offset == 5'd27 |-> rsqrt_valid && !rsqrt_scaler);
+                           run && offset == ROOT_AT |-> rsqrt_valid && !rsqrt_scaler);
 `endif
 
 endmodule

@@ -33,6 +33,14 @@ echo "run: simulator"
 poppy sim -f "$out/rsqrt.f" --top tb_rsqrt +seed=3
 poppy sim -f "$out/qr.f" --top tb_qr +gap=0
 poppy sim -f "$out/qr.f" --top tb_qr +gap=300 +seed=5
+poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +gap=0
+poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +gap=600 +seed=6
+
+echo "run: elaboration with 6 lanes must stop"
+if poppy sim -f "$out/qr.f" --top tb_qr -G LANES=6 > "$out/lanes6.log" 2>&1; then
+  echo "run: FAIL, 6 lanes elaborated"
+  exit 1
+fi
 
 echo "run: Verilator"
 verilator --binary --timing -j 4 -Wno-fatal --top-module tb_rsqrt -Mdir "$out/verilator_rsqrt" -f "$out/rsqrt.f" > "$out/verilator_rsqrt.log"
@@ -40,5 +48,7 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module tb_rsqrt -Mdir "$out/ve
 verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -Mdir "$out/verilator_qr" -f "$out/qr.f" > "$out/verilator_qr.log"
 "$out/verilator_qr/Vtb_qr" +gap=0
 "$out/verilator_qr/Vtb_qr" +gap=40 +seed=11
+verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -GLANES=4 -Mdir "$out/verilator_qr4" -f "$out/qr.f" > "$out/verilator_qr4.log"
+"$out/verilator_qr4/Vtb_qr" +gap=0
 
 echo "run: PASS"

@@ -1,6 +1,8 @@
 // QR array unit bench
 
-module tb_qr;
+module tb_qr #(
+  parameter int LANES = 8
+);
   import jtp_pkg::*;
 
   localparam int MAX_CASES = 64;
@@ -38,7 +40,7 @@ module tb_qr;
   logic [4:0] rsqrt_shift;
   logic busy;
 
-  jtp_qr dut (
+  jtp_qr #(.LANES(LANES)) dut (
     .clk, .rst_n, .slot_start,
     .job_valid, .job_accept, .job_buffer, .job_tg, .job_active,
     .done_valid, .done_buffer, .done_tg, .done_singular,
@@ -227,7 +229,7 @@ module tb_qr;
     if (!$value$plusargs("report=%d", report_limit)) report_limit = 4;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    $display("tb_qr: %0d tone groups, job gap %0d", count, gap);
+    $display("tb_qr: %0d lanes, %0d tone groups, job gap %0d", LANES, count, gap);
     load_cases();
     for (int n = 0; n < MAX_CASES; n++) check_at[n] = -1;
     if (!$value$plusargs("first=%d", first)) first = 0;
@@ -258,7 +260,7 @@ module tb_qr;
     fork
       wait (solved == count);
       begin
-        repeat (400 * count + 2000) @(posedge clk);
+        repeat ((4096 / LANES) * count + 2000) @(posedge clk);
         $error("time-out with %0d of %0d tone groups solved", solved, count);
         errors++;
       end
