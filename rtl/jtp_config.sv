@@ -3,6 +3,7 @@
 module jtp_config (
   input  logic              clk,
   input  logic              reset,
+  input  logic              hold,
 
   input  logic              commit_request,
   output logic              commit_acknowledge,
@@ -29,7 +30,8 @@ module jtp_config (
   logic [9:0] event_first;
   logic [9:0] event_second;
 
-  // Copy the staging set once for each request
+  // Copy the staging set once for each request. The copy waits while any stage of the core reset
+  // is high, so a commit pending when the reset pin falls is carried out after the reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_acknowledge <= 1'b0;
@@ -37,7 +39,7 @@ module jtp_config (
       ap_mask            <= 4'hF;
       user_map           <= 32'hFFFA_C688;
       passes             <= 3'd4;
-    end else if (commit_request && !commit_acknowledge) begin
+    end else if (commit_request && !commit_acknowledge && !hold) begin
       commit_acknowledge <= 1'b1;
       limit              <= staged_limit;
       ap_mask            <= staged_ap_mask;

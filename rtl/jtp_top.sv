@@ -132,6 +132,7 @@ module jtp_top
   jtp_config u_config (
     .clk                (clk),
     .reset              (reset),
+    .hold               (port_reset),
     .commit_request     (commit_request),
     .commit_acknowledge (commit_acknowledge),
     .staged_limit       (staged_limit),
@@ -438,9 +439,11 @@ module jtp_top
   assign unit_reset_n = !reset;
 
   // The square-root unit sits behind the QR array's gate, which the scaler's work also opens.
+  // The gate stays open while done_valid is high, because busy has already fallen then and a
+  // closed gate would hold the report for another cycle.
   jtp_clock_gate u_qr_gate (
     .clk         (clk),
-    .enable      (reset || qr_job_valid || qr_busy || scaler_job_valid || scaler_busy),
+    .enable      (reset || qr_job_valid || qr_busy || qr_solved || scaler_job_valid || scaler_busy),
     .test_enable (scan_en),
     .gated_clk   (qr_clk)
   );
