@@ -78,6 +78,27 @@ module jtp_cmac_lane
     end
   end
 
+  // Multiplier operand: the pivot for a window, the held weight for a last term, else the read
+  logic signed [15:0] element_re;
+  logic signed [15:0] element_im;
+
+  always_comb begin
+    case (op_kind)
+      QR_OP_WINDOW: begin
+        element_re = op_zero ? 16'sd0 : pivot_re[op_index];
+        element_im = op_zero ? 16'sd0 : pivot_im[op_index];
+      end
+      QR_OP_LAST: begin
+        element_re = weight_re[op_index];
+        element_im = weight_im[op_index];
+      end
+      default: begin
+        element_re = read_element[15:0];
+        element_im = read_element[31:16];
+      end
+    endcase
+  end
+
   // Stage 0: input register
   logic [2:0] kind_0;
   logic [INDEX_BITS-1:0] index_0;
@@ -90,6 +111,12 @@ module jtp_cmac_lane
   logic signed [15:0] value_im_0;
   logic signed [18:0] coeff_re_0;
   logic signed [18:0] coeff_im_0;
+
+  // The cross products take their own copies of the operands, to halve the fanout of stage 0
+  logic signed [15:0] element_copy_re_0;
+  logic signed [15:0] element_copy_im_0;
+  logic signed [18:0] coeff_copy_re_0;
+  logic signed [18:0] coeff_copy_im_0;
   logic [5:0] shift_0;
   logic [5:0] align_0;
 
@@ -108,24 +135,16 @@ module jtp_cmac_lane
     pivot_0 <= op_pivot;
     coeff_re_0 <= op_coeff_re;
     coeff_im_0 <= op_coeff_im;
+    coeff_copy_re_0 <= op_coeff_re;
+    coeff_copy_im_0 <= op_coeff_im;
     shift_0 <= op_shift;
     align_0 <= op_align;
     value_re_0 <= op_mask ? 16'sd0 : read_element[15:0];
     value_im_0 <= op_mask ? 16'sd0 : read_element[31:16];
-    case (op_kind)
-      QR_OP_WINDOW: begin
-        element_re_0 <= op_zero ? 16'sd0 : pivot_re[op_index];
-        element_im_0 <= op_zero ? 16'sd0 : pivot_im[op_index];
-      end
-      QR_OP_LAST: begin
-        element_re_0 <= weight_re[op_index];
-        element_im_0 <= weight_im[op_index];
-      end
-      default: begin
-        element_re_0 <= read_element[15:0];
-        element_im_0 <= read_element[31:16];
-      end
-    endcase
+    element_re_0 <= element_re;
+    element_im_0 <= element_im;
+    element_copy_re_0 <= element_re;
+    element_copy_im_0 <= element_im;
   end
 
   // Stage 1: partial products, coefficient split at bit 10
@@ -146,6 +165,15 @@ module jtp_cmac_lane
   logic signed [10:0] coeff_re_low;
   logic signed [10:0] coeff_im_low;
 
+  logic signed [8:0] coeff_copy_re_high;
+  logic signed [8:0] coeff_copy_im_high;
+  logic signed [10:0] coeff_copy_re_low;
+  logic signed [10:0] coeff_copy_im_low;
+
+  assign coeff_copy_re_high = coeff_copy_re_0[18:10];
+  assign coeff_copy_im_high = coeff_copy_im_0[18:10];
+  assign coeff_copy_re_low = {1'b0, coeff_copy_re_0[9:0]};
+  assign coeff_copy_im_low = {1'b0, coeff_copy_im_0[9:0]};
   assign coeff_re_high = coeff_re_0[18:10];
   assign coeff_im_high = coeff_im_0[18:10];
   assign coeff_re_low = {1'b0, coeff_re_0[9:0]};
@@ -162,12 +190,12 @@ module jtp_cmac_lane
   always_ff @(posedge clk) begin
     rr_high_1 <= element_re_0 * coeff_re_high;
     ii_high_1 <= element_im_0 * coeff_im_high;
-    ri_high_1 <= element_re_0 * coeff_im_high;
-    ir_high_1 <= element_im_0 * coeff_re_high;
+    ri_high_1 <= element_copy_re_0 * coeff_copy_im_high;
+    ir_high_1 <= element_copy_im_0 * coeff_copy_re_high;
     rr_low_1 <= element_re_0 * coeff_re_low;
     ii_low_1 <= element_im_0 * coeff_im_low;
-    ri_low_1 <= element_re_0 * coeff_im_low;
-    ir_low_1 <= element_im_0 * coeff_re_low;
+    ri_low_1 <= element_copy_re_0 * coeff_copy_im_low;
+    ir_low_1 <= element_copy_im_0 * coeff_copy_re_low;
     index_1 <= index_0;
     first_1 <= first_0;
     last_1 <= last_0;
@@ -242,9 +270,20 @@ module jtp_cmac_lane
     end
   end
 
+  // The dot operand is the updated element itself for the pivot column, else the held pivot
+  logic signed [15:0] updated_re;
+  logic signed [15:0] updated_im;
+  logic signed [15:0] other_re_3;
+  logic signed [15:0] other_im_3;
+
+  assign updated_re = saturate16(20'(value_re_2) - 20'(product_re_2 >>> 16));
+  assign updated_im = saturate16(20'(value_im_2) - 20'(product_im_2 >>> 16));
+
   always_ff @(posedge clk) begin
-    updated_re_3 <= saturate16(20'(value_re_2) - 20'(product_re_2 >>> 16));
-    updated_im_3 <= saturate16(20'(value_im_2) - 20'(product_im_2 >>> 16));
+    updated_re_3 <= updated_re;
+    updated_im_3 <= updated_im;
+    other_re_3 <= pivot_2 ? updated_re : next_re[index_2];
+    other_im_3 <= pivot_2 ? updated_im : next_im[index_2];
     term_re_3 <= product_re_2 >>> shift_2;
     term_im_3 <= product_im_2 >>> shift_2;
     aligned_re_3 <= 39'(sum_re[index_2]) >>> align_2;
@@ -256,8 +295,6 @@ module jtp_cmac_lane
   end
 
   // Stage 4: pivot capture, dot partial products, running sums
-  logic signed [15:0] other_re;
-  logic signed [15:0] other_im;
   logic signed [23:0] p_re_re_high_4, p_im_im_high_4, p_re_im_high_4, p_im_re_high_4;
   logic signed [24:0] p_re_re_low_4, p_im_im_low_4, p_re_im_low_4, p_im_re_low_4;
   logic signed [7:0] updated_re_high;
@@ -269,8 +306,6 @@ module jtp_cmac_lane
   logic signed [15:0] delay_re_4;
   logic signed [15:0] delay_im_4;
 
-  assign other_re = pivot_3 ? updated_re_3 : next_re[index_3];
-  assign other_im = pivot_3 ? updated_im_3 : next_im[index_3];
   assign updated_re_high = updated_re_3[15:8];
   assign updated_im_high = updated_im_3[15:8];
   assign updated_re_low = {1'b0, updated_re_3[7:0]};
@@ -285,14 +320,14 @@ module jtp_cmac_lane
   end
 
   always_ff @(posedge clk) begin
-    p_re_re_high_4 <= other_re * updated_re_high;
-    p_im_im_high_4 <= other_im * updated_im_high;
-    p_re_im_high_4 <= other_re * updated_im_high;
-    p_im_re_high_4 <= other_im * updated_re_high;
-    p_re_re_low_4 <= other_re * updated_re_low;
-    p_im_im_low_4 <= other_im * updated_im_low;
-    p_re_im_low_4 <= other_re * updated_im_low;
-    p_im_re_low_4 <= other_im * updated_re_low;
+    p_re_re_high_4 <= other_re_3 * updated_re_high;
+    p_im_im_high_4 <= other_im_3 * updated_im_high;
+    p_re_im_high_4 <= other_re_3 * updated_im_high;
+    p_im_re_high_4 <= other_im_3 * updated_re_high;
+    p_re_re_low_4 <= other_re_3 * updated_re_low;
+    p_im_im_low_4 <= other_im_3 * updated_im_low;
+    p_re_im_low_4 <= other_re_3 * updated_im_low;
+    p_im_re_low_4 <= other_im_3 * updated_re_low;
     index_4 <= index_3;
     delay_re_4 <= updated_re_3;
     delay_im_4 <= updated_im_3;
