@@ -4,18 +4,22 @@ PD_BUILD ?= build/pd
 PD_THREADS ?= $(or $(NUM_THREADS),8)
 PD_NETLIST ?= build/synth/jtp_top.v
 PD_SDC ?= constraints/jtp_func.sdc
-PD_TECH_LEF ?= build/stack/asap7_tech_m7.lef
+PD_STACK_DIR ?= build/stack
+PD_TECH_LEF ?= $(PD_STACK_DIR)/asap7_tech_m7.lef
+PD_RCX_RULES ?= $(PD_STACK_DIR)/rcx_m7.rules
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PD_CELL_AREA ?=
+KLAYOUT ?= klayout
 
 # The layout tool, set in the tools include
 PNR ?= openroad -no_splash -exit
 
-export PD_BUILD PD_THREADS PD_NETLIST PD_SDC PD_TECH_LEF PLATFORM_DIR PD_CELL_AREA
+export PD_BUILD PD_THREADS PD_NETLIST PD_SDC PD_STACK_DIR PD_TECH_LEF PD_RCX_RULES PLATFORM_DIR PD_CELL_AREA
 
-PD_COMMON := flow/design.tcl
+PD_COMMON := flow/design.tcl flow/wire_rc.tcl
 
-.PHONY: floorplan place cts route finish layout-picture check-floorplan
+.PHONY: floorplan place cts route finish ir-estimate bumps track-report layout-picture \
+  check-floorplan test-floorplan-check
 
 floorplan: $(PD_BUILD)/floorplan.odb
 place: $(PD_BUILD)/placed.odb
@@ -23,17 +27,58 @@ cts: $(PD_BUILD)/cts.odb
 route: $(PD_BUILD)/routed.odb
 finish: $(PD_BUILD)/final.gds
 
-$(PD_BUILD)/placed.odb: $(PD_BUILD)/floorplan.odb $(PD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
-	$(PNR) flow/place.tcl > $(PD_BUILD)/place.log 2>&1 || (tail -20 $(PD_BUILD)/place.log; exit 1)
-	grep -E '^(pins|worst|tns)' $(PD_BUILD)/place.log
+# Run a stage and show its summary lines
+define pd_stage
+	mkdir -p $(PD_BUILD)
+	$(PNR) flow/$(1).tcl > $(PD_BUILD)/$(1).log 2>&1 || (tail -20 $(PD_BUILD)/$(1).log; exit 1)
+	grep -E '^($(2))' $(PD_BUILD)/$(1).log || true
+endef
 
 $(PD_BUILD)/floorplan.odb: $(PD_NETLIST) $(PD_SDC) $(PD_TECH_LEF) $(PD_COMMON) flow/floorplan.tcl \
     flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl
-	mkdir -p $(PD_BUILD)
-	$(PNR) flow/floorplan.tcl > $(PD_BUILD)/floorplan.log 2>&1 || (tail -20 $(PD_BUILD)/floorplan.log; exit 1)
-	grep -E '^(floorplan|macros|scan):' $(PD_BUILD)/floorplan.log
+	$(call pd_stage,floorplan,floorplan:|macros:|scan:|pins:)
+
+$(PD_BUILD)/placed.odb: $(PD_BUILD)/floorplan.odb $(PD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+	$(call pd_stage,place,pins:|worst|tns)
+
+$(PD_BUILD)/cts.odb: $(PD_BUILD)/placed.odb $(PD_COMMON) flow/cts.tcl
+	$(call pd_stage,cts,cts:|worst|tns)
+
+$(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl
+	$(call pd_stage,route,route:|worst|tns)
+
+# Stream the routed design with the reduced stack's layer map and hold it to M7
+$(PD_BUILD)/final.gds: $(PD_BUILD)/routed.odb flow/gds.py
+	PD_GDS_DEF=$(PD_BUILD)/routed.def PD_GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
+	$(PYTHON) scripts/check_gds_layers.py $@
+
+# Write the bump feed points for sign-off and the grid estimate
+bumps: $(PD_BUILD)/floorplan.odb scripts/bumps.tcl
+	mkdir -p $(PD_BUILD)/ir
+	BUMPS_DB=$< BUMPS_TOML=scripts/bumps.toml BUMPS_VSRC_DIR=$(PD_BUILD)/ir $(PNR) scripts/bumps.tcl
+
+# Estimate static IR drop on the placed design at full-load activity
+ir-estimate: bumps $(PD_BUILD)/placed.odb flow/ir.tcl
+	PD_IR_DB=$(PD_BUILD)/placed.odb $(PNR) flow/ir.tcl > $(PD_BUILD)/ir.log 2>&1 || (tail -20 $(PD_BUILD)/ir.log; exit 1)
+	grep -E 'Net  |Total power|Worstcase IR|Average IR|Percentage' $(PD_BUILD)/ir.log
+
+# Report the tracks that the grid and the signals take on M4 to M7
+track-report:
+	TRACK_DB=$(if $(wildcard $(PD_BUILD)/routed.odb),$(PD_BUILD)/routed.odb,$(PD_BUILD)/floorplan.odb) \
+	  TRACK_REPORT=$(PD_BUILD)/tracks.rpt $(PNR) scripts/track_report.tcl
+	cat $(PD_BUILD)/tracks.rpt
+
+# Draw the layout picture for the README
+layout-picture: $(PD_BUILD)/routed.odb flow/picture.py
+	PD_PICTURE_DEF=$(PD_BUILD)/routed.def PD_PICTURE=doc/layout.png PD_PICTURE_WIDTH=640 \
+	  $(KLAYOUT) -zz -r flow/picture.py
 
 # Hold the floorplan and, once placed, the chains to their targets
 check-floorplan: $(PD_BUILD)/floorplan.odb
 	CHECK_DB=$(PD_BUILD)/floorplan.odb $(PNR) scripts/check_floorplan.tcl
 	if [ -f $(PD_BUILD)/placed.odb ]; then CHECK_DB=$(PD_BUILD)/placed.odb $(PNR) scripts/check_floorplan.tcl; fi
+
+# Show that the check catches a broken orientation, pin side, test enable, channel and chain
+test-floorplan-check: $(PD_BUILD)/floorplan.odb $(PD_BUILD)/placed.odb
+	PNR="$(PNR)" tests/cases/floorplan/run_mutants.sh $(PD_BUILD)/floorplan.odb $(PD_BUILD)/placed.odb \
+	  $(PD_BUILD)/mutants

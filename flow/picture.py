@@ -7,9 +7,10 @@ platform = os.environ["PLATFORM_DIR"]
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.macro_resolution_mode = 1
-config.lef_files = [os.environ["PD_TECH_LEF"]] + [
+# Give the LEFs by absolute path, since relative ones count from the DEF's folder
+config.lef_files = [os.path.abspath(path) for path in [os.environ["PD_TECH_LEF"]] + [
     f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("R", "L", "SL")
-] + [f"{platform}/lef/fakeram_256x64.lef"]
+] + [f"{platform}/lef/fakeram_256x64.lef"]]
 config.read_lef_with_def = False
 
 # Load the design with the cells as outlines

@@ -1,0 +1,50 @@
+# Routing
+
+source flow/design.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(PD_SDC)
+set_propagated_clock [all_clocks]
+load_wire_rc
+
+# Route signals on M2 to M7 and clocks from M4 up
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Route globally, which stops on any overflow that remains
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
+
+# Repair the timing on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_db $build_dir/global_routed.odb
+
+# Route in detail
+detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1
+check_antennas
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement
+
+# Save the stage before extraction, which drops the router's patches
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
+write_verilog $build_dir/routed.v
+
+# Report the timing on extracted wires
+extract_parasitics -ext_model_file $::env(PD_RCX_RULES)
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/routed_setup.rpt
