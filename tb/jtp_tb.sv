@@ -157,6 +157,8 @@ module jtp_tb;
 
   // Report and stop
   function automatic void fail(input string reason);
+    $display("[%0d] CSI beat %0d of %0d sent, %0d PHY beats and %0d tone groups taken, segment %0d beat %0d",
+             cycle, csi_index, csi_end, phy_beats, tg_total, sb_seg, sb_beat);
     $display("BENCH FAIL: %s (test %s, clk edge %0d)", reason, test, cycle);
     $error("%s", reason);
     $finish;

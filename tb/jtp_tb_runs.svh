@@ -330,6 +330,15 @@
       shadow[10] = clamp_passes(3'(v));
       expect_reg(REG_PASSES, shadow[10], 32'h7, $sformatf("PASSES after writing %0d", v));
     end
+    axi_write(REG_PASSES, 32'hFFFF_FFF8);
+    shadow[10] = 1;
+    expect_reg(REG_PASSES, shadow[10], 32'h7, "PASSES after writing 0 under ones in bits 31 to 3");
+    axi_write(REG_PASSES, 32'h0000_0106);
+    shadow[10] = 4;
+    expect_reg(REG_PASSES, shadow[10], 32'h7, "PASSES after writing 6 with bit 8 set");
+    axi_write(REG_PASSES, 32'h0000_000A);
+    shadow[10] = 2;
+    expect_reg(REG_PASSES, shadow[10], 32'h7, "PASSES after writing 2 with bit 3 set");
     begin
       longint taken;
       axi_write_timed(REG_PASSES, 32'h0, 4'b1110, 0, 0, 0, taken);
@@ -392,6 +401,15 @@
     join
     if (w_taken == r_taken && data[0] !== 1'b0) fail("COMMIT read on its own write's edge returned 1");
     commit_wait(w_taken, 8);
+    fork
+      axi_write_timed(REG_COMMIT, 32'h1, 4'b1110, 0, 0, 0, w_taken);
+      begin
+        next_adrive();
+        next_adrive();
+        axi_read_timed(REG_COMMIT, 0, data, r_taken);
+      end
+    join
+    if (data[0] !== 1'b0) fail("COMMIT pending after a write without byte 0");
     axi_write(REG_COMMIT, 32'h0);
     expect_reg(REG_COMMIT, 0, 32'h1, "COMMIT after writing 0");
 
