@@ -63,7 +63,7 @@ failed=0
 # Judge one run from its log
 judge() {
   local name=$1 log=$2 status=$3
-  if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ "$status" -eq 0 ] && [ "$(grep -Ev '^(- |[a-z_]+: warning)' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     echo "PASS $name"
   else
@@ -104,9 +104,8 @@ if [ "$which" = simulator ] || [ "$which" = both ]; then
     log="$out/simulator_$name.log"
     echo "running $name in the simulator"
     # shellcheck disable=SC2086
-    timeout 900 poppy sim -f "$out/files.f" "${incflags[@]}" --timescale 1ns/1ps --top "$top" \
-      --threads 1 --build-threads "$threads" --cache "$root/$out/simulator_cache" --seed 1 \
-      $run "+period_ns=$period" > "$log" 2>&1
+    SIM_THREADS=1 timeout 900 tools/run_sim.sh rtl "$top" -f "$out/files.f" "${incflags[@]}" \
+      --timescale 1ns/1ps $run "+period_ns=$period" > "$log" 2>&1
     judge "simulator $name" "$log" $?
   done
 fi
