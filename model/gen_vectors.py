@@ -204,6 +204,12 @@ def gen_csi_stall(rng):
     beats += group()[:10]
     beats += group(first=True) + group(last=True)
     beats += group()
+
+    # A frame start on a beat dropped after a missing tlast
+    beats += group(first=True)
+    missing = group()
+    missing[63] = (missing[63][0], False, 0)
+    beats += missing + group()[:5] + group(first=True, last=True)
     beats += group(first=True, last=True)
     config = random_config(rng)
     out, status, frames = expect(model, beats, config)
