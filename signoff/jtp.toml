@@ -1,6 +1,6 @@
 # Jasper-JTP sign-off configuration
 
-include = ["signoff/jtp.limits.toml", "signoff/jtp.bumps.toml"]
+include = ["signoff/jtp.limits.toml", "scripts/bumps.toml"]
 design = "design.json"
 
 # aclk is clk divided by two outside the block, rising with it
