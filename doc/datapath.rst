@@ -88,6 +88,12 @@ instantiated beside it. Every port is on ``clk``.
 after the last write word of the tone group has been presented, so the scaler may read it from the
 next slot on.
 
+A reset drops every tone group that was taken and not yet reported. ``job_accept``,
+``done_valid`` and ``cp_req`` are low from the first edge at which ``rst_n`` is sampled low, and
+``busy`` is low after it until the next job. Only control state is reset. The lanes, the
+coefficient banks and the exponents are written before they are read in every tone group, so they
+are not. The words of a dropped tone group are left partly processed in the buffer.
+
 The QR array assumes that a read slot that starts 14 or more cycles after a write slot to the same
 address returns the written data. The solve keeps that distance between the write of a weight
 column and every later read of it.

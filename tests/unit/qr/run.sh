@@ -35,6 +35,8 @@ poppy sim -f "$out/qr.f" --top tb_qr +gap=0
 poppy sim -f "$out/qr.f" --top tb_qr +gap=300 +seed=5
 poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +gap=0
 poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +gap=600 +seed=6
+poppy sim -f "$out/qr.f" --top tb_qr +reset_at=3333
+poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +reset_at=2500
 
 echo "run: elaboration with 6 lanes must stop"
 if poppy sim -f "$out/qr.f" --top tb_qr -G LANES=6 > "$out/lanes6.log" 2>&1; then
@@ -50,5 +52,6 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -Mdir "$out/veril
 "$out/verilator_qr/Vtb_qr" +gap=40 +seed=11
 verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -GLANES=4 -Mdir "$out/verilator_qr4" -f "$out/qr.f" > "$out/verilator_qr4.log"
 "$out/verilator_qr4/Vtb_qr" +gap=0
+"$out/verilator_qr4/Vtb_qr" +reset_at=1001
 
 echo "run: PASS"

@@ -142,6 +142,18 @@ module tb_qr #(
     end
   end
 
+  // Control outputs are known from the first reset edge on, and quiet while the reset is low
+  always @(posedge clk) begin
+    if (cycle >= 2 && $isunknown({job_accept, done_valid, cp_req, rsqrt_req, busy})) begin
+      $error("cycle %0d: unknown control output", cycle);
+      errors++;
+    end
+    if (cycle >= 2 && !rst_n && (job_accept || done_valid)) begin
+      $error("cycle %0d: job taken or done reported in reset", cycle);
+      errors++;
+    end
+  end
+
   // Tone groups
   logic [31:0] vectors [0:MAX_CASES*CASE_WORDS];
   int count;
@@ -149,6 +161,7 @@ module tb_qr #(
   int solved;
   int done_cycles [MAX_CASES];
   int gap;
+  int reset_at;
   int first;
   int report_limit;
   int seed;
@@ -161,8 +174,8 @@ module tb_qr #(
     return 5'((n / 3 * 7 + n % 3) % 32);
   endfunction
 
-  task automatic load_cases();
-    for (int n = 0; n < count; n++) begin
+  task automatic reload_cases(input int from);
+    for (int n = from; n < count; n++) begin
       for (int c = 0; c < 8; c++) begin
         for (int h = 0; h < 2; h++) begin
           logic [255:0] value;
@@ -226,11 +239,12 @@ module tb_qr #(
     count = int'(vectors[0]);
     if (count <= 0 || count > MAX_CASES) $fatal(1, "no QR vectors");
     if (!$value$plusargs("gap=%d", gap)) gap = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("report=%d", report_limit)) report_limit = 4;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("tb_qr: %0d lanes, %0d tone groups, job gap %0d", LANES, count, gap);
-    load_cases();
+    reload_cases(0);
     for (int n = 0; n < MAX_CASES; n++) check_at[n] = -1;
     if (!$value$plusargs("first=%d", first)) first = 0;
     issued = first;
@@ -242,6 +256,25 @@ module tb_qr #(
     // Offer every job as soon as the previous one is taken
     while (issued < count) begin
       @(negedge clk);
+
+      // A reset in mid-traffic drops the tone groups in flight, which are then offered again
+      if (reset_at > 0 && cycle >= reset_at) begin
+        $display("tb_qr: reset at cycle %0d with %0d tone groups taken and %0d solved", cycle, issued, solved);
+        reset_at = 0;
+        rst_n = 1'b0;
+        job_valid = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (16) @(negedge clk);
+        if (busy) begin
+          $error("busy after the reset with no job");
+          errors++;
+        end
+        reload_cases(solved);
+        issued = solved;
+        continue;
+      end
+
       if (!job_valid) begin
         if (gap > 0) repeat ($urandom % (gap + 1)) @(negedge clk);
         job_valid = 1'b1;
