@@ -95,6 +95,77 @@ module tb_scaler;
   int port_busy = 50;
   int rsqrt_busy = 20;
   bit reset_test = 1'b0;
+  bit qr_program = 1'b0;
+  bit any_phase = 1'b0;
+
+  //--------------------------------------------------------------------------------------------
+  // QR array program of 240 cycles: the windows of one tone group and the solve of the one
+  // before, which takes the free slots as its own dependencies allow
+
+  localparam int PROGRAM_CYCLES = 240;
+  localparam int PROGRAM_SLOTS  = PROGRAM_CYCLES / 2;
+
+  bit program_slot [PROGRAM_SLOTS];
+  int solve_done_cycle;
+
+  function automatic bit window_slot(input int slot);
+    for (int w = 0; w < 8; w++)
+      if (slot >= 15 * w && slot < 15 * w + 8 - w)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Issue one solve operation in the next slot that allows it, and return its cycle
+  function automatic int issue(input int from, input int earliest);
+    int slot;
+    slot = (from > earliest ? from : earliest + 1) / 2;
+    while (slot < PROGRAM_SLOTS && (window_slot(slot) || program_slot[slot]))
+      slot++;
+    if (slot >= PROGRAM_SLOTS)
+      $fatal(1, "solve does not fit the program");
+    return 2 * slot;
+  endfunction
+
+  function automatic void build_program();
+    int next;
+    int last_write;
+    int last_term;
+    int t;
+    for (int slot = 0; slot < PROGRAM_SLOTS; slot++)
+      program_slot[slot] = window_slot(slot);
+
+    // Column 7 is its own term alone
+    t = issue(0, 0);
+    program_slot[t / 2] = 1'b1;
+    last_term  = t;
+    last_write = -100;
+    next = t + 2;
+
+    // Column k: own term, earlier terms, write of column k + 1, and its last term in the lanes
+    for (int k = 6; k >= 0; k--) begin
+      int column_last;
+      t = issue(next, 0);
+      program_slot[t / 2] = 1'b1;
+      next = t + 2;
+      for (int j = 7; j >= k + 2; j--) begin
+        t = issue(next, last_write + 13);
+        program_slot[t / 2] = 1'b1;
+        next = t + 2;
+      end
+      t = issue(next, last_term + 5);
+      program_slot[t / 2] = 1'b1;
+      last_write = t;
+      next = t + 2;
+
+      // The lanes' own term uses the lanes but leaves the port free
+      t = issue(next, last_term + 11);
+      last_term = t;
+      next = t + 2;
+    end
+    t = issue(next, last_term + 5);
+    program_slot[t / 2] = 1'b1;
+    solve_done_cycle = t + WRITE_LATENCY + 2;
+  endfunction
 
   // Cycle count and slot starts
   int cycle = 0;
@@ -128,9 +199,10 @@ module tb_scaler;
     int slot;
     int late;
 
-    // The QR array takes some slots
+    // The QR array takes some slots, at random or by its program
     if (!slot_start)
-      qr_slot <= ($urandom_range(99) < port_busy);
+      qr_slot <= qr_program ? program_slot[(cycle % PROGRAM_CYCLES) / 2]
+                            : ($urandom_range(99) < port_busy);
 
     if (cp_req && !slot_start) begin
       $error("cycle %0d: compute port request outside a slot start", cycle);
@@ -161,7 +233,10 @@ module tb_scaler;
 
   // A random QR array at the reciprocal square root
   always @(posedge clk) begin
-    qr_rsqrt_req     <= ($urandom_range(99) < rsqrt_busy);
+    if (qr_program)
+      qr_rsqrt_req <= (cycle % PROGRAM_CYCLES) % 30 == 15;
+    else
+      qr_rsqrt_req <= ($urandom_range(99) < rsqrt_busy);
     qr_rsqrt_operand <= {$urandom, $urandom};
   end
 
@@ -251,6 +326,15 @@ module tb_scaler;
     // Stimulus changes at falling edges, and the job is taken at the next rising edge
     if (!at_once)
       @(negedge clk);
+
+    // The sequencer offers a job just after the QR array reports its solve
+    if (qr_program && !at_once) begin
+      int phase;
+      phase = any_phase ? $urandom_range(PROGRAM_CYCLES - 1)
+                        : (solve_done_cycle + $urandom_range(3)) % PROGRAM_CYCLES;
+      while ((cycle - 1) % PROGRAM_CYCLES != phase)
+        @(negedge clk);
+    end
     job_valid  <= 1'b1;
     job_buffer <= 2'(buffer);
     job_tg     <= 5'(tg);
@@ -317,6 +401,12 @@ module tb_scaler;
     void'($value$plusargs("port_busy=%d", port_busy));
     void'($value$plusargs("rsqrt_busy=%d", rsqrt_busy));
     reset_test = $test$plusargs("reset_test");
+    qr_program = $test$plusargs("qr_program");
+    any_phase  = $test$plusargs("any_phase");
+    build_program();
+    if (qr_program)
+      $display("scaler bench: QR program replayed, solve done in cycle %0d of %0d", solve_done_cycle,
+               PROGRAM_CYCLES);
     void'($urandom(seed));
     $readmemh("tests/cases/scaler/scaler_vectors.hex", vectors);
     case_count = int'(vectors[0]);
