@@ -22,16 +22,16 @@ grid.
 
    * - Quantity
      - Value
-   * - Standard cells after the scan swap (netlist of 165,035 cells)
-     - 24,480 um2
+   * - Standard cells after the scan swap (netlist of about 165,000 cells)
+     - 24,461 um2
    * - Macros, 24 x 16.72 x 42.0 um
      - 16,854 um2
    * - Core area at 58%
-     - 71,265 um2
+     - 71,235 um2
    * - Core, width x height
-     - 336.690 x 211.680 um (784 rows of 0.27 um)
+     - 336.528 x 211.680 um (784 rows of 0.27 um)
    * - Aspect
-     - 1.591
+     - 1.590
 
 The outline follows the netlist until RTL freeze, and its numbers are then written into
 ``flow/floorplan.tcl``. While the RTL is incomplete you can set ``PD_CELL_AREA`` to a planned cell
@@ -82,8 +82,10 @@ edge, which puts their mirrored pins on the M4 tracks.
 A channel carries the 139 signal pins of each of its two macros. It is 8.1 um wide and holds no
 rows, so no cell can be placed there and no short row misses its taps. Its 278 nets leave it
 vertically on M3 and M5, which offer 27.8 and 20.8 tracks per micron. With the grid's M5 strap
-taken out, 8.1 um gives about 370 tracks, so the channel is 75% full. The gap takes the rest of
-the width, 87.25 um with the netlist above, and must be at least 14 um.
+taken out, 8.1 um gives about 370 tracks, so the channel is 75% full. The backs of two pairs stand 0.1 um
+apart, since M4 obstructions 20 nm apart break the spacing rule. The gap takes the rest of the
+width, 86.66 um with the netlist above, and must be at least 14 um. Its rows stop 0.27 um short
+of the macros, so that no M2 rail ends against a macro obstruction.
 
 Rows run the full width in the band (rows 156 to 627) and across the gap in both macro rows.
 Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um in every row and at both ends.
@@ -138,19 +140,20 @@ Power grid
      - vertical straps, also over the macros
      - 0.504 um
      - 5.4 um
-     - 20.7%
+     - 21.1%
    * - M6
      - horizontal straps
      - 0.544 um
      - 4.608 um
-     - 28.0%
+     - 27.9%
    * - M7
      - vertical straps
      - 0.544 um
      - 4.608 um
      - 28.0%
 
-The M5 straps reach the macros' M4 supply pins, which run across each macro every 0.768 um. The
+Over the macros the M5 straps stand at half the pitch (2.7 um), and they reach the macros' M4
+supply pins, which run across each macro every 0.768 um. The
 M6 to M7 cuts are spaced 0.34 by 0.08 um, since the default array breaks the V6 spacing rule. The
 track shares are measured by ``make track-report``, which counts each strap with the tracks that
 its spacing closes. M6 and M7 stay under the 30% limit.
@@ -164,9 +167,9 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 ``make ir-estimate`` solves both rails at the typical corner with an activity of 0.2 on every
-net and 4 mW for each SRAM. On the placed netlist of 17,589 cells the power was 265 mW, and the
-grid gave the following drops. The figures are estimates, because the activity is assumed and
-the SRAM model is typical-only.
+net and 4 mW for each SRAM. The figures are estimates, because the activity is assumed and the
+SRAM model is typical-only. The first two rows were taken on an early netlist of 17,589 cells
+(265 mW), the last two on the netlist above after the clock tree (268 mW).
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +183,19 @@ the SRAM model is typical-only.
    * - M5 0.504 um at 5.4 um, M6 and M7 at 4.608 um, 16 um landing
      - 8.5 mV
      - 89 mV
+   * - the same, full netlist
+     - 5.9 mV (VDD), 5.5 mV (VSS)
+     - 20.6 mV (VDD), 21.9 mV (VSS)
+   * - the same, M5 at 2.7 um over the macros, full netlist
+     - 5.8 mV (VDD)
+     - 19.0 mV (VDD)
 
-The limit is 17.5 mV (2.5% of 0.7 V). The average meets it, but clusters of clock gates in the
-register file gap draw several times the mean current, and their worst drop is five times the
-limit. With M6 and M7 at no resistance the worst drop was still 72 mV, so the clusters are
-limited by M1 to M5 and not by the upper straps.
+The limit is 17.5 mV (2.5% of 0.7 V). On the early netlist, clusters of clock gates in the
+register file gap drew several times the mean current, and with M6 and M7 at no resistance the
+worst drop was still 72 mV, so such clusters are limited by M1 to M5. On the full netlist the
+worst drops lie at the east end of the north row, 38 um from the nearest VDD bump, and at the
+corners of the register file gap, where the SRAM clock buffers stand. Both are over the limit by
+up to 1.5 mV, so the estimate does not meet the limit yet.
 
 Clock tree
 ----------
@@ -204,12 +215,12 @@ repaired at SS and hold at FF.
 .. list-table::
    :header-rows: 1
 
-   * - Netlist of 17,589 cells
+   * - Full netlist
      - Value
-   * - ``clk`` insertion delay at SS
-     - 203 to 222 ps
+   * - ``clk`` insertion delay at SS, tree skew
+     - 290 to 305 ps, 14.6 ps
    * - ``aclk`` delay stages, mean arrival at SS
-     - 6 stages, 209.5 ps against 216.1 ps for ``clk``
+     - 9 stages, 296.8 ps against 290.5 ps for ``clk``
 
 Scan
 ----
@@ -218,6 +229,75 @@ After the floorplan every DFFHQN is replaced by the SDFH of the same drive and t
 its test enable on ``scan_en``. After the first global placement the ``clk`` flip-flops are
 ordered along a serpentine of 10 um bands and cut into chains 0 to 14, and the ``aclk``
 flip-flops form chain 15. SDFH has only an inverted output, so the chains invert at every stage.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing must end without overflow
+before the detailed router runs, and fill cells of all three threshold flavors close the rows.
+The GDS is streamed with the reduced stack's layer map, and ``make finish`` fails if it holds a
+shape above M7. On the full netlist the flow gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Setup TNS at SS
+     - Hold WNS at FF
+     - Other
+   * - Placement, ideal clocks
+     - -47.1 ps
+     - -9,094 ps
+     -
+     - 179,236 cells, 60.4% utilization
+   * - Clock tree
+     - -81.5 ps
+     - -56,553 ps
+     - 0.8 ps
+     - 9,090 hold buffers
+   * - Detailed route, extracted
+     - -63.9 ps
+     - -34,805 ps
+     - 2.2 ps
+     - no overflow, no router violation, no shape above M7
+
+The worst setup paths are inside the units, not on wires. The worst at placement runs through
+30 cells of the QR array's dot-product tree (``u_qr.u_tree.length``), with under 10 fF on any
+net. The ``phy_ready`` path misses by 39 ps at placement, and the scaler's 40-bit accumulator
+(``u_scaler.point_sum``) meets it by 1 ps and misses it by 37 ps after the clock tree.
+
+``make track-report`` gives the share of the track length that the grid and the signals take,
+over the logic and over the macros, on the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Grid, logic
+     - Grid, macros
+     - Signals, logic
+     - Signals, macros
+   * - M4
+     - 0.0%
+     - 0.0%
+     - 25.5%
+     - 0.0%
+   * - M5
+     - 21.1%
+     - 20.6%
+     - 19.5%
+     - 4.8%
+   * - M6
+     - 27.9%
+     - 27.4%
+     - 20.7%
+     - 28.8%
+   * - M7
+     - 28.0%
+     - 27.1%
+     - 16.3%
+     - 3.4%
 
 Checks
 ------

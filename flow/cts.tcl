@@ -110,6 +110,8 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/cts_hold.rpt
+set timing_report $build_dir/cts_units.rpt
+source flow/timing_report.tcl
 
 # Save the stage
 write_db $build_dir/cts.odb

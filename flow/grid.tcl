@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Straps over the macros down to their M4 supply pins
 define_pdn_grid -name macro -macro -cells fakeram_256x64 -grid_over_boundary
-add_pdn_stripe -grid macro -layer M5 -width 0.504 -spacing 2.196 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid macro -layer M5 -width 0.504 -spacing 0.846 -pitch 2.7 -offset 0.675
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 

@@ -1,6 +1,11 @@
 # Buffer macro rows
 
 set channel_width 8.1
+
+# Keep macro backs 0.1 um apart and rows 0.27 um clear of the macros, since abutting M4
+# obstructions 20 nm apart break the spacing rule and rail ends at a macro break the M2 end rule
+set back_gap 0.1
+set row_halo 0.27
 set macro_y_south 0.024
 set macro_y_north [expr {$core_height - $macro_height}]
 
@@ -35,7 +40,7 @@ for {set slot 0} {$slot < 6} {incr slot} {
   if {$slot % 2 == 0} {
     set x [snap_up [expr {$x + $macro_width + $channel_width}]]
   } else {
-    set x [snap_up [expr {$x + $macro_width}]]
+    set x [snap_up [expr {$x + $macro_width + $back_gap}]]
   }
 }
 
@@ -79,8 +84,8 @@ set band_first [expr {int(ceil(($macro_y_south + $macro_height) / $row_height - 
 set band_last [expr {int(floor($macro_y_north / $row_height + 1e-6)) - 1}]
 set site_dbu [expr {round($site_width * $dbu)}]
 set full_sites [expr {int(floor($core_width / $site_width + 1e-6))}]
-set gap_site0 [expr {int(ceil($gap_x0 / $site_width - 1e-6))}]
-set gap_sites [expr {int(floor($gap_x1 / $site_width + 1e-6)) - $gap_site0}]
+set gap_site0 [expr {int(ceil(($gap_x0 + $row_halo) / $site_width - 1e-6))}]
+set gap_sites [expr {int(floor(($gap_x1 - $row_halo) / $site_width + 1e-6)) - $gap_site0}]
 
 for {set k 0} {$k < $rows} {incr k} {
   if {$k >= $band_first && $k <= $band_last} {

@@ -21,9 +21,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Show the outlines and the upper straps only
-shown = ("M5", "M6", "M7", "OUTLINE", "PLACEMENT_BLOCKAGE")
-colors = {"M5": 0x3070d0, "M6": 0xd04040, "M7": 0x30a030}
+# Show M4, which holds the macro obstructions, and the M6 and M7 wires, lightly stippled
+colors = {"M4": 0x9050c0, "M6": 0xd04040, "M7": 0x30a030}
+stipples = {"M4": 0, "M6": 9, "M7": 9}
+shown = tuple(colors)
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
@@ -32,6 +33,8 @@ while not layer.at_end():
     if name in colors:
         node.fill_color = colors[name]
         node.frame_color = colors[name]
+        node.dither_pattern = stipples[name]
+        node.width = 0
     layer.next()
 
 view.zoom_fit()

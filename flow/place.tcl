@@ -40,6 +40,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/placed_setup.rpt
 report_design_area
+set timing_report $build_dir/placed_units.rpt
+source flow/timing_report.tcl
 
 # Save the stage
 write_db $build_dir/placed.odb
