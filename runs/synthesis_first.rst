@@ -29,6 +29,11 @@ Cell counts
      - 32,002
      - 38,491 (with the 24 macros)
      - -136
+   * - Whole top, ``LANES`` = 8, third run on later QR lane changes
+     - 162,024
+     - 32,819
+     - 38,580 (with the 24 macros)
+     - -232
    * - Top without QR array, square root and scaler
      - 17,589
      - 6,391
@@ -96,10 +101,14 @@ two groups may partly follow from that and must be judged again once the long pa
    * - Output
      - ``phy_ready`` to ``u_output.reserved`` and ``queue_count``, the queue bookkeeping behind
        the ready input, not only the port flip-flop select
-     - -143 (first run), -85 (second run)
+     - -143, -85 and -162 in the three runs
+   * - Scaler ratio (third run)
+     - ``u_scaler.u_ratio.product`` to ``u_scaler.root_mant``, the ratio product into the
+       square root operand
+     - -229
    * - Output
      - ``u_output.phy_data`` and ``phy_valid`` to their ports
-     - -32 to -13
+     - -46 to -13
    * - Ingest (top without QR and scaler)
      - ``square_part`` to ``sum_square``, the column energy sum
      - +2
