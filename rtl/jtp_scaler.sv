@@ -99,9 +99,11 @@ module jtp_scaler
   logic [3:0]  step;
   logic        last_pass;
 
+  logic [1:0] done_buffer_q;
+  logic [4:0] done_tg_q;
+
   assign last_pass  = (3'(pass_index) + 3'd1) == passes_q;
   assign job_accept = (state == IDLE) && rst_n;
-  assign busy       = (state != IDLE) || done_valid;
 
   // Limit operands
   logic [17:0]       limit_head [4];
@@ -148,6 +150,7 @@ module jtp_scaler
   logic       slot_capture;
   logic [2:0] slot_column;
   logic [READ_LATENCY+1:1]  read_pipe;
+  logic [READ_LATENCY:1]    scale_pipe;
   logic [WRITE_LATENCY+1:1] write_pipe;
   logic [3:0] writes_done;
 
@@ -182,6 +185,7 @@ module jtp_scaler
       write_pipe <= '0;
     end else begin
       read_pipe  <= {read_pipe[READ_LATENCY:1], cp_req && cp_grant && slot_capture};
+      scale_pipe <= {scale_pipe[READ_LATENCY-1:1], state == SWEEP};
       write_pipe <= {write_pipe[WRITE_LATENCY:1], cp_req && cp_grant && cp_write};
       if (cp_req && cp_grant)
         slot_gap <= 3'((state == READ) ? READ_GAP - 1 : SWEEP_GAP - 1);
@@ -202,6 +206,7 @@ module jtp_scaler
   // Element feed, one element per lane and cycle
 
   logic       consume_active;
+  logic       consume_scale;
   logic [2:0] consume_index;
   logic [2:0] consume_column;
   logic       consume_half;
@@ -218,12 +223,13 @@ module jtp_scaler
                                                    + 16 * (n % 2) +: 16];
   end
 
+  // The column count wraps after the eight columns of the first read and of the sweep, and a
+  // new job may start while the last sweep column is still in the lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       consume_active <= 1'b0;
+      consume_scale  <= 1'b0;
       consume_index  <= '0;
-      consume_column <= '0;
-    end else if (state == IDLE) begin
       consume_column <= '0;
     end else begin
       if (consume_active) begin
@@ -237,6 +243,7 @@ module jtp_scaler
       // The next slot's half 0 may land in the last cycle of this one
       if (read_pipe[READ_LATENCY]) begin
         consume_active <= 1'b1;
+        consume_scale  <= scale_pipe[READ_LATENCY];
         consume_index  <= '0;
       end
     end
@@ -294,13 +301,13 @@ module jtp_scaler
     end
 
     if (consume_active) begin
-      issue_tag.mode   = (state == SWEEP) ? SCALE : POWER;
+      issue_tag.mode   = consume_scale ? SCALE : POWER;
       issue_tag.half   = consume_half;
       issue_tag.index  = consume_element;
       issue_tag.column = consume_column;
       for (int n = 0; n < MULTIPLIERS; n++) begin
         operand_a[n] = 18'(signed'(consume_part[n]));
-        if (state == SWEEP)
+        if (consume_scale)
           operand_b[n] = 19'({1'b0, gain[consume_column]});
         else
           operand_b[n] = 19'(signed'(consume_part[n]));
@@ -706,6 +713,10 @@ module jtp_scaler
         result_index <= result_index + 4'd1;
       if (total_valid)
         columns_done <= columns_done + 4'd1;
+      if (write_pipe[WRITE_LATENCY+1]) begin
+        writes_done <= (writes_done == 4'd7) ? 4'd0 : writes_done + 4'd1;
+        done_valid  <= writes_done == 4'd7;
+      end
 
       case (state)
         IDLE: begin
@@ -760,7 +771,6 @@ module jtp_scaler
             // The sweep reads column 0 no earlier than five cycles on, when its gain is written
             state        <= SWEEP;
             slots_issued <= '0;
-            writes_done  <= '0;
           end else if (step == 4'(USER_STEPS - 2 + LANE_DELAY)) begin
             state      <= SQUARE;
             step       <= '0;
@@ -768,13 +778,13 @@ module jtp_scaler
           end
         end
 
+        // Take the next job once the last sweep slot is granted, and report this one when its
+        // last word is written
         SWEEP: begin
-          if (write_pipe[WRITE_LATENCY+1]) begin
-            writes_done <= writes_done + 4'd1;
-            if (writes_done == 4'd7) begin
-              state      <= IDLE;
-              done_valid <= 1'b1;
-            end
+          if (cp_req && cp_grant && slots_issued == 5'(SWEEP_SLOTS - 1)) begin
+            state         <= IDLE;
+            done_buffer_q <= buffer_q;
+            done_tg_q     <= tg_q;
           end
         end
 
@@ -783,7 +793,8 @@ module jtp_scaler
     end
   end
 
-  assign done_buffer = buffer_q;
-  assign done_tg     = tg_q;
+  assign done_buffer = done_buffer_q;
+  assign done_tg     = done_tg_q;
+  assign busy        = (state != IDLE) || done_valid || (write_pipe != '0);
 
 endmodule

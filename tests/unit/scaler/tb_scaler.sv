@@ -97,6 +97,7 @@ module tb_scaler;
   bit reset_test = 1'b0;
   bit qr_program = 1'b0;
   bit any_phase = 1'b0;
+  bit stream_test = 1'b0;
 
   //--------------------------------------------------------------------------------------------
   // QR array program of 240 cycles: the windows of one tone group and the solve of the one
@@ -392,6 +393,67 @@ module tb_scaler;
           end
   endtask
 
+  // Count finished jobs and the cycles of the first and the last
+  int done_count = 0;
+  int first_done = 0;
+  int last_done = 0;
+
+  always @(posedge clk)
+    if (rst_n && done_valid) begin
+      if (done_count == 0)
+        first_done <= cycle;
+      last_done  <= cycle;
+      done_count <= done_count + 1;
+    end
+
+  // Offer the four-pass cases at the QR array's rate, and back to back once the scaler falls
+  // behind, then check every tone group and report the mean interval between done pulses
+  task automatic stream();
+    int numbers [$];
+    int offer;
+    int done_before;
+    for (int number = 0; number < case_count; number++)
+      if (vectors[1 + number * CASE_LINES][130:128] >= 3'd4)
+        numbers.push_back(number);
+    for (int round = 0; round < 2; round++)
+      foreach (numbers[i])
+        if (round == 0)
+          fill(numbers[i], i % 3, i / 3);
+    done_before = done_count;
+
+    while ((cycle - 1) % PROGRAM_CYCLES != solve_done_cycle)
+      @(negedge clk);
+    offer = cycle;
+    foreach (numbers[i]) begin
+      int taken;
+      int base;
+      base = 1 + numbers[i] * CASE_LINES;
+      while (cycle < offer + PROGRAM_CYCLES * 8 / LANES * i)
+        @(negedge clk);
+      taken = accepted;
+      job_valid  <= 1'b1;
+      job_buffer <= 2'(i % 3);
+      job_tg     <= 5'(i / 3);
+      job_limit  <= vectors[base][127:0];
+      job_passes <= vectors[base][130:128];
+      wait (accepted != taken);
+      @(negedge clk);
+      job_valid <= 1'b0;
+    end
+
+    while (done_count - done_before < numbers.size() && cycle < offer + 800 * numbers.size())
+      @(negedge clk);
+    repeat (14) @(negedge clk);
+    if (done_count - done_before != numbers.size()) begin
+      $error("stream: %0d of %0d jobs done", done_count - done_before, numbers.size());
+      errors++;
+    end
+    foreach (numbers[i])
+      check(numbers[i], i % 3, i / 3);
+    $display("scaler bench: %0d four-pass jobs streamed", numbers.size());
+    $display("FIGURE scaler_interval %0d", (last_done - first_done) / (numbers.size() - 1));
+  endtask
+
   initial begin
     int cycles;
     int buffer;
@@ -403,6 +465,7 @@ module tb_scaler;
     reset_test = $test$plusargs("reset_test");
     qr_program = $test$plusargs("qr_program");
     any_phase  = $test$plusargs("any_phase");
+    stream_test = $test$plusargs("stream");
     build_program();
     if (qr_program)
       $display("scaler bench: QR program replayed, solve done in cycle %0d of %0d", solve_done_cycle,
@@ -443,7 +506,10 @@ module tb_scaler;
       rst_n <= 1'b1;
     end
 
-    for (int number = 0; number < case_count; number++) begin
+    if (stream_test)
+      stream();
+
+    for (int number = 0; number < case_count && !stream_test; number++) begin
       buffer = $urandom_range(2);
       tg     = $urandom_range(31);
       mark(buffer, tg);
@@ -458,7 +524,8 @@ module tb_scaler;
                vectors[1 + number * CASE_LINES][130:128], cycles);
     end
 
-    $display("FIGURE scaler_cycles %0d", longest);
+    if (!stream_test)
+      $display("FIGURE scaler_cycles %0d", longest);
     if (errors == 0)
       $display("BENCH PASS");
     else
