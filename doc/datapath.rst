@@ -169,8 +169,8 @@ inactive column is read as zero and written as zero.
 overflow. The scaled coefficient is ``c~_wj = c_wj 2^(16 - z_w)``, and ``c~ u~ = c u``, because
 ``u~`` carries the factor ``2^z_w`` that keeps the pivot's largest part near full scale. That
 keeps ``|c~|`` below 2 for every regular pivot and gives the update a coefficient error below one
-LSB. The coefficient is formed from ``y`` twice instead of ``y^2`` once, so that each product fits
-a 26 by 18 or 23 by 18 multiplier.
+LSB. The coefficient is formed from ``y`` twice instead of ``y^2`` once, so that each product has
+an 18-bit factor, and each of the two products is built from four pieces of about 13 by 10 bits.
 
 Where a bound holds only in exact arithmetic, the result saturates. That applies to the update
 (truncation can lift a residual part past full scale by a few LSB), to ``a`` and to ``c~``. The
@@ -225,8 +225,10 @@ and no exponent is an estimate. The total is then normalized. ``L`` is the bit l
 without its sign (of ``x`` for ``x >= 0`` and of ``-x - 1`` otherwise), and ``L_max`` the largest
 over the 32 parts. The stored column is ``s >> (L_max - 15)`` or ``s << (15 - L_max)``, and
 ``E_k = F_k + L_max - 15``. Every part then lies in -32768 to 32767, and at least one has a
-magnitude of ``2^14`` or more. A column with ``L_max = 0`` is written as zero. Exponents stay
-within -70 to 70 and are kept in 8 bits.
+magnitude of ``2^14`` or more. A column with ``L_max = 0`` is written as zero. ``L_max`` is at
+most 38 and ``X_u`` lies within -51 to -35 for a regular pivot, so each column's exponent is at
+most 12 above the largest earlier one, and every exponent lies within -65 to 72. Exponents are
+kept in 8 bits.
 
 Accuracy
 ~~~~~~~~
@@ -426,7 +428,7 @@ Reciprocal square root
 For ``N > 0``, ``mant`` lies in ``[2^16, 2^17]`` (0.5 to 1.0 in Q1.17) and ``shift`` in 0 to 19.
 ``N = 0`` gives ``mant = 0`` and ``shift = 0``. The result never exceeds the exact value, so a
 gain or a coefficient built from it never rounds up, and its relative error is below ``2^-14``
-(the model's exhaustive sweep finds at most ``2^-15.6``).
+(a sweep of every segment in the model finds at most ``2^-15.6``).
 
 The function below defines every bit of the result, and ``model/jtp_qr.py`` implements it as
 ``rsqrt(n)``. All shifts of products are floor shifts, and every ``+ 1`` rounds an
