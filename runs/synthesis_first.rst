@@ -113,6 +113,10 @@ two groups may partly follow from that and must be judged again once the long pa
      - ``square_part`` to ``sum_square``, the column energy sum
      - +2
 
+The third netlist was proved equal to the RTL by the equivalence check, with scan_en held at 0
+and both designs started from the two resets, in about two minutes. The functional and shift
+constraints passed the early constraint check on the second netlist (72,960 timed endpoints).
+
 Open
 ----
 
