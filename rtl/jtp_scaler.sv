@@ -52,8 +52,6 @@ module jtp_scaler
   localparam int CONSUME_CYCLES  = 2 * PER_LANE;
   localparam int USER_STEPS      = 8 / LANES;
   localparam int TERM_STEPS      = 32 / LANES;
-  localparam int HALF            = LANES / 2;
-  localparam int PAIR_STEPS      = 16 / LANES;
   localparam int LANE_DELAY      = 4;
   localparam int READ_GAP        = 2 * PER_LANE;
   localparam int SWEEP_GAP       = 4;
@@ -127,15 +125,14 @@ module jtp_scaler
   logic              min_valid [8];
   logic [17:0]       min_mant [8];
   logic signed [7:0] min_exp [8];
+  logic              next_valid [8];
+  logic [17:0]       next_mant [8];
+  logic signed [7:0] next_exp [8];
+  logic              last_factor;
 
   // Power sums
   logic [39:0] point_sum [4];
   logic [3:0]  point_final;
-  logic [37:0] pre_sum [2];
-  logic        pre_valid;
-  logic        pre_pair;
-  logic        pre_first;
-  logic        pre_last;
 
   // Words of the compute port
   logic [WORD_WIDTH-1:0] word_in [2];
@@ -322,31 +319,32 @@ module jtp_scaler
         operand_shift[n] = -8'(square_shift(square_gain[n]));
       end
     end else if (state == TERM && int'(step) < TERM_STEPS) begin
-      // Serve two access points at a time, so that the first two sums are done early
+      // Serve one access point at a time, so that each sum is done as early as it can be
       issue_tag.mode  = TERM_OP;
       issue_tag.step  = 3'(step);
-      issue_tag.first = (int'(step) % PAIR_STEPS == 0);
+      issue_tag.first = (int'(step) % USER_STEPS == 0);
       operand_round   = 1'b1;
       for (int n = 0; n < MULTIPLIERS; n++) begin
-        if (result_tag.mode == SQUARE_OP && result_tag.step == 3'd0 && step == 4'd0)
-          operand_a[n] = 18'(lane_shifted[n % HALF][16:0]);
+        int point;
+        int column;
+        point  = int'(step) / USER_STEPS;
+        column = MULTIPLIERS * (int'(step) % USER_STEPS) + n;
+        if (result_tag.mode == SQUARE_OP && int'(result_tag.step) == int'(step) % USER_STEPS)
+          operand_a[n] = 18'(lane_shifted[n][16:0]);
         else
-          operand_a[n] = 18'(square_mant[HALF * (int'(step) % PAIR_STEPS) + n % HALF]);
-        operand_b[n]     = 19'(power_mant[2 * (int'(step) / PAIR_STEPS) + n / HALF]
-                                          [HALF * (int'(step) % PAIR_STEPS) + n % HALF]);
-        operand_shift[n] = 8'(square_shift(gain[HALF * (int'(step) % PAIR_STEPS) + n % HALF]))
-                           + 8'(power_exp[2 * (int'(step) / PAIR_STEPS) + n / HALF]
-                                         [HALF * (int'(step) % PAIR_STEPS) + n % HALF])
-                           - 8'sd29;
+          operand_a[n] = 18'(square_mant[column]);
+        operand_b[n]     = 19'(power_mant[point][column]);
+        operand_shift[n] = 8'(square_shift(gain[column])) + 8'(power_exp[point][column]) - 8'sd29;
       end
-    end else if (state == GAIN && int'(step) < USER_STEPS) begin
+    end else if (last_factor || (state == GAIN && int'(step) < USER_STEPS)) begin
+      // The first gain step takes the minimum with the last factor merged in
       issue_tag.mode = GAIN_OP;
       issue_tag.step = 3'(step);
       for (int n = 0; n < MULTIPLIERS; n++) begin
         operand_a[n] = 18'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
-        if (min_valid[int'(step) * MULTIPLIERS + n]) begin
-          operand_b[n]     = 19'(min_mant[int'(step) * MULTIPLIERS + n]);
-          operand_shift[n] = min_exp[int'(step) * MULTIPLIERS + n];
+        if (next_valid[int'(step) * MULTIPLIERS + n]) begin
+          operand_b[n]     = 19'(next_mant[int'(step) * MULTIPLIERS + n]);
+          operand_shift[n] = next_exp[int'(step) * MULTIPLIERS + n];
         end else begin
           // Keep the gain of a column that no access point bounds: G * 2^17 * 2^-17
           operand_b[n]     = 19'sd131072;
@@ -567,26 +565,34 @@ module jtp_scaler
   end
 
   // Running minimum of the factors over each column's access points
-  always_ff @(posedge clk) begin
-    if (state == TERM) begin
-      for (int j = 0; j < 8; j++)
-        min_valid[j] <= 1'b0;
-    end else if (ratio_valid) begin
-      for (int j = 0; j < 8; j++) begin
-        logic member;
-        logic smaller;
-        member  = last_pass ? nonzero[ratio_point][j] : share[ratio_point][j];
-        smaller = !min_valid[j]
-                  || (factor_mant == 18'd0)
-                  || ((min_mant[j] != 18'd0)
-                      && ((factor_exp < min_exp[j])
-                          || ((factor_exp == min_exp[j]) && (factor_mant < min_mant[j]))));
-        if (member && smaller) begin
-          min_valid[j] <= 1'b1;
-          min_mant[j]  <= factor_mant;
-          min_exp[j]   <= factor_exp;
-        end
+  assign last_factor = (state == ROOT) && ratio_valid && (factors_done == 3'd3);
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic member;
+      logic smaller;
+      member  = last_pass ? nonzero[ratio_point][j] : share[ratio_point][j];
+      smaller = !min_valid[j]
+                || (factor_mant == 18'd0)
+                || ((min_mant[j] != 18'd0)
+                    && ((factor_exp < min_exp[j])
+                        || ((factor_exp == min_exp[j]) && (factor_mant < min_mant[j]))));
+      next_valid[j] = min_valid[j];
+      next_mant[j]  = min_mant[j];
+      next_exp[j]   = min_exp[j];
+      if (ratio_valid && member && smaller) begin
+        next_valid[j] = 1'b1;
+        next_mant[j]  = factor_mant;
+        next_exp[j]   = factor_exp;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      min_valid[j] <= (state == TERM) ? 1'b0 : next_valid[j];
+      min_mant[j]  <= next_mant[j];
+      min_exp[j]   <= next_exp[j];
     end
   end
 
@@ -617,38 +623,32 @@ module jtp_scaler
   end
 
   //--------------------------------------------------------------------------------------------
-  // Power sums: the accumulator adds one registered operand in its cycle
+  // Power sums: every operand of the sum is a lane output register
+
+  logic [1:0] term_point;
+  logic       term_last;
+
+  assign term_point = 2'(int'(result_tag.step) / USER_STEPS);
+  assign term_last  = int'(result_tag.step) % USER_STEPS == USER_STEPS - 1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pre_valid   <= 1'b0;
       point_final <= '0;
     end else begin
-      pre_valid <= (result_tag.mode == TERM_OP);
       if (state == SQUARE)
         point_final <= '0;
-      else if (pre_valid && pre_last)
-        point_final[2 * pre_pair +: 2] <= 2'b11;
+      else if (result_tag.mode == TERM_OP && term_last)
+        point_final[term_point] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_tag.mode == TERM_OP) begin
-      for (int h = 0; h < 2; h++) begin
-        logic [37:0] total;
-        total = '0;
-        for (int t = 0; t < HALF; t++)
-          total = total + 38'(lane_shifted[h * HALF + t]);
-        pre_sum[h] <= total;
-      end
-      pre_pair  <= int'(result_tag.step) / PAIR_STEPS != 0;
-      pre_first <= result_tag.first;
-      pre_last  <= int'(result_tag.step) % PAIR_STEPS == PAIR_STEPS - 1;
-    end
-    if (pre_valid) begin
-      for (int a = 0; a < 4; a++)
-        if (pre_pair == (a >= 2))
-          point_sum[a] <= (pre_first ? 40'd0 : point_sum[a]) + 40'(pre_sum[a % 2]);
+      logic [39:0] total;
+      total = result_tag.first ? 40'd0 : point_sum[term_point];
+      for (int n = 0; n < MULTIPLIERS; n++)
+        total = total + 40'(lane_shifted[n]);
+      point_sum[term_point] <= total;
     end
   end
 
@@ -737,9 +737,10 @@ module jtp_scaler
             state <= SQUARE;
         end
 
+        // The first terms take their squares from the lanes
         SQUARE: begin
           step <= step + 4'd1;
-          if (step == 4'(USER_STEPS - 2 + LANE_DELAY)) begin
+          if (step == 4'(LANE_DELAY - 1)) begin
             state <= TERM;
             step  <= '0;
           end
@@ -759,19 +760,21 @@ module jtp_scaler
         ROOT: begin
           if (ratio_valid)
             factors_done <= factors_done + 3'd1;
-          if (ratio_valid && factors_done == 3'd3) begin
-            state <= GAIN;
-            step  <= '0;
+          // The sweep reads column 0 no earlier than five cycles on, when its gain is written
+          if (last_factor) begin
+            state        <= (last_pass && USER_STEPS == 1) ? SWEEP : GAIN;
+            step         <= 4'd1;
+            slots_issued <= '0;
           end
         end
 
+        // The squares take the new gains from the lanes
         GAIN: begin
           step <= step + 4'd1;
           if (last_pass && step == 4'(USER_STEPS - 1)) begin
-            // The sweep reads column 0 no earlier than five cycles on, when its gain is written
             state        <= SWEEP;
             slots_issued <= '0;
-          end else if (step == 4'(USER_STEPS - 2 + LANE_DELAY)) begin
+          end else if (step == 4'(LANE_DELAY - 1)) begin
             state      <= SQUARE;
             step       <= '0;
             pass_index <= pass_index + 2'd1;
