@@ -30,16 +30,17 @@ tests/unit/qr/tb_qr.sv
 LIST
 
 echo "run: simulator"
-poppy sim -f "$out/rsqrt.f" --top tb_rsqrt +seed=3
-poppy sim -f "$out/qr.f" --top tb_qr +gap=0
-poppy sim -f "$out/qr.f" --top tb_qr +gap=300 +seed=5
-poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +gap=0
-poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +gap=600 +seed=6
-poppy sim -f "$out/qr.f" --top tb_qr +reset_at=3333
-poppy sim -f "$out/qr.f" --top tb_qr -G LANES=4 +reset_at=2500
+sim=tools/run_sim.sh
+$sim rtl tb_rsqrt -f "$out/rsqrt.f" +seed=3
+$sim rtl tb_qr -f "$out/qr.f" +gap=0
+$sim rtl tb_qr -f "$out/qr.f" +gap=300 +seed=5
+$sim rtl tb_qr -f "$out/qr.f" -G LANES=4 +gap=0
+$sim rtl tb_qr -f "$out/qr.f" -G LANES=4 +gap=600 +seed=6
+$sim rtl tb_qr -f "$out/qr.f" +reset_at=3333
+$sim rtl tb_qr -f "$out/qr.f" -G LANES=4 +reset_at=2500
 
 echo "run: elaboration with 6 lanes must stop"
-if poppy sim -f "$out/qr.f" --top tb_qr -G LANES=6 > "$out/lanes6.log" 2>&1; then
+if $sim rtl tb_qr -f "$out/qr.f" -G LANES=6 > "$out/lanes6.log" 2>&1; then
   echo "run: FAIL, 6 lanes elaborated"
   exit 1
 fi
