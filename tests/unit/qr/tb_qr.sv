@@ -215,7 +215,7 @@ module tb_qr #(
     for (int n = 0; n < MAX_CASES; n++) begin
       if (check_at[n] == cycle) check_case(n);
     end
-    if (done_valid) begin
+    if (done_valid && rst_n) begin
       logic [7:0] want_singular;
       want_singular = vectors[1 + solved * CASE_WORDS][15:8];
       if (done_buffer !== case_buffer(solved) || done_tg !== case_tg(solved)) begin
