@@ -30,8 +30,9 @@ module jtp_config (
   logic [9:0] event_first;
   logic [9:0] event_second;
 
-  // Copy the staging set once for each request. The copy waits while any stage of the core reset
-  // is high, so a commit pending when the reset pin falls is carried out after the reset.
+  // Copy the staging set once for each request. The copy waits while any stage of either reset
+  // is high, so a commit pending when rst_n falls is carried out after that reset, and one whose
+  // request meets aresetn is cleared with it and lost.
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_acknowledge <= 1'b0;

@@ -164,8 +164,9 @@ module jtp_sequencer
     end
   end
 
-  // Hand out tone groups in the order the buffers were opened. A pointer moves on only from a
-  // buffer whose jobs are all taken, and skips buffers that finished before it came round again.
+  // Hand out tone groups in the order the buffers were opened. A pointer moves on from a buffer
+  // whose jobs are all taken, or that was freed under it, and skips buffers that finished before
+  // it came round again.
   always_ff @(posedge clk) begin
     if (reset) begin
       qr_buffer     <= '0;
@@ -173,11 +174,12 @@ module jtp_sequencer
       job_buffer    <= '0;
       drain_buffer  <= '0;
     end else begin
-      if (finished(state[qr_buffer]) && qr_taken[qr_buffer] == written[qr_buffer]
+      if ((state[qr_buffer] == FREE || (finished(state[qr_buffer]) && qr_taken[qr_buffer] == written[qr_buffer]))
           && state[next_buffer(qr_buffer)] != FREE) begin
         qr_buffer <= next_buffer(qr_buffer);
       end
-      if (finished(state[scaler_buffer]) && scaler_taken[scaler_buffer] == written[scaler_buffer]
+      if ((state[scaler_buffer] == FREE
+           || (finished(state[scaler_buffer]) && scaler_taken[scaler_buffer] == written[scaler_buffer]))
           && state[next_buffer(scaler_buffer)] != FREE) begin
         scaler_buffer <= next_buffer(scaler_buffer);
       end

@@ -132,7 +132,7 @@ module jtp_top
   jtp_config u_config (
     .clk                (clk),
     .reset              (reset),
-    .hold               (port_reset),
+    .hold               (port_reset || aport_reset),
     .commit_request     (commit_request),
     .commit_acknowledge (commit_acknowledge),
     .staged_limit       (staged_limit),
