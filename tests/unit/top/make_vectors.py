@@ -28,6 +28,10 @@ def build(seed):
     stream = []
     commits = []
 
+    # one tone group, then a frame that starts after it has left, with every buffer free again
+    stream += frame(rng, 1, scale=5000)
+    commits.append((len(stream), Config(), True))
+
     # a frame of three tone groups at the reset configuration
     stream += frame(rng, 3)
 
@@ -36,17 +40,20 @@ def build(seed):
     cut[20] = (cut[20][0], True, cut[20][2])
     stream += cut[:21] + cut[64:]
 
+    # wait again, so the buffer that the last frame used is sent before the next one opens
+    commits.append((len(stream), Config(), True))
+
     # beats outside a frame are dropped
     stream += frame(rng, 1)[1:]
 
     # new settings: peer 2 absent, two inactive columns, a repeated user, small and full-scale users
     commits.append((len(stream), Config(limit=(1 << 20, 1 << 22, 3 << 20, 1 << 26), ap_mask=0xB,
-                                        user_map=(0b10111111 << 24) | 0x2AC688 | (3 << 6), passes=2)))
+                                        user_map=(0b10111111 << 24) | 0x2AC688 | (3 << 6), passes=2), False))
     stream += frame(rng, 2, scale=300)
     stream += frame(rng, 1, scale=32767)
 
     # a frame longer than a buffer
-    commits.append((len(stream), Config()))
+    commits.append((len(stream), Config(), False))
     stream += frame(rng, 35, scale=9000)
 
     # csi_tlast missing on beat 63, then a frame start out of place
@@ -66,9 +73,12 @@ def main():
     stream, commits = build(arguments.seed)
     model = Model()
     pending = list(commits)
+    drained = []
     for index, (data, last, user) in enumerate(stream):
         while pending and pending[0][0] == index:
-            model.commit(pending.pop(0)[1])
+            _, config, drain = pending.pop(0)
+            drained.append(len(model.output()) if drain else 0)
+            model.commit(config)
         model.beat(data, last, user)
     expected = model.output()
 
@@ -80,8 +90,8 @@ def main():
         for data, first, last in expected:
             handle.write(f"{(last << 1) | first:01x}{data:016x}\n")
     with open(arguments.directory / "commits.txt", "w") as handle:
-        for index, config in commits:
-            fields = [index, *config.limit, config.ap_mask, config.user_map, config.passes]
+        for (index, config, _), wait in zip(commits, drained):
+            fields = [index, *config.limit, config.ap_mask, config.user_map, config.passes, wait]
             handle.write(" ".join(f"{value:x}" for value in fields) + "\n")
     with open(arguments.directory / "summary.txt", "w") as handle:
         handle.write(f"{len(stream):x} {len(expected):x} {model.tg_count:x} {model.frame_count:x} {model.status:x}\n")

@@ -94,6 +94,7 @@ module top_smoke_tb;
   int          frame_expected;
   int          status_expected;
   int          commit_beat [8];
+  int          commit_drain [8];
   logic [31:0] commit_value [8][8];
   int          commit_count;
   int          errors = 0;
@@ -124,11 +125,11 @@ module top_smoke_tb;
     if (handle == 0) begin
       $fatal(1, "missing %s/commits.txt", directory);
     end
-    while ($fscanf(handle, "%h %h %h %h %h %h %h %h", commit_beat[commit_count],
+    while ($fscanf(handle, "%h %h %h %h %h %h %h %h %h", commit_beat[commit_count],
                    commit_value[commit_count][0], commit_value[commit_count][1],
                    commit_value[commit_count][2], commit_value[commit_count][3],
                    commit_value[commit_count][4], commit_value[commit_count][5],
-                   commit_value[commit_count][6]) == 8) begin
+                   commit_value[commit_count][6], commit_drain[commit_count]) == 9) begin
       commit_count++;
     end
     $fclose(handle);
@@ -196,6 +197,17 @@ module top_smoke_tb;
     int next_commit = 0;
     for (int index = 0; index < csi_count; index++) begin
       if (next_commit < commit_count && commit_beat[next_commit] == index) begin
+        @(negedge clk);
+        csi_tvalid = 1'b0;
+        for (int wait_cycles = 0; received < commit_drain[next_commit]; wait_cycles++) begin
+          if (wait_cycles == WATCHDOG) begin
+            $error("watchdog: %0d of %0d PHY beats before commit %0d", received, commit_drain[next_commit], next_commit);
+            errors++;
+            break;
+          end
+          @(negedge clk);
+        end
+        repeat (50) @(negedge clk);
         commit(next_commit);
         next_commit++;
       end
