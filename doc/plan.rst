@@ -321,14 +321,19 @@ Clocks and resets
      - AXI4-Lite slave and register file
 
 Each reset is registered at its port (stage 1) and passes two more stages (stages 2 and 3) to the
-logic, which it resets at the edges after stage 3 falls. The port handshake flip-flops reset from
-stage 1, and a fourth stage releases them one edge after the logic. Every root clock gate is open
+logic, which it resets at every edge while stage 3 is high. The port handshake flip-flops reset
+from stage 4 (``jtp_reset_pipe``), a flip-flop that rises with stage 1 and falls one edge after
+stage 3, so a port stops one edge after the pin falls and restarts one edge after the logic is
+released. Every root clock gate is open
 while stage 3 holds its domain in reset, so that the synchronous reset reaches gated flip-flops.
 The interface document gives the resulting edges.
 
 Configuration crosses into ``clk`` by a request and acknowledge pair: the register file raises a
 request on a ``COMMIT`` write, the ``clk`` domain copies the staging set and raises the
-acknowledge, and each side lowers its signal after seeing the other's. Status events from ``clk``
+acknowledge, and each side lowers its signal after seeing the other's. The copy waits while any
+stage of either reset is high. A request that is pending when ``rst_n`` falls is therefore carried
+out after the core reset, and one written on the first edges of ``aresetn`` is cleared with the
+register file before it is copied. Status events from ``clk``
 are held for two ``clk`` cycles, so that exactly one ``aclk`` edge sees each one.
 
 Modes
