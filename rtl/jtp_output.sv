@@ -206,10 +206,19 @@ module jtp_output
   always_ff @(posedge gated_clk) begin
     if (refill) begin
       hold_data       <= head_word[64*beat +: 64];
-      hold_first      <= head_flags.first && beat == 2'd0;
-      hold_last       <= head_flags.last && beat == 2'd3;
       hold_frame_end  <= head_flags.frame_end && head_flags.last && beat == 2'd3;
       hold_buffer_end <= head_flags.buffer_end && head_flags.last && beat == 2'd3;
+    end
+  end
+
+  // Clear the framing bits in reset, so that phy_first and phy_last are known while idle
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      hold_first <= 1'b0;
+      hold_last  <= 1'b0;
+    end else if (refill) begin
+      hold_first <= head_flags.first && beat == 2'd0;
+      hold_last  <= head_flags.last && beat == 2'd3;
     end
   end
 
@@ -227,10 +236,18 @@ module jtp_output
   always_ff @(posedge clk) begin
     if (advance) begin
       phy_data        <= hold_data;
-      phy_first       <= hold_first;
-      phy_last        <= hold_last;
       port_frame_end  <= hold_frame_end;
       port_buffer_end <= hold_buffer_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      phy_first <= 1'b0;
+      phy_last  <= 1'b0;
+    end else if (advance) begin
+      phy_first <= hold_first;
+      phy_last  <= hold_last;
     end
   end
 
