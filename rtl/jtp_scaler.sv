@@ -531,13 +531,22 @@ module jtp_scaler
   // Select the factor by the step alone, because the result's valid arrives late in its cycle
   always_comb begin
     ratio_in_valid = rs_result_valid && (result_index < 4'd4) && (state == READ || state == ROOT);
-    if (state == ROOT) begin
-      ratio_in_factor = root_mant[result_index[1:0]];
-      ratio_in_base   = root_exp[result_index[1:0]] - 8'sd14;
-    end else begin
-      ratio_in_factor = limit_head[result_index[1:0]];
-      ratio_in_base   = $signed({4'd0, limit_trim[result_index[1:0]]}) - 8'sd17;
-    end
+    if (state == ROOT)
+      ratio_in_base = root_exp[result_index[1:0]] - 8'sd14;
+    else
+      ratio_in_base = $signed({4'd0, limit_trim[result_index[1:0]]}) - 8'sd17;
+  end
+
+  // Load the factor of the next result ahead of it, so that the mantissa meets a register
+  always_ff @(posedge clk) begin
+    if (state == TERM)
+      ratio_in_factor <= root_mant[0];
+    else if (state == READ && rs_result_valid)
+      ratio_in_factor <= limit_head[2'(result_index + 4'd1)];
+    else if (state == READ && result_index == 4'd0)
+      ratio_in_factor <= limit_head[0];
+    else if (state == ROOT && rs_result_valid)
+      ratio_in_factor <= root_mant[2'(result_index + 4'd1)];
   end
 
   jtp_scaler_ratio u_ratio (
