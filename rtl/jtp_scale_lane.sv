@@ -39,14 +39,14 @@ module jtp_scale_lane (
     round_q    <= round_up;
   end
 
-  // Partial products, 18 by 10 and 18 by 9 bits
-  logic signed [28:0] low_pp [2];
+  // Partial products of 18 by 9 unsigned and 18 by 10 signed bits, five radix-4 digits each
+  logic signed [27:0] low_pp [2];
   logic signed [27:0] high_pp [2];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      low_pp[m]   <= a_q[m] * $signed({1'b0, b_q[m][9:0]});
-      high_pp[m]  <= a_q[m] * $signed(b_q[m][18:10]);
+      low_pp[m]   <= a_q[m] * $signed({1'b0, b_q[m][8:0]});
+      high_pp[m]  <= a_q[m] * $signed(b_q[m][18:9]);
       shift_pp[m] <= shift_q[m];
     end
     round_pp <= round_q;
@@ -57,7 +57,7 @@ module jtp_scale_lane (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      product[m]   <= (37'(high_pp[m]) <<< 10) + 37'(low_pp[m]);
+      product[m]   <= (37'(high_pp[m]) <<< 9) + 37'(low_pp[m]);
       shift_sum[m] <= shift_pp[m];
     end
     round_sum <= round_pp;
