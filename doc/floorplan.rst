@@ -187,15 +187,18 @@ SRAM model is typical-only. The first two rows were taken on an early netlist of
      - 5.9 mV (VDD), 5.5 mV (VSS)
      - 20.6 mV (VDD), 21.9 mV (VSS)
    * - the same, M5 at 2.7 um over the macros, full netlist
-     - 5.8 mV (VDD)
-     - 19.0 mV (VDD)
+     - 5.9 mV (VDD), 5.5 mV (VSS)
+     - 18.2 mV (VDD), 21.8 mV (VSS)
 
 The limit is 17.5 mV (2.5% of 0.7 V). On the early netlist, clusters of clock gates in the
 register file gap drew several times the mean current, and with M6 and M7 at no resistance the
 worst drop was still 72 mV, so such clusters are limited by M1 to M5. On the full netlist the
-worst drops lie at the east end of the north row, 38 um from the nearest VDD bump, and at the
-corners of the register file gap, where the SRAM clock buffers stand. Both are over the limit by
-up to 1.5 mV, so the estimate does not meet the limit yet.
+worst VDD drop lies at the macro on the east end of the north row, 30 um from the nearest VDD
+bump, and the worst VSS drop at the corners of the gap in the south row, where the SRAM clock
+buffers gather because the channels hold no rows. Both are over the limit, so the estimate does
+not meet it yet. Buffers placed at the band edge below each channel took the VSS drop to
+18.2 mV in one run, but that run's routed setup slack was 39 ps worse, so the change is not
+kept.
 
 Clock tree
 ----------
@@ -220,7 +223,7 @@ repaired at SS and hold at FF.
    * - ``clk`` insertion delay at SS, tree skew
      - 290 to 305 ps, 14.6 ps
    * - ``aclk`` delay stages, mean arrival at SS
-     - 9 stages, 296.8 ps against 290.5 ps for ``clk``
+     - 9 stages, within 10 ps of the mean of ``clk``
 
 Scan
 ----
@@ -247,25 +250,30 @@ shape above M7. On the full netlist the flow gave the following.
      - Hold WNS at FF
      - Other
    * - Placement, ideal clocks
-     - -47.1 ps
-     - -9,094 ps
+     - -40.9 ps
+     - -4,807 ps
      -
-     - 179,236 cells, 60.4% utilization
+     - 180,030 cells, 61% utilization
    * - Clock tree
-     - -81.5 ps
-     - -56,553 ps
-     - 0.8 ps
-     - 9,090 hold buffers
+     - -77.7 ps
+     - -73,877 ps
+     - 0.9 ps
+     - 7,134 hold buffers
    * - Detailed route, extracted
-     - -63.9 ps
-     - -34,805 ps
-     - 2.2 ps
+     - -48.1 ps
+     - -15,058 ps
+     - 2.7 ps
      - no overflow, no router violation, no shape above M7
 
-The worst setup paths are inside the units, not on wires. The worst at placement runs through
-30 cells of the QR array's dot-product tree (``u_qr.u_tree.length``), with under 10 fF on any
-net. The ``phy_ready`` path misses by 39 ps at placement, and the scaler's 40-bit accumulator
-(``u_scaler.point_sum``) meets it by 1 ps and misses it by 37 ps after the clock tree.
+The worst setup paths are inside the units, not on wires. At placement the worst slack by unit
+is -40.9 ps in the QR array, -32.6 ps in the output unit, -18.7 ps in the scaler, -16.9 ps in
+the reciprocal square root and -8.1 ps in the ingest. The QR array's worst paths run through 30
+cells of the dot-product tree's length logic (``u_qr.u_tree.length``), with under 10 fF on any
+net, and after routing through the same logic in a lane (``u_lane.length``). The ``phy_ready``
+path misses by 32.6 ps at placement and 70.3 ps after the clock tree. The scaler's 40-bit
+accumulator (``u_scaler.point_sum``) meets it by 1.4 ps at placement and misses by 13.0 ps after
+the clock tree. After the tree the slack falls by about 35 ps, because the 5% derates act on a
+300 ps insertion delay and hold repair adds its buffers.
 
 ``make track-report`` gives the share of the track length that the grid and the signals take,
 over the logic and over the macros, on the routed design.
@@ -281,23 +289,23 @@ over the logic and over the macros, on the routed design.
    * - M4
      - 0.0%
      - 0.0%
-     - 25.5%
+     - 25.9%
      - 0.0%
    * - M5
      - 21.1%
-     - 20.6%
-     - 19.5%
-     - 4.8%
+     - 41.1%
+     - 20.1%
+     - 4.6%
    * - M6
      - 27.9%
      - 27.4%
-     - 20.7%
-     - 28.8%
+     - 20.6%
+     - 25.2%
    * - M7
      - 28.0%
      - 27.1%
      - 16.3%
-     - 3.4%
+     - 4.7%
 
 Checks
 ------

@@ -51,6 +51,7 @@ $(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl
 $(PD_BUILD)/final.gds: $(PD_BUILD)/routed.odb flow/gds.py
 	PD_GDS_DEF=$(PD_BUILD)/routed.def PD_GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
 	$(PYTHON) scripts/check_gds_layers.py $@
+	cp $(PD_BUILD)/routed.def $(PD_BUILD)/final.def
 
 # Write the bump feed points for sign-off and the grid estimate
 bumps: $(PD_BUILD)/floorplan.odb scripts/bumps.tcl

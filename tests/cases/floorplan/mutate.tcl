@@ -43,10 +43,18 @@ switch $mutation {
     }
   }
   channel {
-    # Put a row into a pin channel
+    # Put a row into the channel east of a north macro that faces east
     set row [lindex [$block getRows] 0]
     set site [$row getSite]
-    odb::dbRow_create $block ROW_IN_CHANNEL $site 17000 140400 R0 HORIZONTAL 100 54
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+        set box [$inst getBBox]
+        set x [expr {54 * (([$box xMax] + 1000) / 54)}]
+        set y [expr {270 * (([$box yMin] + 10000) / 270)}]
+        odb::dbRow_create $block ROW_IN_CHANNEL $site $x $y R0 HORIZONTAL 100 54
+        break
+      }
+    }
   }
   default {
     error "mutate: no mutation $mutation"
