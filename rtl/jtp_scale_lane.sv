@@ -11,10 +11,9 @@ module jtp_scale_lane (
   input  logic signed [7:0]  shift0,
   input  logic signed [7:0]  shift1,
   input  logic               round_up,
+  input  logic               toward_zero,
 
   // Results, four cycles after the operands
-  output logic [31:0]        power,
-  output logic [31:0]        element,
   output logic [39:0]        shifted0,
   output logic [39:0]        shifted1
 );
@@ -28,6 +27,9 @@ module jtp_scale_lane (
   logic               round_q;
   logic               round_pp;
   logic               round_sum;
+  logic               zero_q;
+  logic               zero_pp;
+  logic               zero_sum;
 
   always_ff @(posedge clk) begin
     a_q[0]     <= a0;
@@ -37,6 +39,7 @@ module jtp_scale_lane (
     shift_q[0] <= shift0;
     shift_q[1] <= shift1;
     round_q    <= round_up;
+    zero_q     <= toward_zero;
   end
 
   // Partial products of 18 by 9 unsigned and 18 by 10 signed bits, five radix-4 digits each
@@ -50,6 +53,7 @@ module jtp_scale_lane (
       shift_pp[m] <= shift_q[m];
     end
     round_pp <= round_q;
+    zero_pp  <= zero_q;
   end
 
   // Product
@@ -61,34 +65,29 @@ module jtp_scale_lane (
       shift_sum[m] <= shift_pp[m];
     end
     round_sum <= round_pp;
+    zero_sum  <= zero_pp;
   end
 
-  // Shift by a signed exponent from -34 to 5, rounding down or up. One right shifter of the
-  // value moved five places up serves both directions.
-  function automatic logic [39:0] scale_by(input logic [35:0] value, input logic signed [7:0] shift,
-                                           input logic up);
-    logic [40:0] wide;
-    logic [40:0] result;
-    logic [7:0]  distance;
-    logic        lost;
+  // Shift by a signed exponent from -34 to 5, rounding down or up. One arithmetic right shifter
+  // of the value moved five places up serves both directions. Rounding a negative value up
+  // rounds it toward zero, which is how the sweep truncates its parts.
+  function automatic logic [39:0] scale_by(input logic signed [36:0] value,
+                                           input logic signed [7:0] shift, input logic up);
+    logic signed [41:0] wide;
+    logic signed [41:0] result;
+    logic [7:0]         distance;
+    logic               lost;
     wide     = {value, 5'b00000};
     distance = 8'sd5 - shift;
-    result   = (distance > 8'd40) ? 41'd0 : wide >> distance;
-    lost     = |(wide & ~({41{1'b1}} << distance));
+    result   = (distance > 8'd41) ? {42{value[36]}} : wide >>> distance;
+    lost     = |(wide & ~({42{1'b1}} << distance));
     return 40'(result) + 40'(up && lost);
-  endfunction
-
-  // Part times gain over 2^16, rounded toward zero
-  function automatic logic [15:0] truncate(input logic signed [36:0] value);
-    return 16'(value >>> 16) + 16'(value[36] && (value[15:0] != 16'd0));
   endfunction
 
   // Rounded results
   always_ff @(posedge clk) begin
-    power    <= 32'(product[0]) + 32'(product[1]);
-    element  <= {truncate(product[1]), truncate(product[0])};
-    shifted0 <= scale_by(36'(product[0]), shift_sum[0], round_sum);
-    shifted1 <= scale_by(36'(product[1]), shift_sum[1], round_sum);
+    shifted0 <= scale_by(product[0], shift_sum[0], round_sum || (zero_sum && product[0][36]));
+    shifted1 <= scale_by(product[1], shift_sum[1], round_sum || (zero_sum && product[1][36]));
   end
 
 endmodule

@@ -274,8 +274,6 @@ module jtp_scaler
     return (length > 5'd8) ? 5'(2 * length - 5'd16) : 5'd0;
   endfunction
 
-  logic [31:0] lane_power [LANE_COUNT];
-  logic [31:0] lane_element [LANE_COUNT];
   logic [39:0] lane_shifted [MULTIPLIERS];
   tag_t        tag_pipe [1:LANE_DELAY];
   tag_t        result_tag;
@@ -286,11 +284,13 @@ module jtp_scaler
   logic signed [18:0] operand_b [MULTIPLIERS];
   logic signed [7:0]  operand_shift [MULTIPLIERS];
   logic               operand_round;
+  logic               operand_zero;
   tag_t               issue_tag;
 
   always_comb begin
     issue_tag     = '0;
     operand_round = 1'b0;
+    operand_zero  = 1'b0;
     for (int n = 0; n < MULTIPLIERS; n++) begin
       operand_a[n]     = '0;
       operand_b[n]     = '0;
@@ -302,12 +302,15 @@ module jtp_scaler
       issue_tag.half   = consume_half;
       issue_tag.index  = consume_element;
       issue_tag.column = consume_column;
+      operand_zero     = consume_scale;
       for (int n = 0; n < MULTIPLIERS; n++) begin
         operand_a[n] = 18'(signed'(consume_part[n]));
-        if (consume_scale)
-          operand_b[n] = 19'({1'b0, gain[consume_column]});
-        else
+        if (consume_scale) begin
+          operand_b[n]     = 19'({1'b0, gain[consume_column]});
+          operand_shift[n] = -8'sd16;
+        end else begin
           operand_b[n] = 19'(signed'(consume_part[n]));
+        end
       end
     end else if (state == SQUARE && int'(step) < USER_STEPS) begin
       issue_tag.mode = SQUARE_OP;
@@ -361,17 +364,16 @@ module jtp_scaler
   for (genvar k = 0; k < LANE_COUNT; k++) begin : gen_lane
     jtp_scale_lane u_lane (
       .clk      (clk),
-      .a0       (operand_a[2 * k]),
-      .b0       (operand_b[2 * k]),
-      .a1       (operand_a[2 * k + 1]),
-      .b1       (operand_b[2 * k + 1]),
-      .shift0   (operand_shift[2 * k]),
-      .shift1   (operand_shift[2 * k + 1]),
-      .round_up (operand_round),
-      .power    (lane_power[k]),
-      .element  (lane_element[k]),
-      .shifted0 (lane_shifted[2 * k]),
-      .shifted1 (lane_shifted[2 * k + 1])
+      .a0          (operand_a[2 * k]),
+      .b0          (operand_b[2 * k]),
+      .a1          (operand_a[2 * k + 1]),
+      .b1          (operand_b[2 * k + 1]),
+      .shift0      (operand_shift[2 * k]),
+      .shift1      (operand_shift[2 * k + 1]),
+      .round_up    (operand_round),
+      .toward_zero (operand_zero),
+      .shifted0    (lane_shifted[2 * k]),
+      .shifted1    (lane_shifted[2 * k + 1])
     );
   end
 
@@ -415,7 +417,8 @@ module jtp_scaler
   always_ff @(posedge clk) begin
     if (result_tag.mode == POWER) begin
       for (int k = 0; k < LANE_COUNT; k++)
-        lane_sum[k] <= ((result_tag.index == 2'd0) ? 34'd0 : lane_sum[k]) + 34'(lane_power[k]);
+        lane_sum[k] <= ((result_tag.index == 2'd0) ? 34'd0 : lane_sum[k])
+                       + 34'(lane_shifted[2 * k][31:0]) + 34'(lane_shifted[2 * k + 1][31:0]);
       word_half   <= result_tag.half;
       word_column <= result_tag.column;
     end
@@ -667,7 +670,8 @@ module jtp_scaler
   always_ff @(posedge clk) begin
     if (result_tag.mode == SCALE) begin
       for (int k = 0; k < LANE_COUNT; k++)
-        word_out[result_tag.half][32 * (k * PER_LANE + int'(result_tag.index)) +: 32] <= lane_element[k];
+        word_out[result_tag.half][32 * (k * PER_LANE + int'(result_tag.index)) +: 32]
+          <= {lane_shifted[2 * k + 1][15:0], lane_shifted[2 * k][15:0]};
     end
   end
 
