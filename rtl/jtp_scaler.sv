@@ -398,14 +398,10 @@ module jtp_scaler
   logic        word_half;
   logic [2:0]  word_column;
   logic [33:0] group_sum [2];
-  logic [33:0] half_power [2];
   logic        total_valid;
-  logic        finish_valid;
   logic [2:0]  total_column;
-  logic [2:0]  finish_column;
   logic [33:0] total_power [4];
-  logic [33:0] finish_power [4];
-  logic [35:0] finish_total;
+  logic [35:0] column_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -435,31 +431,24 @@ module jtp_scaler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total_valid  <= 1'b0;
-      finish_valid <= 1'b0;
     end else begin
       total_valid  <= word_valid && word_half;
-      finish_valid <= total_valid;
     end
   end
 
-  // Collect the column, then add its four partial powers in a cycle of their own
+  // Collect access points 0 and 1 from half 0 and access points 2 and 3 from half 1. The next
+  // column's half 0 comes at least two cycles after half 1, so the totals are read in time.
   always_ff @(posedge clk) begin
-    if (word_valid && !word_half)
-      half_power <= group_sum;
-    if (word_valid && word_half) begin
-      total_power[0] <= half_power[0];
-      total_power[1] <= half_power[1];
-      total_power[2] <= group_sum[0];
-      total_power[3] <= group_sum[1];
-      total_column   <= word_column;
+    if (word_valid) begin
+      total_power[2 * word_half]     <= group_sum[0];
+      total_power[2 * word_half + 1] <= group_sum[1];
     end
-    if (total_valid) begin
-      finish_power  <= total_power;
-      finish_total  <= 36'(total_power[0]) + 36'(total_power[1]) + 36'(total_power[2])
-                       + 36'(total_power[3]);
-      finish_column <= total_column;
-    end
+    if (word_valid && word_half)
+      total_column <= word_column;
   end
+
+  assign column_total = 36'(total_power[0]) + 36'(total_power[1]) + 36'(total_power[2])
+                        + 36'(total_power[3]);
 
   // Float form with at most 16 significant bits, rounded up
   function automatic logic [21:0] float_up(input logic [33:0] value);
@@ -477,14 +466,18 @@ module jtp_scaler
     return {5'(exponent), 17'(head + 34'(lost))};
   endfunction
 
+  // Store the column power, and each access point's float form and share of it
   always_ff @(posedge clk) begin
-    if (finish_valid) begin
-      column_power[finish_column] <= finish_total;
+    if (total_valid) begin
+      column_power[total_column] <= column_total;
       for (int a = 0; a < 4; a++) begin
-        {power_exp[a][finish_column], power_mant[a][finish_column]} <= float_up(finish_power[a]);
-        nonzero[a][finish_column] <= finish_power[a] != 34'd0;
-        share[a][finish_column]   <= (finish_power[a] != 34'd0)
-                                     && ({finish_power[a], 3'b000} >= 37'(finish_total));
+        logic signed [38:0] margin;
+        margin = $signed({2'b00, total_power[a], 3'b000}) - $signed(39'(total_power[0]))
+                 - $signed(39'(total_power[1])) - $signed(39'(total_power[2]))
+                 - $signed(39'(total_power[3]));
+        {power_exp[a][total_column], power_mant[a][total_column]} <= float_up(total_power[a]);
+        nonzero[a][total_column] <= total_power[a] != 34'd0;
+        share[a][total_column]   <= (total_power[a] != 34'd0) && !margin[38];
       end
     end
   end
@@ -505,12 +498,8 @@ module jtp_scaler
         request_ready = 1'b1;
         rs_operand    = 40'(limit_head[request_index[1:0]]) << limit_trim[request_index[1:0]];
       end else if (request_index < 4'd12) begin
-        // Take the newest column power before it is stored
         request_ready = (request_index - 4'd4) < columns_done;
-        if (finish_valid && finish_column == 3'(request_index - 4'd4))
-          rs_operand = 40'(finish_total);
-        else
-          rs_operand = 40'(column_power[3'(request_index - 4'd4)]);
+        rs_operand = 40'(column_power[3'(request_index - 4'd4)]);
       end
     end else if (state == ROOT && request_index < 4'd4) begin
       request_ready = point_final[request_index[1:0]];
