@@ -94,6 +94,49 @@ floorplan place cts route finish:
 	@echo "$@: the layout stages are not in place yet"; exit 1
 endif
 
-.PHONY: views signoff check model
-views signoff check model:
-	@echo "$@: not in place yet"; exit 1
+# Project checks that the sign-off command does not make
+-include scripts/checks.mk
+
+# Hand-off views and the full sign-off run
+-include flow/views.mk
+
+# Flow gate: the routed database against the pending list
+.PHONY: flow-gate test-flow-gate
+
+flow-gate: $(PD_BUILD)/routed.odb
+	$(PNR) scripts/flow_gate.tcl > $(PD_BUILD)/gate.log 2>&1 || (grep '^gate' $(PD_BUILD)/gate.log; exit 1)
+	grep '^gate' $(PD_BUILD)/gate.log
+	if grep -E 'STA-0(36[0-9]|471)' $(PD_BUILD)/gate.log; then grep -q '^jtp:sdc' signoff/pending; fi
+
+test-flow-gate: $(PD_BUILD)/routed.odb
+	PNR="$(PNR)" tests/test_flow_gate.sh
+
+# Unit benches of the QR array, the scaler and the top level
+.PHONY: test-units
+
+test-units:
+	tests/unit/qr/run.sh
+	tests/unit/scaler/run.sh
+	tests/unit/top/run.sh
+
+# Continuous integration: sources, bench and mutants, synthesis and equivalence, the flow
+# through detailed routing with its gate, the early sign-off on the placed design, and the
+# floorplan and scan check
+SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
+
+.PHONY: ci
+
+ci:
+	$(MAKE) test
+	$(MAKE) test-checks
+	$(MAKE) test-units
+	signoff run signoff/jtp.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/ci-function
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) route
+	$(MAKE) flow-gate
+	$(MAKE) test-flow-gate
+	signoff run signoff/jtp.toml --early $(PD_BUILD)/placed.def --out $(BUILD)/signoff/ci-early
+	$(MAKE) check-floorplan
+	$(MAKE) check-scan
+	$(MAKE) eqcheck-routed
