@@ -167,12 +167,13 @@ Datapath
 --------
 
 Each scale lane holds two multipliers of 18 by 19 signed bits, which every step of the unit
-shares. A lane registers its operands, forms two partial products of 18 by 10 and 18 by 9 bits in
-the next cycle and their sum in the cycle after. In a third cycle it rounds the sum for the sweep,
-adds the two products for the first read, and shifts each product by a signed exponent for the
-squares, the power sum and the gain update, rounding up or down as the step requires. An operand
-issued in cycle ``c`` gives its product in cycle ``c + 3`` and the rounded forms in cycle
-``c + 4``.
+shares. A lane registers its operands, forms two partial products in the next cycle and their sum
+in the cycle after. The partial products take the low 9 bits of the second operand unsigned and
+its high 10 bits signed, so each has five radix-4 digits. In a third cycle the lane shifts each
+product by a signed exponent and rounds it down, up or toward zero as the step requires. One
+arithmetic shifter serves every step, because rounding a negative product up is rounding it
+toward zero. An operand issued in cycle ``c`` gives its product in cycle ``c + 3`` and the rounded
+form in cycle ``c + 4``.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +183,7 @@ issued in cycle ``c`` gives its product in cycle ``c + 3`` and the rounded forms
      - Result
    * - First read
      - ``re`` by ``re``, ``im`` by ``im``
-     - element power
+     - ``re^2`` and ``im^2``, exact
    * - Squares
      - ``G_j`` by ``G_j``
      - ``sm_j``, ceiling shift
@@ -194,25 +195,28 @@ issued in cycle ``c`` gives its product in cycle ``c + 3`` and the rounded forms
      - ``G_j'`` before saturation, floor shift
    * - Sweep
      - ``re`` by ``G_j``, ``im`` by ``G_j``
-     - scaled element
+     - scaled part, shift by -16 toward zero
 
 A 256-bit word holds eight elements, and lane ``k`` takes elements ``kE`` to ``kE + E - 1`` with
 ``E = 16 / LANES`` (two at eight lanes, four at four), one in each cycle. The lane that handles a
 64-bit slice of the word sits beside that slice's macros.
 
-The ``LANES`` multipliers serve two access points at a time, first 0 and 1 and then 2 and 3, with
-``LANES / 2`` terms of each in a cycle, so the 32 terms of a pass take ``32 / LANES`` cycles and
-the sums of access points 0 and 1 are complete ``16 / LANES`` cycles before the others. The terms
-of one access point in one cycle are added in a registered pre-adder, and the 40-bit accumulator of
-the access point adds that sum alone in the next cycle. The operand of the accumulator is always a
-register, which is what lets it close at 694 ps.
+The ``LANES`` multipliers serve one access point at a time, from access point 0 to 3, with
+``LANES`` of its eight terms in a cycle. The 32 terms of a pass take ``32 / LANES`` cycles, and the
+sum of access point ``a`` is complete ``a`` cycles after the first at eight lanes. The 40-bit sum
+of an access point adds the lane output registers of its terms to its own value in one cycle. At
+eight lanes it takes all eight terms at once and starts from zero, and at four lanes it adds four
+terms in each of two cycles. Every operand of the sum is a register, which is what lets it close
+at 694 ps.
 
 A ratio multiplier of 18 by 18 bits (``jtp_scaler_ratio``) forms ``x_h mant`` for the limits and
 ``lm_a mant`` for the factors in two cycles. It takes the mantissa from ``jtp_rsqrt`` into three
-partial products of 18 by 6 bits, because the mantissa arrives late in its cycle. In the next
+partial products of 18 by 6 bits, because the mantissa arrives late in its cycle, and the other
+operand (``x_h`` or ``lm_a``) is loaded into a register before its result arrives. In the next
 cycle the scaler normalizes the product and updates the running minimum of every column whose set
 contains the access point. A factor's product is zero or lies in ``[2^33, 2^35)``, so its
-normalization is a choice between two positions.
+normalization is a choice between two positions. In the cycle of the last factor of a pass, the
+gain multiply of the first ``LANES`` columns takes the minimum with that factor already merged in.
 
 Schedule
 --------
@@ -227,37 +231,41 @@ testbench measures them. Each wait for either adds its length.
      - Cycles at ``LANES`` = 8
      - Cycles at ``LANES`` = 4
    * - Job accepted to the partial powers of the last column
-     - 43
-     - 75
-   * - Last column to its starting gain, then the first pass starts
-     - 13
-     - 13
-   * - Squares and power sum of one pass
-     - 13
-     - 18
-   * - Last power sum to the new gains
-     - 21
-     - 22
-   * - Sweep, from the last gain multiply to ``done_valid``
      - 42
      - 74
+   * - Last column to its starting gain, then the first pass starts
+     - 14
+     - 14
+   * - Squares and power sum of one pass
+     - 12
+     - 16
+   * - Last power sum to the new gains of the first ``LANES`` columns
+     - 18
+     - 18
+   * - Sweep, from those gains of the last pass to ``done_valid``
+     - 38
+     - 72
    * - Whole job with ``n`` passes
-     - 94 + 33 ``n``
-     - 158 + 39 ``n``
+     - 94 + 30 ``n``
+     - 160 + 34 ``n``
    * - Whole job at four passes
-     - 226
-     - 314
+     - 214
+     - 296
 
-The last power sum reaches the new gains in at most 24 cycles, as the plan requires. The scaler
-requests the reciprocal square root of each ``P_a`` in the cycle after its sum is complete, one a
-cycle, so the requests for ``P_0`` and ``P_1`` overlap the last terms. The last result returns 12
-cycles after its grant, the factor and the
-minima take three more cycles, and the gain multiply, its shift and the write of the new gains take
-five. At four lanes the gain multiply needs a second cycle. The squares of the next pass start in
-the cycle in which the new gains are written and take them straight from the lanes, and the first
-terms take their squares from the lanes in the same way. The sweep starts while the last gains
-are being written, because its first lane operand comes at least five cycles after its first
-request.
+The last power sum reaches the new gains in 18 cycles, within the bound of 24. The scaler
+requests the reciprocal square root of each ``P_a`` in the cycle in which its sum is complete, one
+a cycle, so the requests for ``P_0`` to ``P_2`` overlap the last terms. The last result returns 12
+cycles after its grant. The ratio multiplier takes two cycles, the gain multiply starts in the
+cycle of the last factor, and its shift and the write of the new gains take four more. At four
+lanes the gain multiply of columns 4 to 7 follows a cycle later. The squares of the next pass start
+in the cycle in which the new gains are written and take them straight from the lanes, and the
+terms take their squares from the lanes in the same way. The sweep starts while the last gains are
+being written, because its first lane operand comes four cycles after its first slot, when the
+gains are in their registers.
+
+The scaler accepts the next job in the cycle after the last slot of a sweep is granted, 12 cycles
+before that job's ``done_valid``, so jobs that wait for the scaler follow each other at the whole
+job's count less 12 cycles.
 
 Buffer access
 ~~~~~~~~~~~~~
@@ -276,7 +284,9 @@ later, a write slot of the same column, whose read words it drops. In both cases
 slot follows at least four cycles after a write slot, so its results reach the output register
 only after the port has taken the previous words.
 
-``done_valid`` rises one cycle after the port takes the last half-1 word of the tone group.
+``done_valid`` rises one cycle after the port takes the last half-1 word of the tone group. A
+next job's first read slot comes at least four cycles after the last sweep slot, so its elements
+enter the lanes after the last scaled ones, and its words never reach the output register.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +322,8 @@ Ports
    * - ``job_valid``, ``job_accept``
      - in, out
      - 1
-     - Job handshake. ``job_accept`` is high while the scaler is idle
+     - Job handshake. ``job_accept`` is high while the scaler has no job, which includes the
+       last 12 cycles of a job, after its last sweep slot
    * - ``job_buffer``
      - in
      - 2
@@ -372,7 +383,8 @@ Ports
    * - ``busy``
      - out
      - 1
-     - A job is in progress or ``done_valid`` is high, for the root clock gate
+     - A job is in progress, a write-back is pending or ``done_valid`` is high, for the root
+       clock gate
 
 The sequencer must keep the job fields stable while ``job_valid`` is high. The scaler takes the
 job on the edge at which ``job_valid`` and ``job_accept`` are both high, and it reads nothing of the
@@ -385,7 +397,7 @@ Reset
 ~~~~~
 
 ``rst_n`` clears the control state: the job, the step and slot counters, the request and its
-pending results, and ``done_valid``. Data registers (the partial powers, gains, factors and the
+pending results, the pending write-backs, and ``done_valid``. Data registers (the partial powers, gains, factors and the
 input and output words) are not reset, because nothing reads them before a job has written them.
 A job cut by the reset is lost, reports no ``done_valid``, and may leave its tone group partly
 written. ``jtp_rsqrt`` is reset with the scaler, so no result of a request made before the reset
@@ -395,17 +407,51 @@ the first rising edge at which ``rst_n`` is high.
 Open items
 ----------
 
-The job takes longer than the plan's 64 cycles plus 32 a pass, 226 cycles instead of 192 at four
-passes and eight lanes. The extra cycles come from the reciprocal square root of the last column
-power before the first pass, from the pipeline of the squares and the power sum in every pass,
-and from the tail of the sweep. Waits for the port or the reciprocal square root add to this. With
-half of the slots taken by the QR array at random, the unit testbench measures up to 300 cycles,
-so a tone group can overrun its 256-cycle slot when the QR array holds the port for long
-stretches.
+A four-pass tone group does not fit the QR array's rate of 240 cycles when the QR array takes its
+slots. The unit testbench replays the QR array's program at eight lanes (*Jasper-JTP datapath*,
+section *Schedule*), with the windows and the solve that takes the slots they leave. It measures
+the figures below for four passes, against 214 cycles without waits.
 
-The unit is larger than the plan's estimate of 12,000 cells. Trial synthesis of ``jtp_scaler`` alone
-at eight lanes, at the SS corner with LVT cells and every register kept, gives about 33,800 cells,
-of which 5,600 are registers: four lanes of about 3,800 cells, 1,950 in the ratio multiplier and the
-rest in ``jtp_scaler`` itself. The rest holds the two 512-bit word registers, the 32 partial powers
-and the step control. The same run estimates that the first stage of the lane multipliers misses the
-694 ps clock by up to 21 ps before placement. These are estimates, not results of the flow.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+   * - Each job offered just after the QR array reports its solve, longest job
+     - 254
+   * - Each job offered at a random cycle of the program, longest job
+     - 310
+   * - Jobs offered every 240 cycles, mean interval between ``done_valid`` pulses
+     - 268
+
+The lanes take a column every four cycles, so the first read and the sweep can each use at most
+one slot in two. The program leaves 47 of its 120 slots free, but in runs of three or four after
+each window and one run of about fifteen at its end. A job that starts after the solve reads five
+columns in that last run and then waits about 20 cycles behind the next window 0, and its sweep
+falls into the middle of the next program, where it gets about two slots in 30 cycles. Shorter
+passes move the sweep earlier, where still fewer slots are free, so they gain little here. The
+rate can be met by a QR program that leaves regular free slots, or by forming the partial powers
+from the write-back of each weight column in the solve, which removes the first read. Twice the
+multipliers would also do, but the scaler is half as wide as the QR array by requirement.
+
+Trial synthesis of ``jtp_scaler`` alone, with the project's synthesis script and every port at
+80 ps, gives the counts below. Both meet the 694 ps clock by the script's estimate of the layout,
+by 6 ps at eight lanes and 1 ps at four. At eight lanes the latest path is the power sum of an
+access point, and SLVT cells are 28% of the unit, at the design's limit. These are estimates, not
+results of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 8
+     - 28,580
+     - 5,054
+     - 3,669
+   * - 4
+     - 19,702
+     - 4,198
+     - 2,682
