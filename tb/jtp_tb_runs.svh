@@ -3,12 +3,14 @@
   // ---------------------------------------------------------------------------
   // Shared steps
 
-  // Send segments back to back, committing each configuration after the previous frame has started
+  // Send segments back to back, committing each configuration after the previous frame has started.
+  // Wait until the first beat of a segment is taken, not merely until the driver reaches it, because
+  // a segment released behind another is reached only when the earlier beats have gone.
   task automatic send_segments(input int first, input int last);
     for (int i = first; i <= last; i++) begin
       if (seg_flag(i, F_COMMIT)) commit_config(i);
       csi_release(seg_word(i, W_CSI_START), seg_word(i, W_CSI_COUNT));
-      while (seg_word(i, W_CSI_COUNT) > 0 && csi_index == seg_word(i, W_CSI_START)) next_sample();
+      while (seg_word(i, W_CSI_COUNT) > 0 && csi_index <= seg_word(i, W_CSI_START)) next_sample();
     end
   endtask
 
@@ -144,7 +146,7 @@
       write_config(index, 1'b0);
       if (t == 0) begin
         csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
-        while (csi_index == seg_word(index, W_CSI_START)) next_sample();
+        while (csi_index <= seg_word(index, W_CSI_START)) next_sample();
         axi_write_timed(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, written);
       end else begin
         fork
@@ -154,7 +156,7 @@
             release_at(index, 2 * target + (t <= 12 ? t : 12 + 3 * (t - 12)));
           end
         join
-        while (csi_index == seg_word(index, W_CSI_START)) next_sample();
+        while (csi_index <= seg_word(index, W_CSI_START)) next_sample();
       end
       offsets[t] = int'(csi_take_edge[seg_word(index, W_CSI_START)] - 2 * written);
       commit_wait(written, 8);
@@ -541,7 +543,7 @@
     join
     to_sample();
     csi_release(seg_word(5, W_CSI_START), seg_word(5, W_CSI_COUNT));
-    while (csi_index == seg_word(5, W_CSI_START)) next_sample();
+    while (csi_index <= seg_word(5, W_CSI_START)) next_sample();
     if (csi_take_edge[seg_word(5, W_CSI_START)] != core_r + 5)
       fail($sformatf("frame start offered from edge R+1 taken at edge %0d, R is %0d",
                      csi_take_edge[seg_word(5, W_CSI_START)], core_r));
@@ -645,7 +647,7 @@
     status_events = '0;
     axi_write_from(REG_IRQ_ENABLE, 32'h100, 4'hF, 0, 0, 0, axi_r + 1, taken);
     if (taken != axi_r + 5) fail($sformatf("write offered from aclk edge R+1 taken at %0d, R is %0d", taken, axi_r));
-    while (csi_index == seg_word(2, W_CSI_START)) next_sample();
+    while (csi_index <= seg_word(2, W_CSI_START)) next_sample();
     if (csi_take_edge[seg_word(2, W_CSI_START)] != core_r + 5) fail("frame start not taken at R+5");
     expect_reg(REG_LIMIT0, LIMIT_RESET, 32'hFFFFFFFF, "LIMIT0 after both resets");
     wait_segment_out(2, 20000);
@@ -730,7 +732,8 @@
         fail($sformatf("a commit pending when the core reset began (offset %0d) was not carried out after it",
                        core_offsets[t]));
 
-    // Register reset at a planned offset in aclk edges from the commit write
+    // Register reset at a planned offset in aclk edges from the commit write, from a write taken on
+    // edge E + 1 onwards
     axi_offsets = new[axi_trials];
     for (int t = 0; t < axi_trials; t++) begin
       index = core_trials + t;
@@ -739,7 +742,7 @@
       write_config(index, 1'b0);
       start = acycle + 6;
       planned = start + write_latency;
-      reset_edge = planned + t;
+      reset_edge = planned + t - 1;
       fork
         axi_write_from(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, start, written);
         begin
@@ -758,7 +761,7 @@
     check_switch("register reset against commit", core_trials, axi_trials, axi_offsets, 1'b1, 9);
     for (int t = 0; t < axi_trials; t++)
       if (axi_offsets[t] <= 0 && seg_choice[core_trials + t] != 2)
-        fail($sformatf("a commit written on the register reset's first edge (offset %0d) was not lost",
+        fail($sformatf("a commit written on the register reset's first edges (offset %0d) was not lost",
                        axi_offsets[t]));
     check_counts_and_status(status_events, STATUS_FIELDS);
   endtask
