@@ -388,7 +388,7 @@ def gen_reset_commit(rng):
         out, status, frames = one_tone_group(config, rows)
         expected[name] = (run.add_phy(out), status, frames, config)
     core_trials = 15
-    axi_trials = 10
+    axi_trials = 11
     for trial in range(core_trials + axi_trials):
         phy, status, frames, config = expected["first" if trial % 2 == 0 else "second"]
         alt, alt_status, _, alt_config = expected["default" if trial < core_trials else "held"]

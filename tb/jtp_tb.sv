@@ -612,9 +612,20 @@ module jtp_tb;
   // ---------------------------------------------------------------------------
   // AXI4-Lite master
 
-  int axi_reset_seen = 0;
   logic irq_at_read = 1'b0;
-  always @(posedge aclk) if (!aresetn) axi_reset_seen++;
+
+  // Tell whether a register reset since an access began has cut it. The master keeps its signals
+  // through edge E + 1, the last edge on which the port may take a transfer, and drops all of them
+  // before edge E + 2, so that nothing it offered is still pending when the port accepts again.
+  function automatic bit axi_cut(input int resets);
+    return axi_resets != resets && acycle + 1 >= axi_e + 2;
+  endfunction
+
+  task automatic axi_drop_write();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+  endtask
 
   task automatic axi_quiet();
     axil_awvalid = 1'b0;
@@ -646,7 +657,7 @@ module jtp_tb;
     aw_edge = -1;
     w_edge = -1;
     taken = -1;
-    resets = axi_reset_seen;
+    resets = axi_resets;
     n = 0;
     if (start > 0) begin
       do begin
@@ -657,9 +668,8 @@ module jtp_tb;
     end
     while (!(aw_done && w_done)) begin
       if (!(start > 0 && n == 0)) next_adrive();
-      if (axi_reset_seen != resets) begin
-        axil_awvalid = 1'b0;
-        axil_wvalid = 1'b0;
+      if (axi_cut(resets)) begin
+        axi_drop_write();
         return;
       end
       axil_awvalid = !aw_done && n >= aw_delay;
@@ -685,8 +695,8 @@ module jtp_tb;
     n = 0;
     do begin
       next_adrive();
-      if (axi_reset_seen != resets) begin
-        axil_bready = 1'b0;
+      if (axi_cut(resets)) begin
+        axi_drop_write();
         return;
       end
       axil_awvalid = 1'b0;
@@ -706,12 +716,13 @@ module jtp_tb;
     int resets;
     taken = -1;
     data = 'x;
-    resets = axi_reset_seen;
+    resets = axi_resets;
     n = 0;
     do begin
       next_adrive();
-      if (axi_reset_seen != resets) begin
+      if (axi_cut(resets)) begin
         axil_arvalid = 1'b0;
+        axil_rready = 1'b0;
         return;
       end
       axil_arvalid = 1'b1;
@@ -726,7 +737,7 @@ module jtp_tb;
     n = 0;
     do begin
       next_adrive();
-      if (axi_reset_seen != resets) begin
+      if (axi_cut(resets)) begin
         axil_arvalid = 1'b0;
         axil_rready = 1'b0;
         taken = -1;
