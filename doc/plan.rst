@@ -206,6 +206,22 @@ returned for each entry issued. An entry that closes a buffer, or that ends a to
 reported to the sequencer in the cycle after it is written into the macro's input registers, so
 the QR array can never read a tone group before its last word is written.
 
+Output port
+~~~~~~~~~~~
+
+The output reads each word of a DRAIN buffer into a queue of three words and sends it to the PHY as
+four beats. The beats pass a pair of holding registers on their way to the port flip-flops
+``phy_valid``, ``phy_data``, ``phy_first`` and ``phy_last``, which run on the free clock.
+``phy_ready`` loads only the selects of these 67 flip-flops and one more flip-flop, ``taken``,
+which records that the offered beat moved into them. The port flip-flops take the offered beat
+whenever ``phy_ready`` is high or ``phy_valid`` is low.
+
+The offered beat is the second holding register in the cycle after a beat was taken and the first
+otherwise. The holding registers, the queue and its counts therefore move one cycle after the take
+and never see ``phy_ready`` itself, and the port still sends a beat in every cycle while
+``phy_ready`` stays high. The reports of a tone group sent, a frame sent and a buffer drained
+follow two cycles after the PHY takes the last beat.
+
 Sequencer
 ---------
 

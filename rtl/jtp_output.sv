@@ -60,6 +60,7 @@ module jtp_output
   logic [READ_STAGES:1]     return_valid;
   word_flags_t [READ_STAGES:1] return_flags;
   logic [READ_LATENCY:1][1:0] return_buffer;
+  logic [WORD_WIDTH-1:0]    returned_word;
   logic [WORD_WIDTH-1:0]    return_word;
 
   // Word queue
@@ -73,19 +74,25 @@ module jtp_output
   logic                     head_valid;
   logic [WORD_WIDTH-1:0]    head_word;
   word_flags_t              head_flags;
+  logic [63:0]              head_beat;
+  word_flags_t              head_beat_flags;
 
-  // Holding register and port flip-flops
-  logic                     hold_valid;
-  logic [63:0]              hold_data;
-  logic                     hold_first;
-  logic                     hold_last;
-  logic                     hold_frame_end;
-  logic                     hold_buffer_end;
-  logic                     take;
+  // Holding pair, port flip-flops and reports
+  logic [1:0]               hold_valid;
+  logic [1:0][63:0]         hold_data;
+  word_flags_t [1:0]        hold_flags;
+  logic                     taken;
+  logic                     offer_valid;
+  logic [63:0]              offer_data;
+  word_flags_t              offer_flags;
+  logic                     keep_second;
   logic                     refill;
   logic                     advance;
-  logic                     port_frame_end;
-  logic                     port_buffer_end;
+  logic                     sent_valid;
+  logic                     sent_last;
+  logic                     sent_frame_end;
+  logic                     sent_buffer_end;
+  logic                     sent;
 
   // Take a DRAIN buffer when the previous one is read
   assign job_accept = job_valid && !active;
@@ -149,28 +156,75 @@ module jtp_output
     end
   end
 
+  always_comb begin
+    case (return_buffer[READ_LATENCY])
+      2'd1:    returned_word = buffer_data[1];
+      2'd2:    returned_word = buffer_data[2];
+      default: returned_word = buffer_data[0];
+    endcase
+  end
+
   always_ff @(posedge gated_clk) begin
     return_flags  <= {return_flags[READ_STAGES-1:1], issue_flags};
     return_buffer <= {return_buffer[READ_LATENCY-1:1], buffer};
     if (return_valid[READ_LATENCY]) begin
-      return_word <= buffer_data[return_buffer[READ_LATENCY]];
+      return_word <= returned_word;
     end
   end
 
   // Queue the words
-  assign head_valid = queue_count != '0;
-  assign head_word  = queue_word[queue_head];
-  assign head_flags = queue_flags[queue_head];
-  assign take       = hold_valid && (phy_ready || !phy_valid);
-  assign refill     = head_valid && (!hold_valid || take);
-  assign pop        = refill && beat == 2'd3;
-
   always_ff @(posedge gated_clk) begin
-    if (return_valid[READ_STAGES]) begin
-      queue_word[queue_tail]  <= return_word;
-      queue_flags[queue_tail] <= return_flags[READ_STAGES];
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (return_valid[READ_STAGES] && queue_tail == 2'(entry)) begin
+        queue_word[entry]  <= return_word;
+        queue_flags[entry] <= return_flags[READ_STAGES];
+      end
     end
   end
+
+  always_comb begin
+    case (queue_head)
+      2'd1: begin
+        head_word  = queue_word[1];
+        head_flags = queue_flags[1];
+      end
+      2'd2: begin
+        head_word  = queue_word[2];
+        head_flags = queue_flags[2];
+      end
+      default: begin
+        head_word  = queue_word[0];
+        head_flags = queue_flags[0];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (beat)
+      2'd0:    head_beat = head_word[63:0];
+      2'd1:    head_beat = head_word[127:64];
+      2'd2:    head_beat = head_word[191:128];
+      default: head_beat = head_word[255:192];
+    endcase
+  end
+
+  assign head_valid = queue_count != '0;
+
+  always_comb begin
+    head_beat_flags.first      = head_flags.first && beat == 2'd0;
+    head_beat_flags.last       = head_flags.last && beat == 2'd3;
+    head_beat_flags.frame_end  = head_flags.frame_end && head_flags.last && beat == 2'd3;
+    head_beat_flags.buffer_end = head_flags.buffer_end && head_flags.last && beat == 2'd3;
+  end
+
+  // The holding pair learns of a taken beat one cycle late, from the taken flip-flop. While
+  // taken is high, hold[0] is the beat already in the port flip-flops and hold[1] is offered.
+  assign offer_valid = taken ? hold_valid[1] : hold_valid[0];
+  assign offer_data  = taken ? hold_data[1] : hold_data[0];
+  assign offer_flags = taken ? hold_flags[1] : hold_flags[0];
+  assign keep_second = !taken && hold_valid[1];
+  assign refill      = head_valid && !keep_second;
+  assign pop         = refill && beat == 2'd3;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -194,50 +248,62 @@ module jtp_output
     end
   end
 
-  // Refill the holding register, one beat of the head word at a time
+  // Move the offered beat to the front and refill behind it
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      hold_valid <= 1'b0;
-    end else if (!hold_valid || take) begin
-      hold_valid <= head_valid;
+      hold_valid <= '0;
+    end else begin
+      hold_valid[0] <= offer_valid || refill;
+      hold_valid[1] <= keep_second || (offer_valid && refill);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (refill) begin
-      hold_data       <= head_word[64*beat +: 64];
-      hold_frame_end  <= head_flags.frame_end && head_flags.last && beat == 2'd3;
-      hold_buffer_end <= head_flags.buffer_end && head_flags.last && beat == 2'd3;
+    if (offer_valid) begin
+      hold_data[0] <= offer_data;
+    end else if (refill) begin
+      hold_data[0] <= head_beat;
+    end
+    if (offer_valid && refill) begin
+      hold_data[1] <= head_beat;
     end
   end
 
   // Clear the framing bits in reset, so that phy_first and phy_last are known while idle
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      hold_first <= 1'b0;
-      hold_last  <= 1'b0;
-    end else if (refill) begin
-      hold_first <= head_flags.first && beat == 2'd0;
-      hold_last  <= head_flags.last && beat == 2'd3;
+      hold_flags <= '0;
+    end else begin
+      if (offer_valid) begin
+        hold_flags[0] <= offer_flags;
+      end else if (refill) begin
+        hold_flags[0] <= head_beat_flags;
+      end
+      if (offer_valid && refill) begin
+        hold_flags[1] <= head_beat_flags;
+      end
     end
   end
 
-  // The port flip-flops run on the free clock, and phy_ready alone selects their next value.
+  // The port flip-flops run on the free clock. phy_ready drives only their selects and the taken
+  // flip-flop, because its input delay leaves about 220 ps inside the block.
   assign advance = phy_ready || !phy_valid;
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
       phy_valid <= 1'b0;
-    end else if (advance) begin
-      phy_valid <= hold_valid;
+      taken     <= 1'b0;
+    end else begin
+      if (advance) begin
+        phy_valid <= offer_valid;
+      end
+      taken <= advance && offer_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      phy_data        <= hold_data;
-      port_frame_end  <= hold_frame_end;
-      port_buffer_end <= hold_buffer_end;
+      phy_data <= offer_data;
     end
   end
 
@@ -246,10 +312,23 @@ module jtp_output
       phy_first <= 1'b0;
       phy_last  <= 1'b0;
     end else if (advance) begin
-      phy_first <= hold_first;
-      phy_last  <= hold_last;
+      phy_first <= offer_flags.first;
+      phy_last  <= offer_flags.last;
     end
   end
+
+  // Follow the beat in the port flip-flops one cycle late. It left at the last edge if a new
+  // beat was taken in or phy_valid fell.
+  always_ff @(posedge clk) begin
+    sent_valid <= phy_valid && !port_reset;
+    if (taken) begin
+      sent_last       <= hold_flags[0].last;
+      sent_frame_end  <= hold_flags[0].frame_end;
+      sent_buffer_end <= hold_flags[0].buffer_end;
+    end
+  end
+
+  assign sent = sent_valid && (taken || !phy_valid);
 
   // Report beats taken
   always_ff @(posedge clk) begin
@@ -258,12 +337,12 @@ module jtp_output
       frame_sent <= 1'b0;
       drained    <= 1'b0;
     end else begin
-      tg_sent    <= phy_valid && phy_ready && phy_last;
-      frame_sent <= phy_valid && phy_ready && port_frame_end;
-      drained    <= phy_valid && phy_ready && port_buffer_end;
+      tg_sent    <= sent && sent_last;
+      frame_sent <= sent && sent_frame_end;
+      drained    <= sent && sent_buffer_end;
     end
   end
 
-  assign busy = active || reserved != '0 || hold_valid;
+  assign busy = active || reserved != '0 || hold_valid != '0;
 
 endmodule

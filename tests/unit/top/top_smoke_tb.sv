@@ -100,6 +100,7 @@ module top_smoke_tb;
   int          errors = 0;
   int          received = 0;
   int          ready_percent = 70;
+  bit          ready_toggle;
   int          valid_percent = 80;
   int          seed = 1;
   int          unused;
@@ -112,6 +113,7 @@ module top_smoke_tb;
     unused = $value$plusargs("seed=%d", seed);
     unused = $value$plusargs("ready=%d", ready_percent);
     unused = $value$plusargs("valid=%d", valid_percent);
+    ready_toggle = $test$plusargs("toggle");
     $readmemh({directory, "/csi.hex"}, csi_vectors);
     $readmemh({directory, "/phy.hex"}, phy_vectors);
     handle = $fopen({directory, "/summary.txt"}, "r");
@@ -226,9 +228,34 @@ module top_smoke_tb;
     csi_tvalid = 1'b0;
   endtask
 
+  // Hold the beat while it waits, and count idle cycles inside a tone group
+  logic        waiting = 1'b0;
+  logic [65:0] waiting_beat;
+  bit          inside_tg;
+  int          idle_cycles = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && waiting && {phy_valid, phy_last, phy_first, phy_data} !== {1'b1, waiting_beat}) begin
+      $error("PHY beat changed or withdrawn before it was taken: %b %h, was %h", phy_valid,
+             {phy_last, phy_first, phy_data}, waiting_beat);
+      errors++;
+    end
+    if (rst_n && inside_tg && phy_ready && !phy_valid) begin
+      idle_cycles++;
+    end
+  end
+
+  always @(posedge clk) begin
+    waiting      <= rst_n && phy_valid && !phy_ready;
+    waiting_beat <= {phy_last, phy_first, phy_data};
+    if (phy_valid && phy_ready) begin
+      inside_tg <= !phy_last;
+    end
+  end
+
   // Check every PHY beat that the next rising edge takes
   always @(negedge clk) begin
-    phy_ready = $urandom_range(99) < ready_percent;
+    phy_ready = ready_toggle ? !phy_ready : $urandom_range(99) < ready_percent;
     if (rst_n && phy_valid && phy_ready) begin
       if (received >= phy_count) begin
         $error("extra PHY beat %h", phy_data);
@@ -274,7 +301,7 @@ module top_smoke_tb;
     check_register(8'h3C, 32'(frame_expected), "FRAME_COUNT");
     check_register(8'h30, 32'(status_expected), "STATUS");
     if (errors == 0 && received == phy_count) begin
-      $display("smoke: %0d PHY beats match the model", received);
+      $display("smoke: %0d PHY beats match the model, %0d idle cycles inside tone groups", received, idle_cycles);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors, %0d of %0d PHY beats", errors, received, phy_count);
