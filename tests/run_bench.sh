@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 root=$(pwd)
 which=${1:-both}
 shift || true
-out=${BENCH_OUT:-build/tb2/bench}
+out=${BENCH_OUT:-build/tb2/runs}
 mkdir -p "$out"
 threads=${BENCH_THREADS:-8}
 
