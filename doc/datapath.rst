@@ -282,15 +282,18 @@ half 1, one cycle apart. The table gives the cycle in which each stage holds the
    * - ``t + 4``
      - Lane input register
    * - ``t + 5``, ``t + 6``
-     - Complex product ``c~ u~`` (windows) or element times factor (solve), two stages
+     - Complex product ``c~ u~`` (windows) or element times factor (solve), two stages. The
+       first holds twelve pieces of 16 by 7 bits, with the factor split at bits 12 and 6
    * - ``t + 7``
      - Windows: updated element ``v'``. Solve: shifted product
    * - ``t + 8``
-     - Windows: dot and norm products, first stage. Solve: sum, or total at the last term
+     - Windows: dot and norm products in pieces of 8 or 9 by 8 or 9 bits. Solve: sum, or total
+       at the last term
    * - ``t + 9``
-     - Windows: dot and norm products summed
+     - Windows: the four real products of the dot
    * - ``t + 10``
-     - Lane output register. Solve: bit length ``L`` of the four total parts, largest in the lane
+     - Lane output register, the dot or norm product summed. Solve: bit length ``L`` of the four
+       total parts, largest in the lane
    * - ``t + 11``
      - Write word on ``cp_wdata`` (half 0). Tree input register
    * - ``t + 12``

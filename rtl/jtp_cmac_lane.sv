@@ -82,15 +82,35 @@ module jtp_cmac_lane
   logic signed [15:0] element_re;
   logic signed [15:0] element_im;
 
+  logic signed [15:0] pivot_element_re;
+  logic signed [15:0] pivot_element_im;
+  logic signed [15:0] weight_element_re;
+  logic signed [15:0] weight_element_im;
+
+  always_comb begin
+    pivot_element_re = pivot_re[0];
+    pivot_element_im = pivot_im[0];
+    weight_element_re = weight_re[0];
+    weight_element_im = weight_im[0];
+    for (int e = 1; e < ELEMENTS; e++) begin
+      if (op_index == INDEX_BITS'(e)) begin
+        pivot_element_re = pivot_re[e];
+        pivot_element_im = pivot_im[e];
+        weight_element_re = weight_re[e];
+        weight_element_im = weight_im[e];
+      end
+    end
+  end
+
   always_comb begin
     case (op_kind)
       QR_OP_WINDOW: begin
-        element_re = op_zero ? 16'sd0 : pivot_re[op_index];
-        element_im = op_zero ? 16'sd0 : pivot_im[op_index];
+        element_re = op_zero ? 16'sd0 : pivot_element_re;
+        element_im = op_zero ? 16'sd0 : pivot_element_im;
       end
       QR_OP_LAST: begin
-        element_re = weight_re[op_index];
-        element_im = weight_im[op_index];
+        element_re = weight_element_re;
+        element_im = weight_element_im;
       end
       default: begin
         element_re = read_element[15:0];
@@ -147,9 +167,10 @@ module jtp_cmac_lane
     element_copy_im_0 <= element_im;
   end
 
-  // Stage 1: partial products, coefficient split at bit 10
-  logic signed [24:0] rr_high_1, ii_high_1, ri_high_1, ir_high_1;
-  logic signed [26:0] rr_low_1, ii_low_1, ri_low_1, ir_low_1;
+  // Stage 1: partial products, coefficient split at bits 12 and 6
+  logic signed [22:0] rr_high_1, ii_high_1, ri_high_1, ir_high_1;
+  logic signed [22:0] rr_middle_1, ii_middle_1, ri_middle_1, ir_middle_1;
+  logic signed [22:0] rr_low_1, ii_low_1, ri_low_1, ir_low_1;
   logic [2:0] kind_1;
   logic [INDEX_BITS-1:0] index_1;
   logic first_1;
@@ -160,24 +181,31 @@ module jtp_cmac_lane
   logic [5:0] shift_1;
   logic [5:0] align_1;
 
-  logic signed [8:0] coeff_re_high;
-  logic signed [8:0] coeff_im_high;
-  logic signed [10:0] coeff_re_low;
-  logic signed [10:0] coeff_im_low;
+  logic signed [6:0] coeff_re_high;
+  logic signed [6:0] coeff_im_high;
+  logic signed [6:0] coeff_re_middle;
+  logic signed [6:0] coeff_im_middle;
+  logic signed [6:0] coeff_re_low;
+  logic signed [6:0] coeff_im_low;
+  logic signed [6:0] coeff_copy_re_high;
+  logic signed [6:0] coeff_copy_im_high;
+  logic signed [6:0] coeff_copy_re_middle;
+  logic signed [6:0] coeff_copy_im_middle;
+  logic signed [6:0] coeff_copy_re_low;
+  logic signed [6:0] coeff_copy_im_low;
 
-  logic signed [8:0] coeff_copy_re_high;
-  logic signed [8:0] coeff_copy_im_high;
-  logic signed [10:0] coeff_copy_re_low;
-  logic signed [10:0] coeff_copy_im_low;
-
-  assign coeff_copy_re_high = coeff_copy_re_0[18:10];
-  assign coeff_copy_im_high = coeff_copy_im_0[18:10];
-  assign coeff_copy_re_low = {1'b0, coeff_copy_re_0[9:0]};
-  assign coeff_copy_im_low = {1'b0, coeff_copy_im_0[9:0]};
-  assign coeff_re_high = coeff_re_0[18:10];
-  assign coeff_im_high = coeff_im_0[18:10];
-  assign coeff_re_low = {1'b0, coeff_re_0[9:0]};
-  assign coeff_im_low = {1'b0, coeff_im_0[9:0]};
+  assign coeff_re_high = coeff_re_0[18:12];
+  assign coeff_im_high = coeff_im_0[18:12];
+  assign coeff_re_middle = {1'b0, coeff_re_0[11:6]};
+  assign coeff_im_middle = {1'b0, coeff_im_0[11:6]};
+  assign coeff_re_low = {1'b0, coeff_re_0[5:0]};
+  assign coeff_im_low = {1'b0, coeff_im_0[5:0]};
+  assign coeff_copy_re_high = coeff_copy_re_0[18:12];
+  assign coeff_copy_im_high = coeff_copy_im_0[18:12];
+  assign coeff_copy_re_middle = {1'b0, coeff_copy_re_0[11:6]};
+  assign coeff_copy_im_middle = {1'b0, coeff_copy_im_0[11:6]};
+  assign coeff_copy_re_low = {1'b0, coeff_copy_re_0[5:0]};
+  assign coeff_copy_im_low = {1'b0, coeff_copy_im_0[5:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,6 +220,10 @@ module jtp_cmac_lane
     ii_high_1 <= element_im_0 * coeff_im_high;
     ri_high_1 <= element_copy_re_0 * coeff_copy_im_high;
     ir_high_1 <= element_copy_im_0 * coeff_copy_re_high;
+    rr_middle_1 <= element_re_0 * coeff_re_middle;
+    ii_middle_1 <= element_im_0 * coeff_im_middle;
+    ri_middle_1 <= element_copy_re_0 * coeff_copy_im_middle;
+    ir_middle_1 <= element_copy_im_0 * coeff_copy_re_middle;
     rr_low_1 <= element_re_0 * coeff_re_low;
     ii_low_1 <= element_im_0 * coeff_im_low;
     ri_low_1 <= element_copy_re_0 * coeff_copy_im_low;
@@ -228,8 +260,12 @@ module jtp_cmac_lane
   end
 
   always_ff @(posedge clk) begin
-    product_re_2 <= ((35'(rr_high_1) - 35'(ii_high_1)) <<< 10) + 35'(rr_low_1) - 35'(ii_low_1);
-    product_im_2 <= ((35'(ri_high_1) + 35'(ir_high_1)) <<< 10) + 35'(ri_low_1) + 35'(ir_low_1);
+    product_re_2 <= ((35'(rr_high_1) - 35'(ii_high_1)) <<< 12)
+                  + ((35'(rr_middle_1) - 35'(ii_middle_1)) <<< 6)
+                  + 35'(rr_low_1) - 35'(ii_low_1);
+    product_im_2 <= ((35'(ri_high_1) + 35'(ir_high_1)) <<< 12)
+                  + ((35'(ri_middle_1) + 35'(ir_middle_1)) <<< 6)
+                  + 35'(ri_low_1) + 35'(ir_low_1);
     index_2 <= index_1;
     first_2 <= first_1;
     last_2 <= last_1;
@@ -254,13 +290,14 @@ module jtp_cmac_lane
   logic signed [15:0] updated_im_3;
   logic signed [34:0] term_re_3;
   logic signed [34:0] term_im_3;
-  logic signed [38:0] aligned_re_3;
-  logic signed [38:0] aligned_im_3;
+  logic signed [38:0] addend_re_3;
+  logic signed [38:0] addend_im_3;
   logic [2:0] kind_3;
   logic [INDEX_BITS-1:0] index_3;
-  logic first_3;
-  logic last_3;
-  logic pivot_3;
+  logic [ELEMENTS-1:0] capture_3;
+  logic [ELEMENTS-1:0] accumulate_3;
+  logic [ELEMENTS-1:0] close_3;
+  logic [ELEMENTS-1:0] join_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -275,41 +312,87 @@ module jtp_cmac_lane
   logic signed [15:0] updated_im;
   logic signed [15:0] other_re_3;
   logic signed [15:0] other_im_3;
+  logic signed [15:0] other_copy_re_3;
+  logic signed [15:0] other_copy_im_3;
+  logic signed [15:0] updated_copy_re_3;
+  logic signed [15:0] updated_copy_im_3;
+  logic signed [15:0] held_re;
+  logic signed [15:0] held_im;
+  logic signed [37:0] running_re;
+  logic signed [37:0] running_im;
 
   assign updated_re = saturate16(20'(value_re_2) - 20'(product_re_2 >>> 16));
   assign updated_im = saturate16(20'(value_im_2) - 20'(product_im_2 >>> 16));
 
+  // Select the element's state
+  always_comb begin
+    held_re = next_re[0];
+    held_im = next_im[0];
+    running_re = sum_re[0];
+    running_im = sum_im[0];
+    for (int e = 1; e < ELEMENTS; e++) begin
+      if (index_2 == INDEX_BITS'(e)) begin
+        held_re = next_re[e];
+        held_im = next_im[e];
+        running_re = sum_re[e];
+        running_im = sum_im[e];
+      end
+    end
+  end
+
+  // Decode the state updates of stage 4 one stage early
+  logic accumulate;
+  logic close;
+
+  assign accumulate = kind_2 == QR_OP_OWN || kind_2 == QR_OP_EARLIER;
+  assign close = accumulate && last_2;
+
   always_ff @(posedge clk) begin
     updated_re_3 <= updated_re;
     updated_im_3 <= updated_im;
-    other_re_3 <= pivot_2 ? updated_re : next_re[index_2];
-    other_im_3 <= pivot_2 ? updated_im : next_im[index_2];
+    other_re_3 <= pivot_2 ? updated_re : held_re;
+    other_im_3 <= pivot_2 ? updated_im : held_im;
+    other_copy_re_3 <= pivot_2 ? updated_re : held_re;
+    other_copy_im_3 <= pivot_2 ? updated_im : held_im;
+    updated_copy_re_3 <= updated_re;
+    updated_copy_im_3 <= updated_im;
     term_re_3 <= product_re_2 >>> shift_2;
     term_im_3 <= product_im_2 >>> shift_2;
-    aligned_re_3 <= 39'(sum_re[index_2]) >>> align_2;
-    aligned_im_3 <= 39'(sum_im[index_2]) >>> align_2;
+    if (kind_2 == QR_OP_LAST) begin
+      addend_re_3 <= 39'(running_re) >>> align_2;
+      addend_im_3 <= 39'(running_im) >>> align_2;
+    end else begin
+      addend_re_3 <= first_2 ? 39'sd0 : 39'(running_re);
+      addend_im_3 <= first_2 ? 39'sd0 : 39'(running_im);
+    end
     index_3 <= index_2;
-    first_3 <= first_2;
-    last_3 <= last_2;
-    pivot_3 <= pivot_2;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      capture_3[e] <= kind_2 == QR_OP_WINDOW && pivot_2 && index_2 == INDEX_BITS'(e);
+      accumulate_3[e] <= accumulate && index_2 == INDEX_BITS'(e);
+      close_3[e] <= close && index_2 == INDEX_BITS'(e);
+      join_3[e] <= kind_2 == QR_OP_LAST && index_2 == INDEX_BITS'(e);
+    end
   end
 
-  // Stage 4: pivot capture, dot partial products, running sums
-  logic signed [23:0] p_re_re_high_4, p_im_im_high_4, p_re_im_high_4, p_im_re_high_4;
-  logic signed [24:0] p_re_re_low_4, p_im_im_low_4, p_re_im_low_4, p_im_re_low_4;
-  logic signed [7:0] updated_re_high;
-  logic signed [7:0] updated_im_high;
-  logic signed [8:0] updated_re_low;
-  logic signed [8:0] updated_im_low;
+  // Stage 4: pivot capture, dot partial products, running sums. Each real product of the dot
+  // is split into four pieces of 8 or 9 by 8 or 9 bits, and the cross products take their own
+  // operand copies.
+  logic signed [15:0] dot_left [4];
+  logic signed [15:0] dot_right [4];
+  logic signed [17:0] piece_4 [4][4];
   logic [2:0] kind_4;
   logic [INDEX_BITS-1:0] index_4;
   logic signed [15:0] delay_re_4;
   logic signed [15:0] delay_im_4;
 
-  assign updated_re_high = updated_re_3[15:8];
-  assign updated_im_high = updated_im_3[15:8];
-  assign updated_re_low = {1'b0, updated_re_3[7:0]};
-  assign updated_im_low = {1'b0, updated_im_3[7:0]};
+  assign dot_left[0] = other_re_3;
+  assign dot_right[0] = updated_re_3;
+  assign dot_left[1] = other_im_3;
+  assign dot_right[1] = updated_im_3;
+  assign dot_left[2] = other_copy_re_3;
+  assign dot_right[2] = updated_copy_im_3;
+  assign dot_left[3] = other_copy_im_3;
+  assign dot_right[3] = updated_copy_re_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,48 +402,44 @@ module jtp_cmac_lane
     end
   end
 
+  logic signed [38:0] sum_new_re;
+  logic signed [38:0] sum_new_im;
+
+  assign sum_new_re = addend_re_3 + 39'(term_re_3);
+  assign sum_new_im = addend_im_3 + 39'(term_im_3);
+
   always_ff @(posedge clk) begin
-    p_re_re_high_4 <= other_re_3 * updated_re_high;
-    p_im_im_high_4 <= other_im_3 * updated_im_high;
-    p_re_im_high_4 <= other_re_3 * updated_im_high;
-    p_im_re_high_4 <= other_im_3 * updated_re_high;
-    p_re_re_low_4 <= other_re_3 * updated_re_low;
-    p_im_im_low_4 <= other_im_3 * updated_im_low;
-    p_re_im_low_4 <= other_re_3 * updated_im_low;
-    p_im_re_low_4 <= other_im_3 * updated_re_low;
+    for (int p = 0; p < 4; p++) begin
+      piece_4[p][0] <= $signed(dot_left[p][15:8]) * $signed(dot_right[p][15:8]);
+      piece_4[p][1] <= $signed(dot_left[p][15:8]) * $signed({1'b0, dot_right[p][7:0]});
+      piece_4[p][2] <= $signed({1'b0, dot_left[p][7:0]}) * $signed(dot_right[p][15:8]);
+      piece_4[p][3] <= $signed({1'b0, dot_left[p][7:0]}) * $signed({1'b0, dot_right[p][7:0]});
+    end
     index_4 <= index_3;
     delay_re_4 <= updated_re_3;
     delay_im_4 <= updated_im_3;
-    if (kind_3 == QR_OP_WINDOW && pivot_3) begin
-      next_re[index_3] <= updated_re_3;
-      next_im[index_3] <= updated_im_3;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (capture_3[e]) begin
+        next_re[e] <= updated_re_3;
+        next_im[e] <= updated_im_3;
+      end
+      if (accumulate_3[e]) begin
+        sum_re[e] <= sum_new_re[37:0];
+        sum_im[e] <= sum_new_im[37:0];
+      end
+      if (close_3[e]) begin
+        total_re[e] <= 39'(term_re_3);
+        total_im[e] <= 39'(term_im_3);
+      end
+      if (join_3[e]) begin
+        total_re[e] <= sum_new_re;
+        total_im[e] <= sum_new_im;
+      end
     end
-    case (kind_3)
-      QR_OP_OWN, QR_OP_EARLIER: begin
-        if (first_3) begin
-          sum_re[index_3] <= 38'(term_re_3);
-          sum_im[index_3] <= 38'(term_im_3);
-        end else begin
-          sum_re[index_3] <= sum_re[index_3] + 38'(term_re_3);
-          sum_im[index_3] <= sum_im[index_3] + 38'(term_im_3);
-        end
-        if (last_3) begin
-          total_re[index_3] <= 39'(term_re_3);
-          total_im[index_3] <= 39'(term_im_3);
-        end
-      end
-      QR_OP_LAST: begin
-        total_re[index_3] <= aligned_re_3 + 39'(term_re_3);
-        total_im[index_3] <= aligned_im_3 + 39'(term_im_3);
-      end
-      default: begin
-      end
-    endcase
   end
 
-  // Stage 5: dot product and norm summed, write data delayed
-  logic signed [32:0] dot_re_5;
-  logic signed [32:0] dot_im_5;
+  // Stage 5: the four real products of the dot, write data delayed
+  logic signed [31:0] product_5 [4];
   logic [2:0] kind_5;
   logic [INDEX_BITS-1:0] index_5;
   logic signed [15:0] delay_re_5;
@@ -375,16 +454,16 @@ module jtp_cmac_lane
   end
 
   always_ff @(posedge clk) begin
-    dot_re_5 <= ((33'(p_re_re_high_4) + 33'(p_im_im_high_4)) <<< 8)
-              + 33'(p_re_re_low_4) + 33'(p_im_im_low_4);
-    dot_im_5 <= ((33'(p_re_im_high_4) - 33'(p_im_re_high_4)) <<< 8)
-              + 33'(p_re_im_low_4) - 33'(p_im_re_low_4);
+    for (int p = 0; p < 4; p++) begin
+      product_5[p] <= (32'(piece_4[p][0]) <<< 16) + ((32'(piece_4[p][1]) + 32'(piece_4[p][2])) <<< 8)
+                    + 32'(piece_4[p][3]);
+    end
     index_5 <= index_4;
     delay_re_5 <= delay_re_4;
     delay_im_5 <= delay_im_4;
   end
 
-  // Stage 6: lane outputs
+  // Stage 6: dot product and norm summed, lane outputs
   logic [2:0] kind_6;
   logic [INDEX_BITS-1:0] index_6;
   logic signed [15:0] delay_re_6;
@@ -399,8 +478,8 @@ module jtp_cmac_lane
   end
 
   always_ff @(posedge clk) begin
-    dot_re <= dot_re_5;
-    dot_im <= dot_im_5;
+    dot_re <= 33'(product_5[0]) + 33'(product_5[1]);
+    dot_im <= 33'(product_5[2]) - 33'(product_5[3]);
     index_6 <= index_5;
     delay_re_6 <= delay_re_5;
     delay_im_6 <= delay_im_5;
@@ -411,7 +490,8 @@ module jtp_cmac_lane
     always_ff @(posedge clk) begin
       case (kind_6)
         QR_OP_WINDOW: write_elements <= {delay_im_6, delay_re_6};
-        QR_OP_WRITE:  write_elements <= {weight_im[index_6], weight_re[index_6]};
+        QR_OP_WRITE:  write_elements <= index_6[0] ? {weight_im[1], weight_re[1]}
+                                                   : {weight_im[0], weight_re[0]};
         default:      write_elements <= '0;
       endcase
     end
@@ -426,32 +506,33 @@ module jtp_cmac_lane
           end
         end
         QR_OP_WRITE: begin
-          write_elements <= {weight_im[{index_6[0], 1'b1}], weight_re[{index_6[0], 1'b1}],
-                             weight_im[{index_6[0], 1'b0}], weight_re[{index_6[0], 1'b0}]};
+          write_elements <= index_6[0] ? {weight_im[3], weight_re[3], weight_im[2], weight_re[2]}
+                                       : {weight_im[1], weight_re[1], weight_im[0], weight_re[0]};
         end
         default: write_elements <= '0;
       endcase
     end
   end
 
-  // Bit length of the totals for the normalization
-  function automatic logic [5:0] bits(input logic signed [38:0] value);
-    logic [38:0] magnitude;
-    magnitude = value[38] ? ~value : value;
-    bits = '0;
-    for (int b = 0; b < 39; b++) begin
-      if (magnitude[b]) begin
-        bits = 6'(b + 1);
-      end
+  // Largest bit length of the totals for the normalization. The leading one of the ORed
+  // magnitudes gives it without comparing the lengths.
+  logic [38:0] magnitudes;
+
+  always_comb begin
+    magnitudes = '0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      magnitudes = magnitudes | (total_re[e] ^ {39{total_re[e][38]}});
+      magnitudes = magnitudes | (total_im[e] ^ {39{total_im[e][38]}});
     end
-  endfunction
+  end
 
   always_ff @(posedge clk) begin
     logic [5:0] longest;
     longest = '0;
-    for (int e = 0; e < ELEMENTS; e++) begin
-      if (bits(total_re[e]) > longest) longest = bits(total_re[e]);
-      if (bits(total_im[e]) > longest) longest = bits(total_im[e]);
+    for (int b = 0; b < 39; b++) begin
+      if (magnitudes[b]) begin
+        longest = 6'(b + 1);
+      end
     end
     length <= longest;
   end
@@ -460,8 +541,8 @@ module jtp_cmac_lane
   logic pivot_load_0;
   logic [2:0] pivot_shift_0;
   logic [ELEMENTS-1:0] norm_pending;
-  logic [INDEX_BITS-1:0] norm_index;
-  logic signed [5:0] norm_shift_0;
+  logic norm_right_0;
+  logic [5:0] norm_amount_0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -473,27 +554,37 @@ module jtp_cmac_lane
     end
   end
 
-  always_comb begin
-    norm_index = '0;
-    for (int e = 1; e < ELEMENTS; e++) begin
-      if (norm_pending[e]) norm_index = INDEX_BITS'(e);
-    end
-  end
-
+  // Keep the normalization shift as a direction and an unsigned amount
   always_ff @(posedge clk) begin
     pivot_shift_0 <= pivot_shift;
     if (norm_load) begin
-      norm_shift_0 <= norm_shift;
+      norm_right_0 <= !norm_shift[5];
+      norm_amount_0 <= norm_shift[5] ? 6'(-norm_shift) : norm_shift;
+    end
+  end
+
+  logic signed [38:0] norm_re;
+  logic signed [38:0] norm_im;
+
+  always_comb begin
+    norm_re = total_re[0];
+    norm_im = total_im[0];
+    for (int e = 1; e < ELEMENTS; e++) begin
+      if (norm_pending[e]) begin
+        norm_re = total_re[e];
+        norm_im = total_im[e];
+      end
     end
   end
 
   function automatic logic signed [15:0] normalize(input logic signed [38:0] value,
-                                                   input logic signed [5:0] shift);
+                                                   input logic right,
+                                                   input logic [5:0] amount);
     logic signed [38:0] shifted;
-    if (shift >= 0) begin
-      shifted = value >>> shift;
+    if (right) begin
+      shifted = value >>> amount;
     end else begin
-      shifted = value <<< (-shift);
+      shifted = value <<< amount;
     end
     return shifted[15:0];
   endfunction
@@ -506,9 +597,11 @@ module jtp_cmac_lane
       end
     end
     // Normalize one element a cycle through one pair of shifters
-    if (norm_pending != '0) begin
-      weight_re[norm_index] <= normalize(total_re[norm_index], norm_shift_0);
-      weight_im[norm_index] <= normalize(total_im[norm_index], norm_shift_0);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (norm_pending[e] && (norm_pending >> (e + 1)) == '0) begin
+        weight_re[e] <= normalize(norm_re, norm_right_0, norm_amount_0);
+        weight_im[e] <= normalize(norm_im, norm_right_0, norm_amount_0);
+      end
     end
   end
 

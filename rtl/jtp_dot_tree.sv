@@ -73,13 +73,26 @@ module jtp_dot_tree #(
     sum_im <= total_im;
   end
 
-  // Largest bit length over the lanes
+  // Largest bit length over the lanes, from the lengths that each reach
+  logic [39:1] reached;
+
+  always_comb begin
+    reached = '0;
+    for (int b = 1; b <= 39; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (in_length[l] >= 6'(b)) begin
+          reached[b] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [5:0] largest;
     largest = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (in_length[l] > largest) begin
-        largest = in_length[l];
+    for (int b = 1; b <= 39; b++) begin
+      if (reached[b]) begin
+        largest = 6'(b);
       end
     end
     length <= largest;

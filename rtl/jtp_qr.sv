@@ -579,9 +579,11 @@ module jtp_qr
       window_regular <= tree_re >= 37'sd262144;
       window_shift <= norm_lead[5:1];
     end
-    if (dot_sample) begin
-      window_dot_re[sample_index[SUM_AT] - 3'd1] <= tree_re;
-      window_dot_im[sample_index[SUM_AT] - 3'd1] <= tree_im;
+    for (int e = 0; e < 7; e++) begin
+      if (dot_sample && sample_index[SUM_AT] == 3'(e + 1)) begin
+        window_dot_re[e] <= tree_re;
+        window_dot_im[e] <= tree_im;
+      end
     end
   end
 
@@ -589,8 +591,9 @@ module jtp_qr
   logic [17:0] root_mant;
   logic [4:0] root_shift;
   logic root_regular;
-  logic [35:0] square_high;
-  logic [35:0] square_low;
+  logic [23:0] square_high;
+  logic [23:0] square_middle;
+  logic [23:0] square_low;
   logic [35:0] square_sum;
   logic [2:0] lane_shift_new;
 
@@ -601,12 +604,13 @@ module jtp_qr
       root_regular <= window_regular;
     end
     if (run && offset == PIVOT_AT) begin
-      square_high <= 36'(root_mant) * 36'(root_mant[17:9]);
-      square_low <= 36'(root_mant) * 36'(root_mant[8:0]);
+      square_high <= 24'(root_mant) * 24'(root_mant[17:12]);
+      square_middle <= 24'(root_mant) * 24'(root_mant[11:6]);
+      square_low <= 24'(root_mant) * 24'(root_mant[5:0]);
     end
   end
 
-  assign square_sum = {square_high[26:0], 9'd0} + square_low;
+  assign square_sum = {square_high, 12'd0} + {6'd0, square_middle, 6'd0} + 36'(square_low);
   assign lane_shift_new = (root_regular && root_shift < 5'd14) ? 3'(5'd14 - root_shift) : 3'd0;
 
   always_ff @(posedge clk) begin
@@ -701,6 +705,22 @@ module jtp_qr
     end
   end
 
+  // Select the dot product of the entry. Entry index 7 falls outside the seven products and
+  // reads product 0, which no valid entry uses.
+  logic signed [36:0] entry_dot_re;
+  logic signed [36:0] entry_dot_im;
+
+  always_comb begin
+    entry_dot_re = window_dot_re[0];
+    entry_dot_im = window_dot_im[0];
+    for (int e = 1; e < 7; e++) begin
+      if (entry_index == 3'(e)) begin
+        entry_dot_re = window_dot_re[e];
+        entry_dot_im = window_dot_im[e];
+      end
+    end
+  end
+
   assign coeff_due = coeff_tick == 2'(ELEMENTS - 1);
   assign entry_shift = (run && offset == ROOT_AT) ? window_shift : entry_shift_held;
   assign coeff_entry_slot = (run && offset == ROOT_AT) ? first_slot(window) : coeff_slot[0] + 5'd1;
@@ -755,8 +775,8 @@ module jtp_qr
 
   always_ff @(posedge clk) begin
     // Stage 1: dot part scaled by the pivot exponent
-    scaled_re_1 <= saturate26(window_dot_re[entry_index] >>> (entry_shift - 5'd8));
-    scaled_im_1 <= saturate26(window_dot_im[entry_index] >>> (entry_shift - 5'd8));
+    scaled_re_1 <= saturate26(entry_dot_re >>> (entry_shift - 5'd8));
+    scaled_im_1 <= saturate26(entry_dot_im >>> (entry_shift - 5'd8));
     if (coeff_enter) begin
       coeff_slot[0] <= coeff_entry_slot;
     end
@@ -804,9 +824,13 @@ module jtp_qr
   assign coeff_new_im = root_regular ? saturate19(41'(product_im_5 >>> (5'd20 + coeff_extra))) : 19'sd0;
 
   always_ff @(posedge clk) begin
-    if (coeff_valid[5]) begin
-      bank_coeff_re[run_bank][coeff_slot[4]] <= coeff_new_re;
-      bank_coeff_im[run_bank][coeff_slot[4]] <= coeff_new_im;
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 28; c++) begin
+        if (coeff_valid[5] && run_bank == 1'(b) && coeff_slot[4] == 5'(c)) begin
+          bank_coeff_re[b][c] <= coeff_new_re;
+          bank_coeff_im[b][c] <= coeff_new_im;
+        end
+      end
     end
   end
 
@@ -826,6 +850,23 @@ module jtp_qr
   assign j_0 = rec_column[0];
   assign slot_0 = first_slot(k_0) + 5'(j_0) - 5'(k_0) - 5'd1;
   assign z_0 = bank_lane_shift[solve_bank][k_0];
+
+  // Select the coefficient of the term. Slots 28 to 31 hold none and read slot 0.
+  logic signed [18:0] slot_coeff_re;
+  logic signed [18:0] slot_coeff_im;
+
+  always_comb begin
+    slot_coeff_re = bank_coeff_re[0][0];
+    slot_coeff_im = bank_coeff_im[0][0];
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 28; c++) begin
+        if (solve_bank == 1'(b) && slot_0 == 5'(c)) begin
+          slot_coeff_re = bank_coeff_re[b][c];
+          slot_coeff_im = bank_coeff_im[b][c];
+        end
+      end
+    end
+  end
   assign own_exponent = -9'sd17 - 9'(signed'({1'b0, bank_pivot_shift[solve_bank][k_0], 1'b0}));
 
   // Prepare the own term's exponent and the largest earlier exponent of the current column
@@ -874,8 +915,8 @@ module jtp_qr
       factor_re_1 <= 19'(signed'({1'b0, bank_square[solve_bank][k_0]}));
       factor_im_1 <= '0;
     end else begin
-      factor_re_1 <= -bank_coeff_re[solve_bank][slot_0];
-      factor_im_1 <= bank_coeff_im[solve_bank][slot_0];
+      factor_re_1 <= -slot_coeff_re;
+      factor_im_1 <= slot_coeff_im;
     end
   end
 

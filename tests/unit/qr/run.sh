@@ -2,7 +2,7 @@
 # QR array unit tests
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/qr/unit
+out=${QR_UNIT_OUT:-build/qr/unit}
 mkdir -p "$out"
 
 # Check that the committed vectors are what the model writes
