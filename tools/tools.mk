@@ -31,7 +31,7 @@ endef
 # Equivalence of the routed netlist with the RTL. The chains drive scan_out, which the RTL ties
 # low, so the port leaves the reference and the netlist copy, and scan_en is held at 0. Fill,
 # tap and decap cells have no Liberty view and leave the copy too.
-EQCHECK_ROUTED_DIR ?= $(BUILD)/eqcheck-routed
+EQCHECK_ROUTED_DIR ?= $(BUILD)/eqcheck-routed/final
 EQCHECK_ROUTED_NETLIST ?= $(PD_BUILD)/routed.v
 EQCHECK_REF_LIBS = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib* \
   $(PLATFORM)/lib/NLDM/fakeram_256x64.lib | sed 's/^/--lib /')
