@@ -218,6 +218,9 @@ def gen_csi_stall(rng):
     csi = run.add_csi(beats)
     phy = run.add_phy(out)
     run.segment((csi, len(beats)), (phy, len(out)), config, status, frames, F_COMMIT)
+
+    # A frame that the bench sends slower than the QR array's rate
+    plain_frame(run, model, [channel(rng) for _ in range(8)], Config(passes=4))
     return run
 
 
@@ -302,6 +305,21 @@ def gen_absent(rng):
     # The lead alone, and one peer alone with four users
     plain_frame(run, model, [channel(rng)], Config(ap_mask=0x1))
     plain_frame(run, model, [channel(rng)], Config(ap_mask=0x8, user_map=user_map([4, 5, 6, 7, 0, 1, 2, 3], 0x0F)))
+
+    # Every pair of columns naming one CSI user, four disjoint pairs a frame. In each frame the lower
+    # column of one pair is inactive, so its upper column is filled.
+    order = list(range(8))
+    for round_index in range(7):
+        users = [0] * 8
+        active = 0xFF
+        chosen = rng.sample(range(8), 4)
+        for pair in range(4):
+            lower, upper = sorted((order[pair], order[7 - pair]))
+            users[lower] = users[upper] = chosen[pair]
+            if pair == round_index % 4:
+                active &= ~(1 << lower)
+        plain_frame(run, model, [channel(rng)], Config(user_map=user_map(users, active)))
+        order = [order[0], order[7]] + order[1:7]
     return run
 
 

@@ -112,10 +112,30 @@
     csi_gap_pct = 40;
     send_segments(0, 0);
     csi_gap_pct = 10;
-    send_segments(1, segments - 1);
+    send_segments(1, 1);
     phy_mode = 2;
     phy_ready_pct = 80;
+    wait_segment_out(1, 40000);
+
+    // Send a frame at about a third of the QR array's rate. Every tone group but the last is then
+    // solved and scaled while the frame streams in, so the last PHY beat follows the last CSI beat
+    // within one QR pair, one scaler job and the buffer's beats.
+    if (segments != 3) fail("csi_stall needs three segments");
+    phy_mode = 0;
+    csi_gap_pct = 88;
+    send_segments(2, 2);
     wait_phy_done(40000);
+    begin
+      longint tail;
+      longint bound;
+      int tone_groups;
+      tone_groups = seg_word(2, W_PHY_COUNT) / TG_BEATS;
+      tail = phy_last_take - csi_last_take;
+      bound = 2 * 256 + (64 + 32 * seg_word(2, W_CONFIG + 6)) + TG_BEATS * tone_groups + 128;
+      note($sformatf("slow frame of %0d tone groups: last PHY beat %0d cycles after the last CSI beat, bound %0d",
+                     tone_groups, tail, bound));
+      if (tail > bound) fail($sformatf("slow frame left %0d cycles after its last CSI beat, bound %0d", tail, bound));
+    end
     check_counts_and_status(status_events, STATUS_FIELDS);
   endtask
 
@@ -191,6 +211,27 @@
     send_segments(0, segments - 1);
     wait_phy_done(50000);
     check_counts_and_status(status_events, STATUS_FIELDS);
+    clear_status_bits(status_events & STATUS_FIELDS);
+  endtask
+
+  // Clear the set STATUS bits one at a time, checking that each write clears its own bit alone
+  task automatic clear_status_bits(input logic [31:0] expected);
+    logic [31:0] data;
+    if ($countones(expected) < 2) fail("the status clear needs two bits set");
+    axi_write(REG_IRQ_ENABLE, STATUS_FIELDS);
+    axi_write(REG_STATUS, 32'h0);
+    read_status(data, STATUS_FIELDS);
+    if ((data & STATUS_FIELDS) !== expected) fail($sformatf("STATUS %h after writing 0, expected %h", data, expected));
+    for (int b = 0; b < 10; b++) begin
+      if (expected[b]) begin
+        axi_write(REG_STATUS, 32'(1) << b);
+        expected[b] = 1'b0;
+        read_status(data, STATUS_FIELDS);
+        if ((data & STATUS_FIELDS) !== expected)
+          fail($sformatf("STATUS %h after clearing bit %0d, expected %h", data, b, expected));
+      end
+    end
+    note("every status bit cleared alone");
   endtask
 
   // ---------------------------------------------------------------------------
