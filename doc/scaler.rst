@@ -432,7 +432,8 @@ falls into the middle of the next program, where it gets about two slots in 30 c
 passes move the sweep earlier, where still fewer slots are free, so they gain little here. The
 rate can be met by a QR program that leaves regular free slots, or by forming the partial powers
 from the write-back of each weight column in the solve, which removes the first read. Twice the
-multipliers would also do, but the scaler is half as wide as the QR array by requirement.
+multipliers would also do, but the scaler is half as wide as the QR array by requirement. The
+top-level testbench's workload, with the QR array itself, measures 252 cycles per precoder.
 
 Trial synthesis of ``jtp_scaler`` alone, with the project's synthesis script and every port at
 80 ps, gives the counts below. Both meet the 694 ps clock by the script's estimate of the layout,
