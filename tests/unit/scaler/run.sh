@@ -17,7 +17,8 @@ for lanes in ${LANES_LIST:-8 4}; do
     > "$work/lanes$lanes/build.log" 2>&1 || { tail -20 "$work/lanes$lanes/build.log"; exit 1; }
   for args in "+seed=1" "+seed=2 +port_busy=80 +rsqrt_busy=60" "+seed=3 +port_busy=0 +rsqrt_busy=0" \
               "+seed=4 +reset_test" "+seed=5 +reset_test" "+seed=6 +reset_test" \
-              "+seed=7 +qr_program" "+seed=8 +qr_program +any_phase" "+seed=9 +qr_program +stream"; do
+              "+seed=7 +qr_program" "+seed=8 +qr_program +any_phase" "+seed=9 +qr_program +stream" \
+              "+seed=10 +stream +offer_gap=0"; do
     echo "scaler: running at $lanes lanes with $args"
     "$work/lanes$lanes/bench" $args > "$work/lanes$lanes/run.log" 2>&1 || true
     grep -E "FIGURE|Error|error|FAIL" "$work/lanes$lanes/run.log" | head -5

@@ -98,6 +98,7 @@ module tb_scaler;
   bit qr_program = 1'b0;
   bit any_phase = 1'b0;
   bit stream_test = 1'b0;
+  int offer_gap = PROGRAM_CYCLES * 8 / LANES;
 
   //--------------------------------------------------------------------------------------------
   // QR array program of 240 cycles: the windows of one tone group and the solve of the one
@@ -393,18 +394,33 @@ module tb_scaler;
           end
   endtask
 
-  // Count finished jobs and the cycles of the first and the last
+  // Count finished jobs and the cycles of the first and the last, and check that each done names
+  // the oldest job taken and not yet done
   int done_count = 0;
   int first_done = 0;
   int last_done = 0;
+  logic [6:0] pending_jobs [$];
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    if (!rst_n)
+      pending_jobs.delete();
     if (rst_n && done_valid) begin
       if (done_count == 0)
         first_done <= cycle;
       last_done  <= cycle;
       done_count <= done_count + 1;
+      if (pending_jobs.size() == 0) begin
+        $error("cycle %0d: done_valid without a job", cycle);
+        errors++;
+      end else if ({done_buffer, done_tg} !== pending_jobs.pop_front()) begin
+        $error("cycle %0d: done names buffer %0d tone group %0d out of order", cycle, done_buffer,
+               done_tg);
+        errors++;
+      end
     end
+    if (rst_n && job_valid && job_accept)
+      pending_jobs.push_back({job_buffer, job_tg});
+  end
 
   // Offer the four-pass cases at the QR array's rate, and back to back once the scaler falls
   // behind, then check every tone group and report the mean interval between done pulses
@@ -421,14 +437,14 @@ module tb_scaler;
           fill(numbers[i], i % 3, i / 3);
     done_before = done_count;
 
-    while ((cycle - 1) % PROGRAM_CYCLES != solve_done_cycle)
+    while (qr_program && (cycle - 1) % PROGRAM_CYCLES != solve_done_cycle)
       @(negedge clk);
     offer = cycle;
     foreach (numbers[i]) begin
       int taken;
       int base;
       base = 1 + numbers[i] * CASE_LINES;
-      while (cycle < offer + PROGRAM_CYCLES * 8 / LANES * i)
+      while (cycle < offer + offer_gap * i)
         @(negedge clk);
       taken = accepted;
       job_valid  <= 1'b1;
@@ -450,7 +466,8 @@ module tb_scaler;
     end
     foreach (numbers[i])
       check(numbers[i], i % 3, i / 3);
-    $display("scaler bench: %0d four-pass jobs streamed", numbers.size());
+    $display("scaler bench: %0d four-pass jobs streamed, offered %0d cycles apart", numbers.size(),
+             offer_gap);
     $display("FIGURE scaler_interval %0d", (last_done - first_done) / (numbers.size() - 1));
   endtask
 
@@ -466,6 +483,7 @@ module tb_scaler;
     qr_program = $test$plusargs("qr_program");
     any_phase  = $test$plusargs("any_phase");
     stream_test = $test$plusargs("stream");
+    void'($value$plusargs("offer_gap=%d", offer_gap));
     build_program();
     if (qr_program)
       $display("scaler bench: QR program replayed, solve done in cycle %0d of %0d", solve_done_cycle,
