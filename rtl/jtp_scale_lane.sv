@@ -14,8 +14,8 @@ module jtp_scale_lane (
   input  logic               toward_zero,
 
   // Results, four cycles after the operands
-  output logic [39:0]        shifted0,
-  output logic [39:0]        shifted1
+  output logic [36:0]        shifted0,
+  output logic [36:0]        shifted1
 );
 
   // Operand registers
@@ -71,7 +71,7 @@ module jtp_scale_lane (
   // Shift by a signed exponent from -34 to 5, rounding down or up. One arithmetic right shifter
   // of the value moved five places up serves both directions. Rounding a negative value up
   // rounds it toward zero, which is how the sweep truncates its parts.
-  function automatic logic [39:0] scale_by(input logic signed [36:0] value,
+  function automatic logic [36:0] scale_by(input logic signed [36:0] value,
                                            input logic signed [7:0] shift, input logic up);
     logic signed [41:0] wide;
     logic signed [41:0] result;
@@ -81,7 +81,7 @@ module jtp_scale_lane (
     distance = 8'sd5 - shift;
     result   = (distance > 8'd41) ? {42{value[36]}} : wide >>> distance;
     lost     = |(wide & ~({42{1'b1}} << distance));
-    return 40'(result) + 40'(up && lost);
+    return 37'(result) + 37'(up && lost);
   endfunction
 
   // Rounded results

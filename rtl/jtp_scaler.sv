@@ -274,7 +274,7 @@ module jtp_scaler
     return (length > 5'd8) ? 5'(2 * length - 5'd16) : 5'd0;
   endfunction
 
-  logic [39:0] lane_shifted [MULTIPLIERS];
+  logic [36:0] lane_shifted [MULTIPLIERS];
   tag_t        tag_pipe [1:LANE_DELAY];
   tag_t        result_tag;
 
