@@ -437,9 +437,9 @@ top-level testbench's workload, with the QR array itself, measures 252 cycles pe
 
 Trial synthesis of ``jtp_scaler`` alone, with the project's synthesis script and every port at
 80 ps, gives the counts below. Both meet the 694 ps clock by the script's estimate of the layout,
-by 6 ps at eight lanes and 1 ps at four. At eight lanes the latest path is the power sum of an
-access point, and SLVT cells are 28% of the unit, at the design's limit. These are estimates, not
-results of the flow.
+by 1 ps at eight lanes and 3 ps at four, with the first stage of the lane multipliers as the
+latest path. SLVT cells are 26% of the unit at eight lanes, close to the design's limit of 28%.
+These are estimates, not results of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -449,10 +449,10 @@ results of the flow.
      - Registers
      - Cell area (um2)
    * - 8
-     - 28,580
-     - 5,054
-     - 3,669
+     - 28,330
+     - 5,030
+     - 3,641
    * - 4
-     - 19,702
-     - 4,198
-     - 2,682
+     - 19,632
+     - 4,186
+     - 2,668
