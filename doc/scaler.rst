@@ -396,13 +396,13 @@ the port needs no valid for it. The root clock gate of the scaler must be open w
 Reset
 ~~~~~
 
-``rst_n`` clears the control state: the job, the step and slot counters, the request and its
-pending results, the pending write-backs, and ``done_valid``. Data registers (the partial powers, gains, factors and the
-input and output words) are not reset, because nothing reads them before a job has written them.
-A job cut by the reset is lost, reports no ``done_valid``, and may leave its tone group partly
-written. ``jtp_rsqrt`` is reset with the scaler, so no result of a request made before the reset
-arrives after it. ``job_accept`` is low while ``rst_n`` is low, and the scaler accepts a job on
-the first rising edge at which ``rst_n`` is high.
+``rst_n`` clears the control state: the job, the step and slot counters, the request and its pending
+results, the pending write-backs, and ``done_valid``. Data registers (the partial powers, gains,
+factors and the input and output words) are not reset, because nothing reads them before a job has
+written them. A job cut by the reset is lost, reports no ``done_valid``, and may leave its tone
+group partly written. ``jtp_rsqrt`` is reset with the scaler, so no result of a request made before
+the reset arrives after it. ``job_accept`` is low while ``rst_n`` is low, and the scaler accepts a
+job on the first rising edge at which ``rst_n`` is high.
 
 Open items
 ----------
