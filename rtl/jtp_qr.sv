@@ -90,6 +90,12 @@ module jtp_qr
   logic can_accept;
   logic job_take;
 
+  // Solve state that the window program also reads
+  logic solve_run;
+  logic solve_bank;
+  logic solve_start;
+  logic solve_done;
+
   // With four lanes an operation takes two slots, and every operation starts on a frame of two
   // slots. frame_next tells whether the coming slot start begins a frame.
   logic frame_next;
@@ -202,10 +208,6 @@ module jtp_qr
   localparam logic [2:0] STEP_LAST = 3'd3;
   localparam logic [2:0] STEP_FINAL = 3'd4;
 
-  logic solve_run;
-  logic solve_bank;
-  logic solve_start;
-  logic solve_done;
   logic [1:0] solve_buffer;
   logic [4:0] solve_tg;
   logic [7:0] solve_active;

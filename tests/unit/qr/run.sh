@@ -55,4 +55,33 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -GLANES=4 -Mdir "
 "$out/verilator_qr4/Vtb_qr" +gap=0
 "$out/verilator_qr4/Vtb_qr" +reset_at=1001
 
+# Read the QR array through Yosys, as the mutation and coverage tools do, and run the bench on
+# the netlist that it writes back. The flat netlist is compiled without optimization, which
+# takes a quarter of the time.
+echo "run: QR array rewritten by Yosys"
+dir="$out/rewrite"
+mkdir -p "$dir"
+cat > "$dir/rewrite.ys" <<SCRIPT
+read_slang --top jtp_qr --single-unit --ignore-timing --ignore-assertions rtl/jtp_pkg.sv rtl/jtp_cmac_lane.sv rtl/jtp_dot_tree.sv rtl/jtp_qr.sv
+proc
+flatten
+opt_expr -mux_undef -mux_bool
+opt_clean
+wreduce
+opt_clean
+pmuxtree
+bwmuxmap
+write_verilog -noattr $dir/jtp_qr.v
+SCRIPT
+yosys -q "$dir/rewrite.ys" > "$dir/yosys.log" 2>&1
+sed "s/jtp_qr #(.LANES(LANES)) dut/jtp_qr dut/" tests/unit/qr/tb_qr.sv > "$dir/tb_qr.sv"
+verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module tb_qr \
+  --output-split 4000 --output-split-cfuncs 200 -CFLAGS -O0 -Mdir "$dir/verilator" \
+  rtl/jtp_pkg.sv rtl/jtp_rsqrt.sv "$dir/jtp_qr.v" "$dir/tb_qr.sv" > "$dir/verilator.log" 2>&1
+if grep -q SELRANGE "$dir/verilator.log"; then
+  echo "run: FAIL, the rewritten QR array selects out of range"
+  exit 1
+fi
+"$dir/verilator/Vtb_qr" +gap=0
+
 echo "run: PASS"
