@@ -860,8 +860,11 @@ module jtp_tb;
     note("out of reset");
   endtask
 
+  // The counts and FRAME_DONE follow the last PHY beat through the output's report and the status
+  // hold, so read them some cycles after it rather than on the edge that takes it.
   task automatic check_counts_and_status(input logic [31:0] expect_status, input logic [31:0] status_mask);
     logic [31:0] status;
+    idle_cycles(16);
     expect_reg(REG_TG_COUNT, tg_since_reset, 32'hFFFFFFFF, "TG_COUNT");
     expect_reg(REG_FRAME_COUNT, frames_since_reset, 32'hFFFFFFFF, "FRAME_COUNT");
     axi_read(REG_STATUS, status);
