@@ -170,7 +170,7 @@ overflow. The scaled coefficient is ``c~_wj = c_wj 2^(16 - z_w)``, and ``c~ u~ =
 ``u~`` carries the factor ``2^z_w`` that keeps the pivot's largest part near full scale. That
 keeps ``|c~|`` below 2 for every regular pivot and gives the update a coefficient error below one
 LSB. The coefficient is formed from ``y`` twice instead of ``y^2`` once, so that each product has
-an 18-bit factor, and each of the two products is built from four pieces of about 13 by 10 bits.
+an 18-bit factor, and each of the two products is built from six pieces of about 13 by 7 bits.
 
 Where a bound holds only in exact arithmetic, the result saturates. That applies to the update
 (truncation can lift a residual part past full scale by a few LSB), to ``a`` and to ``c~``. The

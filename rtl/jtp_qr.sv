@@ -746,9 +746,9 @@ module jtp_qr
   endfunction
 
   logic signed [25:0] scaled_re_1, scaled_im_1;
-  logic signed [22:0] partial_2 [2][4];
+  logic signed [19:0] partial_2 [2][6];
   logic signed [25:0] scaled_1 [2];
-  logic signed [22:0] partial_4 [2][4];
+  logic signed [19:0] partial_4 [2][6];
   logic signed [22:0] quotient_3 [2];
   logic signed [41:0] product_re_5, product_im_5;
   logic signed [18:0] coeff_new_re;
@@ -758,10 +758,8 @@ module jtp_qr
   // Each multiplier stage has its own copy of the mantissa, to keep the fanout low
   logic [17:0] mant_first;
   logic [17:0] mant_second;
-  logic signed [9:0] mant_first_high;
-  logic signed [9:0] mant_first_low;
-  logic signed [9:0] mant_second_high;
-  logic signed [9:0] mant_second_low;
+  logic signed [6:0] mant_first_piece [3];
+  logic signed [6:0] mant_second_piece [3];
 
   always_ff @(posedge clk) begin
     if (run && offset == ROOT_AT) begin
@@ -770,10 +768,12 @@ module jtp_qr
     end
   end
 
-  assign mant_first_high = {1'b0, mant_first[17:9]};
-  assign mant_first_low = {1'b0, mant_first[8:0]};
-  assign mant_second_high = {1'b0, mant_second[17:9]};
-  assign mant_second_low = {1'b0, mant_second[8:0]};
+  assign mant_first_piece[0] = {1'b0, mant_first[17:12]};
+  assign mant_first_piece[1] = {1'b0, mant_first[11:6]};
+  assign mant_first_piece[2] = {1'b0, mant_first[5:0]};
+  assign mant_second_piece[0] = {1'b0, mant_second[17:12]};
+  assign mant_second_piece[1] = {1'b0, mant_second[11:6]};
+  assign mant_second_piece[2] = {1'b0, mant_second[5:0]};
 
   always_ff @(posedge clk) begin
     // Stage 1: dot part scaled by the pivot exponent
@@ -785,18 +785,18 @@ module jtp_qr
 
     // Stages 2 and 4 multiply in four pieces of about 13 by 10 bits
     for (int p = 0; p < 2; p++) begin
-      partial_2[p][0] <= 23'($signed(scaled_1[p][25:13]) * mant_first_high);
-      partial_2[p][1] <= 23'($signed(scaled_1[p][25:13]) * mant_first_low);
-      partial_2[p][2] <= 23'($signed({1'b0, scaled_1[p][12:0]}) * mant_first_high);
-      partial_2[p][3] <= 23'($signed({1'b0, scaled_1[p][12:0]}) * mant_first_low);
+      for (int m = 0; m < 3; m++) begin
+        partial_2[p][m] <= $signed(scaled_1[p][25:13]) * mant_first_piece[m];
+        partial_2[p][3 + m] <= $signed({1'b0, scaled_1[p][12:0]}) * mant_first_piece[m];
+      end
 
       // Stage 3: first quotient
       quotient_3[p] <= 23'(quotient_sum[p] >>> 20);
 
-      partial_4[p][0] <= 23'($signed(quotient_3[p][22:12]) * mant_second_high);
-      partial_4[p][1] <= 23'($signed(quotient_3[p][22:12]) * mant_second_low);
-      partial_4[p][2] <= 23'($signed({1'b0, quotient_3[p][11:0]}) * mant_second_high);
-      partial_4[p][3] <= 23'($signed({1'b0, quotient_3[p][11:0]}) * mant_second_low);
+      for (int m = 0; m < 3; m++) begin
+        partial_4[p][m] <= $signed(quotient_3[p][22:12]) * mant_second_piece[m];
+        partial_4[p][3 + m] <= $signed({1'b0, quotient_3[p][11:0]}) * mant_second_piece[m];
+      end
     end
 
     // Stage 5: coefficient before its shift
@@ -812,25 +812,54 @@ module jtp_qr
   assign scaled_1[1] = scaled_im_1;
 
   for (genvar p = 0; p < 2; p++) begin : g_part
-    assign quotient_sum[p] = (((44'(partial_2[p][0]) <<< 9) + 44'(partial_2[p][1])) <<< 13)
-                           + (44'(partial_2[p][2]) <<< 9) + 44'(partial_2[p][3]);
-    assign product_sum[p] = (((42'(partial_4[p][0]) <<< 9) + 42'(partial_4[p][1])) <<< 12)
-                          + (42'(partial_4[p][2]) <<< 9) + 42'(partial_4[p][3]);
+    assign quotient_sum[p] = (((44'(partial_2[p][0]) <<< 13) + 44'(partial_2[p][3])) <<< 12)
+                           + (((44'(partial_2[p][1]) <<< 13) + 44'(partial_2[p][4])) <<< 6)
+                           + (44'(partial_2[p][2]) <<< 13) + 44'(partial_2[p][5]);
+    assign product_sum[p] = (((42'(partial_4[p][0]) <<< 12) + 42'(partial_4[p][3])) <<< 12)
+                          + (((42'(partial_4[p][1]) <<< 12) + 42'(partial_4[p][4])) <<< 6)
+                          + (42'(partial_4[p][2]) <<< 12) + 42'(partial_4[p][5]);
   end
 
-  // Shift and saturate, zero for an irregular pivot
-  logic [4:0] coeff_extra;
+  // Shift and saturate, zero for an irregular pivot. The shift is set with the root.
+  logic [4:0] coeff_shift;
 
-  assign coeff_extra = (root_shift > 5'd14) ? root_shift - 5'd14 : 5'd0;
-  assign coeff_new_re = root_regular ? saturate19(41'(product_re_5 >>> (5'd20 + coeff_extra))) : 19'sd0;
-  assign coeff_new_im = root_regular ? saturate19(41'(product_im_5 >>> (5'd20 + coeff_extra))) : 19'sd0;
+  always_ff @(posedge clk) begin
+    if (run && offset == ROOT_AT) begin
+      coeff_shift <= (rsqrt_shift > 5'd14) ? rsqrt_shift + 5'd6 : 5'd20;
+    end
+  end
+
+  assign coeff_new_re = root_regular ? saturate19(41'(product_re_5 >>> coeff_shift)) : 19'sd0;
+  assign coeff_new_im = root_regular ? saturate19(41'(product_im_5 >>> coeff_shift)) : 19'sd0;
+
+  // Write the bank a cycle later, off the path into the central register
+  logic coeff_store;
+  logic coeff_store_bank;
+  logic [4:0] coeff_store_slot;
+  logic signed [18:0] coeff_store_re;
+  logic signed [18:0] coeff_store_im;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coeff_store <= 1'b0;
+    end else begin
+      coeff_store <= coeff_valid[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coeff_store_bank <= run_bank;
+    coeff_store_slot <= coeff_slot[4];
+    coeff_store_re <= coeff_new_re;
+    coeff_store_im <= coeff_new_im;
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int c = 0; c < 28; c++) begin
-        if (coeff_valid[5] && run_bank == 1'(b) && coeff_slot[4] == 5'(c)) begin
-          bank_coeff_re[b][c] <= coeff_new_re;
-          bank_coeff_im[b][c] <= coeff_new_im;
+        if (coeff_store && coeff_store_bank == 1'(b) && coeff_store_slot == 5'(c)) begin
+          bank_coeff_re[b][c] <= coeff_store_re;
+          bank_coeff_im[b][c] <= coeff_store_im;
         end
       end
     end
