@@ -393,11 +393,6 @@ module jtp_scaler
   //--------------------------------------------------------------------------------------------
   // First read: partial powers of each access point
 
-  logic [33:0] lane_sum [LANE_COUNT];
-  logic        word_valid;
-  logic        word_half;
-  logic [2:0]  word_column;
-  logic [33:0] group_sum [2];
   logic        total_valid;
   logic [2:0]  total_column;
   logic [33:0] total_power [4];
@@ -405,46 +400,26 @@ module jtp_scaler
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      word_valid <= 1'b0;
+      total_valid <= 1'b0;
     else
-      word_valid <= (result_tag.mode == POWER) && (result_tag.index == 2'(PER_LANE - 1));
+      total_valid <= (result_tag.mode == POWER) && result_tag.half
+                     && (result_tag.index == 2'(PER_LANE - 1));
   end
 
+  // Add up access points 0 and 1 over half 0 and access points 2 and 3 over half 1. The next
+  // column's first element replaces the totals only at the end of the cycle in which they are read.
   always_ff @(posedge clk) begin
     if (result_tag.mode == POWER) begin
-      for (int k = 0; k < LANE_COUNT; k++)
-        lane_sum[k] <= ((result_tag.index == 2'd0) ? 34'd0 : lane_sum[k])
-                       + 34'(lane_shifted[2 * k][31:0]) + 34'(lane_shifted[2 * k + 1][31:0]);
-      word_half   <= result_tag.half;
-      word_column <= result_tag.column;
+      for (int g = 0; g < 2; g++) begin
+        logic [33:0] total;
+        total = (result_tag.index == 2'd0) ? 34'd0 : total_power[2 * result_tag.half + g];
+        for (int k = g * GROUP_LANES; k < (g + 1) * GROUP_LANES; k++)
+          total = total + 34'(lane_shifted[2 * k][31:0]) + 34'(lane_shifted[2 * k + 1][31:0]);
+        total_power[2 * result_tag.half + g] <= total;
+      end
+      if (result_tag.half && result_tag.index == 2'(PER_LANE - 1))
+        total_column <= result_tag.column;
     end
-  end
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      group_sum[g] = '0;
-      for (int k = 0; k < GROUP_LANES; k++)
-        group_sum[g] = group_sum[g] + lane_sum[g * GROUP_LANES + k];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      total_valid  <= 1'b0;
-    end else begin
-      total_valid  <= word_valid && word_half;
-    end
-  end
-
-  // Collect access points 0 and 1 from half 0 and access points 2 and 3 from half 1. The next
-  // column's half 0 comes at least two cycles after half 1, so the totals are read in time.
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      total_power[2 * word_half]     <= group_sum[0];
-      total_power[2 * word_half + 1] <= group_sum[1];
-    end
-    if (word_valid && word_half)
-      total_column <= word_column;
   end
 
   assign column_total = 36'(total_power[0]) + 36'(total_power[1]) + 36'(total_power[2])
