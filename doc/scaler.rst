@@ -231,8 +231,8 @@ testbench measures them. Each wait for either adds its length.
      - Cycles at ``LANES`` = 8
      - Cycles at ``LANES`` = 4
    * - Job accepted to the partial powers of the last column
-     - 42
-     - 74
+     - 41
+     - 73
    * - Last column to its starting gain, then the first pass starts
      - 14
      - 14
@@ -243,14 +243,14 @@ testbench measures them. Each wait for either adds its length.
      - 18
      - 18
    * - Sweep, from those gains of the last pass to ``done_valid``
-     - 38
-     - 72
+     - 39
+     - 71
    * - Whole job with ``n`` passes
      - 94 + 30 ``n``
-     - 160 + 34 ``n``
+     - 158 + 34 ``n``
    * - Whole job at four passes
      - 214
-     - 296
+     - 294
 
 The last power sum reaches the new gains in 18 cycles, within the bound of 24. The scaler
 requests the reciprocal square root of each ``P_a`` in the cycle in which its sum is complete, one
@@ -437,9 +437,9 @@ top-level testbench's workload, with the QR array itself, measures 252 cycles pe
 
 Trial synthesis of ``jtp_scaler`` alone, with the project's synthesis script and every port at
 80 ps, gives the counts below. Both meet the 694 ps clock by the script's estimate of the layout,
-by 1 ps at eight lanes and 3 ps at four, with the first stage of the lane multipliers as the
-latest path. SLVT cells are 26% of the unit at eight lanes, close to the design's limit of 28%.
-These are estimates, not results of the flow.
+by 6 ps at eight lanes and 1 ps at four, with a lane's multiplier or shifter as the latest path.
+SLVT cells are 25% of the unit at eight lanes, close to the design's limit of 28%. These are
+estimates, not results of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -449,10 +449,10 @@ These are estimates, not results of the flow.
      - Registers
      - Cell area (um2)
    * - 8
-     - 28,330
-     - 5,030
-     - 3,641
+     - 27,325
+     - 4,889
+     - 3,537
    * - 4
-     - 19,632
-     - 4,186
-     - 2,668
+     - 19,724
+     - 4,113
+     - 2,660
