@@ -18,13 +18,14 @@ export PD_BUILD PD_THREADS PD_NETLIST PD_SDC PD_STACK_DIR PD_TECH_LEF PD_RCX_RUL
 
 PD_COMMON := flow/design.tcl flow/wire_rc.tcl
 
-.PHONY: floorplan place cts route finish ir-estimate bumps track-report layout-picture \
+.PHONY: floorplan place cts route eco finish ir-estimate bumps track-report layout-picture \
   check-floorplan test-floorplan-check
 
 floorplan: $(PD_BUILD)/floorplan.odb
 place: $(PD_BUILD)/placed.odb
 cts: $(PD_BUILD)/cts.odb
 route: $(PD_BUILD)/routed.odb
+eco: $(PD_BUILD)/final.odb
 finish: $(PD_BUILD)/final.gds
 
 # Run a stage and show its summary lines
@@ -47,11 +48,14 @@ $(PD_BUILD)/cts.odb: $(PD_BUILD)/placed.odb $(PD_COMMON) flow/cts.tcl
 $(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl
 	$(call pd_stage,route,route:|worst|tns)
 
-# Stream the routed design with the reduced stack's layer map and hold it to M7
-$(PD_BUILD)/final.gds: $(PD_BUILD)/routed.odb flow/gds.py
-	PD_GDS_DEF=$(PD_BUILD)/routed.def PD_GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
+# Repair the last timing misses on the routed design, which sign-off then reads
+$(PD_BUILD)/final.odb: $(PD_BUILD)/routed.odb $(PD_COMMON) flow/eco.tcl
+	$(call pd_stage,eco,eco:|worst|tns)
+
+# Stream the final design with the reduced stack's layer map and hold it to M7
+$(PD_BUILD)/final.gds: $(PD_BUILD)/final.odb flow/gds.py
+	PD_GDS_DEF=$(PD_BUILD)/final.def PD_GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
 	$(PYTHON) scripts/check_gds_layers.py $@
-	cp $(PD_BUILD)/routed.def $(PD_BUILD)/final.def
 
 # Write the bump feed points for sign-off and the grid estimate
 bumps: $(PD_BUILD)/floorplan.odb scripts/bumps.tcl
@@ -63,16 +67,15 @@ ir-estimate: bumps $(PD_BUILD)/placed.odb flow/ir.tcl
 	PD_IR_DB=$(PD_BUILD)/placed.odb $(PNR) flow/ir.tcl > $(PD_BUILD)/ir.log 2>&1 || (tail -20 $(PD_BUILD)/ir.log; exit 1)
 	grep -E 'Net  |Total power|Worstcase IR|Average IR|Percentage' $(PD_BUILD)/ir.log
 
-# Report the tracks that the grid and the signals take on M4 to M7
-track-report:
-	TRACK_DB=$(if $(wildcard $(PD_BUILD)/routed.odb),$(PD_BUILD)/routed.odb,$(PD_BUILD)/floorplan.odb) \
-	  TRACK_REPORT=$(PD_BUILD)/tracks.rpt $(PNR) scripts/track_report.tcl
+# Report the tracks that the grid and the signals take on M4 to M7 of the final design
+track-report: $(PD_BUILD)/final.odb scripts/track_report.tcl
+	TRACK_DB=$< TRACK_REPORT=$(PD_BUILD)/tracks.rpt $(PNR) scripts/track_report.tcl
 	cat $(PD_BUILD)/tracks.rpt
 
-# Draw the layout picture for the README
-layout-picture: $(PD_BUILD)/routed.odb flow/picture.py
-	PD_PICTURE_DEF=$(PD_BUILD)/routed.def PD_PICTURE=doc/layout.png PD_PICTURE_WIDTH=640 \
-	  $(KLAYOUT) -zz -r flow/picture.py
+# Draw the layout picture for the README from the final design
+layout-picture: $(PD_BUILD)/final.odb flow/picture.py
+	PD_PICTURE_DEF=$(PD_BUILD)/final.def PD_PICTURE=doc/layout.png PD_PICTURE_WIDTH=640 \
+	  $(PYTHON) flow/picture.py
 
 # Hold the floorplan and, once placed, the chains to their targets
 check-floorplan: $(PD_BUILD)/floorplan.odb

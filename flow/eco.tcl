@@ -1,0 +1,69 @@
+# Routed timing repair
+
+source flow/design.tcl
+
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(PD_SDC)
+set_propagated_clock [all_clocks]
+load_wire_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set extract_args [list -ext_model_file $::env(PD_RCX_RULES)]
+
+# Report the timing on extracted wires
+proc report_stage {label} {
+  extract_parasitics -for_timing -ext_model_file $::env(PD_RCX_RULES)
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Count the cells that are neither fill nor decap
+proc logic_cells {block} {
+  llength [lsearch -all -not -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^(FILLER|DECAP)}]
+}
+
+report_stage routed
+set cells_before [logic_cells $block]
+
+# Take the fill out, so that repair can size and place cells in its rows
+remove_fillers
+
+# Size and buffer on extracted wires, then route and extract the touched nets again. A round
+# that loses slack is taken back, so a design that meets timing is left as it is.
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 3 -extract_args $extract_args \
+  -repair_args {-skip_pin_swap} -route_args [list -output_drc $build_dir/eco_drc.rpt]
+
+# Mend the markers that the reroute left
+set markers [finish_route]
+puts "eco: $markers router markers left"
+
+# Fill the rows again and mend what the fill meets
+set fillers {}
+foreach flavor {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+set markers [finish_route]
+puts "eco: $markers router markers left after fill"
+set faults [check_wiring]
+puts "eco: $faults wiring faults"
+puts "eco: [logic_cells $block] cells, $cells_before before"
+
+# Save the result before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+report_stage final
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/final_hold.rpt
+set timing_report $build_dir/final_units.rpt
+source flow/timing_report.tcl
