@@ -8,10 +8,19 @@ set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 
 # Centre a 20 um lattice on the die: VDD on the even points, VSS on the odd points, so each rail
-# has a 40 um array and the two arrays are offset by 20 um in both directions
+# has a 40 um array and the two arrays are offset by 20 um in both directions. The lattice gets
+# an odd number of columns and lines, so that the array of each rail is centred too. With an
+# even number one rail's last bumps stood 37 um from an edge, and its drop doubled there.
 set pitch 20.0
-set columns [expr {int(floor($width / $pitch))}]
-set lines [expr {int(floor($height / $pitch))}]
+proc odd_count {size pitch} {
+  set count [expr {int(floor($size / $pitch))}]
+  if {$count % 2 == 0} {
+    incr count [expr {$count * $pitch <= $size ? 1 : -1}]
+  }
+  return $count
+}
+set columns [odd_count $width $pitch]
+set lines [odd_count $height $pitch]
 set x0 [expr {($width - $pitch * ($columns - 1)) / 2}]
 set y0 [expr {($height - $pitch * ($lines - 1)) / 2}]
 
