@@ -755,25 +755,29 @@ module jtp_qr
   logic signed [18:0] coeff_new_im;
   logic signed [43:0] quotient_sum [2];
   logic signed [41:0] product_sum [2];
-  // Each multiplier stage has its own copy of the mantissa, to keep the fanout low
-  logic [17:0] mant_first;
-  logic [17:0] mant_second;
-  logic signed [6:0] mant_first_piece [3];
-  logic signed [6:0] mant_second_piece [3];
+  // Each multiplier stage and part has its own copy of the mantissa, to keep the fanout low
+  logic [17:0] mant_first [2];
+  logic [17:0] mant_second [2];
+  logic signed [6:0] mant_first_piece [2][3];
+  logic signed [6:0] mant_second_piece [2][3];
 
   always_ff @(posedge clk) begin
     if (run && offset == ROOT_AT) begin
-      mant_first <= rsqrt_mant;
-      mant_second <= rsqrt_mant;
+      for (int p = 0; p < 2; p++) begin
+        mant_first[p] <= rsqrt_mant;
+        mant_second[p] <= rsqrt_mant;
+      end
     end
   end
 
-  assign mant_first_piece[0] = {1'b0, mant_first[17:12]};
-  assign mant_first_piece[1] = {1'b0, mant_first[11:6]};
-  assign mant_first_piece[2] = {1'b0, mant_first[5:0]};
-  assign mant_second_piece[0] = {1'b0, mant_second[17:12]};
-  assign mant_second_piece[1] = {1'b0, mant_second[11:6]};
-  assign mant_second_piece[2] = {1'b0, mant_second[5:0]};
+  for (genvar p = 0; p < 2; p++) begin : g_mant
+    assign mant_first_piece[p][0] = {1'b0, mant_first[p][17:12]};
+    assign mant_first_piece[p][1] = {1'b0, mant_first[p][11:6]};
+    assign mant_first_piece[p][2] = {1'b0, mant_first[p][5:0]};
+    assign mant_second_piece[p][0] = {1'b0, mant_second[p][17:12]};
+    assign mant_second_piece[p][1] = {1'b0, mant_second[p][11:6]};
+    assign mant_second_piece[p][2] = {1'b0, mant_second[p][5:0]};
+  end
 
   always_ff @(posedge clk) begin
     // Stage 1: dot part scaled by the pivot exponent
@@ -786,16 +790,16 @@ module jtp_qr
     // Stages 2 and 4 multiply in four pieces of about 13 by 10 bits
     for (int p = 0; p < 2; p++) begin
       for (int m = 0; m < 3; m++) begin
-        partial_2[p][m] <= $signed(scaled_1[p][25:13]) * mant_first_piece[m];
-        partial_2[p][3 + m] <= $signed({1'b0, scaled_1[p][12:0]}) * mant_first_piece[m];
+        partial_2[p][m] <= $signed(scaled_1[p][25:13]) * mant_first_piece[p][m];
+        partial_2[p][3 + m] <= $signed({1'b0, scaled_1[p][12:0]}) * mant_first_piece[p][m];
       end
 
       // Stage 3: first quotient
       quotient_3[p] <= 23'(quotient_sum[p] >>> 20);
 
       for (int m = 0; m < 3; m++) begin
-        partial_4[p][m] <= $signed(quotient_3[p][22:12]) * mant_second_piece[m];
-        partial_4[p][3 + m] <= $signed({1'b0, quotient_3[p][11:0]}) * mant_second_piece[m];
+        partial_4[p][m] <= $signed(quotient_3[p][22:12]) * mant_second_piece[p][m];
+        partial_4[p][3 + m] <= $signed({1'b0, quotient_3[p][11:0]}) * mant_second_piece[p][m];
       end
     end
 
