@@ -219,8 +219,8 @@ whenever ``phy_ready`` is high or ``phy_valid`` is low.
 The offered beat is the second holding register in the cycle after a beat was taken and the first
 otherwise. The holding registers, the queue and its counts therefore move one cycle after the take
 and never see ``phy_ready`` itself, and the port still sends a beat in every cycle while
-``phy_ready`` stays high. The reports of a tone group sent, a frame sent and a buffer drained
-follow two cycles after the PHY takes the last beat.
+``phy_ready`` stays high. A tone group sent, a frame sent and a buffer drained are reported in
+the cycle after the PHY takes the last beat.
 
 Sequencer
 ---------

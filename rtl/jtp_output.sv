@@ -331,17 +331,9 @@ module jtp_output
   assign sent = sent_valid && (taken || !phy_valid);
 
   // Report beats taken
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tg_sent    <= 1'b0;
-      frame_sent <= 1'b0;
-      drained    <= 1'b0;
-    end else begin
-      tg_sent    <= sent && sent_last;
-      frame_sent <= sent && sent_frame_end;
-      drained    <= sent && sent_buffer_end;
-    end
-  end
+  assign tg_sent    = sent && sent_last;
+  assign frame_sent = sent && sent_frame_end;
+  assign drained    = sent && sent_buffer_end;
 
   assign busy = active || reserved != '0 || hold_valid != '0;
 
