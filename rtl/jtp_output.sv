@@ -88,6 +88,10 @@ module jtp_output
   logic                     keep_second;
   logic                     refill;
   logic                     advance;
+  logic                     port_valid_n;
+  logic [63:0]              port_data_n;
+  logic                     port_first_n;
+  logic                     port_last_n;
   logic                     sent_valid;
   logic                     sent_last;
   logic                     sent_frame_end;
@@ -291,11 +295,11 @@ module jtp_output
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
-      phy_valid <= 1'b0;
-      taken     <= 1'b0;
+      port_valid_n <= 1'b1;
+      taken        <= 1'b0;
     end else begin
       if (advance) begin
-        phy_valid <= offer_valid;
+        port_valid_n <= !offer_valid;
       end
       taken <= advance && offer_valid;
     end
@@ -303,19 +307,26 @@ module jtp_output
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      phy_data <= offer_data;
+      port_data_n <= ~offer_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
-      phy_first <= 1'b0;
-      phy_last  <= 1'b0;
+      port_first_n <= 1'b1;
+      port_last_n  <= 1'b1;
     end else if (advance) begin
-      phy_first <= offer_flags.first;
-      phy_last  <= offer_flags.last;
+      port_first_n <= !offer_flags.first;
+      port_last_n  <= !offer_flags.last;
     end
   end
+
+  // Store the port values inverted. The library's flip-flops have only an inverted output, which
+  // then drives the pin with no inverter between.
+  assign phy_valid = !port_valid_n;
+  assign phy_data  = ~port_data_n;
+  assign phy_first = !port_first_n;
+  assign phy_last  = !port_last_n;
 
   // Follow the beat in the port flip-flops one cycle late. It left at the last edge if a new
   // beat was taken in or phy_valid fell.
