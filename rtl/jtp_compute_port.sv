@@ -92,6 +92,7 @@ module jtp_compute_port
   ingest_entry_t                       arriving;
   logic                                head_valid;
   logic                                head_issue;
+  logic                                head_busy;
 
   // Start a slot on every other cycle
   always_ff @(posedge clk) begin
@@ -169,13 +170,32 @@ module jtp_compute_port
     arriving.last    = ingest_last;
   end
 
-  assign head       = queue[queue_head];
+  always_comb begin
+    case (queue_head)
+      2'd1:    head = queue[1];
+      2'd2:    head = queue[2];
+      2'd3:    head = queue[3];
+      default: head = queue[0];
+    endcase
+  end
+
+  always_comb begin
+    head_busy = 1'b0;
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      if (head.buffer == 2'(buffer)) begin
+        head_busy = head.half ? compute_busy[buffer][1] : compute_busy[buffer][0];
+      end
+    end
+  end
+
   assign head_valid = queue_count != '0;
-  assign head_issue = head_valid && !(head.write && compute_busy[head.buffer][head.half]);
+  assign head_issue = head_valid && !(head.write && head_busy);
 
   always_ff @(posedge clk) begin
-    if (ingest_valid) begin
-      queue[queue_tail] <= arriving;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (ingest_valid && queue_tail == 2'(entry)) begin
+        queue[entry] <= arriving;
+      end
     end
   end
 
@@ -226,7 +246,9 @@ module jtp_compute_port
         if (compute_busy[buffer][half]) begin
           access_slices[buffer][half] = 4'b1111;
         end else if (head_issue && head.write && head.buffer == 2'(buffer) && head.half == half[0]) begin
-          access_slices[buffer][half] = 4'b0001 << head.slice;
+          for (int slice = 0; slice < 4; slice++) begin
+            access_slices[buffer][half][slice] = head.slice == 2'(slice);
+          end
           access_write[buffer][half]  = 1'b1;
           access_ingest[buffer][half] = 1'b1;
         end
@@ -265,7 +287,13 @@ module jtp_compute_port
     end
   end
 
-  assign read_data = buffer_data[read_buffer[READ_LATENCY]];
+  always_comb begin
+    case (read_buffer[READ_LATENCY])
+      2'd1:    read_data = buffer_data[1];
+      2'd2:    read_data = buffer_data[2];
+      default: read_data = buffer_data[0];
+    endcase
+  end
 
   // Mark the words of QR array slots
   always_ff @(posedge clk) begin

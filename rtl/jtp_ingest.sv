@@ -82,6 +82,7 @@ module jtp_ingest
   logic [1:0][15:0] beat_real;
   logic [1:0][15:0] beat_imag;
   logic [63:0] beat_stored;
+  logic        present;
 
   // Frame configuration
   logic [3:0][31:0] frame_limit;
@@ -95,6 +96,8 @@ module jtp_ingest
   logic [7:0]       mapped;
   logic [7:0][2:0]  mapped_column;
   logic [7:0][2:0]  target_column;
+  logic [2:0]       user_target;
+  logic             user_zero;
 
   // Banks
   logic                 fill_bank;
@@ -139,6 +142,13 @@ module jtp_ingest
   logic                 writing;
   logic [2:0]           out_position;
   logic [63:0]          out_beat;
+  logic                 out_ready;
+  logic                 out_first;
+  logic                 out_last;
+  logic                 out_bank_tg_end;
+  logic [4:0]           out_shift;
+  logic                 out_zero;
+  logic [2:0]           out_column;
   logic [63:0]          out_shifted;
   logic                 out_tg_end;
   logic                 out_close;
@@ -157,9 +167,15 @@ module jtp_ingest
 
   always_ff @(posedge gated_clk) begin
     if (taken) begin
-      queue_data[queue_tail] <= csi_tdata;
-      queue_last[queue_tail] <= csi_tlast;
-      queue_user[queue_tail] <= csi_tuser;
+      if (queue_tail) begin
+        queue_data[1] <= csi_tdata;
+        queue_last[1] <= csi_tlast;
+        queue_user[1] <= csi_tuser;
+      end else begin
+        queue_data[0] <= csi_tdata;
+        queue_last[0] <= csi_tlast;
+        queue_user[0] <= csi_tuser;
+      end
     end
   end
 
@@ -177,13 +193,13 @@ module jtp_ingest
 
   // Classify the beat at the head
   assign head_valid = queue_count != '0;
-  assign head_data  = queue_data[queue_head];
-  assign head_last  = queue_last[queue_head];
-  assign head_start = queue_user[queue_head][0];
-  assign head_stop  = queue_user[queue_head][1];
+  assign head_data  = queue_head ? queue_data[1] : queue_data[0];
+  assign head_last  = queue_head ? queue_last[1] : queue_last[0];
+  assign head_start = queue_head ? queue_user[1][0] : queue_user[0][0];
+  assign head_stop  = queue_head ? queue_user[1][1] : queue_user[0][1];
   assign position   = head_start ? 6'd0 : beat_index;
   assign in_frame   = head_start || (!dropping && (beat_index != 6'd0 || frame_open));
-  assign fill_ready = !bank_busy[fill_bank];
+  assign fill_ready = !(fill_bank ? bank_busy[1] : bank_busy[0]);
   assign early_last   = head_last && position != 6'd63;
   assign missing_last = !head_last && position == 6'd63;
   assign pop          = head_valid && (!in_frame || fill_ready);
@@ -301,6 +317,12 @@ module jtp_ingest
   assign beat_mask = head_start ? committed_ap_mask : frame_ap_mask;
 
   always_comb begin
+    case (position[2:1])
+      2'd0:    present = beat_mask[0];
+      2'd1:    present = beat_mask[1];
+      2'd2:    present = beat_mask[2];
+      default: present = beat_mask[3];
+    endcase
     for (int element = 0; element < 2; element++) begin
       beat_real[element] = head_data[32*element +: 16];
       beat_imag[element] = head_data[32*element+16 +: 16];
@@ -309,7 +331,7 @@ module jtp_ingest
       end else begin
         beat_imag[element] = -beat_imag[element];
       end
-      if (!beat_mask[position[2:1]]) begin
+      if (!present) begin
         beat_real[element] = '0;
         beat_imag[element] = '0;
       end
@@ -318,16 +340,31 @@ module jtp_ingest
   end
 
   // Fill the banks, one CSI user each
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      bank_data[fill_bank][position[2:0]] <= beat_stored;
+  always_comb begin
+    user_target = target_column[0];
+    user_zero   = !mapped[0];
+    for (int user = 1; user < 8; user++) begin
+      if (position[5:3] == 3'(user)) begin
+        user_target = target_column[user];
+        user_zero   = !mapped[user];
+      end
     end
-    if (accept && position[2:0] == 3'd7) begin
-      bank_tg_end[fill_bank] <= position == 6'd63;
-      bank_last[fill_bank]   <= position == 6'd63 && frame_ends;
-      bank_first[fill_bank]  <= frame_first_tg && position[5:3] == 3'd0;
-      bank_column[fill_bank] <= target_column[position[5:3]];
-      bank_zero[fill_bank]   <= !mapped[position[5:3]];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (accept && fill_bank == bank[0] && position[2:0] == 3'(index)) begin
+          bank_data[bank][index] <= beat_stored;
+        end
+      end
+      if (accept && fill_bank == bank[0] && position[2:0] == 3'd7) begin
+        bank_tg_end[bank] <= position == 6'd63;
+        bank_last[bank]   <= position == 6'd63 && frame_ends;
+        bank_first[bank]  <= frame_first_tg && position[5:3] == 3'd0;
+        bank_column[bank] <= user_target;
+        bank_zero[bank]   <= user_zero;
+      end
     end
   end
 
@@ -368,11 +405,13 @@ module jtp_ingest
 
   // Sum the energy of each user
   always_ff @(posedge gated_clk) begin
-    if (add_valid) begin
-      if (add_index == 3'd0) begin
-        bank_energy[add_bank] <= 36'(add_energy);
-      end else begin
-        bank_energy[add_bank] <= bank_energy[add_bank] + 36'(add_energy);
+    for (int bank = 0; bank < 2; bank++) begin
+      if (add_valid && add_bank == bank[0]) begin
+        if (add_index == 3'd0) begin
+          bank_energy[bank] <= 36'(add_energy);
+        end else begin
+          bank_energy[bank] <= bank_energy[bank] + 36'(add_energy);
+        end
       end
     end
   end
@@ -439,31 +478,47 @@ module jtp_ingest
     end
   end
 
+  // Select the bank being written out
+  always_comb begin
+    out_ready       = out_bank ? bank_ready[1] : bank_ready[0];
+    out_first       = out_bank ? bank_first[1] : bank_first[0];
+    out_last        = out_bank ? bank_last[1] : bank_last[0];
+    out_bank_tg_end = out_bank ? bank_tg_end[1] : bank_tg_end[0];
+    out_shift       = out_bank ? bank_shift[1] : bank_shift[0];
+    out_zero        = out_bank ? bank_zero[1] : bank_zero[0];
+    out_column      = out_bank ? bank_column[1] : bank_column[0];
+    out_beat        = '0;
+    for (int index = 0; index < 8; index++) begin
+      if (out_index[2:0] == 3'(index)) begin
+        out_beat = out_bank ? bank_data[1][index] : bank_data[0][index];
+      end
+    end
+  end
+
   // Take a buffer before the first user of a tone group is written
-  assign out_active = bank_ready[out_bank];
+  assign out_active = out_ready;
   assign manage     = out_active && out_index == 4'd8;
-  assign need_close = bank_first[out_bank] && held && slot != 5'd0;
-  assign need_open  = !held || bank_first[out_bank];
+  assign need_close = out_first && held && slot != 5'd0;
+  assign need_open  = !held || out_first;
   assign writing    = out_active && out_index != 4'd8;
 
   assign out_position = out_index[2:0];
-  assign out_beat     = bank_data[out_bank][out_position];
-  assign out_tg_end   = bank_tg_end[out_bank] && out_position == 3'd7;
-  assign out_close    = out_tg_end && (bank_last[out_bank] || slot == 5'd31);
+  assign out_tg_end   = out_bank_tg_end && out_position == 3'd7;
+  assign out_close    = out_tg_end && (out_last || slot == 5'd31);
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       logic signed [15:0] value;
       logic        [4:0]  shift;
       value = $signed(out_beat[16*part +: 16]);
-      shift = bank_shift[out_bank];
+      shift = out_shift;
       if (shift[4]) begin
         out_shifted[16*part +: 16] = 16'(value >>> (5'd0 - shift));
       end else begin
         out_shifted[16*part +: 16] = 16'(value <<< shift);
       end
     end
-    if (bank_zero[out_bank]) begin
+    if (out_zero) begin
       out_shifted = '0;
     end
   end
@@ -472,7 +527,7 @@ module jtp_ingest
   assign open = manage && !need_close && need_open && (held || free_valid);
 
   assign open_buffer   = held ? held_buffer : free_buffer;
-  assign open_first    = bank_first[out_bank];
+  assign open_first    = out_first;
   assign record_limit  = frame_limit;
   assign record_active = filled;
   assign record_passes = frame_passes;
@@ -532,10 +587,10 @@ module jtp_ingest
       write_buffer  <= held_buffer;
       write_half    <= out_position[2];
       write_slice   <= out_position[1:0];
-      write_address <= {slot, bank_column[out_bank]};
+      write_address <= {slot, out_column};
       write_data    <= out_shifted;
       write_tg_end  <= writing && out_tg_end;
-      write_last    <= writing && bank_last[out_bank];
+      write_last    <= writing && out_last;
     end
   end
 
