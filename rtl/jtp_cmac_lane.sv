@@ -169,8 +169,8 @@ module jtp_cmac_lane
 
   // Stage 1: partial products, coefficient split at bits 12 and 6
   logic signed [22:0] rr_high_1, ii_high_1, ri_high_1, ir_high_1;
-  logic signed [22:0] rr_middle_1, ii_middle_1, ri_middle_1, ir_middle_1;
-  logic signed [22:0] rr_low_1, ii_low_1, ri_low_1, ir_low_1;
+  logic signed [21:0] rr_middle_1, ii_middle_1, ri_middle_1, ir_middle_1;
+  logic signed [21:0] rr_low_1, ii_low_1, ri_low_1, ir_low_1;
   logic [2:0] kind_1;
   logic [INDEX_BITS-1:0] index_1;
   logic first_1;
@@ -379,7 +379,9 @@ module jtp_cmac_lane
   // operand copies.
   logic signed [15:0] dot_left [4];
   logic signed [15:0] dot_right [4];
-  logic signed [17:0] piece_4 [4][4];
+  logic signed [15:0] piece_high_4 [4];
+  logic signed [16:0] piece_cross_4 [4][2];
+  logic signed [16:0] piece_low_4 [4];
   logic [2:0] kind_4;
   logic [INDEX_BITS-1:0] index_4;
   logic signed [15:0] delay_re_4;
@@ -410,10 +412,10 @@ module jtp_cmac_lane
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      piece_4[p][0] <= $signed(dot_left[p][15:8]) * $signed(dot_right[p][15:8]);
-      piece_4[p][1] <= $signed(dot_left[p][15:8]) * $signed({1'b0, dot_right[p][7:0]});
-      piece_4[p][2] <= $signed({1'b0, dot_left[p][7:0]}) * $signed(dot_right[p][15:8]);
-      piece_4[p][3] <= $signed({1'b0, dot_left[p][7:0]}) * $signed({1'b0, dot_right[p][7:0]});
+      piece_high_4[p] <= $signed(dot_left[p][15:8]) * $signed(dot_right[p][15:8]);
+      piece_cross_4[p][0] <= $signed(dot_left[p][15:8]) * $signed({1'b0, dot_right[p][7:0]});
+      piece_cross_4[p][1] <= $signed({1'b0, dot_left[p][7:0]}) * $signed(dot_right[p][15:8]);
+      piece_low_4[p] <= $signed({1'b0, dot_left[p][7:0]}) * $signed({1'b0, dot_right[p][7:0]});
     end
     index_4 <= index_3;
     delay_re_4 <= updated_re_3;
@@ -455,8 +457,9 @@ module jtp_cmac_lane
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      product_5[p] <= (32'(piece_4[p][0]) <<< 16) + ((32'(piece_4[p][1]) + 32'(piece_4[p][2])) <<< 8)
-                    + 32'(piece_4[p][3]);
+      product_5[p] <= (32'(piece_high_4[p]) <<< 16)
+                    + ((32'(piece_cross_4[p][0]) + 32'(piece_cross_4[p][1])) <<< 8)
+                    + 32'(piece_low_4[p]);
     end
     index_5 <= index_4;
     delay_re_5 <= delay_re_4;
