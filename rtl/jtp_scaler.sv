@@ -215,9 +215,16 @@ module jtp_scaler
   // Part m of the element of lane k goes to multiplier 2k + m
   logic [15:0] consume_part [MULTIPLIERS];
 
+  // Select with constant offsets only, so that every reader of the RTL builds the same mux
   for (genvar n = 0; n < MULTIPLIERS; n++) begin : gen_part
-    assign consume_part[n] = word_in[consume_half][32 * ((n / 2) * PER_LANE + int'(consume_element))
-                                                   + 16 * (n % 2) +: 16];
+    always_comb begin
+      consume_part[n] = '0;
+      for (int e = 0; e < PER_LANE; e++) begin
+        if (int'(consume_element) == e) begin
+          consume_part[n] = word_in[consume_half][32 * ((n / 2) * PER_LANE + e) + 16 * (n % 2) +: 16];
+        end
+      end
+    end
   end
 
   // The column count wraps after the eight columns of the first read and of the sweep, and a
@@ -634,8 +641,10 @@ module jtp_scaler
   always_ff @(posedge clk) begin
     if (result_tag.mode == SCALE) begin
       for (int k = 0; k < LANE_COUNT; k++)
-        word_out[result_tag.half][32 * (k * PER_LANE + int'(result_tag.index)) +: 32]
-          <= {lane_shifted[2 * k + 1][15:0], lane_shifted[2 * k][15:0]};
+        for (int e = 0; e < PER_LANE; e++)
+          if (int'(result_tag.index) == e)
+            word_out[result_tag.half][32 * (k * PER_LANE + e) +: 32]
+              <= {lane_shifted[2 * k + 1][15:0], lane_shifted[2 * k][15:0]};
     end
   end
 
