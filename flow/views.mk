@@ -60,7 +60,7 @@ $(EQCHECK_ROUTED_DIR)/passed: $(EQCHECK_ROUTED_INPUT) $(SYNTH_DIR)/$(TOP).v desi
 	$(EQCHECK_ROUTED_RUN)
 	touch $@
 
-# Show that the check fails on a copy of the netlist with one gate swapped (several minutes)
+# Show that the check fails on a copy of the netlist with one gate swapped (about 20 minutes)
 test-eqcheck-routed: $(EQCHECK_ROUTED_INPUT) $(SYNTH_DIR)/$(TOP).v
 	tests/test_eqcheck_routed.sh $(EQCHECK_ROUTED_NETLIST) $(BUILD)/eqcheck-routed/mutant
 
