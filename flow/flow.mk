@@ -62,9 +62,9 @@ bumps: $(PD_BUILD)/floorplan.odb scripts/bumps.tcl
 	mkdir -p $(PD_BUILD)/ir
 	BUMPS_DB=$< BUMPS_TOML=scripts/bumps.toml BUMPS_VSRC_DIR=$(PD_BUILD)/ir $(PNR) scripts/bumps.tcl
 
-# Estimate static IR drop on the placed design at full-load activity
-ir-estimate: bumps $(PD_BUILD)/placed.odb flow/ir.tcl
-	PD_IR_DB=$(PD_BUILD)/placed.odb $(PNR) flow/ir.tcl > $(PD_BUILD)/ir.log 2>&1 || (tail -20 $(PD_BUILD)/ir.log; exit 1)
+# Estimate static IR drop on the final design at full-load activity
+ir-estimate: bumps $(PD_BUILD)/final.odb flow/ir.tcl
+	PD_IR_DB=$(PD_BUILD)/final.odb $(PNR) flow/ir.tcl > $(PD_BUILD)/ir.log 2>&1 || (tail -20 $(PD_BUILD)/ir.log; exit 1)
 	grep -E 'Net  |Total power|Worstcase IR|Average IR|Percentage' $(PD_BUILD)/ir.log
 
 # Report the tracks that the grid and the signals take on M4 to M7 of the final design

@@ -31,7 +31,25 @@ write_db $build_dir/global_routed.odb
 
 # Route in detail
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1
+
+# Route again where violations are left. The first pass can stall at the corners of the register
+# file gap, where wires into the gap cross the macro row on M6, and a second pass on the routed
+# design clears them.
+proc route_violations {report_file} {
+  set report [open $report_file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+set violations [route_violations $build_dir/route_drc.rpt]
+puts "route: $violations router violations after the first pass"
+if {$violations > 0} {
+  detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1
+  puts "route: [route_violations $build_dir/route_drc.rpt] router violations after the second pass"
+}
+
 check_antennas
+
 # Fill every threshold flavor, since fillers must match the implant of their neighbours
 set fillers {}
 foreach flavor {L SL R} {
