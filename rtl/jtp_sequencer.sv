@@ -78,6 +78,25 @@ module jtp_sequencer
   logic [1:0] job_buffer;
   logic [1:0] drain_buffer;
 
+  buffer_state_t    free_state;
+  buffer_state_t    qr_state;
+  buffer_state_t    qr_next_state;
+  logic [5:0]       qr_count;
+  logic [5:0]       qr_written;
+  logic [7:0]       qr_active;
+  buffer_state_t    sc_state;
+  buffer_state_t    sc_next_state;
+  logic [5:0]       sc_count;
+  logic [5:0]       sc_written;
+  logic [5:0]       sc_solved;
+  logic [3:0][31:0] sc_limit;
+  logic [2:0]       sc_passes;
+  buffer_state_t    job_state;
+  logic [5:0]       job_written;
+  logic             job_first;
+  logic             job_last;
+  logic [7:0]       solved_active;
+
   function automatic logic [1:0] next_buffer(input logic [1:0] buffer);
     return buffer == 2'(BUFFERS - 1) ? 2'd0 : buffer + 2'd1;
   endfunction
@@ -86,13 +105,69 @@ module jtp_sequencer
     return buffer_state == CLOSED || buffer_state == DRAIN;
   endfunction
 
+  // Select the records that the pointers name
+  always_comb begin
+    free_state    = state[0];
+    qr_state      = state[0];
+    qr_next_state = state[1];
+    qr_count      = qr_taken[0];
+    qr_written    = written[0];
+    qr_active     = active[0];
+    sc_state      = state[0];
+    sc_next_state = state[1];
+    sc_count      = scaler_taken[0];
+    sc_written    = written[0];
+    sc_solved     = solved[0];
+    sc_limit      = limit[0];
+    sc_passes     = passes[0];
+    job_state     = state[0];
+    job_written   = written[0];
+    job_first     = first[0];
+    job_last      = last[0];
+    solved_active = active[0];
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      if (next_buffer(last_opened) == 2'(buffer)) begin
+        free_state = state[buffer];
+      end
+      if (qr_buffer == 2'(buffer)) begin
+        qr_state   = state[buffer];
+        qr_count   = qr_taken[buffer];
+        qr_written = written[buffer];
+        qr_active  = active[buffer];
+      end
+      if (next_buffer(qr_buffer) == 2'(buffer)) begin
+        qr_next_state = state[buffer];
+      end
+      if (scaler_buffer == 2'(buffer)) begin
+        sc_state   = state[buffer];
+        sc_count   = scaler_taken[buffer];
+        sc_written = written[buffer];
+        sc_solved  = solved[buffer];
+        sc_limit   = limit[buffer];
+        sc_passes  = passes[buffer];
+      end
+      if (next_buffer(scaler_buffer) == 2'(buffer)) begin
+        sc_next_state = state[buffer];
+      end
+      if (job_buffer == 2'(buffer)) begin
+        job_state   = state[buffer];
+        job_written = written[buffer];
+        job_first   = first[buffer];
+        job_last    = last[buffer];
+      end
+      if (qr_solved_buffer == 2'(buffer)) begin
+        solved_active = active[buffer];
+      end
+    end
+  end
+
   // Offer the oldest buffer, which is the next one in turn
   always_ff @(posedge clk) begin
     if (reset) begin
       free_valid  <= 1'b0;
       free_buffer <= '0;
     end else begin
-      free_valid  <= state[next_buffer(last_opened)] == FREE && !open;
+      free_valid  <= free_state == FREE && !open;
       free_buffer <= next_buffer(last_opened);
     end
   end
@@ -110,57 +185,63 @@ module jtp_sequencer
         scaler_taken[buffer] <= '0;
       end
     end else begin
-      if (open && state[open_buffer] == FREE) begin
-        state[open_buffer]   <= OPEN;
-        written[open_buffer] <= '0;
-        solved[open_buffer]  <= '0;
-        scaled[open_buffer]  <= '0;
-        qr_taken[open_buffer]     <= '0;
-        scaler_taken[open_buffer] <= '0;
-        last_opened          <= open_buffer;
-      end
-      if (qr_job_valid && qr_job_accept) begin
-        qr_taken[qr_buffer] <= qr_taken[qr_buffer] + 6'd1;
-      end
-      if (scaler_job_valid && scaler_job_accept) begin
-        scaler_taken[scaler_buffer] <= scaler_taken[scaler_buffer] + 6'd1;
-      end
-      if (tg_written) begin
-        written[event_buffer] <= written[event_buffer] + 6'd1;
-      end
-      if (buffer_closed) begin
-        state[event_buffer] <= CLOSED;
-      end
-      if (qr_solved) begin
-        solved[qr_solved_buffer] <= solved[qr_solved_buffer] + 6'd1;
-      end
-      if (scaler_scaled) begin
-        scaled[scaler_scaled_buffer] <= scaled[scaler_scaled_buffer] + 6'd1;
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        if (open && open_buffer == 2'(buffer) && state[buffer] == FREE) begin
+          state[buffer]        <= OPEN;
+          written[buffer]      <= '0;
+          solved[buffer]       <= '0;
+          scaled[buffer]       <= '0;
+          qr_taken[buffer]     <= '0;
+          scaler_taken[buffer] <= '0;
+          last_opened          <= 2'(buffer);
+        end
+        if (qr_job_valid && qr_job_accept && qr_buffer == 2'(buffer)) begin
+          qr_taken[buffer] <= qr_taken[buffer] + 6'd1;
+        end
+        if (scaler_job_valid && scaler_job_accept && scaler_buffer == 2'(buffer)) begin
+          scaler_taken[buffer] <= scaler_taken[buffer] + 6'd1;
+        end
+        if (tg_written && event_buffer == 2'(buffer)) begin
+          written[buffer] <= written[buffer] + 6'd1;
+        end
+        if (buffer_closed && event_buffer == 2'(buffer)) begin
+          state[buffer] <= CLOSED;
+        end
+        if (qr_solved && qr_solved_buffer == 2'(buffer)) begin
+          solved[buffer] <= solved[buffer] + 6'd1;
+        end
+        if (scaler_scaled && scaler_scaled_buffer == 2'(buffer)) begin
+          scaled[buffer] <= scaled[buffer] + 6'd1;
+        end
       end
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         if (state[buffer] == CLOSED && scaled[buffer] == written[buffer]) begin
           state[buffer] <= DRAIN;
         end
       end
-      if (output_drained) begin
-        state[drain_buffer] <= FREE;
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        if (output_drained && drain_buffer == 2'(buffer)) begin
+          state[buffer] <= FREE;
+        end
       end
     end
   end
 
   // Configuration record of each buffer
   always_ff @(posedge clk) begin
-    if (open) begin
-      first[open_buffer]  <= open_first;
-      limit[open_buffer]  <= record_limit;
-      active[open_buffer] <= record_active;
-      passes[open_buffer] <= record_passes;
-    end
-    if (buffer_closed) begin
-      last[event_buffer] <= event_last;
-    end
-    if (open) begin
-      last[open_buffer] <= 1'b0;
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      if (open && open_buffer == 2'(buffer)) begin
+        first[buffer]  <= open_first;
+        limit[buffer]  <= record_limit;
+        active[buffer] <= record_active;
+        passes[buffer] <= record_passes;
+      end
+      if (buffer_closed && event_buffer == 2'(buffer)) begin
+        last[buffer] <= event_last;
+      end
+      if (open && open_buffer == 2'(buffer)) begin
+        last[buffer] <= 1'b0;
+      end
     end
   end
 
@@ -174,13 +255,10 @@ module jtp_sequencer
       job_buffer    <= '0;
       drain_buffer  <= '0;
     end else begin
-      if ((state[qr_buffer] == FREE || (finished(state[qr_buffer]) && qr_taken[qr_buffer] == written[qr_buffer]))
-          && state[next_buffer(qr_buffer)] != FREE) begin
+      if ((qr_state == FREE || (finished(qr_state) && qr_count == qr_written)) && qr_next_state != FREE) begin
         qr_buffer <= next_buffer(qr_buffer);
       end
-      if ((state[scaler_buffer] == FREE
-           || (finished(state[scaler_buffer]) && scaler_taken[scaler_buffer] == written[scaler_buffer]))
-          && state[next_buffer(scaler_buffer)] != FREE) begin
+      if ((sc_state == FREE || (finished(sc_state) && sc_count == sc_written)) && sc_next_state != FREE) begin
         scaler_buffer <= next_buffer(scaler_buffer);
       end
       if (output_job_valid && output_job_accept) begin
@@ -192,29 +270,29 @@ module jtp_sequencer
     end
   end
 
-  assign qr_job_valid  = (state[qr_buffer] == OPEN || state[qr_buffer] == CLOSED) && qr_taken[qr_buffer] < written[qr_buffer];
+  assign qr_job_valid  = (qr_state == OPEN || qr_state == CLOSED) && qr_count < qr_written;
   assign qr_job_buffer = qr_buffer;
-  assign qr_job_tg     = qr_taken[qr_buffer][4:0];
-  assign qr_job_active = active[qr_buffer];
+  assign qr_job_tg     = qr_count[4:0];
+  assign qr_job_active = qr_active;
 
-  assign scaler_job_valid  = state[scaler_buffer] != FREE && scaler_taken[scaler_buffer] < solved[scaler_buffer];
+  assign scaler_job_valid  = sc_state != FREE && sc_count < sc_solved;
   assign scaler_job_buffer = scaler_buffer;
-  assign scaler_job_tg     = scaler_taken[scaler_buffer][4:0];
-  assign scaler_job_limit  = limit[scaler_buffer];
-  assign scaler_job_passes = passes[scaler_buffer];
+  assign scaler_job_tg     = sc_count[4:0];
+  assign scaler_job_limit  = sc_limit;
+  assign scaler_job_passes = sc_passes;
 
-  assign output_job_valid  = state[job_buffer] == DRAIN;
+  assign output_job_valid  = job_state == DRAIN;
   assign output_job_buffer = job_buffer;
-  assign output_job_count  = written[job_buffer];
-  assign output_job_first  = first[job_buffer];
-  assign output_job_last   = last[job_buffer];
+  assign output_job_count  = job_written;
+  assign output_job_first  = job_first;
+  assign output_job_last   = job_last;
 
   // Report singular columns that were active
   always_ff @(posedge clk) begin
     if (reset) begin
       singular <= '0;
     end else begin
-      singular <= qr_solved ? qr_singular & active[qr_solved_buffer] : '0;
+      singular <= qr_solved ? qr_singular & solved_active : '0;
     end
   end
 
