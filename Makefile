@@ -10,7 +10,6 @@ export NUM_THREADS
 
 STACK_DIR := $(BUILD)/stack
 SYNTH_DIR := $(BUILD)/synth
-EQCHECK_DIR := $(BUILD)/eqcheck
 FUNC_SDC := constraints/jtp_func.sdc
 SHIFT_SDC := constraints/jtp_shift.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -18,7 +17,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include tools/tools.mk
 
-.PHONY: all stack synth eqcheck check-slvt test signoff-design early clean-synth
+.PHONY: all stack synth check-slvt test signoff-design early clean-synth
 
 all: synth
 
@@ -58,18 +57,6 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP) $(STACK_DIR)/asap7_tech_m7.lef
 check-slvt: $(SYNTH_DIR)/$(TOP).v
 	$(PYTHON) scripts/check_slvt.py $<
 
-# Equivalence of the synthesized netlist with the RTL
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-EQCHECK_LIBERTY = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib* \
-  $(PLATFORM)/lib/NLDM/fakeram_256x64.lib | sed "s/.*/'&'/" | paste -sd, -)
-EQCHECK_STAMP = $(call stamp,$(EQCHECK_DIR).sha,$(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in,$(EQCHECK_VERSION))
-
-eqcheck: $(EQCHECK_DIR)/passed
-
-$(EQCHECK_DIR)/passed: $(SYNTH_DIR)/$(TOP).v $(EQCHECK_STAMP)
-	$(EQCHECK_RUN)
-	touch $@
-
 # Project tests that need no layout
 test:
 	$(PYTHON_EXE) tests/test_gds_layers.py
@@ -83,7 +70,7 @@ early: $(SYNTH_DIR)/$(TOP).v
 	signoff run signoff/jtp.toml --early $< --out $(BUILD)/signoff/early-synth
 
 clean-synth:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(BUILD)/equivalence
 
 # Layout stages
 -include flow/flow.mk
@@ -99,6 +86,9 @@ endif
 
 # Hand-off views and the full sign-off run
 -include flow/views.mk
+
+# Equivalence of the synthesized and the routed netlist with the RTL
+-include tools/equivalence.mk
 
 # Flow gate: the routed database against the pending list
 .PHONY: flow-gate test-flow-gate
@@ -128,15 +118,15 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
 
 ci:
 	$(MAKE) test
-	$(MAKE) test-checks
 	$(MAKE) test-units
 	signoff run signoff/jtp.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/ci-function
 	$(MAKE) synth
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) route
 	$(MAKE) flow-gate
 	$(MAKE) test-flow-gate
+	$(MAKE) test-checks
 	signoff run signoff/jtp.toml --early $(PD_BUILD)/placed.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-scan
-	$(MAKE) eqcheck-routed
+	$(MAKE) equivalence-routed

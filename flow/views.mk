@@ -48,22 +48,6 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PD_BUILD)/routed.odb $(V
 	  (tail -20 $(VIEWS_LOGS)/views_$*.log; exit 1)
 	grep -E '^(views:|worst)' $(VIEWS_LOGS)/views_$*.log
 
-# Equivalence of the last netlist of the flow with the RTL
-EQCHECK_ROUTED_INPUT = $(if $(filter $(PD_BUILD)/routed.v,$(EQCHECK_ROUTED_NETLIST)),$(PD_BUILD)/routed.odb,$(EQCHECK_ROUTED_NETLIST))
-
-.PHONY: eqcheck-routed test-eqcheck-routed
-
-eqcheck-routed: $(EQCHECK_ROUTED_DIR)/passed
-
-$(EQCHECK_ROUTED_DIR)/passed: $(EQCHECK_ROUTED_INPUT) $(SYNTH_DIR)/$(TOP).v design.json $(RTL_FILES) \
-    tools/tools.mk tools/eqcheck_job.yaml.in tools/eqcheck_netlist.py
-	$(EQCHECK_ROUTED_RUN)
-	touch $@
-
-# Show that the check fails on a copy of the netlist with one gate swapped (about 20 minutes)
-test-eqcheck-routed: $(EQCHECK_ROUTED_INPUT) $(SYNTH_DIR)/$(TOP).v
-	tests/test_eqcheck_routed.sh $(EQCHECK_ROUTED_NETLIST) $(BUILD)/eqcheck-routed/mutant
-
 # Build every stage from the sources, run the whole sign-off and the project's own checks. The
 # script calls make itself, so the recipe leaves out $(MAKE) and make -n does not start the run.
 signoff:
