@@ -222,7 +222,7 @@ module jtp_output
   end
 
   // The holding pair learns of a taken beat one cycle late, from the taken flip-flop. While
-  // taken is high, hold[0] is the beat already in the port flip-flops and hold[1] is offered.
+  // taken is high, entry 0 is the beat already in the port flip-flops and entry 1 is offered.
   assign offer_valid = taken ? hold_valid[1] : hold_valid[0];
   assign offer_data  = taken ? hold_data[1] : hold_data[0];
   assign offer_flags = taken ? hold_flags[1] : hold_flags[0];
