@@ -38,8 +38,9 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs {rst_n aresetn}
 
-# Gate register enables
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+# Gate register enables, except on the PHY port flip-flops. Their enable is phy_ready, which
+# arrives 451 ps into the cycle and would reach a clock gate's enable pin too late.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -except {u_output.port_* u_output.phy_*}
 
 # Read the design and its functional constraints
 set parameters {}
