@@ -22,6 +22,10 @@ source flow/pins.tcl
 # Place for timing
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Put a buffer on every input and output port, since sign-off wants one between each port that
+# switches and its logic
+buffer_ports -inputs -outputs
+
 # Buffer long nets and repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
