@@ -306,20 +306,24 @@ def gen_absent(rng):
     plain_frame(run, model, [channel(rng)], Config(ap_mask=0x1))
     plain_frame(run, model, [channel(rng)], Config(ap_mask=0x8, user_map=user_map([4, 5, 6, 7, 0, 1, 2, 3], 0x0F)))
 
-    # Every pair of columns naming one CSI user, four disjoint pairs a frame. In each frame the lower
-    # column of one pair is inactive, so its upper column is filled.
+    # Every pair of active columns naming one CSI user, four disjoint pairs a frame
     order = list(range(8))
-    for round_index in range(7):
+    for _ in range(7):
         users = [0] * 8
-        active = 0xFF
         chosen = rng.sample(range(8), 4)
         for pair in range(4):
             lower, upper = sorted((order[pair], order[7 - pair]))
             users[lower] = users[upper] = chosen[pair]
-            if pair == round_index % 4:
-                active &= ~(1 << lower)
-        plain_frame(run, model, [channel(rng)], Config(user_map=user_map(users, active)))
+        plain_frame(run, model, [channel(rng)], Config(user_map=user_map(users)))
         order = [order[0], order[7]] + order[1:7]
+
+    # An inactive lower column naming the user of an active one, which is then filled
+    plain_frame(run, model, [channel(rng)], Config(user_map=user_map([2, 5, 5, 7, 2, 1, 7, 0], 0b10110101)))
+
+    # Columns 5 to 7 inactive, so that the unmapped users' beats go to them, and each of users 2 to 6
+    # unmapped behind exactly one other
+    for users in ([0, 1, 2, 3, 4], [0, 5, 6, 7, 1], [0, 3, 4, 6, 7], [0, 1, 2, 5, 6], [0, 1, 2, 3, 6]):
+        plain_frame(run, model, [channel(rng)], Config(user_map=user_map(users + [0, 0, 0], 0x1F)))
     return run
 
 
