@@ -38,8 +38,9 @@ foreach rail {VDD VSS} {
   }
 }
 
-# Feed each bump into the M7 straps of its rail under its 16 um landing
-set landing 16.0
+# Feed each bump into the M7 straps of its rail under its landing. The landing is 20 um square,
+# half the array pitch, which is the largest that keeps the landings of the two rails apart.
+set landing 20.0
 foreach rail {VDD VSS} {
   set points($rail) {}
   set bumps($rail) 0
