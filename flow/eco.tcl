@@ -33,9 +33,11 @@ set cells_before [logic_cells $block]
 remove_fillers
 
 # Size and buffer on extracted wires, then route and extract the touched nets again. A round
-# that loses slack is taken back, so a design that meets timing is left as it is.
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 3 -extract_args $extract_args \
-  -repair_args {-skip_pin_swap} -route_args [list -output_drc $build_dir/eco_drc.rpt]
+# that loses slack is taken back, so a design that meets timing is left as it is. Every gain is
+# kept, because the last misses are a few paths that the crowded wires let gain only a little a
+# round, and a narrow miss may move the clocks of late registers.
+repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin 0 -hold_margin 3 \
+  -extract_args $extract_args -route_args [list -output_drc $build_dir/eco_drc.rpt]
 
 # Mend the markers that the reroute left
 set markers [finish_route]
