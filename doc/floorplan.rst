@@ -6,7 +6,9 @@ edges and the logic in the band between them. Data enters at the west edge (CSI)
 east edge (PHY), and the register file sits under a gap in the north row, below the AXI4-Lite
 pins. The layout scripts are in ``flow/``, and each stage is a make target (``make floorplan``,
 ``place``, ``cts``, ``route``, ``finish``) that starts from the database of the stage before it
-and writes its own database and DEF to ``build/pd``.
+and writes its own database and DEF to ``build/pd``. The last stage, ``make eco``, repairs the
+routed design and writes ``final.odb``, ``final.def`` and ``final.v``, which the GDS, the track
+report, the picture and sign-off read.
 
 Outline
 -------
@@ -22,21 +24,21 @@ grid.
 
    * - Quantity
      - Value
-   * - Standard cells after the scan swap (netlist of about 165,000 cells)
-     - 24,461 um2
+   * - Standard cells after the scan swap (netlist of commit 05a7b8f, 170,015 cells)
+     - 25,603 um2
    * - Macros, 24 x 16.72 x 42.0 um
      - 16,854 um2
    * - Core area at 58%
-     - 71,235 um2
+     - 73,202 um2
    * - Core, width x height
-     - 336.528 x 211.680 um (784 rows of 0.27 um)
+     - 342.306 x 213.840 um (792 rows of 0.27 um)
    * - Aspect
-     - 1.590
+     - 1.601
 
 The outline follows the netlist until RTL freeze, and its numbers are then written into
 ``flow/floorplan.tcl``. While the RTL is incomplete you can set ``PD_CELL_AREA`` to a planned cell
-area, so that the macros keep their places. The netlist above is twice the planned 70,000 cells,
-so the outline is 22% wider and taller than the 275 x 172 um of the plan.
+area, so that the macros keep their places. The netlist above is about 2.4 times the planned
+70,000 cells, so the outline is 24% wider and taller than the 275 x 172 um of the plan.
 
 Macro rows
 ----------
@@ -84,10 +86,10 @@ rows, so no cell can be placed there and no short row misses its taps. Its 278 n
 vertically on M3 and M5, which offer 27.8 and 20.8 tracks per micron. With the grid's M5 strap
 taken out, 8.1 um gives about 370 tracks, so the channel is 75% full. The backs of two pairs stand 0.1 um
 apart, since M4 obstructions 20 nm apart break the spacing rule. The gap takes the rest of the
-width, 86.66 um with the netlist above, and must be at least 14 um. Its rows stop 0.27 um short
+width, 92.43 um with the netlist above, and must be at least 14 um. Its rows stop 0.27 um short
 of the macros, so that no M2 rail ends against a macro obstruction.
 
-Rows run the full width in the band (rows 156 to 627) and across the gap in both macro rows.
+Rows run the full width in the band (rows 156 to 635) and across the gap in both macro rows.
 Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um in every row and at both ends.
 
 Pins
@@ -145,12 +147,12 @@ Power grid
      - horizontal straps
      - 0.544 um
      - 4.608 um
-     - 27.9%
+     - 27.7%
    * - M7
      - vertical straps
      - 0.544 um
      - 4.608 um
-     - 28.0%
+     - 27.7%
 
 Over the macros the M5 straps stand at half the pitch (2.7 um), and they reach the macros' M4
 supply pins, which run across each macro every 0.768 um. The
@@ -159,46 +161,60 @@ track shares are measured by ``make track-report``, which counts each strap with
 its spacing closes. M6 and M7 stay under the 30% limit.
 
 Each rail has bumps on a 40 um square array, and the two arrays are offset by 20 um in both
-directions. The lattice is centred on the die. A bump feeds the M7 straps of its rail under a
-16 um landing, and ``make bumps`` writes these feed points to ``scripts/bumps.toml`` for the
-sign-off power sources.
+directions. The lattice is centred on the die and has an odd number of columns and lines, so
+that the array of each rail is centred too (17 columns and 11 lines, 54 VDD and 40 VSS bumps).
+A bump feeds the M7 straps of its rail under a 20 um landing, half the array pitch, which is the
+largest that keeps the landings of the two rails apart. ``make bumps`` writes these feed points to
+``scripts/bumps.toml`` for the sign-off power sources.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-``make ir-estimate`` solves both rails at the typical corner with an activity of 0.2 on every
-net and 4 mW for each SRAM. The figures are estimates, because the activity is assumed and the
-SRAM model is typical-only. The first two rows were taken on an early netlist of 17,589 cells
-(265 mW), the last two on the netlist above after the clock tree (268 mW).
+``make ir-estimate`` solves both rails on the final database at the typical corner with an
+activity of 0.2 on every net and 4 mW for each SRAM. The figures are estimates, because the
+activity is assumed and the SRAM model is typical-only. The first two rows were taken on an early
+netlist of 17,589 cells (265 mW), the next two on a netlist of about 165,000 cells after the clock
+tree (268 mW), the next two on the netlist of commit a73303d after the clock tree (273 mW), and
+the last two on the final database of the netlist of commit 05a7b8f (277 mW).
 
 .. list-table::
    :header-rows: 1
 
-   * - Grid
-     - Average drop
-     - Worst drop
+   * - Grid and bumps
+     - Average drop (VDD, VSS)
+     - Worst drop (VDD, VSS)
    * - M5 0.12 um at 5.4 um, M6 and M7 at 5.76 um, 10 um landing
      - 22.2 mV
      - 161 mV
    * - M5 0.504 um at 5.4 um, M6 and M7 at 4.608 um, 16 um landing
      - 8.5 mV
      - 89 mV
-   * - the same, full netlist
-     - 5.9 mV (VDD), 5.5 mV (VSS)
-     - 20.6 mV (VDD), 21.9 mV (VSS)
-   * - the same, M5 at 2.7 um over the macros, full netlist
-     - 5.9 mV (VDD), 5.5 mV (VSS)
-     - 18.2 mV (VDD), 21.8 mV (VSS)
+   * - the same, 165,000 cells
+     - 5.9, 5.5 mV
+     - 20.6, 21.9 mV
+   * - the same, M5 at 2.7 um over the macros
+     - 5.9, 5.5 mV
+     - 18.2, 21.8 mV
+   * - the same, commit a73303d
+     - 4.8, 5.6 mV
+     - 20.8, 16.3 mV
+   * - the same, odd lattice count
+     - 4.1, 5.4 mV
+     - 9.5, 13.3 mV
+   * - the same, commit 05a7b8f, final database
+     - 4.0, 5.5 mV
+     - 9.7, 18.4 mV
+   * - the same, 20 um landing
+     - 3.5, 4.4 mV
+     - 9.6, 16.5 mV
 
-The limit is 17.5 mV (2.5% of 0.7 V). On the early netlist, clusters of clock gates in the
-register file gap drew several times the mean current, and with M6 and M7 at no resistance the
-worst drop was still 72 mV, so such clusters are limited by M1 to M5. On the full netlist the
-worst VDD drop lies at the macro on the east end of the north row, 30 um from the nearest VDD
-bump, and the worst VSS drop at the corners of the gap in the south row, where the SRAM clock
-buffers gather because the channels hold no rows. Both are over the limit, so the estimate does
-not meet it yet. Buffers placed at the band edge below each channel took the VSS drop to
-18.2 mV in one run, but that run's routed setup slack was 39 ps worse, so the change is not
-kept.
+The limit is 17.5 mV (2.5% of 0.7 V), and the last row meets it on both rails. With an even
+number of lattice lines the last VDD line stood 37 um below the top edge and the first VSS line
+37 um above the bottom edge, and the drop doubled along those edges. The worst points now lie in
+the corner rows of the register file gap against the die edge, where the SRAM clock buffers and
+their hold buffers gather because the channels hold no rows. Clusters of that kind are limited by
+M1 to M5, not by M6 and M7. Buffers placed at the band edge below each channel took the VSS drop
+down in one run, but that run's routed setup slack was 39 ps worse, so the change is not kept.
 
 Clock tree
 ----------
@@ -218,12 +234,20 @@ repaired at SS and hold at FF.
 .. list-table::
    :header-rows: 1
 
-   * - Full netlist
+   * - Final database of commit 05a7b8f, extracted, at SS
      - Value
-   * - ``clk`` insertion delay at SS, tree skew
-     - 290 to 305 ps, 14.6 ps
-   * - ``aclk`` delay stages, mean arrival at SS
-     - 9 stages, within 10 ps of the mean of ``clk``
+   * - ``clk`` insertion delay at the registers, mean
+     - 250.2 to 322.7 ps, 283.9 ps
+   * - ``aclk`` delay stages, mean insertion delay
+     - 9 stages, 301.3 ps
+   * - Port registers of ``clk``, from the mean
+     - -7.5 to +26.1 ps
+   * - Port registers of ``aclk``, from the mean
+     - -0.9 to +0.6 ps
+
+The register skew of ``clk`` (72.5 ps) is larger than the builder's limit of 25 ps, because the
+inferred clock gates and the repairs after the tree add stages on some branches. The port
+registers stay within the 30 ps that sign-off allows, with little margin on ``clk``.
 
 Scan
 ----
@@ -238,8 +262,10 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing must end without overflow
 before the detailed router runs, and fill cells of all three threshold flavors close the rows.
-The GDS is streamed with the reduced stack's layer map, and ``make finish`` fails if it holds a
-shape above M7. On the full netlist the flow gave the following.
+Where the first detailed routing pass leaves violations, the route stage runs a second pass on
+the routed design. The GDS is streamed from the final database with the reduced stack's layer
+map, and ``make finish`` fails if it holds a shape above M7. The netlist of commit 05a7b8f
+(170,015 cells) gave the following, with the flow of commit 61f9899.
 
 .. list-table::
    :header-rows: 1
@@ -250,33 +276,52 @@ shape above M7. On the full netlist the flow gave the following.
      - Hold WNS at FF
      - Other
    * - Placement, ideal clocks
-     - -40.9 ps
-     - -4,807 ps
+     - 14.1 ps
+     - 0 ps
      -
-     - 180,030 cells, 61% utilization
+     - 60% utilization
    * - Clock tree
-     - -77.7 ps
-     - -73,877 ps
-     - 0.9 ps
-     - 7,134 hold buffers
+     - -6.8 ps
+     - -21.9 ps
+     - 5.1 ps
+     -
+   * - Global route, after repair
+     - -19.3 ps
+     - -68.7 ps
+     - 5.9 ps
+     - no overflow
    * - Detailed route, extracted
-     - -48.1 ps
-     - -15,058 ps
-     - 2.7 ps
-     - no overflow, no router violation, no shape above M7
+     - -20.8 ps
+     - -83.5 ps
+     - 4.8 ps
+     - no router violation
+   * - ECO, extracted
+     - -18.5 ps
+     - -61.8 ps
+     - 4.9 ps
+     - 200,811 cells without fill and taps, no router marker, no shape above M7
 
-The worst setup paths are inside the units, not on wires. At placement the worst slack by unit
-is -40.9 ps in the QR array, -32.6 ps in the output unit, -18.7 ps in the scaler, -16.9 ps in
-the reciprocal square root and -8.1 ps in the ingest. The QR array's worst paths run through 30
-cells of the dot-product tree's length logic (``u_qr.u_tree.length``), with under 10 fF on any
-net, and after routing through the same logic in a lane (``u_lane.length``). The ``phy_ready``
-path misses by 32.6 ps at placement and 70.3 ps after the clock tree. The scaler's 40-bit
-accumulator (``u_scaler.point_sum``) meets it by 1.4 ps at placement and misses by 13.0 ps after
-the clock tree. After the tree the slack falls by about 35 ps, because the 5% derates act on a
-300 ps insertion delay and hold repair adds its buffers.
+The misses are a few paths inside the QR array's solve control, from ``u_qr.solve_column`` to
+``u_qr.column_earlier``, through 28 SLVT cells, with the capture clock 45 ps earlier than the
+launch clock. The netlist of commit a73303d routed at 2.2 ps of setup slack and 3.1 ps of hold
+slack, and its ECO kept setup and raised hold to 4.0 ps, so these paths came with the RTL
+changes between the two commits and are left to the RTL. The first detailed routing pass of that netlist stopped
+at 59 violations, M6 shorts at the west corners of the register file gap, which the second pass
+cleared.
+
+ECO
+---
+
+``make eco`` reads ``routed.odb`` and takes the fill out. It then sizes and buffers on the
+extracted wires, reroutes the touched nets and extracts again, a round at a time, and a round that
+loses slack is undone. A design that meets timing is therefore left as it is. The stage fills the
+rows again, mends the router's markers, checks the wiring and writes ``final.odb``, ``final.def``
+and ``final.v``. Its log gives the timing before and after, and ``final_setup.rpt``,
+``final_hold.rpt`` and ``final_units.rpt`` hold the last paths. On the database of commit
+05a7b8f it takes about 11 minutes on 8 threads.
 
 ``make track-report`` gives the share of the track length that the grid and the signals take,
-over the logic and over the macros, on the routed design.
+over the logic and over the macros, on the final database (commit 05a7b8f).
 
 .. list-table::
    :header-rows: 1
@@ -289,23 +334,23 @@ over the logic and over the macros, on the routed design.
    * - M4
      - 0.0%
      - 0.0%
-     - 25.9%
+     - 27.4%
      - 0.0%
    * - M5
      - 21.1%
-     - 41.1%
-     - 20.1%
-     - 4.6%
+     - 41.0%
+     - 20.2%
+     - 3.6%
    * - M6
-     - 27.9%
-     - 27.4%
-     - 20.6%
-     - 25.2%
+     - 27.7%
+     - 28.2%
+     - 18.0%
+     - 26.0%
    * - M7
-     - 28.0%
-     - 27.1%
-     - 16.3%
-     - 4.7%
+     - 27.7%
+     - 27.4%
+     - 13.2%
+     - 4.5%
 
 Checks
 ------
