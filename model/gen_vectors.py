@@ -320,6 +320,19 @@ def gen_absent(rng):
     # An inactive lower column naming the user of an active one, which is then filled
     plain_frame(run, model, [channel(rng)], Config(user_map=user_map([2, 5, 5, 7, 2, 1, 7, 0], 0b10110101)))
 
+    # Users close to an earlier one, so that pivots of small but regular norm keep the low bits of
+    # their coefficients
+    channels = []
+    for _ in range(6):
+        rows = channel(rng, 0.3)
+        for user in rng.sample(range(1, 8), 3):
+            base = rows[rng.randrange(user)]
+            spread = 10 ** rng.uniform(-1.5, -0.8)
+            rows[user] = [(clip(real + rng.gauss(0, spread * 5000)), clip(imag + rng.gauss(0, spread * 5000)))
+                          for real, imag in base]
+        channels.append(rows)
+    plain_frame(run, model, channels, Config(limit=(1 << 26,) * 4))
+
     # Columns 5 to 7 inactive, so that the unmapped users' beats go to them, and each of users 2 to 6
     # unmapped behind exactly one other
     for users in ([0, 1, 2, 3, 4], [0, 5, 6, 7, 1], [0, 3, 4, 6, 7], [0, 1, 2, 5, 6], [0, 1, 2, 3, 6]):
