@@ -41,3 +41,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan cells and stitched into chains after the floorplan"
+
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp*", "axil_rresp*"]
+reason = "the register slave answers every access with OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "every access is to a whole 32-bit register, so address bits 1 and 0 are ignored, as the interface specifies"
