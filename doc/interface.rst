@@ -355,7 +355,8 @@ Status and interrupt
 set and a clear of one bit in the same ``aclk`` cycle leave it set. ``SINGULAR[j]`` is set when
 column ``j`` of some tone group was active and its residual norm fell below the singular
 threshold. ``TG_COUNT`` and ``FRAME_COUNT`` count in the ``clk`` domain and are read as they stood
-at the ``aclk`` edge that takes the read.
+at the ``aclk`` edge that takes the read. A tone group or frame shows in them, and in
+``FRAME_DONE``, no later than 16 ``clk`` cycles after the edge that takes its last PHY beat.
 
 Requests that meet
 ------------------
@@ -411,7 +412,9 @@ handshake that it clears. The two resets may overlap in any way.
      - ``aclk`` edge ``E + 2``
      - ``aclk`` edge ``R + 5``
 
-In these rows, a port refuses by holding its ready low, or by holding its valid low.
+In these rows, a port refuses by holding its ready low, or by holding its valid low. A request
+that an AXI4-Lite master still offers after the edge that took it, across a register reset, is
+taken again from edge ``R + 5``, so a master must drop its valids during the reset.
 
 ``rst_n`` alone clears the ingest, the buffers' roles, the QR array, the scaler, the output and the
 committed set, which returns to its reset values. Beats taken during the reset are discarded, and
