@@ -23,60 +23,63 @@ and the test or run that covers it.
        each with its own coefficient register file and lane state. The QR array has priority at
        the reciprocal square-root unit. The schedule is in *Jasper-JTP datapath*.
      - Bench run ``workload`` prints ``FIGURE cycles_per_precoder``, held to at most 256 by the
-       sign-off goal.
+       sign-off goal. It measures 252.
    * - DR-02
      - serious
      - With whole-buffer hand-offs, a 1,000-tone-group frame takes 180.3 to 183 us against
        180 us, and the throughput figure does not show it.
      - Buffers pass through FREE, OPEN, CLOSED and DRAIN, and the QR array starts a tone group
        as soon as it is written.
-     - Bench run ``workload`` prints ``FIGURE frame_cycles``, and the frame-time script derives
-       the 1,000-tone-group time and holds it under 180 us.
+     - Bench run ``workload`` prints ``FIGURE frame_cycles``, and ``make check-frame-time``
+       derives the 1,000-tone-group time and holds it under 180 us.
    * - DR-03
      - serious
      - The solve's per-column shifts would have to wait a whole buffer for the scaler, with no
        storage for them, or the scaler's powers are wrong by four to the shift.
      - The scaler works one tone group behind the QR array in the same buffer and first sets
        every column to the same power, so no shift outlives its tone group.
-     - Model-against-RTL vectors with a wide spread of column norms in the bench.
+     - Bench runs ``workload``, ``absent`` and ``power`` check every beat against the model,
+       with a wide spread of column norms, and the QR unit bench does the same.
    * - DR-04
      - serious
      - In-place 16-bit Gram-Schmidt overflows: two full-scale columns (15 ones and a minus one,
        then 16 ones, at 24,000) leave a residual of 45,000 in row 15, which wraps.
      - The ingest scales each column by a power of two so that its 2-norm is below 1.0, and
        every width of the datapath is derived so that nothing wraps.
-     - Bench run with correlated full-scale channels, both cases included, and the model's
-       check against floating point.
+     - Bench run ``absent`` with correlated full-scale channels, both cases included, the QR
+       unit bench, and the model's check against floating point (``tests/unit/qr/run.sh``).
    * - DR-05
      - serious
      - One configuration snapshot per frame start reached the previous frame's tone groups
        still in the QR array and the scaler, and a commit could land between two limit writes.
      - Each buffer keeps its frame's configuration record, copied at the frame start from a set
        that software commits with one write.
-     - Bench run of back-to-back frames with different limits, masks and user maps, one-tone-group
-       frames included, and a commit in the cycle of a frame start.
+     - Bench runs ``frames`` (back-to-back frames with different limits, masks and user maps,
+       one-tone-group frames included, a commit in the cycle of a frame start) and
+       ``reset_commit``.
    * - DR-06
      - serious
      - With ``phy_ready`` only into a flip-flop, a beat is sent twice or lost after a stall ends,
        and every later matrix is shifted.
      - ``phy_ready`` selects the next value of the port flip-flops, refilled from a holding
        register. The port flip-flops are outside the output's root clock gate.
-     - Bench runs with ``phy_ready`` toggling every cycle and at random, and the placed timing
-       of the ``phy_ready`` path in the run records.
+     - Bench run ``backpressure`` (``phy_ready`` toggling every cycle and at random), the
+       top-level smoke test's four ready patterns, and the placed timing of the ``phy_ready``
+       path in the run records.
    * - DR-07
      - serious
      - LANES of 5 to 7, 9 or 10 either misses 2,048/LANES or spreads lanes across slices.
      - Only LANES of 8 and 4 elaborate.
-     - An elaboration run with LANES of 6, which must fail, and the first synthesis count in the
-       run records.
+     - An elaboration run with LANES of 6 in the QR and scaler unit benches, which fails as it
+       must, and the counts in *First synthesis of the full RTL* and *Sizing run at four lanes*.
    * - DR-08
      - serious
      - A synchronous reset cannot reach flip-flops behind a closed root clock gate, so control
        state stays unknown after reset.
      - Every root gate is open while its domain is in reset, and the minimum reset length
        counts the gate's opening.
-     - The four-state simulation, in which no control output is unknown after reset, the
-       gate-level runs from random starts, and the bench's reset runs.
+     - ``make check-four-state`` on the RTL and the synthesized netlist, sign-off's gate-level
+       runs from random starts, and bench runs ``reset_core``, ``reset_axi`` and ``reset_both``.
    * - DR-09
      - serious
      - "Ports low while the reset is low" cannot be built with a registered reset, and a core
@@ -84,41 +87,46 @@ and the test or run that covers it.
      - The interface document gives, for each reset, the edge at which each port stops and the
        first at which it resumes. Both streams carry tone-group and frame markers, and the
        ingest drops beats until the next frame start.
-     - Bench runs of each reset alone and both together, in mid-traffic, at the minimum length,
-       from a random start, in each cycle of a transfer between the clocks, and an access in the
-       first cycle after each reset ends.
+     - Bench runs ``reset_core``, ``reset_axi``, ``reset_both`` and ``reset_commit``: each reset
+       alone and both together, in mid-traffic, at the minimum length, from a random start, in
+       each cycle of the commit transfer between the clocks, and an access in the first cycle
+       after each reset ends.
    * - DR-10
      - minor
      - The growth from synthesized to placed cells left out the SRAM hold buffers and the
        register-keep policy.
      - About 30% growth is planned, and the SRAM clock pins hang on the register tree.
-     - Run record of the first placement's cell count.
+     - *Jasper-JTP floorplan, power grid and clock tree* and the run table give the cell counts
+       from synthesis to the ECO.
    * - DR-11
      - minor
      - The pass count had no bounds.
      - ``PASSES`` stores 1 to 4 and clamps other writes.
-     - Register run of the bench.
+     - Bench run ``registers``.
    * - DR-12
      - minor
      - Clock gates inferred by synthesis usually have their test enable tied low, so chains
        lose shift edges.
      - The test enable of every clock gate is ``scan_en``.
-     - The scan shift simulation through every chain, and the floorplan and scan check, which
-       counts gates whose test enable is not ``scan_en``.
+     - ``make check-scan`` through every chain, and ``make check-floorplan``, which counts
+       gates whose test enable is not ``scan_en``.
    * - DR-13
      - minor
      - Rounding to nearest can put an access point one LSB over its limit.
      - Gains and weights round toward zero, and the last pass's guarantee is on the stored
        weights.
-     - Bench check of every access point's power on the output weights.
+     - Every bench run checks every access point's power on the output weights, and run
+       ``power`` holds the DR-13 case.
    * - DR-14
      - minor
      - With every access point serving every user, the smallest-ratio rule is the same for all
        users, and passes 2 to 4 change nothing.
      - The rule looks only at the access points that carry a set share of each user's power.
-     - Bench case with unequal access-point loads, in which the gains differ between users.
+     - Bench run ``power``, whose vector generator stops if the gains are the same for every
+       user, and the scaler unit bench.
    * - DR-15
      - minor
      - A pin channel of 10 um between macros holds rows under 14 um, which get no taps.
      - Every channel is at least 14 um wide or blocked for placement.
-     - The early sign-off tap check on the placed design, and the floorplan check.
+     - The early sign-off tap check on the placed design, and ``make check-floorplan``. The
+       channels are 8.1 um and hold no rows.
