@@ -82,9 +82,27 @@ With every gain kept and its extra rounds it reached -18.5 ps. A useful-skew rou
 tree on the routed design lost 12 ps of setup and 21 ps of hold and was undone. The paths are
 logic depth in the RTL, which is being re-pipelined, so the flow is left as it is for them.
 
+Sign-off routing check
+----------------------
+
+Sign-off's routing check ran alone on the final database of commit 05a7b8f (the ECO of commit
+e38eb88) in 2,162 s. The router's checker reported 295 markers in its 17 um tiles and 55 in its
+21.3 um tiles, and not one of them stood at the same place in both, so all lay on tile edges.
+The handover run's 390 markers were of the same kind: 377 of them lay on a few lines of x or y,
+and boxes around the other 13 showed no marker in the router's own check. No change to the flow
+was needed for them.
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 2162 s
+           fail pending/*: nothing fails under the pending row jtp:routing: remove the row
+   figures: wire_length_um=1.4996e+06
+
+``routing/violations.txt`` was empty, and the trace found no open, short or wire outside the die.
+
 Not checked
 -----------
 
-Sign-off's timing, power and ir checks were not run on these databases. The ``phy_ready`` input
+Sign-off's timing, power, ir, drc and lvs checks were not run on these databases. The ``phy_ready`` input
 still reaches the enables of ten clock gates that synthesis infers for the ``phy_data``
 flip-flops (``clockgate$_81`` to ``clockgate$_90``), so those port flip-flops are gated.
