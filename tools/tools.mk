@@ -3,8 +3,9 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-# Layout tool for the flow's stages
+# Layout tool for the flow's stages, and its own repair steps for the ECO stage
 PNR = laypnr -no_splash -exit -threads $(NUM_THREADS)
+export PD_ECO_HOOKS := tools/eco_repair.tcl
 
 # Synthesis: the script writes the netlist, its reference, stages and hints
 define SYNTH_RUN

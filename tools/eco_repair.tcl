@@ -1,0 +1,17 @@
+# ECO repair steps of the layout tool
+
+# Size and buffer on extracted wires, then route and extract the touched nets again. A round
+# that loses slack is taken back, so a design that meets timing is left as it is. Every gain is
+# kept, because the last misses are a few paths that the crowded wires let gain only a little a
+# round, and a narrow miss may move the clocks of late registers.
+proc eco_repair {build_dir rules} {
+  repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin 0 -hold_margin 3 \
+    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $build_dir/eco_drc.rpt]
+  puts "eco: [finish_route] router markers left"
+}
+
+# Mend what the fill meets and check the wiring
+proc eco_mend {} {
+  puts "eco: [finish_route] router markers left after fill"
+  puts "eco: [check_wiring] wiring faults"
+}
