@@ -10,11 +10,12 @@ load_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
-set extract_args [list -ext_model_file $::env(PD_RCX_RULES)]
 
 # Report the timing on extracted wires
 proc report_stage {label} {
-  extract_parasitics -for_timing -ext_model_file $::env(PD_RCX_RULES)
+  extract_parasitics -ext_model_file $::env(PD_RCX_RULES)
+  write_spef $::env(PD_BUILD)/$label.spef
+  read_spef $::env(PD_BUILD)/$label.spef
   puts "eco: $label"
   report_worst_slack -max -digits 1
   report_tns -digits 1
@@ -32,16 +33,9 @@ set cells_before [logic_cells $block]
 # Take the fill out, so that repair can size and place cells in its rows
 remove_fillers
 
-# Size and buffer on extracted wires, then route and extract the touched nets again. A round
-# that loses slack is taken back, so a design that meets timing is left as it is. Every gain is
-# kept, because the last misses are a few paths that the crowded wires let gain only a little a
-# round, and a narrow miss may move the clocks of late registers.
-repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin 0 -hold_margin 3 \
-  -extract_args $extract_args -route_args [list -output_drc $build_dir/eco_drc.rpt]
-
-# Mend the markers that the reroute left
-set markers [finish_route]
-puts "eco: $markers router markers left"
+# Repair on the extracted wires and mend the router's markers, with the layout tool's own steps
+source $::env(PD_ECO_HOOKS)
+eco_repair $build_dir $::env(PD_RCX_RULES)
 
 # Fill the rows again and mend what the fill meets
 set fillers {}
@@ -53,10 +47,7 @@ foreach flavor {L SL R} {
 filler_placement $fillers
 global_connect
 check_placement
-set markers [finish_route]
-puts "eco: $markers router markers left after fill"
-set faults [check_wiring]
-puts "eco: $faults wiring faults"
+eco_mend
 puts "eco: [logic_cells $block] cells, $cells_before before"
 
 # Save the result before extraction, which drops the router's patches

@@ -49,7 +49,7 @@ $(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl
 	$(call pd_stage,route,route:|worst|tns)
 
 # Repair the last timing misses on the routed design, which sign-off then reads
-$(PD_BUILD)/final.odb: $(PD_BUILD)/routed.odb $(PD_COMMON) flow/eco.tcl
+$(PD_BUILD)/final.odb: $(PD_BUILD)/routed.odb $(PD_COMMON) flow/eco.tcl $(PD_ECO_HOOKS)
 	$(call pd_stage,eco,eco:|worst|tns)
 
 # Stream the final design with the reduced stack's layer map and hold it to M7

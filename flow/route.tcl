@@ -67,7 +67,9 @@ write_def $build_dir/routed.def
 write_verilog $build_dir/routed.v
 
 # Report the timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PD_RCX_RULES)
+extract_parasitics -ext_model_file $::env(PD_RCX_RULES)
+write_spef $build_dir/routed.spef
+read_spef $build_dir/routed.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -9,17 +9,13 @@ Routed timing
 -------------
 
 The route stage's last report was meant to read the extracted wires. The extraction did not
-reach the timer, because the extractor hands its result to the timer only with ``-for_timing``
-(or through a SPEF file), so that report repeated the global-route estimate. Read on the
-extraction, the routed design stood at:
+reach the timer, which gets extracted parasitics only through a SPEF file, so that report
+repeated the global-route estimate. Read on the extraction, the routed design stood at -52.4 ps
+of setup slack (TNS -12,285 ps) and 0.9 ps of hold slack.
 
-.. code-block:: text
-
-   Routed: setup slack -52.446, total -12285.262, hold slack 0.917
-
-The route stage and the ECO now extract with ``-for_timing``. The paths were the same as at
-placement (the QR array's lane length logic and the ``phy_ready`` path), so wires were not the
-cause.
+The route stage and the ECO now write the extraction to a SPEF file and read it back before they
+report. The paths were the same as at placement (the QR array's lane length logic and the
+``phy_ready`` path), so wires were not the cause.
 
 ECO
 ---

@@ -12,14 +12,21 @@ Router violations
 On the netlist of commit a73303d the detailed router stalled at 47 violations for several
 iterations and ended with 59, which the flow gate counts.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   [INFO DRT-0199]   Number of violations = 59.
-        36 violation type: Short              (M6)
-         8 violation type: Lef58EolKeepOut
-         6 violation type: Lef58SpacingEndOfLine
-         6 violation type: Cut Spacing        (V4 to V6)
-         3 violation type: Corner Spacing
+   * - Violation in the router's report
+     - Count
+   * - Short (M6)
+     - 36
+   * - End-of-line keep-out
+     - 8
+   * - End-of-line spacing
+     - 6
+   * - Cut spacing (V4 to V6)
+     - 6
+   * - Corner spacing
+     - 3
 
 All of them lay between x = 124.0 and 125.2 um, at y = 197 to 213 um and 2 to 6 um, that is at
 the west corners of the register file gap, where wires into the gap cross the macro row on M6.
