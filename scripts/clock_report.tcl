@@ -35,7 +35,11 @@ puts "clock_report: $database with $sdc"
 
 # Annotate the parasitics. Estimates serve only a database that is not routed yet.
 if {$parasitics eq "extract"} {
+  # Pass the extraction to the timer through a SPEF file, which the extractor alone does not do
   extract_parasitics -ext_model_file $rules
+  set spef [file join [file dirname $database] clock_report.spef]
+  write_spef $spef
+  read_spef $spef
   puts "clock_report: parasitics extracted with $rules"
 } elseif {$parasitics eq "estimate"} {
   load_wire_rc

@@ -105,6 +105,8 @@ if {$violations > 0} {
 
 # Time the routed design on extracted wires at SS
 extract_parasitics -ext_model_file $::env(PD_RCX_RULES)
+write_spef $build_dir/gate.spef
+read_spef $build_dir/gate.spef
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "gate: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
