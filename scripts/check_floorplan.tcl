@@ -328,7 +328,7 @@ proc loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       set found [concat $found [loads [[$inst findITerm Y] getNet]]]
     } else {
       lappend found [list pin $iterm]
