@@ -1,0 +1,100 @@
+Jasper-JTP runs
+===============
+
+Each row is one run that decided something. Slacks are setup at SS and hold at FF in the
+functional mode, in ps. A synthesis slack is the synthesis tool's estimate with ideal clocks. The
+record named in the last column gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Area
+     - Record
+   * - First synthesis, 8 lanes
+     - 4824298
+     - synthesis
+     - -214
+     -
+     -
+     -
+     -
+     - 159,504 cells, 38,211 um2
+     - *First synthesis of the full RTL*
+   * - Second synthesis, 8 lanes
+     - e1293c8
+     - synthesis
+     - -136
+     -
+     -
+     -
+     -
+     - 162,524 cells, 38,491 um2
+     - *First synthesis of the full RTL*
+   * - Sizing synthesis, 4 lanes
+     - 54c7003
+     - synthesis
+     - -1,073
+     -
+     -
+     -
+     -
+     - 118,259 cells, 33,126 um2
+     - *Sizing run at four lanes*
+   * - First full layout
+     - ab089e5
+     - GDS
+     - -40.9 placed, -52.4 routed
+     - -4,807 placed, -12,285 routed
+     - 0.9
+     - 0
+     - 0
+     - core 336.7 x 211.7 um, 198,481 cells
+     - *Jasper-JTP floorplan, power grid and clock tree*; *First routed ECO*
+   * - First routed ECO
+     - ab089e5
+     - ECO, GDS
+     - -32.8
+     - -7,424
+     - 2.3
+     - 0
+     - 0
+     - 200,025 cells
+     - *First routed ECO*
+   * - Sign-off timing group on the first full layout
+     - ab089e5
+     - sign-off, timing only
+     - -40.8
+     - -3,903 (467 endpoints)
+     - met
+     -
+     -
+     -
+     - *Sign-off timing on the first layout*
+   * - Bump lattice centred on the die
+     - a73303d
+     - clock tree, IR estimate
+     -
+     -
+     -
+     -
+     -
+     - 171,007 cells
+     - *IR drop and the bump lattice*
+   * - Clean-checkout flow and sign-off
+     - 5fb0039
+     - ECO, GDS, partial sign-off
+     - -4.8 placed, -18.0 after the ECO, -8.9 by sign-off
+     - -2,422 after the ECO
+     - 2.8 (flow), 1.8 (sign-off)
+     - 0
+     - 0
+     - 168,528 synthesized, 204,593 after the ECO, core 340.7 x 213.8 um
+     - *Sign-off of commit 5fb0039*

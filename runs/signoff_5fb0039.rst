@@ -1,0 +1,58 @@
+Sign-off of commit 5fb0039
+==========================
+
+A clean checkout of commit 5fb0039 was taken through ``make synth finish`` (synthesis, floorplan,
+placement, clock tree, routing, the routed ECO and the GDS) on 6 to 8 threads, and
+``signoff run signoff/jtp.toml -j 3 --record`` was started on its layout. The flow took
+13 minutes from the netlist to the GDS. The sign-off run was stopped unfinished when the work
+landed, so it gives no verdict and wrote no ``runs/signoff.csv``. These are its lines up to
+then:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  design       14 of 14 items passed, 116 s
+   OPEN  structure    4 of 6 items passed, 174 s
+         fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output":
+         axil_bresp[0], axil_bresp[1], axil_rresp[0], axil_rresp[1]
+         fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input":
+         axil_araddr[0], axil_araddr[1], axil_awaddr[0], axil_awaddr[1]
+   PASS  grid         7 of 7 items passed, 282 s
+   FAIL  equiv        6 of 7 items passed, 532 s
+         fail pending/*: nothing fails under the pending row jtp:equiv: remove the row
+   FAIL  crossings    2 of 3 items passed, 923 s
+         fail pending/*: nothing fails under the pending row jtp:crossings: remove the row
+   PASS  placement    4 of 4 items passed, 1101 s
+   FAIL  lvs          7 of 8 items passed, 1742 s
+         fail pending/*: nothing fails under the pending row jtp:lvs: remove the row
+   PASS  macros       7 of 7 items passed, 2634 s
+
+Equivalence, crossings and LVS passed, and failed only because the pending list still named
+them, so those rows are gone. The structure check found the OKAY responses and the ignored
+address bits that the interface fixes, which signoff/jtp.toml now allows with that reason.
+
+The timing sessions had written their reports when the run was stopped, though the timing check
+had not given its verdict. Setup in the functional mode at SS reads -8.9 ps at worst, on
+``u_qr.solve_column`` to ``u_qr.column_earlier``, against -18.0 ps in the ECO stage's own report
+on the same database. Hold at FF reads +1.8 ps, and the shift mode meets setup and hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow (ECO stage)
+     - Sign-off timer
+   * - Setup WNS, func, SS
+     - -18.0 ps
+     - -8.9 ps
+   * - Setup TNS, func, SS
+     - -2,422 ps
+     - not read
+   * - Hold WNS, func, FF
+     - +2.8 ps
+     - +1.8 ps
+
+Not run before the stop, so not judged: coverage, mutants and the bench (CI runs them on every
+landing), the gate-level benches, the RTL comparison, power, IR drop, routing, DRC and the
+verdicts of the timing group.
