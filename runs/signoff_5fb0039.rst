@@ -56,3 +56,26 @@ on the same database. Hold at FF reads +1.8 ps, and the shift mode meets setup a
 Not run before the stop, so not judged: coverage, mutants and the bench (CI runs them on every
 landing), the gate-level benches, the RTL comparison, power, IR drop, routing, DRC and the
 verdicts of the timing group.
+
+Named paths at placement
+------------------------
+
+The placement report of the same run (``build/pd/placed_units.rpt``, ideal clocks) gives the
+two paths that the plan singles out. Both meet, and the worst placed slack is -4.8 ps in the QR
+array.
+
+.. code-block:: text
+
+   phy_ready (in)                           455.2   (451 ps input delay)
+   input22611/Y (BUFx6f_ASAP7_75t_SL)       474.4
+   _247751_/Y (OR2x6_ASAP7_75t_SL)          507.7   advance = phy_ready || !phy_valid
+   rebuffer6366/Y (INVx6_ASAP7_75t_SL)      536.4
+   rebuffer23702/Y (INVx4_ASAP7_75t_SL)     568.9   fan-out to the port selects
+   _279433_/Y, _279485_/Y                   624.5   select in front of the port flip-flop
+   u_output.port_first_n/D                  624.6   required 647.4, slack 22.9 ps
+
+   u_scaler.point_sum[0][39] (40-bit access point power sum)   slack 14.4 ps
+
+The ``phy_ready`` path takes 170 ps from the pin to the port flip-flop, within the 222 ps that
+the 451 ps budget leaves, because synthesis no longer puts a clock gate on the port flip-flops
+(commit 868cf4f).
