@@ -371,3 +371,27 @@ Modes
 Every flip-flop is a scan flip-flop on one of 16 chains. Chains 0 to 14 hold the ``clk``
 flip-flops and chain 15 the ``aclk`` ones. Clock gates are ICG cells behind ``jtp_clock_gate``,
 and the test enable of every one is ``scan_en``.
+
+Rates
+-----
+
+The QR array sets the rate. Its window program takes 240 cycles a tone group, and the solve of
+one tone group runs in the slots that the windows of the next one leave free (*Jasper-JTP
+datapath*, section *Schedule*). The scaler works one tone group behind, in the same buffer, and
+the ingest and the output move 64 beats a tone group, so in steady state the whole block
+delivers one precoder every 2,048/``LANES`` cycles or better. The bench's workload run measures
+252 cycles a tone group at eight lanes, against the 256 that the requirements allow.
+
+A frame of ``n`` tone groups at full CSI and PHY rate takes about
+``frame_cycles(64) + (n - 64) * 252`` cycles, where ``frame_cycles(64)`` is the 19,113 cycles
+that the workload run measures from the first CSI beat of a 64-tone-group frame to its last PHY
+beat. A frame of 1,000 tone groups therefore takes 254,985 cycles, 177.1 us at 1.44 GHz, within
+the 180 us of the requirements. ``make check-frame-time`` repeats this sum on every bench log.
+
+A frame shorter than a buffer still takes a whole buffer, which returns to FREE only when its
+last beat has left. Its last tone group leaves no more than 1,344 cycles after its last CSI beat:
+one pair of QR windows and solve (2 x 240), one scaler job (256), the 64 beats of the tone group
+at the ingest and at the output, and 128 cycles of pipeline and hand-off. The bench's ``frames``
+run holds every frame to this bound, and measured 1,154 cycles. With three buffers, at most three
+short frames are in flight, so back-to-back frames of one tone group run at one frame per about
+450 cycles.
