@@ -389,9 +389,9 @@ beat. A frame of 1,000 tone groups therefore takes 254,985 cycles, 177.1 us at 1
 the 180 us of the requirements. ``make check-frame-time`` repeats this sum on every bench log.
 
 A frame shorter than a buffer still takes a whole buffer, which returns to FREE only when its
-last beat has left. Its last tone group leaves no more than 1,344 cycles after its last CSI beat:
-one pair of QR windows and solve (2 x 240), one scaler job (256), the 64 beats of the tone group
-at the ingest and at the output, and 128 cycles of pipeline and hand-off. The bench's ``frames``
-run holds every frame to this bound, and measured 1,154 cycles. With three buffers, at most three
-short frames are in flight, so back-to-back frames of one tone group run at one frame per about
-450 cycles.
+last beat has left. The last PHY beat of a frame of ``n`` tone groups with ``p`` scaler passes
+leaves no more than ``2 x 256 + (64 + 32 p) + 64 n + 128`` cycles after its last CSI beat: one
+pair of QR windows and solve, one scaler job, the beats of the frame at the output, and 128
+cycles of pipeline and hand-off. The bench's ``csi_stall`` run holds a slow frame to this bound,
+and measured 1,154 cycles. With three buffers, at most three frames shorter than a buffer are in
+flight at once, so such frames run at no fewer than three per bound.
