@@ -27,9 +27,16 @@ then:
    FAIL  lvs          7 of 8 items passed, 1742 s
          fail pending/*: nothing fails under the pending row jtp:lvs: remove the row
    PASS  macros       7 of 7 items passed, 2634 s
+   FAIL  power        4 of 5 items passed, 3704 s
+         fail pending/*: nothing fails under the pending row jtp:power: remove the row
+         note: activity comes from a run without cell delays, so glitch power is left out
+         note: the power of fakeram_256x64 is only what Liberty and power.macro_mw state, if
+         anything, so power and IR drop are estimates
 
-Equivalence, crossings and LVS passed, and failed only because the pending list still named
-them, so those rows are gone. The structure check found the OKAY responses and the ignored
+Equivalence, crossings, LVS and power passed, and failed only because the pending list still
+named them, so those rows are gone. The power check's per-instance table adds up to 199.7 mW on
+the bench's workload at the typical corner, 96 mW of it the 24 SRAMs at 4 mW each and 3.8 mW
+leakage. It is an estimate, since the SRAM model is typical-only. The structure check found the OKAY responses and the ignored
 address bits that the interface fixes, which signoff/jtp.toml now allows with that reason.
 
 The timing sessions had written their reports when the run was stopped, though the timing check
@@ -54,8 +61,8 @@ on the same database. Hold at FF reads +1.8 ps, and the shift mode meets setup a
      - +1.8 ps
 
 Not run before the stop, so not judged: coverage, mutants and the bench (CI runs them on every
-landing), the gate-level benches, the RTL comparison, power, IR drop, routing, DRC and the
-verdicts of the timing group.
+landing), the gate-level benches, the RTL comparison, IR drop, routing, DRC and the verdicts of
+the timing group.
 
 Named paths at placement
 ------------------------
