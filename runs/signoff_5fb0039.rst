@@ -33,6 +33,17 @@ then:
          note: the power of fakeram_256x64 is only what Liberty and power.macro_mw state, if
          anything, so power and IR drop are estimates
 
+The run also passed coverage (3 of 3 items) and the bench (15 of 15 items) before the stop. Its
+IR solver had written the VDD rail's log, which reads a worst drop of 10.9 mV (1.56%) against
+the 2.5% limit; the VSS rail and the check's verdict had not come when the run was stopped.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 4146 s
+   PASS  bench        15 of 15 items passed, 4306 s
+   ir/VDD.log:  Worstcase IR drop: 1.09e-02 V
+                Percentage drop  : 1.56 %
+
 Equivalence, crossings, LVS and power passed, and failed only because the pending list still
 named them, so those rows are gone. The power check's per-instance table adds up to 199.7 mW on
 the bench's workload at the typical corner, 96 mW of it the 24 SRAMs at 4 mW each and 3.8 mW
@@ -60,9 +71,9 @@ on the same database. Hold at FF reads +1.8 ps, and the shift mode meets setup a
      - +2.8 ps
      - +1.8 ps
 
-Not run before the stop, so not judged: coverage, mutants and the bench (CI runs them on every
-landing), the gate-level benches, the RTL comparison, IR drop, routing, DRC and the verdicts of
-the timing group.
+Not run before the stop, so not judged: mutants (CI runs them on every landing), the gate-level
+benches, the RTL comparison, the IR drop verdict and the VSS rail, routing, DRC and the verdicts
+of the timing group.
 
 Named paths at placement
 ------------------------

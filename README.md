@@ -30,7 +30,7 @@ record *Sign-off of commit 5fb0039*). The bench figures come from commit 4f7e761
 | Layers | signals on M2 to M7, no shape above M7 | no shape above M7 in the GDS; grid takes 27.7% of the M6 and M7 tracks over the logic | flow, 5fb0039; track report, 05a7b8f |
 | Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off's routing check found no marker, open or short | flow, 5fb0039; sign-off routing, 05a7b8f |
 | Power | about 200 mW at full load, 4 mW a SRAM | 199.7 mW on the workload at TT, estimate (typical-only SRAM model) | sign-off power, 5fb0039 |
-| Static IR drop | at most 2.5% a rail, 4 mW a SRAM | estimate at activity 0.2: 2.36% VSS, 1.37% VDD; not yet judged by sign-off | IR estimate, 05a7b8f |
+| Static IR drop | at most 2.5% a rail, 4 mW a SRAM | VDD 1.56% by sign-off's solver on the workload (VSS not reached before the stop); estimate at activity 0.2: 2.36% VSS | sign-off IR log, 5fb0039; IR estimate, 05a7b8f |
 | Equivalence | netlists equal to the RTL | synthesized and routed netlists proved equal | CI, ce5ed47 |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 26 of 30 and 15 of 20; 99.6% lines, 98.8% branches | sign-off, 4f7e761 |
 | Port budgets, modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | early sign-off passes; 16 chains shift; every clock gate's test enable on `scan_en` | CI, ce5ed47 |
@@ -65,7 +65,7 @@ Open:
   follows from this netlist and is 24% wider and taller than the plan's.
 - Sign-off: no whole `signoff run` has completed on the final layout. The run on the layout of
   commit 5fb0039 was stopped when the work landed. It passed lock, design, size, grid, placement, macros, equivalence, crossings,
-  LVS and power before it was stopped, and its structure check listed only the fixed AXI4-Lite responses and
+  LVS, power, coverage and the bench before it was stopped, and its structure check listed only the fixed AXI4-Lite responses and
   ignored address bits that the interface gives, which are now allowed. Its timing reports were
   written (above), but the verdicts of timing, clocks and electrical, and IR drop, DRC,
   routing, the gate-level benches and the RTL comparison, are not yet judged on that layout, and `signoff/pending` lists them with their last figures. The design is
