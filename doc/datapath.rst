@@ -378,7 +378,8 @@ solve reads a term's exponent in cycle ``t + 1``, so ``L_(k+1)`` gets the new va
 
 Each operation passes two scalar stages before the central register. In cycle ``t`` the solve
 forms ``B_k`` (for ``U_k``) from the own exponent and the largest earlier exponent, which it
-prepares in every cycle for the current column, and reads the factor from the coefficient bank. In cycle ``t + 1`` it
+prepares in every cycle for the current column by a balanced tree of three comparisons, with the
+column's ``z_k - 16`` added beside it, and reads the factor from the coefficient bank. In cycle ``t + 1`` it
 reads the term's exponent and forms the shifts ``min(B_k - X, 63)`` or, for ``L_(k+1)``, ``F_k``
 and both alignment shifts. ``B_k`` only needs ``E_(k+2)`` and older exponents, which are known by
 then because ``U_k`` follows ``L_(k+2)``.

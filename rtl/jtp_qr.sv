@@ -910,18 +910,33 @@ module jtp_qr
   logic signed [8:0] column_earlier;
   logic column_any;
 
+  // The largest of the selected exponents, -256 where none is selected, is taken by a balanced
+  // tree of comparisons, since a chain of eight was the longest path of the array.
+  function automatic logic signed [8:0] larger(input logic signed [8:0] a, input logic signed [8:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  logic signed [8:0] earlier_candidate [8];
+  logic signed [8:0] column_offset;
+
   always_comb begin
     earlier_any = 1'b0;
-    earlier_max = -9'sd256;
     for (int j = 0; j < 8; j++) begin
       if (j >= int'(solve_column) + 2 && nonzero[j]) begin
-        if (!earlier_any || 9'(exponent[j]) > earlier_max) begin
-          earlier_max = 9'(exponent[j]);
-        end
+        earlier_candidate[j] = 9'(exponent[j]);
         earlier_any = 1'b1;
+      end else begin
+        earlier_candidate[j] = -9'sd256;
       end
     end
+    earlier_max = larger(larger(larger(earlier_candidate[0], earlier_candidate[1]),
+                                larger(earlier_candidate[2], earlier_candidate[3])),
+                         larger(larger(earlier_candidate[4], earlier_candidate[5]),
+                                larger(earlier_candidate[6], earlier_candidate[7])));
   end
+
+  // The column's lane shift less 16, found beside the tree
+  assign column_offset = 9'(signed'({1'b0, bank_lane_shift[solve_bank][solve_column]})) - 9'sd16;
 
   logic [2:0] j_1;
   logic [2:0] z_1;
@@ -932,7 +947,7 @@ module jtp_qr
 
   always_ff @(posedge clk) begin
     column_own <= -9'sd17 - 9'(signed'({1'b0, bank_pivot_shift[solve_bank][solve_column], 1'b0}));
-    column_earlier <= earlier_max + 9'(signed'({1'b0, bank_lane_shift[solve_bank][solve_column]})) - 9'sd16;
+    column_earlier <= earlier_max + column_offset;
     column_any <= earlier_any;
   end
 
