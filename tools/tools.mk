@@ -3,8 +3,10 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-# Layout tool for the flow's stages, and its own repair steps for the ECO stage
+# Layout tool for the flow's stages, its repair settings for every stage, and its own repair
+# steps for the ECO stage
 PNR = laypnr -no_splash -exit -threads $(NUM_THREADS)
+export PD_REPAIR_HOOKS := tools/repair_settings.tcl
 export PD_ECO_HOOKS := tools/eco_repair.tcl
 
 # Synthesis: the script writes the netlist, its reference, stages and hints
