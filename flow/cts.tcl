@@ -4,6 +4,7 @@ source flow/design.tcl
 
 read_db $build_dir/placed.odb
 read_sdc $::env(PD_SDC)
+repair_settings
 load_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -97,8 +98,8 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build_dir/cts_latency.rpt
 
-# Repair setup at SS and hold at FF
-repair_timing -setup -setup_margin 0
+# Repair setup at SS, with a margin for the routes, and hold at FF
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -29,3 +29,10 @@ foreach corner {SS FF} {
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* DFFASRHQN*}
 
 source flow/wire_rc.tcl
+
+# Repair settings of the layout tool, if it has any; the stages call repair_settings once the
+# design and its constraints are read
+proc repair_settings {} {}
+if {[info exists ::env(PD_REPAIR_HOOKS)] && $::env(PD_REPAIR_HOOKS) ne ""} {
+  source $::env(PD_REPAIR_HOOKS)
+}

@@ -1,10 +1,12 @@
 # Routed timing repair
 
 source flow/design.tcl
+source flow/vt_recover.tcl
 
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(PD_SDC)
+repair_settings
 set_propagated_clock [all_clocks]
 load_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -36,6 +38,10 @@ remove_fillers
 # Repair on the extracted wires and mend the router's markers, with the layout tool's own steps
 source $::env(PD_ECO_HOOKS)
 eco_repair $build_dir $::env(PD_RCX_RULES)
+
+# Bring the SLVT share back under the specification's 28 %, with a point to spare, by swapping
+# cells with 100 ps of slack or more for their LVT twins
+recover_threshold 27.0 100
 
 # Fill the rows again and mend what the fill meets
 set fillers {}

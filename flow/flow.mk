@@ -16,7 +16,7 @@ PNR ?= openroad -no_splash -exit
 
 export PD_BUILD PD_THREADS PD_NETLIST PD_SDC PD_STACK_DIR PD_TECH_LEF PD_RCX_RULES PLATFORM_DIR PD_CELL_AREA
 
-PD_COMMON := flow/design.tcl flow/wire_rc.tcl
+PD_COMMON := flow/design.tcl flow/wire_rc.tcl $(PD_REPAIR_HOOKS)
 
 .PHONY: floorplan place cts route eco finish ir-estimate bumps track-report layout-picture \
   check-floorplan test-floorplan-check
@@ -49,13 +49,14 @@ $(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl
 	$(call pd_stage,route,route:|worst|tns)
 
 # Repair the last timing misses on the routed design, which sign-off then reads
-$(PD_BUILD)/final.odb: $(PD_BUILD)/routed.odb $(PD_COMMON) flow/eco.tcl $(PD_ECO_HOOKS)
-	$(call pd_stage,eco,eco:|worst|tns)
+$(PD_BUILD)/final.odb: $(PD_BUILD)/routed.odb $(PD_COMMON) flow/eco.tcl flow/vt_recover.tcl $(PD_ECO_HOOKS)
+	$(call pd_stage,eco,eco:|vt:|worst|tns)
 
 # Stream the final design with the reduced stack's layer map and hold it to M7
 $(PD_BUILD)/final.gds: $(PD_BUILD)/final.odb flow/gds.py
 	PD_GDS_DEF=$(PD_BUILD)/final.def PD_GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
 	$(PYTHON) scripts/check_gds_layers.py $@
+	$(PYTHON) scripts/check_slvt.py $(PD_BUILD)/final.def
 
 # Write the bump feed points for sign-off and the grid estimate
 bumps: $(PD_BUILD)/floorplan.odb scripts/bumps.tcl

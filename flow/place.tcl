@@ -4,6 +4,7 @@ source flow/design.tcl
 
 read_db $build_dir/floorplan.odb
 read_sdc $::env(PD_SDC)
+repair_settings
 load_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -26,14 +27,15 @@ global_placement -timing_driven -routability_driven -density 0.60
 # switches and its logic
 buffer_ports -inputs -outputs
 
-# Buffer long nets and repair slew, load and fanout
+# Buffer long nets and repair slew, load and fanout, with a margin for the routed wires: the
+# scan enable's tree came out 7 ps over the slew limit at SS at sign-off without one
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
-# Repair setup on the placed wires
+# Repair setup on the placed wires, with a margin for what the tree and the routes take
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,6 +5,7 @@ source flow/design.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(PD_SDC)
+repair_settings
 set_propagated_clock [all_clocks]
 load_wire_rc
 
@@ -16,8 +17,8 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/conge
 
 # Repair the timing on the global routes
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental

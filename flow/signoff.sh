@@ -57,8 +57,10 @@ for target in stack synth finish; do
 done
 run_step views $make views
 
-# Run the whole sign-off, whose verdict counts its own pending rows
-run_step signoff-run signoff run signoff/jtp.toml
+# Run the whole sign-off, whose verdict counts its own pending rows. SIGNOFF_ARGS may add the
+# core count and --record, which writes the run's figures to runs/signoff.csv.
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
+run_step signoff-run signoff run signoff/jtp.toml "${signoff_args[@]}"
 grep -E '^SIGNOFF ' "$logs/signoff-run.log" | tail -1
 
 # Run the project's own checks and note each recipe that failed
