@@ -109,10 +109,10 @@ test-units:
 	tests/unit/scaler/run.sh
 	tests/unit/top/run.sh
 
-# Continuous integration: sources, bench and mutants, synthesis and equivalence, the flow
-# through detailed routing with its gate, the early sign-off on the placed design, and the
-# floorplan and scan check
-SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
+# Continuous integration: sources, bench, mutants and coverage (90% of lines and branches, held
+# from RTL freeze on), synthesis and equivalence, the flow through detailed routing with its
+# gate, the early sign-off on the placed design, and the floorplan and scan check
+SIGNOFF_CI_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci
 

@@ -13,32 +13,30 @@ report, the picture and sign-off read.
 Outline
 -------
 
-The outline is sized from the synthesized netlist at a starting utilization of 58%, counting the
-standard cells after the scan swap and the macros over the core area. The core fills the die, so
-the macros stand flush with its edges. The height is rounded to a multiple of eight rows
-(2.16 um), which puts the pins of the north macros on the M4 tracks, and the width to the site
-grid.
+The outline was sized from the synthesized netlist of the RTL freeze (commit f0d623e) at a
+starting utilization of 58%, counting the standard cells after the scan swap and the macros over
+the core area, and is fixed in ``flow/floorplan.tcl`` since. The core fills the die, so the
+macros stand flush with its edges. The height is a multiple of eight rows (2.16 um), which puts
+the pins of the north macros on the M4 tracks, and the width is a whole number of sites.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells after the scan swap (netlist of commit 05a7b8f, 170,015 cells)
-     - 25,603 um2
+   * - Standard cells after the scan swap (netlist of the freeze, 179,828 cells)
+     - 26,249.9 um2
    * - Macros, 24 x 16.72 x 42.0 um
-     - 16,854 um2
-   * - Core area at 58%
-     - 73,202 um2
-   * - Core, width x height
-     - 342.306 x 213.840 um (792 rows of 0.27 um)
+     - 16,853.8 um2
+   * - Die and core, width x height
+     - 344.034 x 216.000 um (6,371 sites of 0.054 um, 800 rows of 0.27 um)
+   * - Die and core area
+     - 74,311 um2, 58.0% taken at the floorplan
    * - Aspect
-     - 1.601
+     - 1.593
 
-The outline follows the netlist until RTL freeze, and its numbers are then written into
-``flow/floorplan.tcl``. While the RTL is incomplete you can set ``PD_CELL_AREA`` to a planned cell
-area, so that the macros keep their places. The netlist above is about 2.4 times the planned
-70,000 cells, so the outline is 24% wider and taller than the 275 x 172 um of the plan.
+The netlist is about 2.6 times the planned 70,000 cells, so the outline is 25% wider and taller
+than the 275 x 172 um of the plan.
 
 Macro rows
 ----------

@@ -26,26 +26,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: netlist cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Take the planned cell area while the netlist is incomplete
-if {[info exists ::env(PD_CELL_AREA)] && $::env(PD_CELL_AREA) ne ""} {
-  set cell_area $::env(PD_CELL_AREA)
-  puts [format "floorplan: sized for a planned cell area of %.1f um2" $cell_area]
-}
-
-# Size the core for 58% at 1.6:1
-set utilization 0.58
-set aspect 1.6
+# The outline was sized from the netlist of the RTL freeze at 58% and 1.6:1, and is fixed since:
+# 800 rows of 0.27 um and 6,371 sites of 0.054 um. The netlist cells then took 26,249.9 um2
+# and the macros 16,853.8 um2, over a core of 344.034 x 216.000 um.
 set site_width 0.054
 set row_height 0.27
 set macro_width 16.72
 set macro_height 42.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Round the rows to a multiple of eight, so that the north macros' pins fall on the M4 tracks
-set rows [expr {8 * round(sqrt($core_area / $aspect) / $row_height / 8)}]
+set rows 800
+set sites 6371
 set core_height [expr {$rows * $row_height}]
-
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
 
 puts [format "floorplan: core %.3f x %.3f um, %d rows, utilization %.1f%%, aspect %.3f" \
   $core_width $core_height $rows [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] \

@@ -8,13 +8,12 @@ PD_STACK_DIR ?= build/stack
 PD_TECH_LEF ?= $(PD_STACK_DIR)/asap7_tech_m7.lef
 PD_RCX_RULES ?= $(PD_STACK_DIR)/rcx_m7.rules
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PD_CELL_AREA ?=
 KLAYOUT ?= klayout
 
 # The layout tool, set in the tools include
 PNR ?= openroad -no_splash -exit
 
-export PD_BUILD PD_THREADS PD_NETLIST PD_SDC PD_STACK_DIR PD_TECH_LEF PD_RCX_RULES PLATFORM_DIR PD_CELL_AREA
+export PD_BUILD PD_THREADS PD_NETLIST PD_SDC PD_STACK_DIR PD_TECH_LEF PD_RCX_RULES PLATFORM_DIR
 
 PD_COMMON := flow/design.tcl flow/wire_rc.tcl $(PD_REPAIR_HOOKS)
 

@@ -35,6 +35,22 @@ record *Sign-off of commit 5fb0039*). The bench figures come from commit 4f7e761
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 26 of 30 and 15 of 20; 99.6% lines, 98.8% branches | sign-off, 4f7e761 |
 | Port budgets, modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | early sign-off passes; 16 chains shift; every clock gate's test enable on `scan_en` | CI, ce5ed47 |
 
+## RTL freeze
+
+The RTL is frozen at commit f0d623e. The outline that the 58% starting utilization gives on its
+synthesized netlist is fixed in `flow/floorplan.tcl`:
+
+| Outline | Width | Height | Area |
+| --- | --- | --- | --- |
+| Die | 344.034 um | 216.000 um | 74,311 um2 |
+| Core (fills the die) | 344.034 um | 216.000 um | 74,311 um2 |
+
+That is 6,371 sites by 800 rows, an aspect of 1.593:1, with 58.0% of the core taken by the
+179,828 synthesized cells after the scan swap (26,249.9 um2) and the 24 macros (16,853.8 um2).
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message, and CI holds the bench's coverage at 90% of lines and
+branches.
+
 ## Status
 
 Closed, at the commits the table names:
