@@ -128,5 +128,5 @@ ci:
 	$(MAKE) test-checks
 	signoff run signoff/jtp.toml --early $(PD_BUILD)/placed.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan
-	$(MAKE) check-scan
+	$(MAKE) check-scan CHECK_NETLIST=$(PD_BUILD)/routed.v
 	$(MAKE) equivalence-routed

@@ -1,17 +1,17 @@
 # Project checks beside sign-off
 
 CHECKS_DIR ?= $(BUILD)/checks
-CHECK_NETLIST ?= $(BUILD)/pd/routed.v
+CHECK_NETLIST ?= $(BUILD)/pd/final.v
 CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
-CHECK_DB ?= $(BUILD)/pd/routed.odb
+CHECK_DB ?= $(BUILD)/pd/final.odb
 CHECK_BENCH_LOG ?= $(BUILD)/signoff/jtp/bench/run.test=workload.log
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CELL_SOURCES := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 .PHONY: checks check-scan check-four-state check-four-state-rtl check-four-state-gate \
-  check-frame-time check-clocks check-cells test-checks
+  check-frame-time check-clocks check-cells check-slvt-layout test-checks
 
-checks: check-scan check-four-state check-frame-time check-clocks check-cells
+checks: check-scan check-four-state check-frame-time check-clocks check-cells check-slvt-layout
 
 # Copy the kit's RVT cell models for LVT and SLVT, and add empty tap, filler and decap cells.
 # The primitives are guarded, so the three copies share one set.
@@ -53,6 +53,10 @@ check-clocks:
 check-cells:
 	CHECK_DB=$(CHECK_DB) $(PNR) scripts/cell_count.tcl
 
+# SLVT share of the final layout's instances
+check-slvt-layout:
+	$(PYTHON) scripts/check_slvt.py $(BUILD)/pd/final.def
+
 # Each check on inputs that must pass and inputs that must fail
 test-checks: $(CELL_MODELS)
-	PNR="$(PNR)" CELL_MODELS=$(CELL_MODELS) CLOCK_CASE_DB=$(CHECK_DB) tests/checks/run.sh
+	PNR="$(PNR)" CELL_MODELS=$(CELL_MODELS) CLOCK_CASE_DB=$(BUILD)/pd/routed.odb tests/checks/run.sh
