@@ -31,6 +31,13 @@ buffer_ports -inputs -outputs
 # scan enable's tree came out 7 ps over the slew limit at SS at sign-off without one
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# The functional constraints hold scan_en by case analysis, so the timer gives its tree no slew
+# and repair leaves it alone; sign-off reads that tree's slews all the same (0.323 ns at SS on
+# commit 75c770d, against 0.32). Repair it with the case taken off.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Repair setup on the placed wires, with a margin for what the tree and the routes take

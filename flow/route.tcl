@@ -18,6 +18,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/conge
 # Repair the timing on the global routes
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
