@@ -1,7 +1,7 @@
 Jasper-JTP project checks
 =========================
 
-Sign-off measures most targets of the block. Five scripts cover the rest, and ``make checks``
+Sign-off measures most targets of the block. Six scripts cover the rest, and ``make checks``
 runs them all. Each prints its progress and a last line with PASS or FAIL, and exits non-zero on
 a failure. A missing input is a failure, never a skip. The targets are in
 ``scripts/checks.mk``, and each one takes its input from a make variable, so you can point it at
@@ -16,7 +16,7 @@ any stage of the flow.
      - Fails when
    * - ``check-scan``
      - ``scripts/scan_shift.py``
-     - ``CHECK_NETLIST``, ``build/pd/routed.v``
+     - ``CHECK_NETLIST``, ``build/pd/final.v``
      - a chain is open, crossed, misordered or holds flip-flops of the other clock
    * - ``check-four-state``
      - ``scripts/four_state.sh``, ``scripts/four_state.sv``
@@ -28,15 +28,19 @@ any stage of the flow.
      - a 1,000-tone-group frame takes more than 180 us
    * - ``check-clocks``
      - ``scripts/clock_report.tcl``
-     - ``CHECK_DB``, ``build/pd/routed.odb``
+     - ``CHECK_DB``, ``build/pd/final.odb``
      - a port register's clock arrives more than 30 ps from its clock's mean
    * - ``check-cells``
      - ``scripts/cell_count.tcl``
-     - ``CHECK_DB``, ``build/pd/routed.odb``
+     - ``CHECK_DB``, ``build/pd/final.odb``
      - the placed cells lie outside 75,600 to 92,400, or a cell is not placed
+   * - ``check-slvt-layout``
+     - ``scripts/check_slvt.py``
+     - ``build/pd/final.def``
+     - SLVT cells are more than 28% of the instances, fill, decap and tap cells left out
 
-The SLVT share is held to 28% by ``scripts/check_slvt.py`` after synthesis, so the cell count
-does not repeat it. ``make test-checks`` runs every check on cases that must pass and on planted
+The same SLVT script also runs after synthesis and at the end of ``make finish``, and fails
+those steps over 28%. CI stops at routing, so it passes the routed netlist to ``check-scan``. ``make test-checks`` runs every check on cases that must pass and on planted
 faults that must fail.
 
 Scan shift
@@ -116,7 +120,7 @@ printed ``BENCH PASS``, and each must appear exactly once.
 Clock arrivals
 --------------
 
-The script reads the routed database and the functional constraints, extracts the parasitics
+The script reads the final database and the functional constraints, extracts the parasitics
 with the reduced stack's rules, and propagates the clocks. A register's latency is taken midway
 between the early and the late arrival of its rising edge, as sign-off does. Macros and clock
 gates are not counted as sinks. For ``clk`` and ``aclk`` at each corner, it reports the number

@@ -84,10 +84,10 @@ rows, so no cell can be placed there and no short row misses its taps. Its 278 n
 vertically on M3 and M5, which offer 27.8 and 20.8 tracks per micron. With the grid's M5 strap
 taken out, 8.1 um gives about 370 tracks, so the channel is 75% full. The backs of two pairs stand 0.1 um
 apart, since M4 obstructions 20 nm apart break the spacing rule. The gap takes the rest of the
-width, 92.43 um with the netlist above, and must be at least 14 um. Its rows stop 0.27 um short
+width, 94.16 um on the fixed outline, and must be at least 14 um. Its rows stop 0.27 um short
 of the macros, so that no M2 rail ends against a macro obstruction.
 
-Rows run the full width in the band (rows 156 to 635) and across the gap in both macro rows.
+Rows run the full width in the band (rows 156 to 643) and across the gap in both macro rows.
 Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um in every row and at both ends.
 
 Pins
@@ -225,27 +225,40 @@ SRAM's own registers. That covers the SRAM's 50 ps hold. On the registers' leaf 
 into the channel made the SRAM clock 245 ps late.
 
 The ``aclk`` tree is small, and it is delayed at its root by BUFx4 stages until its mean
-insertion delay is within 10 ps of that of ``clk``. The constraints are then read again with
-``::clock_tree_built`` set, so that port delays count from the mean clock arrival, and setup is
-repaired at SS and hold at FF.
+insertion delay is within 10 ps of that of ``clk``, on placement estimates. The constraints are
+then read again with ``::clock_tree_built`` set, so that port delays count from the mean clock
+arrival, and setup is repaired at SS, with 10 ps in hand, and hold at FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Final database of commit 05a7b8f, extracted, at SS
-     - Value
-   * - ``clk`` insertion delay at the registers, mean
-     - 250.2 to 322.7 ps, 283.9 ps
-   * - ``aclk`` delay stages, mean insertion delay
-     - 9 stages, 301.3 ps
+   * - Final database of commit 2c827cf, extracted (``make check-clocks``)
+     - SS
+     - FF
+   * - ``clk`` insertion delay at the registers, min to max, mean
+     - 275.2 to 345.5 ps, 315.0 ps
+     - 173.2 to 213.7 ps, 196.9 ps
+   * - ``aclk`` insertion delay, min to max, mean (11 delay stages)
+     - 346.0 to 348.8 ps, 347.6 ps
+     - 203.8 to 207.5 ps, 206.1 ps
+   * - ``aclk`` mean less ``clk`` mean
+     - +32.6 ps
+     - +9.2 ps
    * - Port registers of ``clk``, from the mean
-     - -7.5 to +26.1 ps
+     - -10.4 to +22.9 ps
+     - -4.1 to +10.4 ps
    * - Port registers of ``aclk``, from the mean
-     - -0.9 to +0.6 ps
+     - -1.7 to +1.2 ps
+     - -2.3 to +1.5 ps
 
-The register skew of ``clk`` (72.5 ps) is larger than the builder's limit of 25 ps, because the
-inferred clock gates and the repairs after the tree add stages on some branches. The port
-registers stay within the 30 ps that sign-off allows, with little margin on ``clk``.
+The register skew of ``clk`` (70.2 ps at SS) is larger than the builder's limit of 25 ps, because
+the inferred clock gates and the repairs after the tree add stages on some branches. The port
+registers stay within the 30 ps that sign-off allows, with 7 ps to spare on ``clk``. The
+``aclk`` tree was balanced on placement estimates, where its eleventh stage left it 11 ps late;
+on the extracted wires the ``clk`` mean came out 17 ps earlier and ``aclk`` 4 ps later, so
+``aclk`` arrives 32.6 ps after the mean of ``clk`` at SS. Paths between the two clocks are timed
+and meet, but the balance is not within the 10 ps that the tree stage aims at, and is listed
+open in the README.
 
 Scan
 ----
@@ -262,8 +275,16 @@ Signals route on M2 to M7 and clocks on M4 to M7. Global routing must end withou
 before the detailed router runs, and fill cells of all three threshold flavors close the rows.
 Where the first detailed routing pass leaves violations, the route stage runs a second pass on
 the routed design. The GDS is streamed from the final database with the reduced stack's layer
-map, and ``make finish`` fails if it holds a shape above M7. The netlist of commit 05a7b8f
-(170,015 cells) gave the following, with the flow of commit 61f9899.
+map, and ``make finish`` fails if it holds a shape above M7.
+
+The functional constraints hold ``scan_en`` at 0 by case analysis, so the flow's timer gives the
+scan enable's tree no slew, and repair would leave it alone. Sign-off reads its slews all the
+same, and found 33 pins 1 to 3 ps over the 0.32 ns limit at SS on commit 75c770d. The placement
+and global-route stages therefore run ``repair_design`` once more with the case taken off. Every
+repair keeps 10% of the slew and load limits in hand, and setup repair keeps 10 ps at placement
+and after the tree and 5 ps on the global routes. The netlist of the RTL freeze (179,828 cells)
+gave the following with the flow of commit 2c827cf on 8 threads, in about 12 minutes from the
+netlist to the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -274,52 +295,55 @@ map, and ``make finish`` fails if it holds a shape above M7. The netlist of comm
      - Hold WNS at FF
      - Other
    * - Placement, ideal clocks
-     - 14.1 ps
+     - 20.6 ps
      - 0 ps
      -
-     - 60% utilization
+     - 59.6% utilization after repair
    * - Clock tree
-     - -6.8 ps
-     - -21.9 ps
-     - 5.1 ps
+     - -13.6 ps
+     - -380.4 ps
+     - 5.4 ps
      -
    * - Global route, after repair
-     - -19.3 ps
-     - -68.7 ps
-     - 5.9 ps
+     - 6.4 ps
+     - 0 ps
+     - 6.1 ps
      - no overflow
    * - Detailed route, extracted
-     - -20.8 ps
-     - -83.5 ps
-     - 4.8 ps
+     - 8.9 ps
+     - 0 ps
+     - 3.5 ps
      - no router violation
    * - ECO, extracted
-     - -18.5 ps
-     - -61.8 ps
-     - 4.9 ps
-     - 200,811 cells without fill and taps, no router marker, no shape above M7
+     - 8.9 ps
+     - 0 ps
+     - 3.5 ps
+     - 204,077 cells without fill and taps, no router marker, no shape above M7, SLVT 25.9%
 
-The misses are a few paths inside the QR array's solve control, from ``u_qr.solve_column`` to
-``u_qr.column_earlier``, through 28 SLVT cells, with the capture clock 45 ps earlier than the
-launch clock. The netlist of commit a73303d routed at 2.2 ps of setup slack and 3.1 ps of hold
-slack, and its ECO kept setup and raised hold to 4.0 ps, so these paths came with the RTL
-changes between the two commits and are left to the RTL. The first detailed routing pass of that netlist stopped
-at 59 violations, M6 shorts at the west corners of the register file gap, which the second pass
-cleared.
+Before the freeze the worst paths ran from ``u_qr.solve_column`` to ``u_qr.column_earlier``
+through a chain of eight compare-and-select stages, 28 cells deep. Synthesis found the clock out
+of its reach there and relaxed every other path, so the layout of commit 5fb0039 missed setup by
+8.9 ps at sign-off. The freeze's RTL takes that maximum by a balanced tree, and synthesis then
+meets its estimate of the clock everywhere.
 
 ECO
 ---
 
 ``make eco`` reads ``routed.odb`` and takes the fill out. It then sizes and buffers on the
 extracted wires, reroutes the touched nets and extracts again, a round at a time, and a round that
-loses slack is undone. A design that meets timing is therefore left as it is. The stage fills the
-rows again, mends the router's markers, checks the wiring and writes ``final.odb``, ``final.def``
-and ``final.v``. Its log gives the timing before and after, and ``final_setup.rpt``,
-``final_hold.rpt`` and ``final_units.rpt`` hold the last paths. On the database of commit
-05a7b8f it takes about 11 minutes on 8 threads.
+loses slack is undone. A design that meets timing is therefore left as it is. The repairs of the
+earlier stages may raise the SLVT share above the 28% that the specification allows (29.0% on
+commit 75c770d), so the stage then swaps SLVT logic cells for their LVT twins, which have the same
+footprint and pins, taking those with the most setup slack first and none with under 100 ps,
+until the share is 27%; registers, clock gates and clock tree cells keep their threshold. On
+commit 2c827cf the share was 25.9%, and nothing was swapped. The stage fills the rows again,
+mends the router's markers, checks the wiring and writes ``final.odb``, ``final.def`` and
+``final.v``. Its log gives the timing before and after, and ``final_setup.rpt``,
+``final_hold.rpt`` and ``final_units.rpt`` hold the last paths. The GDS step checks the SLVT
+share of ``final.def``.
 
 ``make track-report`` gives the share of the track length that the grid and the signals take,
-over the logic and over the macros, on the final database (commit 05a7b8f).
+over the logic and over the macros, on the final database (commit 2c827cf).
 
 .. list-table::
    :header-rows: 1
@@ -332,23 +356,23 @@ over the logic and over the macros, on the final database (commit 05a7b8f).
    * - M4
      - 0.0%
      - 0.0%
-     - 27.4%
+     - 25.6%
      - 0.0%
    * - M5
-     - 21.1%
-     - 41.0%
-     - 20.2%
-     - 3.6%
+     - 21.2%
+     - 41.1%
+     - 18.3%
+     - 6.4%
    * - M6
      - 27.7%
-     - 28.2%
+     - 28.1%
+     - 17.1%
      - 18.0%
-     - 26.0%
    * - M7
-     - 27.7%
-     - 27.4%
-     - 13.2%
-     - 4.5%
+     - 28.0%
+     - 26.8%
+     - 10.8%
+     - 4.0%
 
 Checks
 ------
