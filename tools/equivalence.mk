@@ -24,7 +24,8 @@ $(EQCHECK_DIR)/passed: $(SYNTH_DIR)/$(TOP).v $(EQCHECK_STAMP)
 	touch $@
 
 # Equivalence of the last netlist of the flow with the RTL
-EQCHECK_ROUTED_INPUT = $(if $(filter $(PD_BUILD)/routed.v,$(EQCHECK_ROUTED_NETLIST)),$(PD_BUILD)/routed.odb,$(EQCHECK_ROUTED_NETLIST))
+EQCHECK_ROUTED_INPUT = $(if $(filter $(PD_BUILD)/final.v,$(EQCHECK_ROUTED_NETLIST)),$(PD_BUILD)/final.odb,\
+  $(if $(filter $(PD_BUILD)/routed.v,$(EQCHECK_ROUTED_NETLIST)),$(PD_BUILD)/routed.odb,$(EQCHECK_ROUTED_NETLIST)))
 
 .PHONY: eqcheck-routed test-eqcheck-routed
 

@@ -1,6 +1,8 @@
 # Tool commands of the Jasper-JTP flow
 
-SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+# Synthesis, in a file of its own, since synthesis is redone when that file changes
+include tools/synth.mk
+
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Layout tool for the flow's stages, its repair settings for every stage, and its own repair
@@ -8,14 +10,6 @@ EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 PNR = laypnr -no_splash -exit -threads $(NUM_THREADS)
 export PD_REPAIR_HOOKS := tools/repair_settings.tcl
 export PD_ECO_HOOKS := tools/eco_repair.tcl
-
-# Synthesis: the script writes the netlist, its reference, stages and hints
-define SYNTH_RUN
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(TOP) $(STACK_DIR) \
-	  $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
-	grep -E 'FLOW-04[0-6]|synth:' $(SYNTH_DIR)/synth.log
-endef
 
 # Equivalence of a netlist with the RTL. The checker refuses inputs in its working folder and
 # paths through a link, so it runs in the real folder with its inputs one folder below.
@@ -35,7 +29,7 @@ endef
 # low, so the port leaves the reference and the netlist copy, and scan_en is held at 0. Fill,
 # tap and decap cells have no Liberty view and leave the copy too.
 EQCHECK_ROUTED_DIR ?= $(BUILD)/eqcheck-routed/final
-EQCHECK_ROUTED_NETLIST ?= $(PD_BUILD)/routed.v
+EQCHECK_ROUTED_NETLIST ?= $(PD_BUILD)/final.v
 EQCHECK_REF_LIBS = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib* \
   $(PLATFORM)/lib/NLDM/fakeram_256x64.lib | sed 's/^/--lib /')
 define EQCHECK_ROUTED_RUN
