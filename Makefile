@@ -41,7 +41,7 @@ $(STACK_DIR)/asap7_tech_m7.lef: $(STACK_STAMP)
 
 # Synthesis of the top against SS with the functional constraints. Clock gate test pins
 # that synthesis ties low are moved to scan_en afterwards.
-SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synth.mk \
   scripts/connect_test_enable.py $(STACK_INPUTS)
 SYNTH_STAMP := $(call stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(PLATFORM))
 
