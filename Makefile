@@ -111,7 +111,8 @@ test-units:
 
 # Continuous integration: sources, bench, mutants and coverage (90% of lines and branches, held
 # from RTL freeze on), synthesis and equivalence, the flow through detailed routing with its
-# gate, the early sign-off on the placed design, and the floorplan and scan check
+# gate and then the ECO stage, the early sign-off on the placed design, the floorplan and scan
+# checks, and the proof of the ECO stage's netlist
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci
@@ -125,8 +126,9 @@ ci:
 	$(MAKE) route
 	$(MAKE) flow-gate
 	$(MAKE) test-flow-gate
+	$(MAKE) eco
 	$(MAKE) test-checks
 	signoff run signoff/jtp.toml --early $(PD_BUILD)/placed.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan
-	$(MAKE) check-scan CHECK_NETLIST=$(PD_BUILD)/routed.v
+	$(MAKE) check-scan
 	$(MAKE) equivalence-routed

@@ -40,7 +40,8 @@ any stage of the flow.
      - SLVT cells are more than 28% of the instances, fill, decap and tap cells left out
 
 The same SLVT script also runs after synthesis and at the end of ``make finish``, and fails
-those steps over 28%. CI stops at routing, so it passes the routed netlist to ``check-scan``. ``make test-checks`` runs every check on cases that must pass and on planted
+those steps over 28%. CI runs the flow through the ECO stage, so its scan check reads the final
+netlist too. ``make test-checks`` runs every check on cases that must pass and on planted
 faults that must fail.
 
 Scan shift
