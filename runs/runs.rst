@@ -98,3 +98,23 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 168,528 synthesized, 204,593 after the ECO, core 340.7 x 213.8 um
      - *Sign-off of commit 5fb0039*
+   * - Balanced exponent tree, repair settings and margins, threshold swap
+     - f0d623e (flow 75c770d)
+     - ECO, GDS, sign-off slack, electrical
+     - +25.3 placed, +9.3 after the ECO, +22.9 by sign-off
+     - 0
+     - 5.5 (flow), 2.7 (sign-off)
+     - 0
+     - 0
+     - 179,828 synthesized, 204,652 after the ECO, SLVT 27.0% after 4,008 swaps
+     - *Timing closure at RTL freeze*
+   * - Scan enable tree repaired with its case taken off
+     - f0d623e (flow 2c827cf)
+     - ECO, GDS, whole sign-off
+     - +20.6 placed, +8.9 after the ECO
+     - 0
+     - 3.5 (flow)
+     - 0
+     - 0
+     - 204,077 after the ECO, SLVT 25.9%, core 344.0 x 216.0 um
+     - *Timing closure at RTL freeze*; *Sign-off of commit 2c827cf*
