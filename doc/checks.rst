@@ -143,3 +143,72 @@ Every standard cell counts, including clock tree, repair and hold buffers. Taps,
 decaps and the 24 macros do not. The count must lie within 10% of the 84,000 placed cells that
 the requirements give, and every counted cell must be placed. The report splits the count into
 flip-flops, clock gates, buffers and inverters, and other logic.
+
+Mutants that survive
+--------------------
+
+The mutant check of sign-off leaves nine mutants alive in the default draw. None of them changes a
+weight, a register read, ``irq`` or the timing of the PHY port in any legal operation, so no
+testbench run that is judged from *Jasper-JTP interface* can catch them. Eight give the same
+value on every port in every cycle. The ninth (control 98) moves only ``csi_tready``, which the
+interface leaves free outside the resets. Each is listed below with the reason it cannot be
+seen. You can repeat a mutant's run with the ``.cmd`` file beside its log in
+``mutants/runs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Why no port shows it
+   * - all 7
+     - ``jtp_buffer.sv:139``
+     - Bit 156 of buffer 0's read register falls to 0 in a cycle without a read
+     - Every reader takes the read register in exactly the cycle after it is loaded (the compute
+       port in ``t + 3`` and ``t + 4``, the output at its own read latency), so the held value
+       is never used
+   * - all 12
+     - ``jtp_top.sv:221``
+     - The ingest clock gate is always open
+     - Every ingest register either loads under its own condition (a beat taken, popped,
+       accepted or pushed) or follows values that hold while the ingest is idle, so the extra
+       edges only cost power
+   * - control 103
+     - ``jtp_ingest.sv:598``
+     - The ingest's ``busy`` is always high
+     - ``busy`` drives only the ingest clock gate, with the same outcome as all 12
+   * - all 18
+     - ``jtp_qr.sv:139``
+     - Bit 2 of the QR array's ``offset`` is cleared when a program ends
+     - ``offset`` is read only while ``run`` is high, and the cycle that raises ``run`` also
+       clears ``offset``
+   * - all 22
+     - ``jtp_ingest.sv:447``
+     - ``bank_ready[1]`` is cleared when bank 1's energy sum completes
+     - A bank is refilled only after ``bank_busy`` falls, which happens in the same cycle as the
+       fall of ``bank_ready``, so ``bank_ready[1]`` is already 0 when its next sum completes
+   * - control 99
+     - ``jtp_ingest.sv:462``
+     - ``bank_shift[0]`` loads in every cycle except the one in which ``bank_summed[0]`` is high
+     - ``bank_energy[0]`` holds from its last term until bank 0 has been written out. The first
+       write that uses the shift comes after the cycle that takes the buffer, by which time the
+       mutant has loaded the same value. The close entry of that cycle carries data that is
+       never written
+   * - control 101
+     - ``jtp_scaler.sv:394``
+     - ``tag_pipe[1]`` of the scaler loses its reset
+     - ``tag_pipe[1]`` loads ``issue_tag`` in every cycle, and ``issue_tag`` is zero from the
+       second reset edge because the scaler's state and ``consume_active`` are reset. A core
+       reset lasts at least four edges, so the register is zero when the reset ends
+   * - control 109
+     - ``jtp_qr.sv:314``
+     - ``solve_active`` loads in every cycle, not only when a solve starts
+     - It is read only when the solve ends. The bank being solved takes no new QR job until
+       that cycle, so its active columns have not changed since the solve started
+   * - control 98
+     - ``jtp_compute_port.sv:154``
+     - Half 0 of a buffer counts as busy at the write-back stage of a slot that only reads
+     - The half-0 macros do an extra read whose word no unit takes, and an ingest write to that
+       half waits one cycle. Only the cycles in which ``csi_tready`` is low move, and the
+       weights and the PHY timing are unchanged
