@@ -171,9 +171,10 @@ seen. You can repeat a mutant's run with the ``.cmd`` file beside its log in
    * - all 12
      - ``jtp_top.sv:221``
      - The ingest clock gate is always open
-     - Every ingest register either loads under its own condition (a beat taken, popped,
-       accepted or pushed) or follows values that hold while the ingest is idle, so the extra
-       edges only cost power
+     - Every ingest register loads under its own condition (a beat taken, popped, accepted or
+       pushed), follows the frame's user map, which changes only on a popped beat, or carries
+       pipeline data that is used only with a valid bit that ``busy`` covers. The extra edges
+       only cost power
    * - control 103
      - ``jtp_ingest.sv:598``
      - The ingest's ``busy`` is always high
