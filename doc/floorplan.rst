@@ -206,7 +206,15 @@ the last two on the final database of the netlist of commit 05a7b8f (277 mW).
      - 3.5, 4.4 mV
      - 9.6, 16.5 mV
 
-The limit is 17.5 mV (2.5% of 0.7 V), and the last row meets it on both rails. With an even
+The limit is 17.5 mV (2.5% of 0.7 V), and the last row of the estimate meets it on both rails.
+Sign-off's own solve on the layout of commit 2c827cf, at the bench's full-load activity with the
+feed points of ``scripts/bumps.toml``, does not. It reads 1.35% (9.4 mV) on VDD and 2.61%
+(18.2 mV) on VSS, and the four worst points are the VSS pins of the four corner SRAMs
+(18.2, 17.7, 17.5 and 17.1 mV), against 13.3 mV at the worst logic cell. The VSS array has 40
+bumps against 54 for VDD, and its outermost bumps stand 20 um further in, so its nearest bump is
+about 24 um from a corner SRAM's pins. Extra VSS straps over the corner macros, or VSS on the
+outer lattice points with VDD inside, would be the next changes to try; neither is made, so IR
+drop stays open. With an even
 number of lattice lines the last VDD line stood 37 um below the top edge and the first VSS line
 37 um above the bottom edge, and the drop doubled along those edges. The worst points now lie in
 the corner rows of the register file gap against the die edge, where the SRAM clock buffers and
