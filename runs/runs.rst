@@ -118,3 +118,6 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 204,077 after the ECO, SLVT 25.9%, core 344.0 x 216.0 um
      - *Timing closure at RTL freeze*; *Sign-off of commit 2c827cf*
+
+``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
+run on the layout of commit 2c827cf (runs record *Sign-off of commit 2c827cf*).
