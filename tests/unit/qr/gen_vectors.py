@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the QR array and reciprocal square root vectors into tests/cases/qr."""
 
+import math
 import os
 import random
 import sys
@@ -64,6 +65,59 @@ def clip(column):
     return [(max(-32768, min(32767, re)), max(-32768, min(32767, im))) for re, im in column]
 
 
+# Full-scale unit of the weak-column channels, so that an R term of 1/2 is a column norm of 30,000
+WEAK_UNIT = 60000
+WEAK_CHANNELS = (
+    ("weak_column_7", {(6, 7): 0.5, (7, 7): 1 / 64}, True),
+    ("weak_column_5", {(4, 5): 0.5, (5, 5): 1 / 64}, True),
+    # column 5 is left at 1/64 of full scale, where the ingest would have raised it
+    ("weak_column_5_unscaled", {(5, 5): 1 / 64, (5, 6): 0.5, (6, 6): 0.125}, False),
+    ("weak_columns_3_7", {(2, 3): 0.5j, (3, 3): 1 / 64, (6, 7): 0.5, (7, 7): 1 / 64}, True),
+)
+
+
+def orthonormal_basis(seed):
+    """Return eight orthonormal complex columns of 16 rows from integer draws."""
+    # Only IEEE-exact operations are used, so that every platform writes the same vectors
+    rng = random.Random(seed)
+    basis = []
+    for _ in range(COLUMNS):
+        v = [complex(rng.randint(-1000, 1000), rng.randint(-1000, 1000)) for _ in range(ROWS)]
+        for q in basis:
+            projection = sum(a.conjugate() * b for a, b in zip(q, v))
+            v = [b - projection * a for a, b in zip(q, v)]
+        norm = math.sqrt(sum(b.real * b.real + b.imag * b.imag for b in v))
+        basis.append([b / norm for b in v])
+    return basis
+
+
+def weak_column_channel(terms, seed=1664, scale=True):
+    """Return the 16-bit channel A = Q R for an R with diagonal 1/2 and the given terms."""
+    basis = orthonormal_basis(seed)
+    r = {(j, j): 0.5 for j in range(COLUMNS)}
+    r.update(terms)
+    columns = []
+    for j in range(COLUMNS):
+        column = []
+        for row in range(ROWS):
+            value = WEAK_UNIT * sum(basis[i][row] * r.get((i, j), 0) for i in range(j + 1))
+            column.append((int(round(value.real)), int(round(value.imag))))
+        columns.append(ingest_scale(column) if scale else column)
+    return columns
+
+
+def weak_column_cases():
+    """Return the weak-column tone groups, whose pivots must all be regular."""
+    cases = []
+    for name, terms, scale in WEAK_CHANNELS:
+        columns = weak_column_channel(terms, scale=scale)
+        _, singular, bank = solve_tone_group(columns, 0xFF)
+        if singular or min(bank["norm"]) < 1 << 18:
+            raise SystemExit("gen_vectors: %s has an irregular pivot" % name)
+        cases.append((name, columns, 0xFF))
+    return cases
+
+
 def channel_cases(rng):
     """Return (name, columns, active) for every kind of tone group the bench runs."""
     cases = []
@@ -123,6 +177,9 @@ def channel_cases(rng):
     # extreme parts beyond the ingest bound
     extreme = [[(-32768, -32768) if r == j else (0, 0) for r in range(ROWS)] for j in range(COLUMNS)]
     cases.append(("extreme_parts", extreme, 0xFF))
+
+    # weak columns that only the stored column exponents keep nulled
+    cases.extend(weak_column_cases())
 
     # more random tone groups for the sustained run
     for n in range(10):
