@@ -160,6 +160,7 @@ module tb_qr #(
   int issued;
   int solved;
   int done_cycles [MAX_CASES];
+  int overlapped = 0;
   int gap;
   int reset_at;
   int first;
@@ -227,6 +228,7 @@ module tb_qr #(
         $error("done %0d: singular %b, expected %b", solved, done_singular, want_singular);
         errors++;
       end
+      if (issued > solved + 1) overlapped++;
       done_cycles[solved] = cycle;
       check_at[solved] = cycle + 3;
       solved++;
@@ -312,6 +314,7 @@ module tb_qr #(
                (done_cycles[count - 2] - done_cycles[from]) / (count - 2 - from),
                (done_cycles[count - 2] - done_cycles[from]) * 100 / (count - 2 - from) % 100, from, count - 2);
     end
+    $display("tb_qr: %0d of %0d tone groups solved after the next one was taken", overlapped, solved - first);
     if (errors != 0) $fatal(1, "tb_qr: FAIL with %0d errors", errors);
     $display("tb_qr: PASS, %0d tone groups", solved);
     $finish;
