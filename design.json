@@ -70,7 +70,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=reset_commit"
+      "+test=reset_commit",
+      "+test=long_frames"
     ]
   },
   "spec": "doc/plan.rst",

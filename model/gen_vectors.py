@@ -432,8 +432,33 @@ def gen_reset_commit(rng):
     return run
 
 
+def gen_long_frames(rng):
+    run = Run("long_frames")
+    model = new_model()
+
+    # A frame whose last buffer holds eight tone groups, then one that stalls inside its first buffer
+    plain_frame(run, model, [channel(rng) for _ in range(40)], Config(passes=4))
+    plain_frame(run, model, [channel(rng) for _ in range(40)], random_config(rng))
+
+    # A frame of two buffers committed with one set, and the next frame with the set that the bench
+    # commits while the first streams in
+    held = Config(limit=(1 << 24, 1 << 22, 1 << 25, 1 << 21), ap_mask=0xF,
+                  user_map=user_map([0, 1, 2, 3, 4, 5, 6, 7]), passes=3)
+    later = Config(limit=(1 << 19, 1 << 26, 1 << 18, 1 << 23), ap_mask=0x7,
+                   user_map=user_map([5, 4, 7, 6, 1, 0, 3, 2], 0xBF), passes=2)
+    channels = [channel(rng) for _ in range(40)]
+    plain_frame(run, model, channels, held)
+    wrong, _, _ = expect(new_model(), frame_beats(channels[32:]), later)
+    if [data for data, _, _ in wrong] == [data for data, _, _ in run.phy[-8 * 64:]]:
+        raise SystemExit("the second set gives the same weights in the second buffer")
+    model.commit(later)
+    index = plain_frame(run, model, [channel(rng) for _ in range(3)], later, commit=False)
+    run.records[index][4:11] = config_words(later)
+    return run
+
+
 RUNS = [gen_workload, gen_backpressure, gen_csi_stall, gen_frames, gen_absent, gen_power, gen_registers,
-        gen_reset_core, gen_reset_axi, gen_reset_both, gen_reset_commit]
+        gen_reset_core, gen_reset_axi, gen_reset_both, gen_reset_commit, gen_long_frames]
 
 
 def main():

@@ -903,6 +903,7 @@ module jtp_tb;
       "reset_axi":    run_reset_axi();
       "reset_both":   run_reset_both();
       "reset_commit": run_reset_commit();
+      "long_frames":  run_long_frames();
       default:        fail({"unknown test ", test});
     endcase
     finish_pass();

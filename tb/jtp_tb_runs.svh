@@ -806,3 +806,74 @@
                        axi_offsets[t]));
     check_counts_and_status(status_events, STATUS_FIELDS);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Frames longer than a buffer
+
+  // Check that the last PHY beat of a segment follows its last CSI beat within one QR pair, one
+  // scaler job and the beats of the frame's last buffer, which holds tone_groups
+  task automatic check_tail(input int index, input int tone_groups, input string what);
+    longint tail;
+    longint bound;
+    tail = phy_last_take - csi_last_take;
+    bound = 2 * 256 + (64 + 32 * seg_word(index, W_CONFIG + 6)) + TG_BEATS * tone_groups + 128;
+    note($sformatf("%s: last PHY beat %0d cycles after the last CSI beat, bound %0d", what, tail, bound));
+    if (tail > bound) fail($sformatf("%s left %0d cycles after its last CSI beat, bound %0d", what, tail, bound));
+  endtask
+
+  task automatic run_long_frames();
+    logic [31:0] data;
+    longint written;
+    longint beats_before;
+    int start;
+    int tone_groups;
+    watchdog_cycles = 80000;
+    load_vectors("long_frames");
+    if (segments != 4) fail("long_frames needs four segments");
+    first_reset();
+    phy_mode = 0;
+
+    // Send 40 tone groups below the QR array's rate and then nothing. The first buffer drains while
+    // the last eight stream in, and the end of the frame must close the partial buffer.
+    tone_groups = seg_word(0, W_PHY_COUNT) / TG_BEATS;
+    csi_gap_pct = 88;
+    send_segments(0, 0);
+    while (tg_since_reset < 32) next_sample();
+    idle_cycles(16);
+    expect_reg(REG_FRAME_COUNT, 0, 32'hFFFFFFFF, "FRAME_COUNT before the last tone group has left");
+    expect_reg(REG_STATUS, 0, 32'h1 << BIT_FRAME_DONE, "FRAME_DONE before the last tone group has left");
+    wait_segment_out(0, 60000);
+    check_tail(0, tone_groups - 32, "frame with a partial last buffer");
+    check_counts_and_status(status_events, STATUS_FIELDS);
+
+    // Stall for 3,200 cycles after tone group 10 of the next frame, with csi_tuser[1] still to come.
+    // The buffer is open, so none of its tone groups may leave until the frame has ended.
+    csi_gap_pct = 0;
+    commit_config(1);
+    start = seg_word(1, W_CSI_START);
+    beats_before = phy_beats;
+    csi_release(start, 11 * TG_BEATS);
+    csi_wait_done();
+    note("CSI stalled after tone group 10");
+    repeat (3200) begin
+      next_sample();
+      if (phy_beats != beats_before) fail("a PHY beat left an open buffer during the CSI stall");
+    end
+    csi_release(start + 11 * TG_BEATS, seg_word(1, W_CSI_COUNT) - 11 * TG_BEATS);
+    wait_segment_out(1, 60000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+
+    // Commit another set while tone group 10 of a two-buffer frame streams in. The whole frame,
+    // its second buffer too, keeps the set of its first beat, and the next frame takes the new one.
+    commit_config(2);
+    start = seg_word(2, W_CSI_START);
+    csi_release(start, seg_word(2, W_CSI_COUNT));
+    while (csi_index < start + 10 * TG_BEATS) next_sample();
+    write_config(3, 1'b0);
+    commit(written);
+    note($sformatf("committed at CSI beat %0d of the frame", csi_index - start));
+    if (csi_index >= start + 32 * TG_BEATS) fail("the commit completed after the frame had opened its second buffer");
+    send_segments(3, 3);
+    wait_phy_done(60000);
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
