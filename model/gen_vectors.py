@@ -424,11 +424,13 @@ def gen_reset_commit(rng):
         expected[name] = (run.add_phy(out), status, frames, config)
     core_trials = 15
     axi_trials = 11
-    for trial in range(core_trials + axi_trials):
+    inside_trials = 12
+    for trial in range(core_trials + axi_trials + inside_trials):
         phy, status, frames, config = expected["first" if trial % 2 == 0 else "second"]
-        alt, alt_status, _, alt_config = expected["default" if trial < core_trials else "held"]
+        alt, alt_status, _, alt_config = expected["held" if core_trials <= trial < core_trials + axi_trials
+                                                  else "default"]
         run.segment((csi, 64), (phy, 64), config, status, frames, 0, alt, alt_config, alt_status)
-    run.extra = {24: core_trials, 25: axi_trials}
+    run.extra = {24: core_trials, 25: axi_trials, 26: inside_trials}
     return run
 
 

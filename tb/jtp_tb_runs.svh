@@ -724,6 +724,12 @@
     int core_offsets [];
     int axi_offsets [];
     int core_plan [15] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 17, 20};
+    int inside_trials;
+    int inside_length [12] = '{4, 4, 4, 4, 7, 7, 7, 12, 12, 12, 7, 4};
+    int inside_offset [12] = '{0, 1, 2, 3, 0, 3, 6, 0, 5, 11, 0, 0};
+    int read_latency;
+    logic [31:0] data;
+    longint taken;
     longint written;
     longint planned;
     longint start;
@@ -734,7 +740,9 @@
     load_vectors("reset_commit");
     core_trials = seg_mem[24];
     axi_trials = seg_mem[25];
-    if (core_trials != 15 || core_trials + axi_trials != segments) fail("reset_commit segment counts disagree");
+    inside_trials = seg_mem[26];
+    if (core_trials != 15 || inside_trials != 12 || core_trials + axi_trials + inside_trials != segments)
+      fail("reset_commit segment counts disagree");
     first_reset();
 
     // Measure how long an idle write takes from its first offer, to place resets on the commit's edge
@@ -804,7 +812,113 @@
       if (axi_offsets[t] <= 0 && seg_choice[core_trials + t] != 2)
         fail($sformatf("a commit written on the register reset's first edges (offset %0d) was not lost",
                        axi_offsets[t]));
+
+    // Measure how long an idle read takes from its first offer
+    next_sample();
+    while (!aclk_edge_next()) next_sample();
+    start = acycle + 3;
+    axi_read_from(REG_ID, start, data, taken);
+    read_latency = int'(taken - start);
+
+    // Commit written while the core reset alone is low, on its first edges, in its middle and on its
+    // last low edge, at the minimum length and longer. Trial 10 also reads COMMIT in the first cycle
+    // after the reset, and trial 11 writes COMMIT in that cycle with no commit pending.
+    for (int t = 0; t < inside_trials; t++) begin
+      index = core_trials + axi_trials + t;
+      write_config(index, 1'b0);
+      resync_request = index;
+      start = acycle + 12;
+      planned = start + write_latency;
+      reset_edge = t < 11 ? 2 * planned - inside_offset[t] : 2 * planned + 1;
+      fork
+        if (t < 11) begin
+          axi_write_from(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, start, written);
+          if (t == 10) begin
+            wait (core_r != NEVER);
+            axi_read_from(REG_COMMIT, (core_r + 1) / 2, data, taken);
+            if (2 * taken != core_r + 1 + 2 * read_latency)
+              fail($sformatf("COMMIT read offered in the first cycle after the core reset taken at clk edge %0d, R is %0d",
+                             2 * taken, core_r));
+            if (data[0] !== 1'b1) fail("COMMIT reads 0 in the first cycle after the core reset, with a commit pending");
+          end
+          commit_wait_core(written);
+        end
+        begin
+          while (cycle + 1 < reset_edge - 1) next_sample();
+          core_reset(inside_length[t]);
+        end
+      join
+      if (t < 11) begin
+        if (written != planned) fail($sformatf("commit taken at aclk edge %0d, planned %0d", written, planned));
+        if (2 * written < core_e || 2 * written >= core_r)
+          fail($sformatf("commit taken at clk edge %0d, outside the core reset from E %0d to R %0d", 2 * written,
+                         core_e, core_r));
+        note($sformatf("commit written at clk edge E+%0d of a core reset of %0d edges", 2 * written - core_e,
+                       core_r - core_e));
+      end else begin
+        axi_write_from(REG_COMMIT, 32'h1, 4'hF, 0, 0, 0, (core_r + 1) / 2, written);
+        if (2 * written != core_r + 1 + 2 * write_latency)
+          fail($sformatf("COMMIT write offered in the first cycle after the core reset taken at clk edge %0d, R is %0d",
+                         2 * written, core_r));
+        commit_wait(written, 8);
+      end
+      wait_core_ready();
+      csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
+      wait_segment_out(index, 20000);
+      if (seg_choice[index] != 1)
+        fail($sformatf("the frame after a core reset of %0d edges did not take the set committed in trial %0d",
+                       core_r - core_e, t));
+    end
     check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask
+
+  // Poll COMMIT after a write taken inside a core reset. It reads 1 up to the edge that ends the
+  // reset and 0 from eight aclk cycles after clk edge R + 5.
+  task automatic commit_wait_core(input longint written);
+    logic [31:0] data;
+    longint taken;
+    do begin
+      axi_read_timed(REG_COMMIT, 0, data, taken);
+      if (taken < 0) fail("COMMIT read cut by a reset");
+      if (data[0] !== 1'b1 && 2 * taken <= core_r)
+        fail($sformatf("COMMIT reads 0 at clk edge %0d, before the core reset ends (R %0d)", 2 * taken, core_r));
+      if (data[0] === 1'b1 && 2 * taken > core_r + 5 + 16)
+        fail($sformatf("COMMIT still pending at clk edge %0d, R is %0d", 2 * taken, core_r));
+    end while (data[0] === 1'b1);
+    note($sformatf("COMMIT read 0 at clk edge R+%0d", 2 * taken - core_r));
+  endtask
+
+  // Read whose address is first offered for aclk edge start
+  task automatic axi_read_from(input logic [7:0] addr, input longint start, output logic [31:0] data,
+                               output longint taken);
+    int n;
+    do begin
+      next_adrive();
+      axil_arvalid = 1'b0;
+    end while (acycle + 1 < start);
+    n = 0;
+    while (1) begin
+      if (n > 0) next_adrive();
+      axil_arvalid = 1'b1;
+      axil_araddr = addr;
+      axil_rready = 1'b0;
+      to_sample();
+      n++;
+      if (axil_arready) break;
+      if (n > 200) fail($sformatf("read of %h not taken", addr));
+    end
+    taken = acycle + 1;
+    n = 0;
+    do begin
+      next_adrive();
+      axil_arvalid = 1'b0;
+      axil_araddr = 8'($urandom);
+      axil_rready = 1'b1;
+      to_sample();
+      n++;
+      if (n > 200) fail($sformatf("no read data for %h", addr));
+    end while (!axil_rvalid);
+    data = axil_rdata;
   endtask
 
   // ---------------------------------------------------------------------------
