@@ -78,7 +78,7 @@
     // at 64 cycles a tone group and an interval from the first tone group would hide the rate.
     first_tg = tone_groups > 32 ? 31 : 0;
     span = tg_done_edge[tone_groups - 1] - tg_done_edge[first_tg];
-    $display("FIGURE cycles_per_precoder %0d", span / (tone_groups - 1 - first_tg));
+    $display("FIGURE cycles_per_precoder %0d", (span + tone_groups - 2 - first_tg) / (tone_groups - 1 - first_tg));
     $display("FIGURE frame_cycles %0d", phy_last_take - csi_first_edge);
     $display("FIGURE frame_tone_groups %0d", tone_groups);
     check_counts_and_status(status_events, STATUS_FIELDS);
