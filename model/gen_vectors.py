@@ -459,8 +459,45 @@ def gen_long_frames(rng):
     return run
 
 
+def gen_long_frame(rng):
+    """A frame of 1,000 tone groups, sent as one tone group, 26 repeats of a block of 37, and a last block."""
+    run = Run("long_frame")
+    config = Config(limit=(1 << 24, 1 << 23, 1 << 24, 1 << 22), ap_mask=0xF, user_map=DEFAULT.user_map, passes=4)
+    first = [channel(rng, rng.uniform(0.1, 0.5))]
+    block = [channel(rng, rng.uniform(0.1, 0.5)) for _ in range(37)]
+    tail = [channel(rng, rng.uniform(0.1, 0.5)) for _ in range(37)]
+    repeats = 26
+    model = new_model()
+    model.commit(config)
+    pieces = [(first, True, False, 1), (block, False, False, repeats), (tail, False, True, 1)]
+    stream = []
+    for channels, opens, closes, count in pieces:
+        beats = frame_beats(channels, first=opens, last=closes)
+        before = len(model.beats)
+        for data, last, user in beats:
+            model.beat(data, last, user)
+        out = model.output()[before:]
+        csi = run.add_csi(beats)
+        phy = run.add_phy(out)
+        for _ in range(count):
+            run.segment((csi, len(beats)), (phy, len(out)), config, model.singular if closes else 0,
+                        1 if closes else 0, F_COMMIT if opens else 0)
+            stream += out
+
+    # Hold the repeated blocks to one pass of the model over the whole frame
+    whole = new_model()
+    beats = frame_beats(first, last=False)
+    for _ in range(repeats):
+        beats += frame_beats(block, first=False, last=False)
+    beats += frame_beats(tail, first=False)
+    out, _, frames = expect(whole, beats, config)
+    if out != stream or frames != 1 or len(out) != 1000 * 64:
+        raise SystemExit("the repeated blocks differ from the whole frame")
+    return run
+
+
 RUNS = [gen_workload, gen_backpressure, gen_csi_stall, gen_frames, gen_absent, gen_power, gen_registers,
-        gen_reset_core, gen_reset_axi, gen_reset_both, gen_reset_commit, gen_long_frames]
+        gen_reset_core, gen_reset_axi, gen_reset_both, gen_reset_commit, gen_long_frames, gen_long_frame]
 
 
 def main():

@@ -4,12 +4,11 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/pd/final.v
 CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 CHECK_DB ?= $(BUILD)/pd/final.odb
-CHECK_BENCH_LOG ?= $(BUILD)/signoff/jtp/bench/run.test=workload.log
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CELL_SOURCES := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 .PHONY: checks check-scan check-four-state check-four-state-rtl check-four-state-gate \
-  check-frame-time check-clocks check-cells check-slvt-layout test-checks
+  check-long-frame check-frame-time check-clocks check-cells check-slvt-layout test-checks
 
 checks: check-scan check-four-state check-frame-time check-clocks check-cells check-slvt-layout
 
@@ -41,9 +40,14 @@ check-four-state-rtl:
 check-four-state-gate: $(CELL_MODELS)
 	CELL_MODELS=$(CELL_MODELS) scripts/four_state.sh gate $(CHECK_SYNTH_NETLIST)
 
-# Time of a 1,000-tone-group frame from the workload run
-check-frame-time:
-	$(PYTHON) scripts/frame_time.py $(CHECK_BENCH_LOG)
+# Frame of 1,000 tone groups in the bench, and its time
+LONG_FRAME_OUT ?= $(BUILD)/long_frame
+
+check-long-frame:
+	BENCH_OUT=$(LONG_FRAME_OUT) tests/run_bench.sh verilator long_frame
+
+check-frame-time: check-long-frame
+	$(PYTHON) scripts/frame_time.py $(LONG_FRAME_OUT)/verilator_test=long_frame.log
 
 # Clock skew, insertion delay and port register arrivals on the routed database
 check-clocks:

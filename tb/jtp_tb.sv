@@ -904,6 +904,7 @@ module jtp_tb;
       "reset_both":   run_reset_both();
       "reset_commit": run_reset_commit();
       "long_frames":  run_long_frames();
+      "long_frame":   run_long_frame();
       default:        fail({"unknown test ", test});
     endcase
     finish_pass();

@@ -991,3 +991,42 @@
     wait_phy_done(60000);
     check_counts_and_status(status_events, STATUS_FIELDS);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame of 1,000 tone groups at full CSI and PHY rate
+
+  task automatic run_long_frame();
+    longint cycles;
+    int tone_groups;
+    watchdog_cycles = 300000;
+    load_vectors("long_frame");
+    first_reset();
+    phy_mode = 0;
+    csi_gap_pct = 0;
+    send_segments(0, segments - 1);
+    wait_phy_done(300000);
+    tone_groups = tg_since_reset;
+    cycles = phy_last_take - csi_first_edge;
+    $display("FIGURE long_frame_cycles %0d", cycles);
+    $display("FIGURE long_frame_tone_groups %0d", tone_groups);
+
+    // Give the rate between the ends of the first and the last full buffer, and the slowest buffer
+    begin
+      longint slowest;
+      int last_full;
+      slowest = 0;
+      last_full = (tone_groups / 32) * 32 - 1;
+      for (int b = 63; b <= last_full; b += 32)
+        if (tg_done_edge[b] - tg_done_edge[b - 32] > slowest) slowest = tg_done_edge[b] - tg_done_edge[b - 32];
+      $display("FIGURE long_frame_cycles_per_precoder %0d",
+               (tg_done_edge[last_full] - tg_done_edge[31] + last_full - 32) / (last_full - 31));
+      note($sformatf("slowest buffer of 32 tone groups took %0d cycles", slowest));
+    end
+    note($sformatf("%0d tone groups from the first CSI beat to the last PHY beat in %0d cycles, %.1f us at %.3f ns",
+                   tone_groups, cycles, cycles * period_ns / 1000.0, period_ns));
+    if (tone_groups != 1000) fail($sformatf("the long frame sent %0d tone groups, not 1,000", tone_groups));
+
+    // 180 us at 1.44 GHz
+    if (cycles >= 259200) fail($sformatf("the 1,000-tone-group frame took %0d cycles, 180 us or more", cycles));
+    check_counts_and_status(status_events, STATUS_FIELDS);
+  endtask

@@ -3,6 +3,7 @@
 #
 #   tests/run_bench.sh [verilator|simulator|both] [RUN ...]
 #
+# Without RUN names every run of design.json's bench runs. long_frame runs only when named.
 # A run passes when its last line is BENCH PASS and nothing printed BENCH FAIL. A run that does
 # not build counts as failed.
 
@@ -40,11 +41,14 @@ period=$(read_design period)
 mapfile -t files < <(read_design files)
 mapfile -t incs < <(read_design inc)
 mapfile -t runs < <(read_design runs)
+
+# Runs kept out of the sign-off bench, which run only when named
+long_runs=("+test=long_frame")
 if [ $# -gt 0 ]; then
   selected=()
-  for run in "${runs[@]}"; do
+  for run in "${runs[@]}" "${long_runs[@]}"; do
     for want in "$@"; do
-      case "$run" in *"test=$want"*) selected+=("$run") ;; esac
+      case " $run " in *" +test=$want "*) selected+=("$run") ;; esac
     done
   done
   runs=("${selected[@]}")
