@@ -337,6 +337,17 @@ def gen_absent(rng):
     # unmapped behind exactly one other
     for users in ([0, 1, 2, 3, 4], [0, 5, 6, 7, 1], [0, 3, 4, 6, 7], [0, 1, 2, 5, 6], [0, 1, 2, 3, 6]):
         plain_frame(run, model, [channel(rng)], Config(user_map=user_map(users + [0, 0, 0], 0x1F)))
+
+    # R factor with r66 = r67 = 1/2 and r77 = 1/64 of the other pivots, so that the solve shifts
+    # its last two columns by different amounts
+    full = 16384
+    rows = [[(0, 0)] * 16 for _ in range(8)]
+    for user in range(6):
+        rows[user][user] = (full, 0)
+    rows[6][6] = (full // 2, 0)
+    rows[7][6] = (full // 2, 0)
+    rows[7][7] = (full // 64, 0)
+    plain_frame(run, model, [rows], Config())
     return run
 
 
