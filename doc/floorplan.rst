@@ -158,11 +158,13 @@ M6 to M7 cuts are spaced 0.34 by 0.08 um, since the default array breaks the V6 
 track shares are measured by ``make track-report``, which counts each strap with the tracks that
 its spacing closes. M6 and M7 stay under the 30% limit.
 
-Each rail has bumps on a 40 um square array, and the two arrays are offset by 20 um in both
-directions. The lattice is centred on the die and has an odd number of columns and lines, so
-that the array of each rail is centred too (17 columns and 11 lines, 54 VDD and 40 VSS bumps).
-A bump feeds the M7 straps of its rail under a 20 um landing, half the array pitch, which is the
-largest that keeps the landings of the two rails apart. ``make bumps`` writes these feed points to
+Each rail has bumps on a 40 um square array. The two arrays share their columns, 40 um apart,
+and are offset by 20 um in y, so the lattice has lines 20 um apart with VDD on the even lines and
+VSS on the odd ones. The lattice is centred on the die with an odd number of columns and lines, so
+that the array of each rail is centred too (9 columns and 11 lines, 54 VDD and 45 VSS bumps). The
+outer columns stand 12 um from the west and east edges for both rails, next to the corner SRAMs.
+A bump feeds the M7 straps of its rail under an 18 um landing, which leaves 2 um between the
+landings of the two rails in a column. ``make bumps`` writes these feed points to
 ``scripts/bumps.toml`` for the sign-off power sources.
 
 Static IR drop
@@ -207,16 +209,19 @@ the last two on the final database of the netlist of commit 05a7b8f (277 mW).
      - 9.6, 16.5 mV
 
 The limit is 17.5 mV (2.5% of 0.7 V), and the last row of the estimate meets it on both rails.
-Sign-off's own solve on the layout of commit 2c827cf, at the bench's full-load activity with the
-feed points of ``scripts/bumps.toml``, does not. It reads 1.35% (9.4 mV) on VDD and 2.61%
-(18.2 mV) on VSS, and the four worst points are the VSS pins of the four corner SRAMs
-(18.2, 17.7, 17.5 and 17.1 mV), against 13.3 mV at the worst logic cell. The VSS array has 40
-bumps against 54 for VDD, and its outermost bumps stand 20 um further in, so its nearest bump is
-about 24 um from a corner SRAM's pins. Extra VSS straps over the corner macros, or VSS on the
-outer lattice points with VDD inside, would be the next changes to try; neither is made, so IR
-drop stays open. With an even
-number of lattice lines the last VDD line stood 37 um below the top edge and the first VSS line
-37 um above the bottom edge, and the drop doubled along those edges. The worst points now lie in
+Sign-off's own solve, at the bench's full-load activity with the feed points of
+``scripts/bumps.toml``, is the measure that counts. On the layout of commit 2c827cf, with the
+earlier lattice whose two arrays were also offset by 20 um in x, it read 1.35% (9.4 mV) on VDD and
+2.61% (18.2 mV) on VSS. The four worst points were the VSS pins of the four corner SRAMs (18.2,
+17.7, 17.5 and 17.1 mV), because the outermost VSS column stood 20 um further in than the VDD one,
+about 24 um from those pins. With the columns shared, the same layout reads 1.37% (9.6 mV) on VDD
+and 1.64% (11.5 mV) on VSS, and the worst VSS points are SRAM pins that lie between two columns
+(the run *IR drop with a shared bump column*). The grid and the layout are unchanged, since the
+bumps only move the feed points.
+
+In the estimate, an even number of lattice lines put the last VDD line 37 um below the top edge
+and the first VSS line 37 um above the bottom edge, and the drop doubled along those edges. The
+worst points of the estimate lie in
 the corner rows of the register file gap against the die edge, where the SRAM clock buffers and
 their hold buffers gather because the channels hold no rows. Clusters of that kind are limited by
 M1 to M5, not by M6 and M7. Buffers placed at the band edge below each channel took the VSS drop

@@ -7,11 +7,14 @@ set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 
-# Centre a 20 um lattice on the die: VDD on the even points, VSS on the odd points, so each rail
-# has a 40 um array and the two arrays are offset by 20 um in both directions. The lattice gets
-# an odd number of columns and lines, so that the array of each rail is centred too. With an
-# even number one rail's last bumps stood 37 um from an edge, and its drop doubled there.
-set pitch 20.0
+# Centre the bump lattice on the die: columns 40 um apart and lines 20 um apart, with VDD on the
+# even lines and VSS on the odd ones. Each rail then has a 40 um array, and the two arrays share
+# their columns and are offset by 20 um in y. Both rails reach to 12 um of the west and east
+# edges, where the corner SRAMs stand. With the arrays also offset in x, the VSS array stood
+# 20 um further in, and its drop at the corner SRAMs broke the limit. Odd counts keep each
+# array centred.
+set column_pitch 40.0
+set line_pitch 20.0
 proc odd_count {size pitch} {
   set count [expr {int(floor($size / $pitch))}]
   if {$count % 2 == 0} {
@@ -19,10 +22,10 @@ proc odd_count {size pitch} {
   }
   return $count
 }
-set columns [odd_count $width $pitch]
-set lines [odd_count $height $pitch]
-set x0 [expr {($width - $pitch * ($columns - 1)) / 2}]
-set y0 [expr {($height - $pitch * ($lines - 1)) / 2}]
+set columns [odd_count $width $column_pitch]
+set lines [odd_count $height $line_pitch]
+set x0 [expr {($width - $column_pitch * ($columns - 1)) / 2}]
+set y0 [expr {($height - $line_pitch * ($lines - 1)) / 2}]
 
 # Collect the M7 straps of each rail
 foreach rail {VDD VSS} {
@@ -38,21 +41,18 @@ foreach rail {VDD VSS} {
   }
 }
 
-# Feed each bump into the M7 straps of its rail under its landing. The landing is 20 um square,
-# half the array pitch, which is the largest that keeps the landings of the two rails apart.
-set landing 20.0
+# Feed each bump into the M7 straps of its rail under its landing. The landing is 18 um square,
+# which leaves 2 um between the landings of the two rails in a column.
+set landing 18.0
 foreach rail {VDD VSS} {
   set points($rail) {}
   set bumps($rail) 0
 }
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $lines} {incr j} {
-    if {$i % 2 != $j % 2} {
-      continue
-    }
-    set rail [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
-    set x [expr {$x0 + $i * $pitch}]
-    set y [expr {$y0 + $j * $pitch}]
+    set rail [expr {$j % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {$x0 + $i * $column_pitch}]
+    set y [expr {$y0 + $j * $line_pitch}]
     incr bumps($rail)
     set fed 0
     foreach strap $straps($rail) {
