@@ -257,6 +257,41 @@ basis in the buffer, so it grows with the conditioning and not with the solve.
 
 For independent users this is interference 54 dB or more below the wanted signal.
 
+The check also holds four directed channels whose R factor has a weak column next to a strong
+coupling, for example ``r_66 = r_67 = 1/2`` and ``r_77 = 1/64``. There ``w_7`` carries an exponent
+six above the others, and ``w_6`` needs ``w_7`` at that exponent, or user 7 would receive
+``1 - 1/64`` of stream 6. The weights also pass a third limit, each column's norm within
+``2^0.5`` of the exact one, which a wrong column exponent would break by a whole octave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Directed channel
+     - Condition number
+     - Interference against its limit
+     - Direction error against its limit
+   * - ``r_77 = 1/64``
+     - 64
+     - -17.7 dB against -6.0 dB
+     - 0.24 of the limit
+   * - ``r_55 = 1/64``
+     - 64
+     - -27.2 dB against -6.0 dB
+     - 0.10 of the limit
+   * - ``r_55 = 1/64``, ``r_66 = 1/8``, unscaled
+     - 136
+     - +6.8 dB against +7.1 dB
+     - 0.75 of the limit
+   * - ``r_33 = r_77 = 1/64``
+     - 64
+     - -15.8 dB against -6.0 dB
+     - 0.30 of the limit
+
+Note that the interference limit ``k^2 2^-13`` reaches the wanted gain at a condition number of
+about 90, so above that it promises no null. The unscaled channel of condition number 136 passes
+it with interference stronger than the wanted signal. Such a channel has lost most of its 16 bits
+to the conditioning, and the bound is left as it stands.
+
 Schedule
 --------
 
