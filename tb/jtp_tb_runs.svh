@@ -821,8 +821,9 @@
     read_latency = int'(taken - start);
 
     // Commit written while the core reset alone is low, on its first edges, in its middle and on its
-    // last low edge, at the minimum length and longer. Trial 10 also reads COMMIT in the first cycle
-    // after the reset, and trial 11 writes COMMIT in that cycle with no commit pending.
+    // last low edge, at the minimum length and longer. The even trials offer the next frame from the
+    // first cycle after the reset, the others once COMMIT reads 0. Trial 10 also reads COMMIT in the
+    // first cycle after the reset, and trial 11 writes COMMIT in that cycle with no commit pending.
     for (int t = 0; t < inside_trials; t++) begin
       index = core_trials + axi_trials + t;
       write_config(index, 1'b0);
@@ -846,6 +847,14 @@
         begin
           while (cycle + 1 < reset_edge - 1) next_sample();
           core_reset(inside_length[t]);
+          if (t < 10 && t % 2 == 0) begin
+            to_sample();
+            csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
+            while (csi_index <= seg_word(index, W_CSI_START)) next_sample();
+            if (csi_take_edge[seg_word(index, W_CSI_START)] != core_r + 5)
+              fail($sformatf("frame start offered from edge R+1 taken at edge %0d, R is %0d",
+                             csi_take_edge[seg_word(index, W_CSI_START)], core_r));
+          end
         end
       join
       if (t < 11) begin
@@ -863,7 +872,7 @@
         commit_wait(written, 8);
       end
       wait_core_ready();
-      csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
+      if (!(t < 10 && t % 2 == 0)) csi_release(seg_word(index, W_CSI_START), seg_word(index, W_CSI_COUNT));
       wait_segment_out(index, 20000);
       if (seg_choice[index] != 1)
         fail($sformatf("the frame after a core reset of %0d edges did not take the set committed in trial %0d",
