@@ -21,6 +21,7 @@ module jtp_compute_port
   input  logic [ADDR_WIDTH-1:0]                   scaler_address,
   input  logic                                    scaler_write,
   output logic                                    scaler_grant,
+  output logic                                    scaler_waiting,
   input  logic [WORD_WIDTH-1:0]                   scaler_write_data,
 
   output logic [WORD_WIDTH-1:0]                   read_data,
@@ -108,6 +109,16 @@ module jtp_compute_port
   // Grant the QR array first, in the cycle of the request
   assign qr_grant     = slot_start && qr_request;
   assign scaler_grant = slot_start && scaler_request && !qr_request;
+
+  // Mark a scaler request that a slot refused. The solve leaves the next slot to it, since the
+  // scaler otherwise finds too few free slots between the windows and falls behind the QR array.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scaler_waiting <= 1'b0;
+    end else if (slot_start) begin
+      scaler_waiting <= scaler_request && !scaler_grant;
+    end
+  end
 
   always_comb begin
     slot_now.valid   = qr_grant || scaler_grant;

@@ -25,6 +25,7 @@ module jtp_qr
   // Compute port
   output logic                         cp_req,
   input  logic                         cp_grant,
+  input  logic                         cp_yield,
   output logic [1:0]                   cp_buffer,
   output logic [ADDR_WIDTH-1:0]        cp_addr,
   output logic                         cp_write,
@@ -233,9 +234,11 @@ module jtp_qr
     endcase
   end
 
-  // Decide one cycle ahead of the slot start
+  // Decide one cycle ahead of the slot start. A solve step that reads or writes the buffer gives
+  // the slot up to a waiting scaler request, while the windows keep their fixed program.
   assign solve_issue = solve_run && !solve_finished && !slot_start && !window_slot && solve_ready
-                    && (ELEMENTS == 2 || frame_next);
+                    && (ELEMENTS == 2 || frame_next)
+                    && !(cp_yield && solve_step != STEP_LAST);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

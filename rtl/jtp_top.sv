@@ -301,6 +301,7 @@ module jtp_top
   logic [ADDR_WIDTH-1:0] scaler_address;
   logic                  scaler_write;
   logic                  scaler_grant;
+  logic                  scaler_waiting;
   logic [WORD_WIDTH-1:0] scaler_write_data;
   logic [WORD_WIDTH-1:0] read_data;
   logic                  qr_read_valid;
@@ -324,6 +325,7 @@ module jtp_top
     .scaler_address    (scaler_address),
     .scaler_write      (scaler_write),
     .scaler_grant      (scaler_grant),
+    .scaler_waiting    (scaler_waiting),
     .scaler_write_data (scaler_write_data),
     .read_data         (read_data),
     .qr_read_valid     (qr_read_valid),
@@ -472,6 +474,7 @@ module jtp_top
     .done_singular (qr_singular),
     .cp_req        (qr_request),
     .cp_grant      (qr_grant),
+    .cp_yield      (scaler_waiting),
     .cp_buffer     (qr_buffer),
     .cp_addr       (qr_address),
     .cp_write      (qr_write),

@@ -34,6 +34,7 @@ sim=tools/run_sim.sh
 $sim rtl tb_rsqrt -f "$out/rsqrt.f" +seed=3
 $sim rtl tb_qr -f "$out/qr.f" +gap=0
 $sim rtl tb_qr -f "$out/qr.f" +gap=300 +seed=5
+$sim rtl tb_qr -f "$out/qr.f" +gap=0 +yield=50 +seed=7
 $sim rtl tb_qr -f "$out/qr.f" -G LANES=4 +gap=0
 $sim rtl tb_qr -f "$out/qr.f" -G LANES=4 +gap=600 +seed=6
 $sim rtl tb_qr -f "$out/qr.f" +reset_at=3333
@@ -51,9 +52,11 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module tb_rsqrt -Mdir "$out/ve
 verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -Mdir "$out/verilator_qr" -f "$out/qr.f" > "$out/verilator_qr.log"
 "$out/verilator_qr/Vtb_qr" +gap=0
 "$out/verilator_qr/Vtb_qr" +gap=40 +seed=11
+"$out/verilator_qr/Vtb_qr" +gap=0 +yield=30 +seed=12
 verilator --binary --timing -j 4 -Wno-fatal --top-module tb_qr -GLANES=4 -Mdir "$out/verilator_qr4" -f "$out/qr.f" > "$out/verilator_qr4.log"
 "$out/verilator_qr4/Vtb_qr" +gap=0
 "$out/verilator_qr4/Vtb_qr" +reset_at=1001
+"$out/verilator_qr4/Vtb_qr" +gap=0 +yield=40 +seed=13
 
 # Read the QR array through Yosys, as the mutation and coverage tools do, and run the bench on
 # the netlist that it writes back. The flat netlist is compiled without optimization, which

@@ -23,6 +23,7 @@ module tb_qr #(
   logic [7:0] done_singular;
   logic cp_req;
   logic cp_grant;
+  logic cp_yield = 1'b0;
   logic [1:0] cp_buffer;
   logic [7:0] cp_addr;
   logic cp_write;
@@ -44,7 +45,7 @@ module tb_qr #(
     .clk, .rst_n, .slot_start,
     .job_valid, .job_accept, .job_buffer, .job_tg, .job_active,
     .done_valid, .done_buffer, .done_tg, .done_singular,
-    .cp_req, .cp_grant, .cp_buffer, .cp_addr, .cp_write, .cp_rvalid, .cp_rdata, .cp_wdata,
+    .cp_req, .cp_grant, .cp_yield, .cp_buffer, .cp_addr, .cp_write, .cp_rvalid, .cp_rdata, .cp_wdata,
     .rsqrt_req, .rsqrt_operand, .rsqrt_valid, .rsqrt_scaler, .rsqrt_mant, .rsqrt_shift,
     .busy
   );
@@ -65,6 +66,14 @@ module tb_qr #(
   always @(posedge clk) begin
     cycle <= cycle + 1;
     slot_start <= rst_n ? !slot_start : 1'b0;
+  end
+
+  // Ask the solve to give up slots at random, as a waiting scaler does
+  int yield_pct = 0;
+  initial void'($value$plusargs("yield=%d", yield_pct));
+
+  always @(posedge clk) begin
+    cp_yield <= ($urandom % 100) < yield_pct;
   end
 
   // Behavioural buffers, half 0 and half 1 of every address
