@@ -24,8 +24,8 @@ any stage of the flow.
      - a control output is unknown after the reset sequence
    * - ``check-frame-time``
      - ``scripts/frame_time.py``
-     - ``CHECK_BENCH_LOG``, the workload log of the sign-off bench check
-     - a 1,000-tone-group frame takes more than 180 us
+     - the log of the bench's ``long_frame`` run, which ``make check-long-frame`` builds and runs
+     - the 1,000-tone-group frame takes 180 us or more
    * - ``check-clocks``
      - ``scripts/clock_report.tcl``
      - ``CHECK_DB``, ``build/pd/final.odb``
@@ -107,16 +107,15 @@ The same testbench runs on the RTL and on the synthesized netlist.
 Frame time
 ----------
 
-The workload run prints the rate, the length of its frame and the cycles from the frame's first
-CSI beat to its last PHY beat. The script extends that frame to 1,000 tone groups at the
-measured rate:
+The bench's ``long_frame`` run sends one frame of 1,000 tone groups at full CSI and PHY rate and
+prints the cycles from the frame's first CSI beat to its last PHY beat. The script takes that
+figure from a run that printed ``BENCH PASS``, with each figure exactly once and a frame of
+exactly 1,000 tone groups. The time is the cycle count divided by 1.44 GHz, and it must be under
+180 us, which is 259,200 cycles. The run fails on its own at that count as well.
 
-``cycles = frame_cycles + (1000 - frame_tone_groups) * cycles_per_precoder``
-
-The time is ``cycles`` divided by 1.44 GHz, and it must be at most 180 us, which is 259,200
-cycles. At 256 cycles a tone group, the fill at the start and the drain at the end of a frame
-must therefore stay within 3,200 cycles together. The figures are read only from a run that
-printed ``BENCH PASS``, and each must appear exactly once.
+The frame is measured and not extended from a shorter one. A frame of two buffers hides the rate
+of the later buffers, because its scaler catches up once the QR array has finished, and the
+workload's 64 tone groups measured 252 cycles a tone group where 1,000 tone groups measured 263.
 
 Clock arrivals
 --------------

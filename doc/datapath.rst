@@ -58,6 +58,10 @@ instantiated beside it. Every port is on ``clk``.
      - in
      - 1
      - Grant in the same cycle, always given to the QR array
+   * - ``cp_yield``
+     - in
+     - 1
+     - The last slot start refused a scaler request, so the solve leaves the next slot free
    * - ``cp_buffer``, ``cp_addr``, ``cp_write``
      - out
      - 2, 8, 1
@@ -295,9 +299,14 @@ to the conditioning, and the bound is left as it stands.
 Schedule
 --------
 
-Every step of the QR array has a fixed latency, and the QR array always wins the compute port,
-so the windows run on a fixed program. The solve of the previous tone group takes every slot that
-the program leaves free, as soon as its own dependencies allow. The two share the lanes slot by
+Every step of the QR array has a fixed latency, and the windows always win the compute port, so
+they run on a fixed program. The solve of the previous tone group takes every slot that the
+program leaves free, as soon as its own dependencies allow, except that it gives a slot up to the
+scaler. When a slot start refuses a scaler request, the compute port raises ``cp_yield`` for the
+next slot, and the solve issues no operation that reads or writes the buffer there. The last term
+of a column uses no slot and goes ahead. Without this rule the scaler found too few free slots
+and fell behind the QR array in a long frame (*Jasper-JTP power scaler*, section *Buffer
+access*). The two share the lanes slot by
 slot, and each keeps its own lane state (the pivots for the windows, the sums and the last weight
 column for the solve) and its own coefficient bank.
 
@@ -427,7 +436,11 @@ them port slots. It takes 154 cycles from its start to ``done_valid`` when it ha
 itself and 216 cycles beside the windows of the next tone group, so the windows set the rate. The
 QR array takes the next job in cycle ``T_0 + 238`` of the running program, and the next program
 starts at ``T_0 + 240``. With jobs always waiting it solves one tone group every 240 cycles,
-against the 256 of 2,048/``LANES``.
+against the 256 of 2,048/``LANES``. Each slot that the solve gives up to the scaler delays it by
+one slot of two cycles. A scaler job reads and writes 16 slots, so if every one of them fell on a
+solve slot, the solve would take 248 cycles beside the windows and set the rate. In the bench's
+1,000-tone-group frame, with the scaler at four passes, the QR array keeps to 240 cycles a tone
+group (commit fde44b4).
 
 Two coefficient banks alternate between tone groups. A job is taken when the bank that it will
 use is free, which is when the solve of the tone group two before it has ended. A solve starts

@@ -3,7 +3,9 @@ Jasper-JTP design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below gives the failing case that the review showed, the change made in the plan,
-and the test or run that covers it.
+and the test or run that covers it. DR-16 to DR-20 come from a second reading of the plan, after
+the layout was closed. Each of them was run on the design as built, and the last column says
+whether the design already handled it.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +25,15 @@ and the test or run that covers it.
        each with its own coefficient register file and lane state. The QR array has priority at
        the reciprocal square-root unit. The schedule is in *Jasper-JTP datapath*.
      - Bench run ``workload`` prints ``FIGURE cycles_per_precoder``, held to at most 256 by the
-       sign-off goal. It measures 252.
+       sign-off goal. It measures 238, and the ``long_frame`` run 240 (see DR-20).
    * - DR-02
      - serious
      - With whole-buffer hand-offs, a 1,000-tone-group frame takes 180.3 to 183 us against
        180 us, and the throughput figure does not show it.
      - Buffers pass through FREE, OPEN, CLOSED and DRAIN, and the QR array starts a tone group
        as soon as it is written.
-     - Bench run ``workload`` prints ``FIGURE frame_cycles``, and ``make check-frame-time``
-       derives the 1,000-tone-group time and holds it under 180 us.
+     - Bench run ``long_frame`` measures a 1,000-tone-group frame, and ``make check-frame-time``
+       holds it under 180 us (DR-20).
    * - DR-03
      - serious
      - The solve's per-column shifts would have to wait a whole buffer for the scaler, with no
@@ -130,3 +132,46 @@ and the test or run that covers it.
      - Every channel is at least 14 um wide or blocked for placement.
      - The early sign-off tap check on the placed design, and ``make check-floorplan``. The
        channels are 8.1 um and hold no rows.
+   * - DR-16
+     - serious
+     - The solve forms ``w_k`` from the stored ``w_j``. With ``r_66 = r_67 = 1/2`` and
+       ``r_77 = 1/64``, ``w_7 = 64 q_7`` stored without its shift would give ``w_6 = 2 q_6 - q_7``,
+       and user 7 would receive ``1 - 1/64`` of stream 6.
+     - None needed. Each weight column is stored with its column exponent, which lasts until the
+       tone group's solve ends, and every term is aligned to it (*Jasper-JTP datapath*, section
+       *Solve*).
+     - Handled. The model check holds four weak-column channels to the interference, direction
+       and column-norm limits, the QR unit bench matches the model on them at 8 and 4 lanes, and
+       bench run ``absent`` sends the case above.
+   * - DR-17
+     - serious
+     - With no end-of-frame marker, a frame's partial last buffer would wait for a next frame, or a
+       CSI stall would close a buffer early.
+     - None needed. ``csi_tuser[1]`` marks the last tone group of a frame, and a buffer closes
+       after 32 tone groups or at its frame's end, never on a stall.
+     - Handled. Bench run ``long_frames`` sends 40 tone groups and then nothing, and stalls the
+       CSI stream for 3,200 cycles inside an open buffer, during which no PHY beat may leave.
+   * - DR-18
+     - serious
+     - A commit during a frame of several buffers would give the rest of that frame the next
+       frame's settings.
+     - None needed. A frame takes a copy of the committed set at its first beat, and each further
+       buffer of the frame copies it from the one before.
+     - Handled. Bench run ``long_frames`` commits a new set during the first buffer of a
+       40-tone-group frame, and both buffers must match the old set.
+   * - DR-19
+     - serious
+     - A commit written while ``rst_n`` alone is low would be answered and then lost.
+     - The interface now states the outcome. The register file is not in reset and takes the
+       write, and the request waits for the core reset to end, so the copy is made after it.
+     - Handled. Bench run ``reset_commit`` writes ``COMMIT`` on the first, middle and last low
+       edges of core resets of 4, 7 and 12 edges, and the next frame must use the new set.
+   * - DR-20
+     - serious
+     - A rate measured from the first PHY tone group hides a slow QR array, and no limit holds the
+       frame time.
+     - The rate is measured between the ends of two full buffers and rounded up. Bench run
+       ``long_frame`` measured 259,447 cycles (180.2 us) for 1,000 tone groups, because the scaler
+       fell behind the QR array, so the solve now gives a slot up to a refused scaler request.
+     - Failed and fixed. Bench run ``long_frame`` fails at 180 us and measures 241,225 cycles
+       (167.5 us), and ``make check-frame-time`` holds it.

@@ -426,9 +426,11 @@ commit that was pending when the reset began is carried out after it ends.
 
 The register file is not in reset while ``rst_n`` alone is low, so it takes and answers a write of
 ``COMMIT`` as usual. The commit is then pending and is carried out after the reset in the same way.
-The committed set first returns to its reset values and then takes the staging set, and ``COMMIT``
-reads 1 until that copy is made, no later than eight ``aclk`` cycles after ``clk`` edge ``R + 5``.
-The first frame after the reset therefore uses the staging set that was committed.
+The committed set first returns to its reset values and then takes the staging set, no later
+than ``clk`` edge ``R + 5``, the first edge at which the ingest can take a beat again. The first
+frame after the reset therefore uses the staging set that was committed, even when its first beat
+is taken at ``R + 5``. ``COMMIT`` reads 1 until the copy is made and 0 no later than eight
+``aclk`` cycles after ``clk`` edge ``R + 5``.
 
 ``aresetn`` alone clears the registers, the status, ``irq`` and the AXI4-Lite handshakes. A read or
 write in progress is lost, with no response. The ``clk`` domain keeps running with the committed

@@ -378,20 +378,25 @@ Rates
 The QR array sets the rate. Its window program takes 240 cycles a tone group, and the solve of
 one tone group runs in the slots that the windows of the next one leave free (*Jasper-JTP
 datapath*, section *Schedule*). The scaler works one tone group behind, in the same buffer, and
-the ingest and the output move 64 beats a tone group, so in steady state the whole block
-delivers one precoder every 2,048/``LANES`` cycles or better. The bench's workload run measures
-252 cycles a tone group at eight lanes, against the 256 that the requirements allow.
+takes the compute port slots that the QR array leaves. A scaler request that a slot refused makes
+the solve leave the next slot to the scaler, so the scaler keeps up with the QR array while the
+windows keep their program. The ingest and the output move 64 beats a tone group, so in steady
+state the whole block delivers one precoder every 2,048/``LANES`` cycles or better.
 
-A frame of ``n`` tone groups at full CSI and PHY rate takes about
-``frame_cycles(64) + (n - 64) * 252`` cycles, where ``frame_cycles(64)`` is the 19,113 cycles
-that the workload run measures from the first CSI beat of a 64-tone-group frame to its last PHY
-beat. A frame of 1,000 tone groups therefore takes 254,985 cycles, 177.1 us at 1.44 GHz, within
-the 180 us of the requirements. ``make check-frame-time`` repeats this sum on every bench log.
+The bench measures the rate in two runs, here on the RTL of commit fde44b4. The workload run sends 64 tone groups and measures 238
+cycles a tone group between the ends of its two buffers. The ``long_frame`` run sends 1,000 tone
+groups at full CSI and PHY rate, which takes 241,225 cycles (167.5 us at 1.44 GHz) from the first
+CSI beat to the last PHY beat, 240 cycles a tone group, within the 180 us of the requirements.
+``make check-frame-time`` holds that run under 180 us. Without the slots left to the scaler the
+same frame took 259,447 cycles (180.2 us), because the buffers drained at 263 to 266 cycles a tone
+group, which the workload's two buffers did not show.
 
 A frame shorter than a buffer still takes a whole buffer, which returns to FREE only when its
 last beat has left. The last PHY beat of a frame of ``n`` tone groups with ``p`` scaler passes
 leaves no more than ``2 x 256 + (64 + 32 p) + 64 n + 128`` cycles after its last CSI beat: one
 pair of QR windows and solve, one scaler job, the beats of the frame at the output, and 128
-cycles of pipeline and hand-off. The bench's ``csi_stall`` run holds a slow frame to this bound,
-and measured 1,154 cycles. With three buffers, at most three frames shorter than a buffer are in
+cycles of pipeline and hand-off. The same bound holds for the last, partial buffer of a longer
+frame once the buffers before it have drained. The bench's ``csi_stall`` run holds a slow frame to
+this bound, and measured 1,154 cycles, and the ``long_frames`` run holds the last buffer of a
+40-tone-group frame to it. With three buffers, at most three frames shorter than a buffer are in
 flight at once, so such frames run at no fewer than three per bound.

@@ -404,13 +404,14 @@ group partly written. ``jtp_rsqrt`` is reset with the scaler, so no result of a 
 the reset arrives after it. ``job_accept`` is low while ``rst_n`` is low, and the scaler accepts a
 job on the first rising edge at which ``rst_n`` is high.
 
-Open items
-----------
+Rate beside the QR array
+------------------------
 
-A four-pass tone group does not fit the QR array's rate of 240 cycles when the QR array takes its
-slots. The unit testbench replays the QR array's program at eight lanes (*Jasper-JTP datapath*,
-section *Schedule*), with the windows and the solve that takes the slots they leave. It measures
-the figures below for four passes, against 214 cycles without waits.
+A four-pass tone group does not fit the QR array's rate of 240 cycles if the QR array takes every
+slot it wants. The unit testbench replays the QR array's program at eight lanes (*Jasper-JTP
+datapath*, section *Schedule*), with the windows and the solve that takes the slots they leave,
+and with the solve never giving a slot up. It measures the figures below for four passes,
+against 214 cycles without waits.
 
 .. list-table::
    :header-rows: 1
@@ -428,12 +429,18 @@ The lanes take a column every four cycles, so the first read and the sweep can e
 one slot in two. The program leaves 47 of its 120 slots free, but in runs of three or four after
 each window and one run of about fifteen at its end. A job that starts after the solve reads five
 columns in that last run and then waits about 20 cycles behind the next window 0, and its sweep
-falls into the middle of the next program, where it gets about two slots in 30 cycles. Shorter
-passes move the sweep earlier, where still fewer slots are free, so they gain little here. The
-rate can be met by a QR program that leaves regular free slots, or by forming the partial powers
-from the write-back of each weight column in the solve, which removes the first read. Twice the
-multipliers would also do, but the scaler is half as wide as the QR array by requirement. The
-top-level testbench's workload, with the QR array itself, measures 252 cycles per precoder.
+falls into the middle of the next program, where it gets about two slots in 30 cycles. In the
+top-level bench's frame of 1,000 tone groups the buffers drained at 263 to 266 cycles a tone
+group for that reason, and the frame took 180.2 us.
+
+The solve therefore gives up a slot to a scaler request that the previous slot start refused
+(``cp_yield`` of the QR array). The scaler then waits only behind the windows, and the same frame
+takes 241,225 cycles (167.5 us) at 240 cycles a tone group on the RTL of commit fde44b4. The unit
+testbench's replay does not model the yield, so its figures above stand for the QR array alone
+taking the port.
+
+Size
+----
 
 Trial synthesis of ``jtp_scaler`` alone, with the project's synthesis script and every port at
 80 ps, gives the counts below. Both meet the 694 ps clock by the script's estimate of the layout,
