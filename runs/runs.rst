@@ -118,6 +118,46 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 204,077 after the ECO, SLVT 25.9%, core 344.0 x 216.0 um
      - *Timing closure at RTL freeze*; *Sign-off of commit 2c827cf*
+   * - IR check with the rails sharing bump columns
+     - f0d623e (feed points 61d97c0)
+     - sign-off IR on the layout of 2c827cf
+     -
+     -
+     -
+     -
+     -
+     - VDD 1.37%, VSS 1.64% (was 1.35%, 2.61%)
+     - *IR drop with a shared bump column*
+   * - Frame of 1,000 tone groups on the frozen RTL
+     - f0d623e (bench 418f123)
+     - bench ``long_frame``
+     -
+     -
+     -
+     -
+     -
+     - 259,447 cycles, 180.2 us: fails
+     - *Throughput in a sustained frame*
+   * - Solve gives slots up to the scaler: bench
+     - fde44b4
+     - bench, both simulators
+     -
+     -
+     -
+     -
+     -
+     - 241,225 cycles, 167.5 us; 24 of 24 runs pass
+     - *Throughput in a sustained frame*
+   * - Solve gives slots up to the scaler: flow
+     - fde44b4 (flow b2078c1)
+     - ECO, GDS
+     - +25.8 placed, +4.8 after the tree, +11.7 at global route, +15.0 after the ECO
+     - 0
+     - 5.7 (flow)
+     - 0
+     - 0
+     - 178,756 synthesized, 201,090 instances after the ECO, SLVT 26.0%
+     - *Throughput in a sustained frame*
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run on the layout of commit 2c827cf (runs record *Sign-off of commit 2c827cf*).
