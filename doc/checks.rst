@@ -117,6 +117,12 @@ The frame is measured and not extended from a shorter one. A frame of two buffer
 of the later buffers, because its scaler catches up once the QR array has finished, and the
 workload's 64 tone groups measured 252 cycles a tone group where 1,000 tone groups measured 263.
 
+The slots that the solve gives up to the scaler change no PHY word, only the rate. Without them
+the workload still passes at 253 cycles a tone group, so only the ``long_frame`` run fails. The
+sign-off bench list holds at most 12 runs and does not include ``long_frame``, so a mutant that
+turns the rule off would survive sign-off's mutant check, and only ``make check-frame-time``
+would show it.
+
 Clock arrivals
 --------------
 
