@@ -63,15 +63,19 @@ expect FAIL "phy_valid is x" four_state_gates_shut env CELL_MODELS="$cells" \
 expect FAIL "four_state: FAIL missing input" four_state_missing env RTL_FILES="$work/none.sv" \
   WORK="$work/four_state_missing" scripts/four_state.sh rtl
 
-# Frame time: the planned rate passes, a rate of 260 cycles misses 180 us
-good_log=tests/cases/checks/workload_pass.log
-sed 's/cycles_per_precoder 256/cycles_per_precoder 260/' $good_log > "$work/workload_slow.log"
-grep -v frame_tone_groups $good_log > "$work/workload_short.log"
-sed 's/BENCH PASS/BENCH FAIL: lost beat/' $good_log > "$work/workload_failed.log"
-expect PASS "178.40 us" frame_good python3 scripts/frame_time.py $good_log
-expect FAIL "181.07 us" frame_slow python3 scripts/frame_time.py "$work/workload_slow.log"
-expect FAIL "0 lines of FIGURE frame_tone_groups" frame_short python3 scripts/frame_time.py "$work/workload_short.log"
-expect FAIL "did not pass" frame_failed python3 scripts/frame_time.py "$work/workload_failed.log"
+# Frame time: a measured frame under 180 us passes, one of exactly 180 us fails
+good_log=tests/cases/checks/long_frame_pass.log
+sed 's/long_frame_cycles 255000/long_frame_cycles 259200/' $good_log > "$work/long_frame_slow.log"
+sed 's/long_frame_cycles 255000/long_frame_cycles 259100/' $good_log > "$work/long_frame_close.log"
+grep -v long_frame_tone_groups $good_log > "$work/long_frame_short.log"
+sed 's/long_frame_tone_groups 1000/long_frame_tone_groups 999/' $good_log > "$work/long_frame_count.log"
+sed 's/BENCH PASS/BENCH FAIL: lost beat/' $good_log > "$work/long_frame_failed.log"
+expect PASS "177.08 us" frame_good python3 scripts/frame_time.py $good_log
+expect FAIL "180.00 us" frame_slow python3 scripts/frame_time.py "$work/long_frame_slow.log"
+expect PASS "179.93 us" frame_close python3 scripts/frame_time.py "$work/long_frame_close.log"
+expect FAIL "0 lines of FIGURE long_frame_tone_groups" frame_short python3 scripts/frame_time.py "$work/long_frame_short.log"
+expect FAIL "not 1000" frame_count python3 scripts/frame_time.py "$work/long_frame_count.log"
+expect FAIL "did not pass" frame_failed python3 scripts/frame_time.py "$work/long_frame_failed.log"
 expect FAIL "missing input" frame_missing python3 scripts/frame_time.py "$work/none.log"
 
 # Cell count, on databases made here, and the clock report, on a copy of the layout with the
