@@ -158,6 +158,16 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 178,756 synthesized, 201,090 instances after the ECO, SLVT 26.0%
      - *Throughput in a sustained frame*
+   * - Scan inputs' hold repaired with a margin in the ECO
+     - fde44b4 (flow bda0add)
+     - ECO, GDS
+     - +15.0 after the ECO
+     - 0
+     - 6.8 (flow, scan inputs with 20 ps of margin)
+     - 0
+     - 0
+     - 202,067 instances after the ECO, SLVT 25.8%
+     - *Hold at the scan inputs*
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run on the layout of commit 2c827cf (runs record *Sign-off of commit 2c827cf*).
