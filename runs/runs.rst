@@ -168,6 +168,16 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 202,067 instances after the ECO, SLVT 25.8%
      - *Hold at the scan inputs*
+   * - Whole sign-off, both modes, every corner
+     - fde44b4 (flow bda0add)
+     - sign-off
+     - +23.2 (sign-off)
+     - 0
+     - 2.5 (sign-off)
+     - 0
+     - 0
+     - 202,043 placed cells; fails clocks (one port register 39.6 ps from the mean)
+     - *Sign-off of commit bda0add*
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
-run on the layout of commit 2c827cf (runs record *Sign-off of commit 2c827cf*).
+run on the layout of commit bda0add (runs record *Sign-off of commit bda0add*).

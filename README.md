@@ -6,42 +6,41 @@ with four antennas each and up to eight user streams from the CSI buffer, orthog
 modified Gram-Schmidt in an eight-lane QR array, solves for the zero-forcing weights, scales each
 user's weights so that no access point exceeds its power limit, and sends the 16 x 8 weight
 matrix to the PHY's spatial mapper. It is one hardened block, `jtp` (top module `jtp_top`),
-built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz. The design is not signed off: the
-whole sign-off run of the frozen layout fails on IR drop and on the register-by-register RTL
-check, and the block is 2.4 times the planned cell count. The open items are listed below.
+built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz. The design is not signed off: the whole sign-off run of commit bda0add passes 27 checks and fails one, the clock check, on a single port register clocked 4.8 ps too late; the block is also 2.4 times the planned cell count. The open items are listed below.
 
-![Final database of commit 2c827cf: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
+![Final database of commit bda0add: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
 
 ## Targets and results
 
-The layout figures come from the flow run on a clean checkout of commit 2c827cf (`make signoff`,
-which rebuilt synthesis, the layout and the views), and the sign-off figures from the whole
-`signoff run signoff/jtp.toml -j 3 --record` that it ran on that layout (runs record *Sign-off of
-commit 2c827cf*, with excerpts of its report; its figures are in `runs/signoff.csv`).
-The RTL is that of the freeze, commit f0d623e. Later commits change documents, CI, checks and
-the sign-off configuration, not the layout.
+The figures come from `make signoff SIGNOFF_ARGS="-j 3 --record"` on commit bda0add, which
+rebuilt synthesis, every layout stage and the views from the committed files and then ran
+`signoff run signoff/jtp.toml -j 3 --record` in full and the project's checks (runs record
+*Sign-off of commit bda0add*, with excerpts of the report; the command's figures are in
+`runs/signoff.csv`). The RTL is that of commit fde44b4. Later commits change documents and
+records only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 21 ps setup uncertainty | setup WNS +5.3 ps by the sign-off timer (functional mode, SS); +8.9 ps, TNS 0 by the flow after the ECO; +20.6 ps at placement | sign-off and flow, 2c827cf |
-| Hold | 8 ps uncertainty, every corner | +3.4 ps by the sign-off timer (FF), +3.5 ps by the flow | sign-off and flow, 2c827cf |
-| Register clock `aclk` | 720 MHz, synchronous with `clk` | met; every path between the two clocks timed | sign-off, 2c827cf |
-| Scan shift mode | 100 MHz | setup +4.52 ns, hold +3.4 ps | sign-off, 2c827cf |
-| Throughput | at most 256 cycles per precoder at eight lanes | 252 | sign-off bench, 2c827cf |
-| 1,000-tone-group frame | under 180 us | 177.1 us (19,113 cycles for 64 tone groups, then 252 a tone group) | sign-off bench, 2c827cf; `make check-frame-time` |
-| Size | about 84,000 placed cells and 24 macros | 179,828 synthesized, 204,077 after the ECO (fill and taps left out), 24 macros: **fails** | `make check-cells`, 2c827cf |
-| SLVT share | at most 28% of instances | 26.4% after synthesis, 25.9% on the final layout | flow, 2c827cf |
-| Outline | 1.6:1 at 58% starting utilization, fixed at freeze | 344.034 x 216.000 um (1.593:1), 58.0% at the floorplan | flow, 2c827cf |
-| Layers | signals on M2 to M7, no shape above M7, grid at most about 30% of M6 and M7 | no shape above M7 in the GDS; grid takes 27.7% of M6 and 28.0% of M7 over the logic | flow and track report, 2c827cf |
-| Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off routing passes | flow and sign-off, 2c827cf |
-| Clock tree | port registers within 30 ps of the mean, `aclk` balanced to `clk` | port registers -10.4 to +22.9 ps (`clk`, SS); `clk` skew 70.2 ps; `aclk` mean 32.6 ps after `clk`'s at SS | sign-off clocks and `make check-clocks`, 2c827cf |
-| Power | about 200 mW at full load, 4 mW a SRAM | 201.1 mW on the workload at TT by the power check's per-instance table, 97.0 mW of it the 24 SRAMs (the run's own figure reads 297.1 mW, which seems to count the SRAMs twice) | sign-off power, 2c827cf |
-| Static IR drop | at most 2.5% a rail | VDD 1.35%, VSS 2.61% (18.2 mV at the corner SRAMs): **fails** | sign-off IR, 2c827cf with the points of 6c069d8 |
-| Equivalence | netlists equal to the RTL | synthesized and final netlists proved equal by the equivalence checker; sign-off equiv passes; sign-off's register-by-register RTL check finds 343 registers whose next state differs: **fails** | CI, 73a2bcf; sign-off, 2c827cf |
-| Gate-level bench | the bench on the synthesized and final netlists | 22 of 22 | sign-off gatesim, 2c827cf |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 15 of 15 items; 26 of 30 and 15 of 20 mutants; 99.6% of lines, 98.8% of branches | sign-off, 2c827cf; CI, 73a2bcf |
-| DRC, LVS | the kit's deck; pins and wiring traced | passes: every marker lies in rules that stock blocks break too, on the 154 windows the command draws; LVS passes | sign-off, 2c827cf |
-| Modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | sdc, constrained and exceptions pass; 16 chains of 34,508 flip-flops shift; every clock gate's test enable on `scan_en` | sign-off and `make checks`, 2c827cf |
+| Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 21 ps setup uncertainty | setup WNS +23.2 ps by the sign-off timer (functional mode, SS); +15.0 ps, TNS 0 by the flow after the ECO | sign-off and flow, bda0add |
+| Hold | 8 ps uncertainty, every corner | +2.5 ps at FF, +5.9 ps at TT, +10.1 ps at SS by the sign-off timer (worst at FF: `phy_ready` to an output register) | sign-off, bda0add |
+| Register clock `aclk` | 720 MHz, synchronous with `clk` | met; every path between the two clocks timed | sign-off, bda0add |
+| Scan shift mode | 100 MHz | setup +4.53 ns, hold +2.5 ps | sign-off, bda0add |
+| Throughput | at most 256 cycles per precoder at eight lanes | 238 on the workload; 240 a tone group in a sustained 1,000-tone-group frame | sign-off bench and `make check-frame-time`, bda0add |
+| 1,000-tone-group frame | under 180 us | 167.5 us (241,225 cycles, 240 a tone group, in the bench's `long_frame` run) | `make check-frame-time`, bda0add |
+| Size | about 84,000 placed cells and 24 macros | 178,732 synthesized, 202,043 placed after the ECO (fill, tap and decap left out), 24 macros: **fails** | `make check-cells`, bda0add |
+| SLVT share | at most 28% of instances | 26.9% after synthesis, 25.8% on the final layout | flow, bda0add |
+| Outline | 1.6:1 at 58% starting utilization, fixed at freeze | 344.034 x 216.000 um (1.593:1), 57.9% at the floorplan | flow, bda0add |
+| Layers | signals on M2 to M7, no shape above M7, grid at most about 30% of M6 and M7 | no shape above M7 in the GDS; grid takes 27.7% of M6 and 28.0% of M7 over the logic | flow and `make track-report`, bda0add |
+| Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off routing passes (6 of 6) | flow and sign-off, bda0add |
+| Clock tree | port registers within 30 ps of the mean, `aclk` balanced to `clk` | `clk` skew 53.1 ps; one port register, `u_buffer_0.u_sram_h1_m0.macro_enable`, 39.6 ps after the mean at SS against 34.7 ps: **fails**; `aclk` mean 18.3 ps after `clk`'s at SS, -0.6 ps at FF | sign-off clocks and `make check-clocks`, bda0add |
+| Power | about 200 mW at full load, 4 mW a SRAM | 298.1 mW by the run's figure at TT on the workload; its parts (internal 155.5, switching 42.8, leakage 3.7 mW) add up to 202.1 mW, and the macros' 193.1 mW seems to be counted twice in the total (not analysed further) | sign-off power, bda0add |
+| Static IR drop | at most 2.5% a rail | 1.66% (11.6 mV) on the worst rail: passes | sign-off IR, bda0add |
+| Equivalence | netlists equal to the RTL | synthesized and final netlists proved equal by the equivalence checker (CI on bda0add); sign-off equiv passes (6 of 6); the register-by-register RTL check passes (7 of 7), with the moved registers listed under `[[retimed]]` | CI and sign-off, bda0add |
+| Gate-level bench | the bench on the synthesized and final netlists | 24 of 24 | sign-off gatesim, bda0add |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench 16 of 16 items; mutants 86.7% (26 of 30) and 75.0% (15 of 20); coverage passes (3 of 3; 99.6% of lines and 98.8% of branches in CI on commit 49504b8) | sign-off, bda0add |
+| DRC, LVS | the kit's deck; pins and wiring traced | 0 judged violations on the 154 windows that the command draws (337,315 markers in 14 rules that stock blocks break too are not judged); LVS passes (7 of 7) | sign-off, bda0add |
+| Modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | sdc, constrained and exceptions pass; 16 chains of 34,509 flip-flops shift; every clock gate's test enable on `scan_en` | sign-off and `make checks`, bda0add |
+
 
 ## RTL freeze
 
@@ -59,56 +58,57 @@ From the freeze on, an RTL change needs a reason from a report, a review finding
 test, written in its commit message, and CI holds the bench's coverage at 90% of lines and
 branches.
 
+The RTL changed once since the freeze, at commit fde44b4: the bench's new 1,000-tone-group run
+failed at 180.2 us, and the solve now gives a compute port slot up to a refused scaler request
+(runs record *Throughput in a sustained frame*). The outline was kept.
+
+
 ## Status
 
-Closed, at the commits the table names:
+Closed:
 
-- The specification, the interface, the datapath and scaler sections and the review table, with
-  a bit-exact reference model that generates the bench's vectors.
-- The RTL of every unit at full size, with eight lanes, 24 `fakeram_256x64` macros behind their
-  wrappers, ICG clock gates on `scan_en`, and the reset pipelines whose edges the interface gives.
-  It is frozen (above).
-- The self-checking bench: 11 runs pass in Verilator and in the simulator, on the RTL and, in
-  sign-off, on the synthesized and final netlists, with the mutant and coverage bars met. Each of
-  the nine surviving mutants is judged in `doc/checks.rst`. The four-state runs leave no control
-  output unknown after reset.
-- Timing in both modes at every corner: setup +5.3 ps at SS and hold +3.4 ps at FF by the
-  sign-off timer, with electrical limits, clocks, constraints and exceptions passing
-  (runs record *Timing closure at RTL freeze*).
-- The flow from floorplan to GDS with scan stitching, clock tree, routing, a routed ECO stage and
-  a threshold swap that holds SLVT under 28%, with no overflow, no router marker and no shape
-  above M7; routing, LVS and DRC pass at sign-off.
-- A whole sign-off run in both modes on the frozen layout, recorded in `runs/signoff.csv`, with
-  every failure in `signoff/pending` (runs record *Sign-off of commit 2c827cf*). `make signoff`
-  rebuilt that layout from a clean checkout and ran the command and the project's checks.
-- CI, which runs the full-size flow through the ECO stage on every landing, gates it against
-  `signoff/pending`, and holds coverage from the freeze on.
+- The specification, the interface, the datapath and scaler sections and the review table
+  (`doc/design_review.rst`, DR-01 to DR-20), with a bit-exact reference model that generates the
+  bench's vectors. DR-16 to DR-20 each have their directed test or run.
+- The RTL of every unit at full size, with eight lanes and 24 `fakeram_256x64` macros.
+- The bench in Verilator and the simulator, the gate-level benches, mutants and coverage, and the
+  1,000-tone-group frame at 167.5 us (`make check-frame-time`).
+- Timing in both modes at every corner by the sign-off timer (setup +23.2 ps, hold +2.5 ps), with
+  electrical limits, constraints and exceptions passing. The scan inputs' hold, which failed on
+  the layout of commit b2078c1 by 7.5 ps, is mended in the ECO stage (runs record *Hold at the
+  scan inputs*).
+- Static IR drop (1.66%), DRC, LVS, routing, equivalence and the register-by-register RTL check
+  at sign-off on commit bda0add.
+- CI (`.ci/run`, `make ci`) passed on a fresh clone of commit bda0add with an empty HOME in 33
+  minutes.
 
-Open, each in `signoff/pending` with its figure where sign-off judges it:
+Open (each in `signoff/pending`):
 
-- IR drop: VSS reads 2.61% against 2.5% at the four corner SRAMs; VDD reads 1.35%. The VSS bump
-  array stands 20 um further in from the corners than the VDD one. More VSS straps over the
-  corner macros, or the two rails' arrays swapped, are the next changes to try; both change the
-  layout, so the whole sign-off run would have to be repeated.
-- RTL check: 343 of 34,601 registers of the final netlist do not match the RTL register by
-  register (265 in the scaler's `gain` and `square_mant` and one QR register differ in next
-  state, 78 QR registers have no match). The equivalence checker proves both netlists equal to
-  the RTL from reset, and the gate-level benches pass, but the registers have not been analysed
-  one by one.
-- Size: 179,828 synthesized and 204,077 placed cells against about 84,000. The QR array alone
-  synthesizes to about 128,000 cells, against 36,000 in the plan, because each lane carries two
-  complex multipliers and the solve's block-exponent datapath. Four lanes would still place at
-  about 140,000 cells and would double the cycles per precoder (runs record *Sizing run at four
-  lanes*), so the block stays at eight lanes. The outline follows from this netlist and is 25%
-  wider and taller than the plan's.
-- Clock balance: `aclk`'s mean insertion delay is 32.6 ps after that of `clk` at SS on the
-  extracted layout (9.2 ps at FF), because the tree stage balances on placement estimates. Paths
-  between the clocks meet timing and the port registers stay within 30 ps, so sign-off passes,
-  but the balance is not within the tree stage's aim of 10 ps.
-- Mutant 98 (a buffer half counted busy in a read-only slot) only moves `csi_tready` by a cycle,
-  which the interface does not constrain, so no test can catch it as the interface stands.
-- Power reads 201.1 mW by the power check's per-instance table; the run's own power figure,
-  297.1 mW, appears to count the SRAMs twice. That reading was not checked further.
+- Clocks: one port register, `u_buffer_0.u_sram_h1_m0.macro_enable`, is clocked 39.6 ps after the
+  mean at SS against 34.7 ps (sign-off) and 40.2 ps against the project's 30 ps. It sits beside
+  its SRAM at a late leaf of the tree; the layout of commit 2c827cf passed, and placement moved
+  with the RTL of commit fde44b4. The next step is to hang it on an earlier leaf, or to register
+  the read request before the macros, and to run the whole sign-off again. So the block is not
+  signed off.
+- Size: 202,043 placed cells against about 84,000. The QR array alone synthesizes to about
+  128,000 cells against 36,000 in the plan; four lanes would still place about 140,000 and double
+  the cycles per precoder (runs record *Sizing run at four lanes*).
+
+Weaknesses found and not mended:
+
+- Power: the run's figure (298.1 mW) appears to count the SRAMs twice; its parts add up to
+  202.1 mW. Not analysed further.
+- Hold margins at the ports are thin (+2.5 ps at FF, `phy_ready`), because the flow picks the
+  ports' reference register differently from sign-off; only the scan inputs get a margin.
+- The ECO's scan-input hold repair added 977 buffers on 953 nets for 11 failing endpoints; why
+  it spread so far was not analysed.
+- The sign-off bench list holds at most 12 runs and leaves out `long_frame`, so a mutant that
+  turns the solve's slot rule off would survive sign-off's mutant check; only
+  `make check-frame-time` sees it (`doc/checks.rst`). The scaler's unit bench replays the QR
+  program without the slot rule's yields.
+- Mutant 98 only moves `csi_tready` by a cycle, which the interface does not constrain.
+- The interference limit in `doc/datapath.rst` (k squared times 2 to the -13) exceeds 0 dB above
+  a condition number of about 90, so no null is promised there.
 
 ## Building and testing
 
@@ -117,7 +117,7 @@ benches, the sign-off command's lock, design, bench, mutant and coverage checks,
 its equivalence proof, the flow at full size through detailed routing with its gate against
 `signoff/pending`, the ECO stage, the early sign-off on the placed design, the floorplan and scan
 checks, the scan shift simulation and the equivalence proof of the ECO stage's netlist. It took
-36 minutes on 15 cores (commit 73a2bcf).
+33 minutes on 15 cores (commit bda0add).
 
 You need the team's tools that `tools/README.rst` lists (synthesis, place and route, simulation
 and equivalence), OpenROAD, KLayout, Verilator, Python 3 with NumPy, and `signoff`, the sign-off
@@ -129,7 +129,7 @@ command that the project is judged by.
 | `make stack` | the M1 to M7 technology LEF, layer map and extraction rules, built from the installed platform |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, into `build/`, each from the database of the stage before |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC |
-| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml` and the project's checks, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took about 3 hours 20 minutes on 15 cores |
+| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml` and the project's checks, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took about 3 hours 30 minutes on 15 cores (commit bda0add) |
 | `make checks` | the project's checks of what `signoff` does not measure (`doc/checks.rst`) |
 | `make track-report` | the tracks that the grid and the signals take on M4 to M7 |
 | `tests/run_bench.sh both` | the top-level bench in Verilator and in the simulator |
