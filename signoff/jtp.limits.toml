@@ -14,10 +14,6 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# SRAM power for IR drop
-[power]
-macro_mw.fakeram_256x64 = 4.0
-
 # Corners
 [[corner]]
 name = "SS"
@@ -93,3 +89,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_precoder"
 max = 256
+
+# Outline fixed at RTL freeze: 344.034 x 216.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 74310
+max = 74312
