@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/design.tcl
+source flow/port_timing.tcl
 
 read_db $build_dir/placed.odb
 read_sdc $::env(PD_SDC)
@@ -97,6 +98,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build_dir/cts_latency.rpt
+
+# Time the ports' hold from the register that sign-off picks at the fast corner
+time_port_hold 3
 
 # Repair setup at SS, with a margin for the routes, and hold at FF
 repair_timing -setup -setup_margin 10

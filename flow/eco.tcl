@@ -2,6 +2,7 @@
 
 source flow/design.tcl
 source flow/vt_recover.tcl
+source flow/port_timing.tcl
 
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
@@ -32,22 +33,10 @@ proc logic_cells {block} {
 report_stage routed
 set cells_before [logic_cells $block]
 
-# Scan inputs. Their budgets count from a register at the mean clock arrival, which sign-off
-# picks at each corner alone on its own extraction, and the flow picks once, with both corners
-# loaded and before the wires are extracted. On the layout of commit b2078c1 sign-off read the
-# scan inputs' hold 13 ps worse than the flow did (scan_in[8] -7.5 ps at FF). Pick the registers
-# again on the extracted wires, and let the repair see each scan input's minimum delay 20 ps
-# earlier than the constraints give, which leaves the 347 ps setup budget untouched.
-set scan_hold_margin 20
-set core [at_mean_arrival clk]
-set register [at_mean_arrival aclk]
-puts "eco: scan inputs timed from $core and $register, hold margin $scan_hold_margin ps"
-for {set chain 0} {$chain < 16} {incr chain} {
-  set chain_clock [expr {$chain < 15 ? $core : $register}]
-  set_input_delay {*}$chain_clock -min [expr {-$scan_hold_margin}] [get_ports "scan_in\[$chain\]"]
-}
-report_checks -path_delay min -from [get_ports scan_in*] -group_path_count 4 -digits 1 \
-  > $build_dir/eco_scan_hold_before.rpt
+# Time the ports' hold from the register that sign-off picks at the fast corner, with a margin
+time_port_hold 8
+report_checks -path_delay min -from [all_inputs] -group_path_count 8 -digits 1 > $build_dir/eco_port_hold_before.rpt
+report_checks -path_delay min -to [all_outputs] -group_path_count 8 -digits 1 >> $build_dir/eco_port_hold_before.rpt
 
 # Take the fill out, so that repair can size and place cells in its rows
 remove_fillers

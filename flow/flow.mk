@@ -41,14 +41,14 @@ $(PD_BUILD)/floorplan.odb: $(PD_NETLIST) $(PD_SDC) $(PD_TECH_LEF) $(PD_COMMON) f
 $(PD_BUILD)/placed.odb: $(PD_BUILD)/floorplan.odb $(PD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
 	$(call pd_stage,place,pins:|worst|tns)
 
-$(PD_BUILD)/cts.odb: $(PD_BUILD)/placed.odb $(PD_COMMON) flow/cts.tcl
+$(PD_BUILD)/cts.odb: $(PD_BUILD)/placed.odb $(PD_COMMON) flow/cts.tcl flow/port_timing.tcl
 	$(call pd_stage,cts,cts:|worst|tns)
 
 $(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl
 	$(call pd_stage,route,route:|worst|tns)
 
 # Repair the last timing misses on the routed design, which sign-off then reads
-$(PD_BUILD)/final.odb: $(PD_BUILD)/routed.odb $(PD_COMMON) flow/eco.tcl flow/vt_recover.tcl $(PD_ECO_HOOKS)
+$(PD_BUILD)/final.odb: $(PD_BUILD)/routed.odb $(PD_COMMON) flow/eco.tcl flow/vt_recover.tcl flow/port_timing.tcl $(PD_ECO_HOOKS)
 	$(call pd_stage,eco,eco:|vt:|worst|tns)
 
 # Stream the final design with the reduced stack's layer map and hold it to M7
@@ -86,3 +86,21 @@ check-floorplan: $(PD_BUILD)/floorplan.odb
 test-floorplan-check: $(PD_BUILD)/floorplan.odb $(PD_BUILD)/placed.odb
 	PNR="$(PNR)" tests/cases/floorplan/run_mutants.sh $(PD_BUILD)/floorplan.odb $(PD_BUILD)/placed.odb \
 	  $(PD_BUILD)/mutants
+
+# Compare the layers of the nets near the worst setup slack, of the buffers' read buses and of the
+# macro outputs with those of all signal nets on the final design
+.PHONY: layer-report
+
+layer-report: $(PD_BUILD)/final.odb scripts/layer_report.tcl $(PD_RCX_RULES)
+	LAYER_DB=$< LAYER_REPORT=$(PD_BUILD)/layers.rpt $(PNR) scripts/layer_report.tcl \
+	  > $(PD_BUILD)/layer_report.log 2>&1 || (tail -20 $(PD_BUILD)/layer_report.log; exit 1)
+	grep '^layer_report' $(PD_BUILD)/layer_report.log
+	cat $(PD_BUILD)/layers.rpt
+
+# List the registers next to each port group with their distance from the pins' edge
+.PHONY: port-registers
+
+port-registers: $(PD_BUILD)/final.odb scripts/port_registers.tcl
+	CHECK_DB=$< $(PNR) scripts/port_registers.tcl > $(PD_BUILD)/port_registers.log 2>&1 || \
+	  (tail -20 $(PD_BUILD)/port_registers.log; exit 1)
+	grep '^port_registers' $(PD_BUILD)/port_registers.log

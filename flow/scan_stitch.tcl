@@ -54,30 +54,55 @@ foreach inst [$block getInsts] {
   lappend domain($clock) [list $inst [lindex $location 0] [lindex $location 1]]
 }
 
-# Order a domain along a serpentine of 10 um bands, south to north
-proc serpentine {flops} {
-  set band [expr {10 * $::dbu}]
-  set keyed {}
+# Give each flip-flop its distance, angle and arc from the middle of the south edge, where the
+# scan pins are
+set core [$block getCoreArea]
+set origin_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set origin_y [expr {double([$core yMin])}]
+proc polar {flops} {
+  set result {}
   foreach flop $flops {
     lassign $flop inst x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $inst $row $along]
+    set radius [expr {hypot($x - $::origin_x, $y - $::origin_y)}]
+    set angle [expr {atan2($y - $::origin_y, $x - $::origin_x)}]
+    lappend result [list $inst $radius $angle [expr {$angle * $radius}]]
   }
-  set order {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    lappend order [lindex $item 0]
-  }
-  return $order
+  return $result
 }
 
-# Cut the clk serpentine into chains 0 to 14 and give aclk chain 15
-set clk_order [serpentine $domain(clk)]
-set per_chain [expr {int(ceil([llength $clk_order] / 15.0))}]
-for {set chain 0} {$chain < 15} {incr chain} {
-  set chains($chain) [lrange $clk_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+# Order flip-flops in bands of 5 um of distance, alternating the direction along each band
+proc sweep {flops outward} {
+  set band [expr {5 * $::dbu}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst radius angle arc
+    set row [expr {int($radius / $band)}]
+    lappend keyed [list $inst $row [expr {$row % 2 == 0 ? $arc : -$arc}]]
+  }
+  set sorted [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+  if {!$outward} {
+    set sorted [lreverse $sorted]
+  }
+  return [lmap item $sorted { lindex $item 0 }]
 }
-set chains(15) [serpentine $domain(aclk)]
+
+# Run a chain out from the south edge on one side of its sector and back on the other, so that
+# its first and last flip-flops sit next to scan_in and scan_out
+proc loop_chain {flops} {
+  set sorted [lsort -real -index 2 $flops]
+  set half [expr {[llength $sorted] / 2}]
+  set out [sweep [lrange $sorted 0 [expr {$half - 1}]] 1]
+  set back [sweep [lrange $sorted $half end] 0]
+  return [concat $out $back]
+}
+
+# Cut the clk flip-flops into 15 sectors of equal count, and loop the aclk flip-flops as chain 15
+set clk_sorted [lsort -real -index 2 [polar $domain(clk)]]
+set per_chain [expr {int(ceil([llength $clk_sorted] / 15.0))}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  set chains($chain) [loop_chain [lrange $clk_sorted [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+}
+set chains(15) [loop_chain [polar $domain(aclk)]]
 
 # Connect each chain from scan_in to scan_out, dropping the tie that held the output
 for {set chain 0} {$chain < 16} {incr chain} {
