@@ -49,9 +49,9 @@ check-long-frame:
 check-frame-time: check-long-frame
 	$(PYTHON) scripts/frame_time.py $(LONG_FRAME_OUT)/verilator_test=long_frame.log
 
-# Clock skew, insertion delay and port register arrivals on the routed database
+# Clock insertion delay, skew and the balance of aclk against clk on the routed database
 check-clocks:
-	CHECK_DB=$(CHECK_DB) $(PNR) scripts/clock_report.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_WORK=$(CHECKS_DIR)/clocks $(PNR) scripts/clock_report.tcl
 
 # Placed instances against the plan
 check-cells:
