@@ -7,24 +7,20 @@ VIEWS_LOGS := $(VIEWS_DIR)/logs
 
 export VIEWS_DIR VIEWS_SDC
 
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _pg.v .func.sdc .session.sdc) \
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _pg.v .func.sdc .shift.sdc) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
-.PHONY: views signoff
+.PHONY: views check-views test-views signoff
 
-views: $(VIEWS)
+views: $(VIEWS) check-views
 	@ls -l $(VIEWS)
 
-# Copy the layout and the functional constraints as they are
+# Copy the layout as it is
 $(VIEWS_DIR)/$(TOP).gds: $(PD_BUILD)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).func.sdc: $(FUNC_SDC)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-# Drop the input drivers from the constraints that the views are written from. A timing
+# Drop the input drivers from the constraints that the timing views are written from. A timing
 # model would otherwise count the clock port's driver into every arc, and the block's user
 # adds its own drivers.
 $(VIEWS_SDC): $(FUNC_SDC)
@@ -33,20 +29,52 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	grep -v '^ *set_driving_cell' $< >> $@
 	! grep -q '^ *set_driving_cell' $@
 
-# Write the abstract, the netlists and the session's constraints
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/$(TOP).session.sdc &: \
-    $(PD_BUILD)/routed.odb $(VIEWS_SDC) flow/views.tcl
+# Write the abstract, the netlists and the functional constraints from the signed-off database
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/$(TOP).func.sdc &: \
+    $(PD_BUILD)/final.odb $(FUNC_SDC) flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
-	$(PNR) flow/views.tcl > $(VIEWS_LOGS)/views.log 2>&1 || (tail -20 $(VIEWS_LOGS)/views.log; exit 1)
-	grep '^views:' $(VIEWS_LOGS)/views.log
+	VIEWS_MODE=func VIEWS_MODE_SDC=$(FUNC_SDC) $(PNR) flow/views.tcl > $(VIEWS_LOGS)/views_func.log 2>&1 || \
+	  (tail -20 $(VIEWS_LOGS)/views_func.log; exit 1)
+	grep '^views:' $(VIEWS_LOGS)/views_func.log
+
+# Write the shift constraints in a session of their own, since a session holds one mode
+$(VIEWS_DIR)/$(TOP).shift.sdc: $(PD_BUILD)/final.odb $(SHIFT_SDC) flow/views.tcl
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_MODE=shift VIEWS_MODE_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(VIEWS_LOGS)/views_shift.log 2>&1 || \
+	  (tail -20 $(VIEWS_LOGS)/views_shift.log; exit 1)
+	grep '^views:' $(VIEWS_LOGS)/views_shift.log
 
 # Extract each corner and write its timing model, in a session of its own
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PD_BUILD)/routed.odb $(VIEWS_SDC) \
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PD_BUILD)/final.odb $(VIEWS_SDC) \
     flow/views_corner.tcl $(PD_RCX_RULES)
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_CORNER=$* $(PNR) flow/views_corner.tcl > $(VIEWS_LOGS)/views_$*.log 2>&1 || \
 	  (tail -20 $(VIEWS_LOGS)/views_$*.log; exit 1)
 	grep -E '^(views:|worst)' $(VIEWS_LOGS)/views_$*.log
+
+# Time the sampled ports on the signed-off database with each corner's parasitics
+VIEWS_CHECK := $(VIEWS_DIR)/check
+VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt)
+
+$(VIEWS_CHECK)/timing_%.txt: $(VIEWS_DIR)/$(TOP)_%.spef $(PD_BUILD)/final.odb $(VIEWS_SDC) scripts/view_timing.tcl
+	mkdir -p $(VIEWS_CHECK)
+	VIEWS_CORNER=$* VIEWS_FIGURES=$@ $(PNR) scripts/view_timing.tcl > $(VIEWS_CHECK)/timing_$*.log 2>&1 || \
+	  (grep '^view_timing: FAIL' $(VIEWS_CHECK)/timing_$*.log; tail -5 $(VIEWS_CHECK)/timing_$*.log; rm -f $@; exit 1)
+	grep '^view_timing: wrote' $(VIEWS_CHECK)/timing_$*.log
+
+# Check the abstract's pins, the layers of the layout and each corner's port arcs against the
+# database that they came from
+check-views: $(VIEWS) $(VIEWS_TIMING)
+	$(PYTHON) scripts/check_view_lef.py $(VIEWS_DIR)/$(TOP).lef $(PD_BUILD)/final.def
+	$(PYTHON) scripts/check_gds_layers.py $(VIEWS_DIR)/$(TOP).gds
+	for corner in $(VIEWS_CORNERS); do \
+	  $(PYTHON) scripts/check_view_liberty.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(VIEWS_CHECK)/timing_$$corner.txt \
+	    --sdc $(VIEWS_SDC) || exit 1; \
+	done
+
+# Show that each of those checks fails on a doctored copy of its view
+test-views: check-views
+	PD_BUILD=$(PD_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) tests/test_views.sh
 
 # Build every stage from the sources, run the whole sign-off and the project's own checks. The
 # script calls make itself, so the recipe leaves out $(MAKE) and make -n does not start the run.

@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set library_dir $platform/lib/NLDM
 set build_dir $::env(PD_BUILD)
 set views_dir $::env(VIEWS_DIR)
+set mode $::env(VIEWS_MODE)
 set top jtp_top
 
 set_thread_count $::env(PD_THREADS)
@@ -17,17 +18,25 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $library_dir/fakeram_256x64.lib
 
-read_db $build_dir/routed.odb
+# Read the signed-off database and this mode's constraints
+read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
 
-# Write the abstract, the netlists and the session's constraints
-write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
-write_verilog $views_dir/$top.v
-write_verilog -include_pwr_gnd $views_dir/${top}_pg.v
-write_sdc -map_hpins $views_dir/$top.session.sdc
+# Write the constraints with each port budget's reference register named, so that the file
+# needs none of the procs that the source constraints call
+write_sdc -map_hpins $views_dir/$top.$mode.sdc
+set written [list $top.$mode.sdc]
 
-foreach view [list $top.lef $top.v ${top}_pg.v $top.session.sdc] {
+# Write the abstract and the netlists once, with the functional mode
+if {$mode eq "func"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  write_verilog $views_dir/$top.v
+  write_verilog -include_pwr_gnd $views_dir/${top}_pg.v
+  lappend written $top.lef $top.v ${top}_pg.v
+}
+
+foreach view $written {
   puts "views: wrote $views_dir/$view ([file size $views_dir/$view] bytes)"
 }

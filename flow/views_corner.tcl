@@ -20,7 +20,7 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $library_dir/fakeram_256x64.lib
 
-read_db $build_dir/routed.odb
+read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
