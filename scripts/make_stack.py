@@ -123,6 +123,22 @@ def reduce_lyp(text):
     return "".join(kept)
 
 
+def leftovers(lef, rules, lyt, lyp):
+    faults = []
+    for layer in REMOVED_LAYERS:
+        if re.search(rf"^\s*LAYER\s+{layer}\b", lef, re.MULTILINE):
+            faults.append(f"{layer} left in the LEF")
+        if re.search(rf"'{layer}(\.[A-Z]+)? :|\b{layer}='|<connection>[^<]*\b{layer}\b", lyt):
+            faults.append(f"{layer} left in the layer map")
+    metals = {int(level) for level in re.findall(r"^Metal (\d+) ", rules, re.MULTILINE)}
+    if max(metals, default=TOP_LEVEL + 1) > TOP_LEVEL or f"LayerCount {TOP_LEVEL}\n" not in rules:
+        faults.append(f"extraction rules reach metal {max(metals, default=0)}")
+    numbers = {int(number) for number in re.findall(r"<source>(\d+)/\d+@\d+</source>", lyp)}
+    if numbers & REMOVED_GDS:
+        faults.append(f"GDS layers {sorted(numbers & REMOVED_GDS)} left in the layer properties")
+    return faults
+
+
 def write(path, text):
     with open(path, "w") as handle:
         handle.write(text)
@@ -151,14 +167,18 @@ def main():
 
     # Reduce the KLayout technology and layer properties
     with open(platform_file("KLayout", "asap7.lyp")) as handle:
-        write(os.path.join(out, "asap7_m7.lyp"), reduce_lyp(handle.read()))
+        lyp = reduce_lyp(handle.read())
+    write(os.path.join(out, "asap7_m7.lyp"), lyp)
     with open(platform_file("KLayout", "asap7.lyt")) as handle:
-        write(os.path.join(out, "asap7_m7.lyt"), reduce_lyt(handle.read(), lef_path, "asap7_m7.lyp"))
+        lyt = reduce_lyt(handle.read(), lef_path, "asap7_m7.lyp")
+    write(os.path.join(out, "asap7_m7.lyt"), lyt)
 
-    # Check that nothing above M7 survived
-    leftovers = [layer for layer in REMOVED_LAYERS if re.search(rf"\b(LAYER|symbols>|')\s*{layer}\b", lef)]
-    if leftovers:
-        sys.exit(f"make_stack: layers left in the LEF: {leftovers}")
+    # Check that nothing above M7 survived in any of the four files
+    faults = leftovers(lef, rules, lyt, lyp)
+    if faults:
+        sys.exit(f"make_stack: {'; '.join(faults)}")
+    kept = re.findall(r"^LAYER\s+(\S+)", lef, re.MULTILINE)
+    print(f"make_stack: kept in the LEF: {', '.join(kept)}")
     print("make_stack: done")
 
 

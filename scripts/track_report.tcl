@@ -6,6 +6,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set report [open $::env(TRACK_REPORT) w]
+puts "track_report: $::env(TRACK_DB), [llength [$block getNets]] nets"
 
 # Collect the macro outlines
 set macros {}
@@ -83,6 +84,8 @@ foreach net [$block getNets] {
   }
 }
 
+puts "track_report: signal wires summed, [llength $macros] macros"
+puts $report "database $::env(TRACK_DB)"
 puts $report [format "%-5s %-10s %7s %12s %12s %12s %12s" layer direction tracks \
   "grid logic" "grid macros" "signal logic" "signal macro"]
 foreach layer_name {M4 M5 M6 M7} {
