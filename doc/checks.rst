@@ -29,7 +29,8 @@ any stage of the flow.
    * - ``check-clocks``
      - ``scripts/clock_report.tcl``
      - ``CHECK_DB``, ``build/pd/final.odb``
-     - a port register's clock arrives more than 30 ps from its clock's mean
+     - a clock's insertion delay or skew, or the offset of ``aclk`` from ``clk``, exceeds its limit
+       at SS, TT or FF
    * - ``check-cells``
      - ``scripts/cell_count.tcl``
      - ``CHECK_DB``, ``build/pd/final.odb``
@@ -114,32 +115,65 @@ exactly 1,000 tone groups. The time is the cycle count divided by 1.44 GHz, and 
 180 us, which is 259,200 cycles. The run fails on its own at that count as well.
 
 The frame is measured and not extended from a shorter one. A frame of two buffers hides the rate
-of the later buffers, because its scaler catches up once the QR array has finished, and the
-workload's 64 tone groups measured 252 cycles a tone group where 1,000 tone groups measured 263.
+of the later buffers, because its scaler catches up once the QR array has finished.
 
-The slots that the solve gives up to the scaler change no PHY word, only the rate. Without them
-the workload still passes at 253 cycles a tone group, so only the ``long_frame`` run fails. The
-sign-off bench list holds at most 12 runs and does not include ``long_frame``, so a mutant that
-turns the rule off would survive sign-off's mutant check, and only ``make check-frame-time``
-would show it.
+The sign-off bench holds the sustained rate in a shorter frame. Its ``workload`` run sends five
+full buffers (160 tone groups) and prints ``cycles_per_precoder`` as the cycles between the first
+PHY tone groups of the second and the fourth buffer, divided by 64 and rounded up. A buffer
+leaves only when the scaler has finished it, and the last buffer is left out because its scaler
+runs alone once the QR array has finished the frame. The run fails when the figure is above
+2,048/``LANES``.
+
+The slots that the solve gives up to the scaler change no PHY word, only the rate. With the rule
+turned off, the workload measures 266 cycles a tone group and fails, and the ``long_frame`` run
+takes 259,447 cycles (180.2 us).
 
 Clock arrivals
 --------------
 
-The script reads the final database and the functional constraints, extracts the parasitics
-with the reduced stack's rules, and propagates the clocks. A register's latency is taken midway
-between the early and the late arrival of its rising edge, as sign-off does. Macros and clock
-gates are not counted as sinks. For ``clk`` and ``aclk`` at each corner, it reports the number
-of sinks, their smallest, mean and largest latency, and the skew between the smallest and the
-largest. It also reports the mean latency of ``aclk`` minus that of ``clk``, which the tree
-builder should keep near zero.
+The script reads the database with the SS, TT and FF cell views, reads the functional
+constraints, extracts the parasitics with the reduced stack's rules, and propagates the clocks.
+The SPEF goes to ``CHECK_WORK`` (``build/checks/clocks`` from make), or beside the database when
+that is not set. A register's latency is taken midway between the early and the late arrival of
+its rising edge, as sign-off does. Macros and clock gates are not counted as sinks. For ``clk``
+and ``aclk`` at each corner, the script prints the number of sinks, their smallest, mean and
+largest latency, and the skew, and then the mean of ``aclk`` less that of ``clk``.
 
-A port register is one that a path from an input port reaches, or from which a path reaches an
-output port, with ``clk``, ``aclk`` and ``scan_en`` left out. This includes the first and the
-last flip-flop of each scan chain. Every port register must be clocked within 30 ps of its
-clock's mean latency at every corner. The script lists up to ten registers outside that window
-at each corner. On a database that is not routed, set ``CHECK_PARASITICS=estimate`` to use
-placement estimates, which the report marks as such.
+It fails when the latest register of a clock, the skew of a clock or the offset between the two
+means exceeds the limits of *Jasper-JTP floorplan, power grid and clock tree*, section *Clock
+tree*, at any corner. A failure names the earliest and latest registers. Port registers are not
+judged here, because sign-off holds them to the mean arrival. The script also fails when a
+corner's cell views, the database, the constraints or the rules are missing. On a database
+that is not routed, set ``CHECK_PARASITICS=estimate`` to use placement estimates, which the
+report marks as such.
+
+``make test-checks`` runs the clock report on the routed database with placement estimates,
+where it must pass, and on these faults, where it must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Must report
+   * - ``clocks_register``
+     - the register behind ``phy_valid`` moved to the ``clk`` port and clocked from it
+     - ``clk`` skew, from that register
+   * - ``clocks_aclk_root``
+     - the ``aclk`` delay stages bypassed
+     - the offset of ``aclk`` from ``clk``
+   * - ``clocks_late``
+     - both clocks 150 ps late at their ports
+     - insertion delay
+   * - ``clocks_no_tt``
+     - no TT cell views
+     - missing input
+   * - ``clocks_missing``
+     - no database
+     - missing input
+
+To run one group of cases, call ``tests/checks/run.sh`` with its name (``scan``, ``four_state``,
+``frame``, ``cells`` or ``clocks``) and with ``PNR`` set to the layout tool's command.
 
 Cell count
 ----------

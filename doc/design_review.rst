@@ -25,7 +25,7 @@ whether the design already handled it.
        each with its own coefficient register file and lane state. The QR array has priority at
        the reciprocal square-root unit. The schedule is in *Jasper-JTP datapath*.
      - Bench run ``workload`` prints ``FIGURE cycles_per_precoder``, held to at most 256 by the
-       sign-off goal. It measures 238, and the ``long_frame`` run 240 (see DR-20).
+       run and the sign-off goal. It measures 240, and the ``long_frame`` run 240 (see DR-20).
    * - DR-02
      - serious
      - With whole-buffer hand-offs, a 1,000-tone-group frame takes 180.3 to 183 us against
@@ -170,8 +170,10 @@ whether the design already handled it.
      - serious
      - A rate measured from the first PHY tone group hides a slow QR array, and no limit holds the
        frame time.
-     - The rate is measured between the ends of two full buffers and rounded up. Bench run
-       ``long_frame`` measured 259,447 cycles (180.2 us) for 1,000 tone groups, because the scaler
-       fell behind the QR array, so the solve now gives a slot up to a refused scaler request.
+     - The rate is measured between the first PHY tone groups of the second and the fourth of
+       five full buffers, and rounded up. Bench run ``long_frame`` measured 259,447 cycles
+       (180.2 us) for 1,000 tone groups, because the scaler fell behind the QR array, so the solve
+       now gives a slot up to a refused scaler request.
      - Failed and fixed. Bench run ``long_frame`` fails at 180 us and measures 241,225 cycles
-       (167.5 us), and ``make check-frame-time`` holds it.
+       (167.5 us), and ``make check-frame-time`` holds it. Bench run ``workload`` fails above
+       2,048/``LANES`` cycles a tone group. It measures 240, and 266 with the slot rule turned off.

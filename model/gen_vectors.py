@@ -170,7 +170,7 @@ def one_tone_group(config, rows):
 def gen_workload(rng):
     run = Run("workload")
     config = Config(limit=(1 << 24, 1 << 23, 1 << 24, 1 << 22), ap_mask=0xF, user_map=DEFAULT.user_map, passes=4)
-    channels = [channel(rng, rng.uniform(0.1, 0.5), [rng.uniform(0.05, 1.0) for _ in range(8)]) for _ in range(64)]
+    channels = [channel(rng, rng.uniform(0.1, 0.5), [rng.uniform(0.05, 1.0) for _ in range(8)]) for _ in range(160)]
     plain_frame(run, new_model(), channels, config)
     return run
 

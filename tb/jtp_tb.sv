@@ -10,6 +10,10 @@ module jtp_tb;
   localparam int TG_BEATS  = 64;
   localparam logic [31:0] VECTOR_MAGIC = 32'h4A545031;
 
+  // Lanes of the QR array, the default of jtp_top's LANES. The bench may not read the design's
+  // parameter, and the package does not hold it.
+  localparam int LANES = 8;
+
   // Register offsets
   localparam logic [7:0] REG_ID          = 8'h00;
   localparam logic [7:0] REG_COMMIT      = 8'h08;

@@ -62,25 +62,43 @@
 
   task automatic run_workload();
     int tone_groups;
-    int first_tg;
+    int buffers;
+    int first;
+    int last;
     longint span;
-    watchdog_cycles = 60000;
+    longint rate;
+    watchdog_cycles = 120000;
     load_vectors("workload");
     first_reset();
     phy_mode = 0;
     csi_gap_pct = 0;
     send_segments(0, segments - 1);
-    wait_phy_done(50000);
+    wait_phy_done(100000);
     tone_groups = seg_word(0, W_PHY_COUNT) / TG_BEATS;
-    if (tone_groups < 2) fail("workload needs two tone groups");
+    buffers = tone_groups / jtp_pkg::TG_PER_BUFFER;
+    if (buffers < 4) fail("workload needs four full buffers");
 
-    // Take the interval from the end of the first full buffer, because a buffer leaves in a burst
-    // at 64 cycles a tone group and an interval from the first tone group would hide the rate.
-    first_tg = tone_groups > 32 ? 31 : 0;
-    span = tg_done_edge[tone_groups - 1] - tg_done_edge[first_tg];
-    $display("FIGURE cycles_per_precoder %0d", (span + tone_groups - 2 - first_tg) / (tone_groups - 1 - first_tg));
+    // Report when each buffer began to leave
+    for (int k = 1; k < buffers; k++) begin
+      first = k * jtp_pkg::TG_PER_BUFFER;
+      note($sformatf("tone group %0d out %0d cycles after tone group %0d", first,
+                     tg_done_edge[first] - tg_done_edge[first - jtp_pkg::TG_PER_BUFFER],
+                     first - jtp_pkg::TG_PER_BUFFER));
+    end
+
+    // A buffer leaves in a burst once the scaler has finished it, so the rate is taken between the
+    // first tone groups of the second and the last buffer but one. The last buffer is left out
+    // because its scaler runs alone once the QR array has finished the frame.
+    first = jtp_pkg::TG_PER_BUFFER;
+    last = (buffers - 2) * jtp_pkg::TG_PER_BUFFER;
+    span = tg_done_edge[last] - tg_done_edge[first];
+    rate = (span + last - first - 1) / (last - first);
+    $display("FIGURE cycles_per_precoder %0d", rate);
     $display("FIGURE frame_cycles %0d", phy_last_take - csi_first_edge);
     $display("FIGURE frame_tone_groups %0d", tone_groups);
+    if (rate > 2048 / LANES)
+      fail($sformatf("%0d cycles a precoder between tone groups %0d and %0d, above 2,048/LANES = %0d",
+                     rate, first, last, 2048 / LANES));
     check_counts_and_status(status_events, STATUS_FIELDS);
   endtask
 
