@@ -383,13 +383,14 @@ the solve leave the next slot to the scaler, so the scaler keeps up with the QR 
 windows keep their program. The ingest and the output move 64 beats a tone group, so in steady
 state the whole block delivers one precoder every 2,048/``LANES`` cycles or better.
 
-The bench measures the rate in two runs, here on the RTL of commit fde44b4. The workload run sends 64 tone groups and measures 238
-cycles a tone group between the ends of its two buffers. The ``long_frame`` run sends 1,000 tone
+The bench measures the rate in two runs. The workload run sends five full buffers (160 tone
+groups) and measures 240 cycles a tone group between the first PHY tone groups of its second and
+fourth buffer. The ``long_frame`` run, here on the RTL of commit fde44b4, sends 1,000 tone
 groups at full CSI and PHY rate, which takes 241,225 cycles (167.5 us at 1.44 GHz) from the first
 CSI beat to the last PHY beat, 240 cycles a tone group, within the 180 us of the requirements.
 ``make check-frame-time`` holds that run under 180 us. Without the slots left to the scaler the
 same frame took 259,447 cycles (180.2 us), because the buffers drained at 263 to 266 cycles a tone
-group, which the workload's two buffers did not show.
+group, and the workload measures 266.
 
 A frame shorter than a buffer still takes a whole buffer, which returns to FREE only when its
 last beat has left. The last PHY beat of a frame of ``n`` tone groups with ``p`` scaler passes
@@ -400,3 +401,187 @@ frame once the buffers before it have drained. The bench's ``csi_stall`` run hol
 this bound, and measured 1,154 cycles, and the ``long_frames`` run holds the last buffer of a
 40-tone-group frame to it. With three buffers, at most three frames shorter than a buffer are in
 flight at once, so such frames run at no fewer than three per bound.
+
+Size
+----
+
+Before the RTL, the block was estimated at about 70,000 synthesized cells. The clock tree and the
+repair and hold buffers were expected to add about 30%, which gave 84,000 to 90,000 placed cells,
+in line with the requirements. The figures below are measured on the netlist that synthesis makes
+from the RTL of commit fde44b4, and on the final database of commit bda0add after the ECO, which
+was built from that netlist. Cell counts leave out fill, tap and decap cells and the 24 SRAM
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirements
+     - Estimate
+     - Measured
+   * - Synthesized cells
+     -
+     - about 70,000
+     - 178,732
+   * - Placed cells
+     - about 84,000
+     - 84,000 to 90,000
+     - 202,043
+   * - SRAM macros
+     - 24
+     - 24
+     - 24
+
+Synthesized cells by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis flattens the design, so only the registers keep their hierarchical names. Each
+unnamed cell is shared out among the registers, SRAM inputs and ports that it drives, in
+proportion to its loads. Each of the 2,561 register clock gates that synthesis inserts is counted
+with the registers that it clocks. ``scripts/cells_by_unit.py`` makes the count from the
+synthesized netlist, and ``scripts/hold_sinks.py`` sorts the hold buffers of the final netlist by
+what they feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Registers
+   * - QR lanes, update product (stages 0 to 3), 8 lanes
+     -
+     - 51,670
+     - 7,440
+   * - QR lanes, dot and norm product (stages 4 to 6), 8 lanes
+     -
+     - 33,837
+     - 4,560
+   * - QR lanes, element state, running sums, normalization and write word, 8 lanes
+     -
+     - 17,864
+     - 4,320
+   * - QR dot-product tree
+     -
+     - 3,754
+     - 944
+   * - QR coefficient pipeline
+     -
+     - 9,491
+     - 1,488
+   * - QR coefficient banks (two)
+     -
+     - 3,389
+     - 2,594
+   * - Block-exponent solve and window program
+     -
+     - 3,940
+     - 438
+   * - **QR array and solve**
+     - 36,000
+     - 123,945
+     - 21,784
+   * - Reciprocal square root
+     - 3,000
+     - 5,231
+     - 626
+   * - Scaler lanes (4)
+     -
+     - 16,833
+     - 1,552
+   * - Scaler ratio
+     -
+     - 1,193
+     - 130
+   * - Scaler power sums, gains and word registers
+     -
+     - 9,591
+     - 3,202
+   * - **Power scaler**
+     - 12,000
+     - 27,617
+     - 4,884
+   * - Ingest
+     - 2,000
+     - 6,726
+     - 1,832
+   * - Buffer and SRAM wrappers
+     -
+     - 8,471
+     - 2,556
+   * - Compute port
+     -
+     - 840
+     - 501
+   * - **Buffers and their ports**
+     - 9,000
+     - 9,311
+     - 3,057
+   * - Output
+     - 2,500
+     - 2,920
+     - 1,301
+   * - Sequencer
+     - 1,500
+     - 1,243
+     - 540
+   * - Registers and committed configuration
+     - 3,000
+     - 1,673
+     - 477
+   * - Root clock gates and reset pipes
+     - 500
+     - 66
+     - 8
+   * - **Total**
+     - about 70,000
+     - 178,732
+     - 34,509
+
+The QR array and its square root take 129,176 cells against 39,000 estimated, which is 90,000 of
+the 108,700 cells above the estimate. The estimate counted one complex multiply-accumulate a
+lane, but a lane forms two complex products in the same cycle. The first updates a column
+element, and the second forms the dot and norm products of the updated element. Each of the
+eight real products is split into partial products over two stages to meet the 694 ps cycle, and
+the stages keep their own copies of the operands to limit fanout. A lane therefore takes about
+12,900 cells, of which 2,040 are flip-flops. The scaler is 2.3 times its estimate, mostly in its
+four lanes, each of which forms two pipelined 18 by 19 bit products and a rounding shift.
+
+Placed cells
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Synthesized cells
+     - 178,732
+   * - Hold buffers
+     - 12,503
+   * - Setup repair buffers
+     - 9,435
+   * - Logic rebuilt by setup repair
+     - 1,482
+   * - Clock tree buffers, with the SRAM clock and ``aclk`` delay buffers
+     - 1,802
+   * - Port buffers
+     - 255
+   * - Slew and load buffers
+     - 79
+   * - Tie cells
+     - 63
+   * - Synthesized cells removed by repair
+     - -2,308
+   * - **Placed cells**
+     - 202,043
+
+Placement adds 13.0%, less than the 30% of the estimate. Scan adds no cells of its own, because
+every flip-flop is swapped for its scan twin, but the chains take most of the hold buffers. Of the
+12,503, 7,769 sit between a flip-flop and the scan input of the next one on its chain, 3,626 on
+functional paths, 1,040 at SRAM inputs and 68 on shared paths or at ports.
+
+At eight lanes the planned size is therefore the measured one, about 179,000 synthesized and
+202,000 placed cells. The 84,000 placed cells of the requirements are missed, and the miss stays
+open. Four lanes would still place about 140,000 cells and double the cycles per precoder (runs
+record *Sizing run at four lanes*).
