@@ -242,44 +242,143 @@ insertion delay is within 10 ps of that of ``clk``, on placement estimates. The 
 then read again with ``::clock_tree_built`` set, so that port delays count from the mean clock
 arrival, and setup is repaired at SS, with 10 ps in hand, and hold at FF.
 
+Sign-off holds the port registers to the mean clock arrival. The rest of the tree is held to
+the limits below, which ``make check-clocks`` applies to the routed database at SS, TT and FF.
+A register's insertion delay is its clock arrival midway between the early and the late view,
+and macros and clock gates are not counted.
+
 .. list-table::
    :header-rows: 1
 
-   * - Final database of commit 2c827cf, extracted (``make check-clocks``)
+   * - Figure, for ``clk`` and ``aclk`` alike
      - SS
+     - TT
+     - FF
+   * - Insertion delay of the latest register
+     - 420 ps
+     - 420 ps
+     - 420 ps
+   * - Skew over all registers of the clock
+     - 69.4 ps
+     - 69.4 ps
+     - 69.4 ps
+   * - ``aclk`` mean less ``clk`` mean, either sign
+     - 34.6 ps
+     - 19.8 ps
+     - 14.8 ps
+
+The ``clk`` period is 694.4 ps. ``aclk`` is ``clk`` divided by two outside the block and rises
+with it, so a path between the two clocks has one ``clk`` period for setup and is checked for
+hold on the same edge. An offset between the two tree means adds to the hold requirement of
+every crossing in one direction and takes the same time from the setup of the other. The
+shortest crossing is an SDFHx1 that drives the next one directly. With the early derate of 5%,
+the 8 ps hold uncertainty, a clock slew of 10 ps and 1.2 fF on the wire, its hold slack at no
+offset is 34.6 ps at SS, 19.8 ps at TT and 14.8 ps at FF in the SLVT flavor, which is below the
+LVT figures (48.7, 31.2 and 18.4 ps). An offset within that slack adds no hold buffer to any
+crossing, so the hold repair only has to cover the local skew, as it does within one clock.
+The setup side of the same crossing has about 570 ps to spare at SS and does not bind.
+
+The SoC balances the block's mean insertion delay against the clocks of the CSI buffer, the PHY
+mapper and the AXI4-Lite master in its own tree. It can take out the nominal delay but not its
+on-chip variation, which sign-off takes as 5% of the delay. The boundary paths have no other
+allowance for that variation than the 21 ps setup uncertainty, so 5% of the latest register's
+insertion delay must stay below 21 ps, which gives 420 ps.
+
+A path from the earliest to the latest register of a clock loses the whole skew from its setup
+or its hold margin. Sign-off already lets two port registers lie 5% of the period either side of
+the mean, so the same spread of a tenth of the period (69.4 ps) is the limit over all the
+registers of each clock. ``aclk`` takes the ``clk`` figure because its crossings are timed over
+one ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database of commit bda0add, extracted (``make check-clocks``)
+     - SS
+     - TT
      - FF
    * - ``clk`` insertion delay at the registers, min to max, mean
-     - 275.2 to 345.5 ps, 315.0 ps
-     - 173.2 to 213.7 ps, 196.9 ps
-   * - ``aclk`` insertion delay, min to max, mean (11 delay stages)
-     - 346.0 to 348.8 ps, 347.6 ps
-     - 203.8 to 207.5 ps, 206.1 ps
+     - 295.7 to 350.0 ps, 306.8 ps
+     - 224.1 to 268.5 ps, 234.2 ps
+     - 184.8 to 225.0 ps, 194.5 ps
+   * - ``clk`` skew
+     - 54.3 ps
+     - 44.4 ps
+     - 40.2 ps
+   * - ``aclk`` insertion delay, min to max, mean (9 delay stages)
+     - 322.2 to 326.2 ps, 325.1 ps
+     - 239.5 to 243.2 ps, 242.3 ps
+     - 191.4 to 194.9 ps, 193.9 ps
+   * - ``aclk`` skew
+     - 4.0 ps
+     - 3.8 ps
+     - 3.5 ps
    * - ``aclk`` mean less ``clk`` mean
-     - +32.6 ps
-     - +9.2 ps
-   * - Port registers of ``clk``, from the mean
-     - -10.4 to +22.9 ps
-     - -4.1 to +10.4 ps
-   * - Port registers of ``aclk``, from the mean
-     - -1.7 to +1.2 ps
-     - -2.3 to +1.5 ps
+     - +18.3 ps
+     - +8.1 ps
+     - -0.6 ps
 
-The register skew of ``clk`` (70.2 ps at SS) is larger than the builder's limit of 25 ps, because
-the inferred clock gates and the repairs after the tree add stages on some branches. The port
-registers stay within the 30 ps that sign-off allows, with 7 ps to spare on ``clk``. The
-``aclk`` tree was balanced on placement estimates, where its eleventh stage left it 11 ps late;
-on the extracted wires the ``clk`` mean came out 17 ps earlier and ``aclk`` 4 ps later, so
-``aclk`` arrives 32.6 ps after the mean of ``clk`` at SS. Paths between the two clocks are timed
-and meet, but the balance is not within the 10 ps that the tree stage aims at, and is listed
-open in the README.
+The routed database reads the same to 0.1 ps. The ``clk`` skew is larger than the
+builder's limit of 25 ps, because the inferred clock gates and the repairs after the tree add
+stages on some branches. The ``aclk`` tree was balanced within 10 ps on placement estimates. On
+the extracted wires it arrives 18.3 ps after ``clk`` at SS, within the limit.
 
 Scan
 ----
 
 After the floorplan every DFFHQN is replaced by the SDFH of the same drive and threshold, with
 its test enable on ``scan_en``. After the first global placement the ``clk`` flip-flops are
-ordered along a serpentine of 10 um bands and cut into chains 0 to 14, and the ``aclk``
-flip-flops form chain 15. SDFH has only an inverted output, so the chains invert at every stage.
+sorted by their angle seen from the middle of the south edge, where the scan pins are, and cut
+into 15 sectors of equal count for chains 0 to 14. The ``aclk`` flip-flops form chain 15. Each
+chain runs out from the south edge through one half of its sector, in bands of 5 um of distance
+that alternate in direction, and comes back through the other half. Its first and last
+flip-flops are therefore the ones nearest ``scan_in`` and ``scan_out``, which the pin placer then
+puts beside them. A chain cut from one serpentine over the die had its ends in the middle of the
+die, and on the layout of commit bda0add the first flip-flop of chain 0 was an SRAM's enable
+register, a port register for sign-off that the tree clocked 39.6 ps after the mean. SDFH has
+only an inverted output, so the chains invert at every stage.
+
+Stack
+-----
+
+The SoC has no M8 or M9, so ``make stack`` writes a reduced copy of the kit's technology files to
+``build/stack`` at build time (``scripts/make_stack.py``). The script reads the installed kit,
+takes out every layer above M7 and every via, via rule, map entry and extraction table that
+touches one, and copies the rest as shipped. The kit's DRC and LVS decks therefore still apply.
+The script then checks that none of its four files names a removed layer, and fails if one does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read from the kit
+     - Removed
+   * - ``asap7_tech_m7.lef``
+     - ``lef/asap7_tech_1x_201209.lef``
+     - layers V7, M8, V8, M9, V9 and Pad, vias VIA78, VIA89 and VIA9Pad, via rules M8_M7,
+       M9_M8 and Pad_M9
+   * - ``rcx_m7.rules``
+     - ``rcx_patterns.rules``
+     - the 202 tables of metals 8 to 10 and of any metal against them, with the layer count set
+       to 7
+   * - ``asap7_m7.lyt``
+     - ``KLayout/asap7.lyt``
+     - map entries, symbols and connections of V7 to Pad
+   * - ``asap7_m7.lyp``
+     - ``KLayout/asap7.lyp``
+     - the 19 display entries of GDS layers 75, 80, 85, 90 and 95
+
+The LEF keeps the implant, well, gate and active layers, V0 to V6 and M1 to M7 with their rules.
+M7 becomes the top metal of the extraction rules, so its tables of coupling to a metal above are
+left empty, as the kit leaves them for its own top metal. The technology file points at the
+reduced LEF by an absolute path, because KLayout counts a relative one from the DEF's folder.
+
+.. code-block:: text
+
+   make_stack: removed from the LEF: LAYER V7, LAYER M8, LAYER V8, LAYER M9, LAYER V9, LAYER Pad, VIA VIA9Pad, VIA VIA89, VIA VIA78, VIARULE Pad_M9, VIARULE M9_M8, VIARULE M8_M7
+   make_stack: removed 202 extraction tables above M7
+   make_stack: kept in the LEF: LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, nwell, pwell, Gate, Active, V0, M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+   make_stack: done
 
 Routing
 -------
@@ -355,37 +454,138 @@ mends the router's markers, checks the wiring and writes ``final.odb``, ``final.
 ``final_hold.rpt`` and ``final_units.rpt`` hold the last paths. The GDS step checks the SLVT
 share of ``final.def``.
 
-``make track-report`` gives the share of the track length that the grid and the signals take,
-over the logic and over the macros, on the final database (commit 2c827cf).
+Tracks and layers
+-----------------
+
+The figures in this section come from ``build/pd/final.odb`` as the flow of commit bda0add
+rebuilds it, which is identical to the database that the sign-off run of that commit read.
+
+``make track-report`` gives the share of each layer's track length that the grid and the signals
+take, over the logic and over the macros. The grid is charged with every track that a strap
+covers or closes by its spacing.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
+     - Direction
+     - Tracks
      - Grid, logic
      - Grid, macros
      - Signals, logic
      - Signals, macros
    * - M4
+     - horizontal
+     - 4,500
      - 0.0%
      - 0.0%
-     - 25.6%
+     - 26.2%
      - 0.0%
    * - M5
+     - vertical
+     - 7,167
      - 21.2%
      - 41.1%
-     - 18.3%
-     - 6.4%
+     - 18.5%
+     - 5.3%
    * - M6
+     - horizontal
+     - 3,375
      - 27.7%
      - 28.1%
-     - 17.1%
-     - 18.0%
+     - 18.6%
+     - 20.1%
    * - M7
+     - vertical
+     - 5,376
      - 28.0%
      - 26.8%
-     - 10.8%
-     - 4.0%
+     - 11.8%
+     - 4.5%
+
+Over the logic the grid and the signals together take 46.3% of M6 and 39.8% of M7, and over the
+macros 48.2% and 31.3%.
+
+``make layer-report`` extracts the final database and times it in the functional mode. It then
+takes every signal net whose driver lies on a path within 5% of the period (34.7 ps) of the worst
+setup slack, and compares the layers of their wires with those of all signal nets. Clock nets are
+left out. The flow's timer reads the worst slack as 15.0 ps (sign-off read 23.2 ps), so the
+window takes 32,706 of the 213,012 signal nets, those with 49.8 ps of slack or less. The report
+also gives the nets of the buffers' read buses, which are the outputs of the 768 read registers
+and their repeaters, and the 1,536 nets from the macros' read pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - All nets
+     - Critical nets
+     - Difference
+     - Read buses
+     - Macro outputs
+   * - M2
+     - 14.0%
+     - 24.0%
+     - +10.0
+     - 13.4%
+     - 0.6%
+   * - M3
+     - 23.7%
+     - 35.6%
+     - +11.9
+     - 10.6%
+     - 14.5%
+   * - M4
+     - 21.8%
+     - 20.4%
+     - -1.5
+     - 54.8%
+     - 2.5%
+   * - M5
+     - 16.9%
+     - 9.1%
+     - -7.9
+     - 2.9%
+     - 48.5%
+   * - M6
+     - 15.3%
+     - 7.1%
+     - -8.2
+     - 18.2%
+     - 2.2%
+   * - M7
+     - 8.2%
+     - 3.9%
+     - -4.3
+     - 0.2%
+     - 31.7%
+   * - Wire
+     - 1,373,284 um
+     - 113,537 um
+     -
+     - 16,920 um
+     - 121,946 um
+
+*Toward Quantifying the IC Design Value of Interconnect Technology Improvement* (Chan, Kahng
+and Li), section *Experiments and Results*, part *RC-Awareness in EDA Tools*, checks a router in
+the same way. For each layer it takes the share of the setup-critical nets' wire less the share
+of all wire. A router that knows the layers' R and C should put setup-critical nets on the layers
+where both are small, and the paper found its router not fully responsive to them. Here those
+layers are M6 and M7, which have a quarter to a third of the resistance per micron of M2 and M3
+(``flow/wire_rc.tcl``). This router is not RC-aware either. The critical nets have 21.8 points
+more of their wire on M2 and M3 than all nets have, and 20.4 points less on M5 to M7. The cause
+is their length. The critical nets average 3.5 um of wire against 6.4 um for all nets, so their
+paths are made of cell delay, and a short wire gains little from a better layer. The difference
+is therefore no reason to steer them upward.
+
+The flow gives the buffers' 256-bit read buses no layers of their own. Every stage sets
+``set_routing_layers -signal M2-M7 -clock M4-M7``, and no net has a narrower range or a rule of
+its own. The buses leave the read registers mostly on M4 (54.8%) and M6 (18.2%), and the long
+vertical part of the read path, from the macros' read pins into the band, runs on M5 (48.5%) and
+M7 (31.7%). Not one of these nets lies in the window. The worst read bus net has 168.4 ps of
+slack, and the worst macro output net 208.3 ps. M6 and M7 keep more than half of their tracks
+free over the logic, and global routing ends without overflow. The figures therefore support
+leaving the buses to the router, and give no reason to reserve M6 and M7 tracks for them.
 
 Checks
 ------

@@ -1,0 +1,359 @@
+Jasper-JTP integration notes
+============================
+
+Jasper-JTP is one hard block, ``jtp_top``, placed once on the SoC beside the 6 GHz radio. It is
+a 344.034 x 216.000 um rectangle on the M1 to M7 stack of ASAP7, with 24 buffer macros in two
+rows along its north and south edges and the logic in the band between them. The CSI stream
+enters at the west edge, the weights leave at the east edge, and the AXI4-Lite port, the clocks,
+the resets and the scan ports sit in the gap that the macro rows leave near the middle of the
+north and south edges. The behaviour at the ports is specified in the *Jasper-JTP interface*, and
+the floorplan is explained in *Jasper-JTP floorplan, power grid and clock tree*.
+
+Unless the text says otherwise, the figures come from the whole sign-off run of commit bda0add (runs
+record *Sign-off of commit bda0add*). They will be replaced by those of the closing run.
+
+Outline and pins
+----------------
+
+The origin is the lower left corner, and the core fills the die. The macros stand flush with the
+north and south edges and are 42.0 um tall, so the logic band runs from y = 42.024 um to
+y = 174.000 um. Every signal pin is 0.024 um wide and 0.084 um deep, and pins stand at least two
+tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+     - Pins
+   * - ``csi_*``
+     - west
+     - M4
+     - y 136.944 to 159.624
+     - 69
+   * - ``phy_*``
+     - east
+     - M4
+     - y 93.360 to 116.808
+     - 68
+   * - ``axil_*``, ``aclk``, ``aresetn``, ``irq``
+     - north
+     - M5
+     - x 126.000 to 218.088
+     - 101
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 126.000 to 218.088
+     - 35
+
+The flow places the pins again against their loads after the first global placement, so a
+pin can move within its span when the block is rebuilt. Take the positions from the LEF view of
+the release, not from this table.
+
+Clocks
+------
+
+``clk`` runs at 1.44 GHz (694.444 ps). ``aclk`` is ``clk`` divided by two outside the block
+(1388.889 ps), and each rising edge of ``aclk`` must coincide with a rising edge of ``clk`` at the
+pins. The constraints define both clocks rising at time zero, and every path between them is timed
+as one synchronous system, with no synchronizer and no clock group. Any skew between the two
+clocks at the pins therefore comes straight out of the slack of the paths between them.
+
+The block has its own clock trees, and the mean insertion delay from the pin to the registers is
+what the SoC tree must balance against at each corner. Sign-off's timer gives the means. The
+project's clock check (``make check-clocks``) extracts the same database on its own and gives the
+spread over the registers, with means a few picoseconds apart from sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean, sign-off
+     - Mean, clock check
+     - Min to max, clock check
+   * - ``clk``
+     - SS
+     - 304.3 ps
+     - 306.8 ps
+     - 275.8 to 356.8 ps
+   * - ``clk``
+     - TT
+     - 233.0 ps
+     -
+     -
+   * - ``clk``
+     - FF
+     - 194.1 ps
+     - 194.5 ps
+     - 176.5 to 237.7 ps
+   * - ``aclk``
+     - SS
+     - 321.7 ps
+     - 325.1 ps
+     - 322.2 to 326.2 ps
+   * - ``aclk``
+     - TT
+     - 240.0 ps
+     -
+     -
+   * - ``aclk``
+     - FF
+     - 192.4 ps
+     - 193.9 ps
+     - 191.4 to 194.9 ps
+
+The ``aclk`` tree is delayed at its root so that its mean follows that of ``clk``. By sign-off's
+means it arrives 17.4 ps after ``clk`` at SS and 1.7 ps before it at FF.
+
+The skew that the SoC leaves between ``clk`` and ``aclk`` at the pins must stay well inside the
+slack of the paths between the clocks. The flow's timer gives the following on the final database
+of commit bda0add with extracted wires (setup at SS, hold at FF). These are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup slack
+     - Hold slack
+   * - ``clk`` to ``aclk``
+     - 333.0 ps
+     - 39.9 ps
+   * - ``aclk`` to ``clk``
+     - 57.4 ps
+     - 34.8 ps
+
+An ``aclk`` edge that arrives late at the pins takes from the hold slack of ``clk`` to ``aclk``
+and the setup slack of ``aclk`` to ``clk``, and an early one takes from the other two. On this
+database ``aclk`` must therefore reach the pins between 34.8 ps before and 39.9 ps after ``clk``,
+less whatever margin you keep.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are synchronous and
+active low. Each must be sampled low at no fewer than four consecutive rising edges of its own
+clock, so hold ``rst_n`` low for at least 2.78 ns and ``aresetn`` for at least 5.56 ns. The two
+resets may be applied in either order and may overlap in any way. The edges at which each port
+stops and takes transfers again are given in the *Jasper-JTP interface*, section *Resets*.
+
+Port budgets
+------------
+
+Each budget is the input or output delay that the block's constraints allow outside it, and it
+counts from the clock edge at the mean insertion delay of the block's registers. The SoC must
+therefore launch and capture with its tree balanced to the means above. Every minimum delay is
+0 ps, so an input must not change before that edge, and an output can change from it on. The
+constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every output with 4 fF.
+
+.. list-table:: Functional mode (``constraints/jtp_func.sdc``)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - CSI ingest
+     - ``csi_tvalid``, ``csi_tdata``, ``csi_tlast``, ``csi_tuser``, ``csi_tready``
+     - ``clk``
+     - 310 ps
+     - 310 ps
+   * - PHY mapper
+     - ``phy_ready``, ``phy_valid``, ``phy_data``, ``phy_first``, ``phy_last``
+     - ``clk``
+     - 451 ps
+     - 451 ps
+   * - AXI4-Lite
+     - ``axil_*``
+     - ``aclk``
+     - 555 ps
+     - 555 ps
+   * - Core reset and scan enable
+     - ``rst_n``, ``scan_en``
+     - ``clk``
+     - 347 ps
+     -
+   * - Register reset and interrupt
+     - ``aresetn``, ``irq``
+     - ``aclk``
+     - 347 ps
+     - 347 ps
+   * - Scan chains 0 to 14
+     - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
+     - ``clk``
+     - 347 ps
+     - 347 ps
+   * - Scan chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``aclk``
+     - 347 ps
+     - 347 ps
+
+In the shift mode (``constraints/jtp_shift.sdc``) both clocks run at 100 MHz, rising together,
+and every port of either domain has an input or output delay of 5,000 ps.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The chains were cut by location after the first global
+placement, so their lengths can change by a few flip-flops when the block is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - 0 to 13
+     - ``clk``
+     - 2,286
+   * - 14
+     - ``clk``
+     - 2,276
+   * - 15
+     - ``aclk``
+     - 229
+
+To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz with their rising edges together.
+``scan_en`` also opens every clock gate. Each stage takes the inverted output of the stage before
+it, so the chains invert at every flip-flop, and your pattern generator must take the inversions
+from the netlist. In the functional mode ``scan_en`` must be 0, and ``scan_out`` is then undefined.
+On this run the shift mode met setup with 4.53 ns to spare at SS, and every chain shifted in the
+project's scan simulation (``make check-scan``).
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.7 V nominal, and its ground ``VSS``. The SoC feeds both
+only through bumps that land on the M7 straps of the block's grid. The bumps form a lattice
+centred on the die, with 9 columns 40 um apart from x = 12.017 um and 11 lines 20 um apart from
+y = 8.000 um. ``VDD`` takes the even lines (y = 8, 48, 88, 128, 168 and 208 um, 54 bumps) and
+``VSS`` the odd ones (y = 28, 68, 108, 148 and 188 um, 45 bumps). A bump feeds every M7 strap of
+its rail under an 18 um landing. ``make bumps`` writes the feed points to ``scripts/bumps.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch of one rail
+   * - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps (2.7 um over the macros)
+     - 0.504 um
+     - 5.4 um
+   * - M6
+     - horizontal straps
+     - 0.544 um
+     - 4.608 um
+   * - M7
+     - vertical straps
+     - 0.544 um
+     - 4.608 um
+
+Sign-off's static solve at the bench's full-load activity, from ideal sources at the feed points,
+gave the figures below. The drop of the package and the bumps adds to these. If the 2.5% of the
+specification is to hold at the cells, the SoC side of each rail may drop no more than what the
+last column gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block
+     - Worst point
+     - Left for the SoC side
+   * - ``VDD``
+     - 1.38% (9.6 mV)
+     - SRAM ``u_buffer_2.u_sram_h0_m2``
+     - 1.12% (7.9 mV)
+   * - ``VSS``
+     - 1.66% (11.6 mV)
+     - SRAM ``u_buffer_1.u_sram_h1_m0``
+     - 0.84% (5.9 mV)
+
+Sign-off gives 298.1 mW at TT on the bench's workload. Its internal, switching and leakage parts
+add up to 202.1 mW, and its macro figure of 193.1 mW appears to be counted twice in the total,
+which has not been analysed further. Plan the supply for the larger figure until it is.
+
+Routing over the block
+----------------------
+
+The SoC has no metal above M7, and the block uses every layer of the stack. Signals route on M2 to
+M7, the clock trees on M4 to M7, and the grid takes 27.7% of the M6 and 28.0% of the M7 tracks
+over the logic. The LEF view obstructs M1 to M7 over the whole outline, so nothing of the SoC may
+route over the block, and every SoC net must go around it. Note that the obstructions reach
+0.023 um beyond the north and south edges. Keep that distance clear when you abut another block
+there.
+
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/views`` from the final database, the one that
+sign-off reads, and checks them against it. The *Jasper-JTP hand-off views* lists the files and
+says what the timing models leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Serves
+   * - Layout
+     - ``jtp_top.gds``
+     - the SoC's GDS merge, DRC and LVS
+   * - Abstract
+     - ``jtp_top.lef``
+     - placing the block and routing the SoC around it
+   * - Netlists
+     - ``jtp_top.v``, ``jtp_top_pg.v``
+     - simulation, LVS and flat timing of the SoC
+   * - Timing models
+     - ``jtp_top_ss.lib``, ``jtp_top_tt.lib``, ``jtp_top_ff.lib``
+     - setup at SS (0.63 V, 100 C), power at TT (0.7 V, 25 C), hold at FF (0.77 V, 0 C)
+   * - Parasitics
+     - ``jtp_top_ss.spef``, ``jtp_top_tt.spef``, ``jtp_top_ff.spef``
+     - flat timing at the same corners
+   * - Constraints
+     - ``jtp_top.func.sdc``, ``jtp_top.shift.sdc``
+     - the functional and the shift mode
+
+The GDS holds the SRAM macros as empty cells named ``fakeram_256x64``, which you must fill with
+the SRAM's own layout when you merge the SoC.
+
+Figures that are estimates
+--------------------------
+
+The SRAM (``fakeram_256x64``) has a typical Liberty model only, and the constraints derate its
+delays by 10% either way to stand for the slow and fast corners. Every figure that includes an
+SRAM's delay, its setup or hold, or its power is therefore an estimate. That covers the setup and
+hold slacks of paths that start or end at an SRAM, the arcs of the timing models that pass an
+SRAM, the power figures above, and the IR drop, whose worst points are SRAM supply pins.
+
+Open items
+----------
+
+The block is not signed off. The items below are open, and their figures are those of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for you
+   * - Clock skew at a port register
+     - ``u_buffer_0.u_sram_h1_m0.macro_enable`` is clocked 39.6 ps after the ``clk`` mean at SS,
+       against 34.7 ps (5% of the period), and 40.2 ps by the project's clock check against 30 ps
+     - the ``phy_ready`` budget is met on this run, but one of its registers lies outside the
+       skew rule that the budgets rest on
+   * - Cell count
+     - 202,043 placed cells against about 84,000
+     - none at the boundary, because the outline is fixed
