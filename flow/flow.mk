@@ -101,6 +101,6 @@ layer-report: $(PD_BUILD)/final.odb scripts/layer_report.tcl $(PD_RCX_RULES)
 .PHONY: port-registers
 
 port-registers: $(PD_BUILD)/final.odb scripts/port_registers.tcl
-	CHECK_DB=$< $(PNR) scripts/port_registers.tcl > $(PD_BUILD)/port_registers.log 2>&1 || \
+	CHECK_DB=$< PORT_REGISTERS_LIST=$(PD_BUILD)/port_registers.tsv $(PNR) scripts/port_registers.tcl > $(PD_BUILD)/port_registers.log 2>&1 || \
 	  (tail -20 $(PD_BUILD)/port_registers.log; exit 1)
 	grep '^port_registers' $(PD_BUILD)/port_registers.log

@@ -26,6 +26,13 @@ proc edge_distance {inst side} {
   return [expr {$distance / $::dbu}]
 }
 
+# Write every port register to a list as well, if one is named
+set listing ""
+if {[info exists ::env(PORT_REGISTERS_LIST)]} {
+  set listing [open $::env(PORT_REGISTERS_LIST) w]
+  puts $listing "group\tedge\tdistance_um\tregister\tport\tports"
+}
+
 # Group the ports as the pins are placed
 set groups {
   csi west {csi_*}
@@ -104,6 +111,12 @@ foreach {group side patterns} $groups {
     lappend distances [list [edge_distance $inst $side] $register [lindex $ports 0] [llength $ports]]
   }
   set distances [lsort -real -decreasing -index 0 $distances]
+  if {$listing ne ""} {
+    foreach item $distances {
+      lassign $item distance register port count
+      puts $listing [format "%s\t%s\t%.1f\t%s\t%s\t%d" $group $side $distance $register $port $count]
+    }
+  }
   set values [lmap item $distances { lindex $item 0 }]
   if {[llength $values] == 0} {
     puts "port_registers: FAIL group $group reaches no register"
@@ -116,4 +129,7 @@ foreach {group side patterns} $groups {
     puts [format "port_registers:   %7.1f um  %s (from %s%s)" $distance $register $port \
       [expr {$count > 1 ? " and [expr {$count - 1}] more" : ""}]]
   }
+}
+if {$listing ne ""} {
+  close $listing
 }
