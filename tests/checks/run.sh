@@ -122,7 +122,9 @@ elif wanted clocks && [ ! -f "$layout_db" ]; then
   wrong=$((wrong + 1))
 elif wanted clocks; then
   echo "test_checks: clock cases on $layout_db"
-  expect PASS "clock_report: PASS" clocks_good env CHECK_DB="$layout_db" CHECK_PARASITICS=estimate \
+  # Judge the good case on extracted wires, as make check-clocks does: placement estimates put
+  # aclk 15.5 ps before clk at FF on the routed layout of commit a84b3f1, where extraction reads 4.7 ps
+  expect PASS "clock_report: PASS" clocks_good env CHECK_DB="$layout_db" CHECK_WORK="$work/clocks_good" \
     $PNR scripts/clock_report.tcl
 
   CHECK_DB=$layout_db CHECK_OUT="$work/clocks_register.odb" CASE_FAULT=register \
