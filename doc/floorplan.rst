@@ -293,35 +293,35 @@ one ``clk`` period.
 .. list-table::
    :header-rows: 1
 
-   * - Final database of commit bda0add, extracted (``make check-clocks``)
+   * - Final database of commit a84b3f1, extracted (``make check-clocks``)
      - SS
      - TT
      - FF
    * - ``clk`` insertion delay at the registers, min to max, mean
-     - 295.7 to 350.0 ps, 306.8 ps
-     - 224.1 to 268.5 ps, 234.2 ps
-     - 184.8 to 225.0 ps, 194.5 ps
+     - 287.7 to 324.1 ps, 297.0 ps
+     - 220.1 to 246.7 ps, 227.6 ps
+     - 182.9 to 205.7 ps, 189.8 ps
    * - ``clk`` skew
-     - 54.3 ps
-     - 44.4 ps
-     - 40.2 ps
+     - 36.4 ps
+     - 26.6 ps
+     - 22.8 ps
    * - ``aclk`` insertion delay, min to max, mean (9 delay stages)
-     - 322.2 to 326.2 ps, 325.1 ps
-     - 239.5 to 243.2 ps, 242.3 ps
-     - 191.4 to 194.9 ps, 193.9 ps
+     - 308.6 to 311.8 ps, 311.0 ps
+     - 229.3 to 232.3 ps, 231.6 ps
+     - 183.0 to 185.8 ps, 185.1 ps
    * - ``aclk`` skew
-     - 4.0 ps
-     - 3.8 ps
-     - 3.5 ps
+     - 3.2 ps
+     - 3.0 ps
+     - 2.8 ps
    * - ``aclk`` mean less ``clk`` mean
-     - +18.3 ps
-     - +8.1 ps
-     - -0.6 ps
+     - +14.0 ps
+     - +3.9 ps
+     - -4.7 ps
 
-The routed database reads the same to 0.1 ps. The ``clk`` skew is larger than the
+The routed database reads the same to 0.1 ps. At SS and TT the ``clk`` skew is larger than the
 builder's limit of 25 ps, because the inferred clock gates and the repairs after the tree add
 stages on some branches. The ``aclk`` tree was balanced within 10 ps on placement estimates. On
-the extracted wires it arrives 18.3 ps after ``clk`` at SS, within the limit.
+the extracted wires it arrives 14.0 ps after ``clk`` at SS, within the limit.
 
 Scan
 ----
@@ -457,8 +457,8 @@ share of ``final.def``.
 Tracks and layers
 -----------------
 
-The figures in this section come from ``build/pd/final.odb`` as the flow of commit bda0add
-rebuilds it, which is identical to the database that the sign-off run of that commit read.
+The figures in this section come from the final database of commit a84b3f1
+(``build/pd/final.odb`` as the flow of that commit builds it).
 
 ``make track-report`` gives the share of each layer's track length that the grid and the signals
 take, over the logic and over the macros. The grid is charged with every track that a strap
@@ -479,40 +479,40 @@ covers or closes by its spacing.
      - 4,500
      - 0.0%
      - 0.0%
-     - 26.2%
+     - 27.1%
      - 0.0%
    * - M5
      - vertical
      - 7,167
      - 21.2%
      - 41.1%
-     - 18.5%
+     - 17.8%
      - 5.3%
    * - M6
      - horizontal
      - 3,375
      - 27.7%
      - 28.1%
-     - 18.6%
-     - 20.1%
+     - 17.5%
+     - 19.9%
    * - M7
      - vertical
      - 5,376
      - 28.0%
      - 26.8%
-     - 11.8%
-     - 4.5%
+     - 10.8%
+     - 4.4%
 
-Over the logic the grid and the signals together take 46.3% of M6 and 39.8% of M7, and over the
-macros 48.2% and 31.3%.
+Over the logic the grid and the signals together take 45.2% of M6 and 38.8% of M7, and over the
+macros 48.0% and 31.2%.
 
 ``make layer-report`` extracts the final database and times it in the functional mode. It then
 takes every signal net whose driver lies on a path within 5% of the period (34.7 ps) of the worst
 setup slack, and compares the layers of their wires with those of all signal nets. Clock nets are
-left out. The flow's timer reads the worst slack as 15.0 ps (sign-off read 23.2 ps), so the
-window takes 32,706 of the 213,012 signal nets, those with 49.8 ps of slack or less. The report
-also gives the nets of the buffers' read buses, which are the outputs of the 768 read registers
-and their repeaters, and the 1,536 nets from the macros' read pins.
+left out. The flow's timer reads the worst slack as 4.3 ps, so the window takes 398 of the
+212,657 signal nets, those with 39.1 ps of slack or less. The report also gives the 1,101 nets of
+the buffers' read buses, which are the outputs of the 768 read registers and their repeaters, and
+the 1,536 nets from the macros' read pins.
 
 .. list-table::
    :header-rows: 1
@@ -524,47 +524,47 @@ and their repeaters, and the 1,536 nets from the macros' read pins.
      - Read buses
      - Macro outputs
    * - M2
-     - 14.0%
-     - 24.0%
-     - +10.0
-     - 13.4%
+     - 14.4%
+     - 16.8%
+     - +2.4
+     - 13.6%
      - 0.6%
    * - M3
-     - 23.7%
-     - 35.6%
-     - +11.9
-     - 10.6%
-     - 14.5%
+     - 23.9%
+     - 20.3%
+     - -3.6
+     - 8.7%
+     - 12.7%
    * - M4
-     - 21.8%
-     - 20.4%
-     - -1.5
-     - 54.8%
-     - 2.5%
+     - 22.8%
+     - 11.3%
+     - -11.5
+     - 57.3%
+     - 2.3%
    * - M5
-     - 16.9%
+     - 16.6%
      - 9.1%
-     - -7.9
-     - 2.9%
-     - 48.5%
+     - -7.5
+     - 2.5%
+     - 51.2%
    * - M6
-     - 15.3%
-     - 7.1%
-     - -8.2
-     - 18.2%
-     - 2.2%
+     - 14.7%
+     - 30.1%
+     - +15.4
+     - 17.8%
+     - 2.1%
    * - M7
-     - 8.2%
-     - 3.9%
-     - -4.3
-     - 0.2%
-     - 31.7%
+     - 7.6%
+     - 12.5%
+     - +4.9
+     - 0.1%
+     - 31.1%
    * - Wire
-     - 1,373,284 um
-     - 113,537 um
+     - 1,358,757 um
+     - 1,915 um
      -
-     - 16,920 um
-     - 121,946 um
+     - 17,378 um
+     - 121,448 um
 
 *Toward Quantifying the IC Design Value of Interconnect Technology Improvement* (Chan, Kahng
 and Li), section *Experiments and Results*, part *RC-Awareness in EDA Tools*, checks a router in
@@ -572,18 +572,19 @@ the same way. For each layer it takes the share of the setup-critical nets' wire
 of all wire. A router that knows the layers' R and C should put setup-critical nets on the layers
 where both are small, and the paper found its router not fully responsive to them. Here those
 layers are M6 and M7, which have a quarter to a third of the resistance per micron of M2 and M3
-(``flow/wire_rc.tcl``). This router is not RC-aware either. The critical nets have 21.8 points
-more of their wire on M2 and M3 than all nets have, and 20.4 points less on M5 to M7. The cause
-is their length. The critical nets average 3.5 um of wire against 6.4 um for all nets, so their
-paths are made of cell delay, and a short wire gains little from a better layer. The difference
-is therefore no reason to steer them upward.
+(``flow/wire_rc.tcl``). On this database the critical nets have 20.3 points more of their wire on
+M6 and M7 than all nets have, 19.0 points less on M4 and M5, and about the same share on M2 and
+M3. They are few, though. The window holds 398 nets with 1,915 um of wire, an average of 4.8 um
+against 6.4 um for all nets, so their paths are made mostly of cell delay, and the shares say
+little about how the router weighs R and C. Because the critical nets already lean toward M6 and
+M7, the figures give no reason to steer them upward.
 
 The flow gives the buffers' 256-bit read buses no layers of their own. Every stage sets
 ``set_routing_layers -signal M2-M7 -clock M4-M7``, and no net has a narrower range or a rule of
-its own. The buses leave the read registers mostly on M4 (54.8%) and M6 (18.2%), and the long
-vertical part of the read path, from the macros' read pins into the band, runs on M5 (48.5%) and
-M7 (31.7%). Not one of these nets lies in the window. The worst read bus net has 168.4 ps of
-slack, and the worst macro output net 208.3 ps. M6 and M7 keep more than half of their tracks
+its own. The buses leave the read registers mostly on M4 (57.3%) and M6 (17.8%), and the long
+vertical part of the read path, from the macros' read pins into the band, runs on M5 (51.2%) and
+M7 (31.1%). Not one of these nets lies in the window. The worst read bus net has 111.8 ps of
+slack, and the worst macro output net 228.9 ps. M6 and M7 keep more than half of their tracks
 free over the logic, and global routing ends without overflow. The figures therefore support
 leaving the buses to the router, and give no reason to reserve M6 and M7 tracks for them.
 

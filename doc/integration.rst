@@ -9,8 +9,10 @@ the resets and the scan ports sit in the gap that the macro rows leave near the 
 north and south edges. The behaviour at the ports is specified in the *Jasper-JTP interface*, and
 the floorplan is explained in *Jasper-JTP floorplan, power grid and clock tree*.
 
-Unless the text says otherwise, the figures come from the whole sign-off run of commit bda0add (runs
-record *Sign-off of commit bda0add*). They will be replaced by those of the closing run.
+The figures of the layout (pins, scan chains, port registers, clock check, tracks and layers)
+come from the final database of commit a84b3f1. The figures that only the whole sign-off gives
+(clock means, shift timing, IR drop and power) come from the run of commit bda0add (runs record
+*Sign-off of commit bda0add*), and each is marked as such.
 
 Outline and pins
 ----------------
@@ -36,7 +38,7 @@ tracks apart.
    * - ``phy_*``
      - east
      - M4
-     - y 93.360 to 116.808
+     - y 93.840 to 117.480
      - 68
    * - ``axil_*``, ``aclk``, ``aresetn``, ``irq``
      - north
@@ -46,7 +48,7 @@ tracks apart.
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - x 126.000 to 218.088
+     - x 126.000 to 210.504
      - 35
 
 The flow places the pins again against their loads after the first global placement, so a
@@ -63,55 +65,59 @@ as one synchronous system, with no synchronizer and no clock group. Any skew bet
 clocks at the pins therefore comes straight out of the slack of the paths between them.
 
 The block has its own clock trees, and the mean insertion delay from the pin to the registers is
-what the SoC tree must balance against at each corner. Sign-off's timer gives the means. The
-project's clock check (``make check-clocks``) extracts the same database on its own and gives the
-spread over the registers, with means a few picoseconds apart from sign-off's.
+what the SoC tree must balance against at each corner. Sign-off's timer gives the means, here
+from the run of commit bda0add. The project's clock check (``make check-clocks``) extracts the
+database on its own and gives the spread over the registers. On the database of commit bda0add
+its means were a few picoseconds apart from sign-off's. Its columns below come from the final
+database of commit a84b3f1.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean, sign-off
+     - Mean, sign-off of commit bda0add
      - Mean, clock check
      - Min to max, clock check
    * - ``clk``
      - SS
      - 304.3 ps
-     - 306.8 ps
-     - 275.8 to 356.8 ps
+     - 297.0 ps
+     - 287.7 to 324.1 ps
    * - ``clk``
      - TT
      - 233.0 ps
-     -
-     -
+     - 227.6 ps
+     - 220.1 to 246.7 ps
    * - ``clk``
      - FF
      - 194.1 ps
-     - 194.5 ps
-     - 176.5 to 237.7 ps
+     - 189.8 ps
+     - 182.9 to 205.7 ps
    * - ``aclk``
      - SS
      - 321.7 ps
-     - 325.1 ps
-     - 322.2 to 326.2 ps
+     - 311.0 ps
+     - 308.6 to 311.8 ps
    * - ``aclk``
      - TT
      - 240.0 ps
-     -
-     -
+     - 231.6 ps
+     - 229.3 to 232.3 ps
    * - ``aclk``
      - FF
      - 192.4 ps
-     - 193.9 ps
-     - 191.4 to 194.9 ps
+     - 185.1 ps
+     - 183.0 to 185.8 ps
 
-The ``aclk`` tree is delayed at its root so that its mean follows that of ``clk``. By sign-off's
-means it arrives 17.4 ps after ``clk`` at SS and 1.7 ps before it at FF.
+The ``aclk`` tree is delayed at its root so that its mean follows that of ``clk``. By the means
+of the sign-off of commit bda0add it arrives 17.4 ps after ``clk`` at SS and 1.7 ps before it at
+FF. By the clock check on the final database of commit a84b3f1 it arrives 14.0 ps after ``clk``
+at SS and 4.7 ps before it at FF.
 
 The skew that the SoC leaves between ``clk`` and ``aclk`` at the pins must stay well inside the
 slack of the paths between the clocks. The flow's timer gives the following on the final database
-of commit bda0add with extracted wires (setup at SS, hold at FF). These are not sign-off figures.
+of commit a84b3f1 with extracted wires (setup at SS, hold at FF). These are not sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -120,15 +126,15 @@ of commit bda0add with extracted wires (setup at SS, hold at FF). These are not 
      - Setup slack
      - Hold slack
    * - ``clk`` to ``aclk``
-     - 333.0 ps
-     - 39.9 ps
+     - 300.5 ps
+     - 26.1 ps
    * - ``aclk`` to ``clk``
-     - 57.4 ps
-     - 34.8 ps
+     - 101.3 ps
+     - 32.1 ps
 
 An ``aclk`` edge that arrives late at the pins takes from the hold slack of ``clk`` to ``aclk``
 and the setup slack of ``aclk`` to ``clk``, and an early one takes from the other two. On this
-database ``aclk`` must therefore reach the pins between 34.8 ps before and 39.9 ps after ``clk``,
+database ``aclk`` must therefore reach the pins between 32.1 ps before and 26.1 ps after ``clk``,
 less whatever margin you keep.
 
 Resets
@@ -196,6 +202,54 @@ constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every output
 In the shift mode (``constraints/jtp_shift.sdc``) both clocks run at 100 MHz, rising together,
 and every port of either domain has an input or output delay of 5,000 ps.
 
+The registers that each port group reads or drives, with no register between, lie at the
+distances below from the edge that holds the group's pins. The distance is taken to the
+register's centre. ``make port-registers`` lists every one of them in
+``build/pd/port_registers.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Registers
+     - Mean distance
+     - Largest distance
+     - Farthest registers
+   * - ``csi_*``
+     - west
+     - 159
+     - 3.6 um
+     - 42.9 um
+     - ``u_ingest.queue_count``, ``u_ingest.csi_tready`` and the ingest clock gate
+   * - ``phy_*``
+     - east
+     - 68
+     - 81.9 um
+     - 119.9 um
+     - ``u_output.taken`` and ``u_output.port_valid_n`` (from ``phy_ready``)
+   * - ``axil_*``, ``aresetn``, ``irq``
+     - north
+     - 232
+     - 40.2 um
+     - 52.5 um
+     - ``u_regs.limit`` (from the write address)
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 32
+     - 21.1 um
+     - 177.3 um
+     - the ends of chain 15 in ``u_regs`` (177.3 and 163.8 um), then 43.3 um
+   * - ``rst_n``
+     - south
+     - 2
+     - 107.1 um
+     - 107.3 um
+     - ``u_reset_pipe`` stages 1 and 4
+
+Chain 15 holds the ``aclk`` flip-flops, which all lie in the register file by the north edge, so
+its ends are far from the scan pins.
+
 Scan
 ----
 
@@ -222,8 +276,8 @@ To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz with their rising
 ``scan_en`` also opens every clock gate. Each stage takes the inverted output of the stage before
 it, so the chains invert at every flip-flop, and your pattern generator must take the inversions
 from the netlist. In the functional mode ``scan_en`` must be 0, and ``scan_out`` is then undefined.
-On this run the shift mode met setup with 4.53 ns to spare at SS, and every chain shifted in the
-project's scan simulation (``make check-scan``).
+In the sign-off of commit bda0add the shift mode met setup with 4.53 ns to spare at SS, and every
+chain shifted in the project's scan simulation (``make check-scan``).
 
 Power
 -----
@@ -259,10 +313,10 @@ its rail under an 18 um landing. ``make bumps`` writes the feed points to ``scri
      - 0.544 um
      - 4.608 um
 
-Sign-off's static solve at the bench's full-load activity, from ideal sources at the feed points,
-gave the figures below. The drop of the package and the bumps adds to these. If the 2.5% of the
-specification is to hold at the cells, the SoC side of each rail may drop no more than what the
-last column gives.
+Sign-off's static solve of commit bda0add at the bench's full-load activity, from ideal sources
+at the feed points, gave the figures below. The drop of the package and the bumps adds to these.
+If the 2.5% of the specification is to hold at the cells, the SoC side of each rail may drop no
+more than what the last column gives.
 
 .. list-table::
    :header-rows: 1
@@ -280,26 +334,30 @@ last column gives.
      - SRAM ``u_buffer_1.u_sram_h1_m0``
      - 0.84% (5.9 mV)
 
-Sign-off gives 298.1 mW at TT on the bench's workload. Its internal, switching and leakage parts
-add up to 202.1 mW, and its macro figure of 193.1 mW appears to be counted twice in the total,
-which has not been analysed further. Plan the supply for the larger figure until it is.
+The sign-off of commit bda0add gives 298.1 mW at TT on the bench's workload. Its internal,
+switching and leakage parts add up to 202.1 mW, and its macro figure of 193.1 mW appears to be
+counted twice in the total, which has not been analysed further. Plan the supply for the larger
+figure until it is.
 
 Routing over the block
 ----------------------
 
 The SoC has no metal above M7, and the block uses every layer of the stack. Signals route on M2 to
 M7, the clock trees on M4 to M7, and the grid takes 27.7% of the M6 and 28.0% of the M7 tracks
-over the logic. The LEF view obstructs M1 to M7 over the whole outline, so nothing of the SoC may
-route over the block, and every SoC net must go around it. Note that the obstructions reach
-0.023 um beyond the north and south edges. Keep that distance clear when you abut another block
-there.
+over the logic. The signals take a further 17.5% of M6 and 10.8% of M7 there, and 19.9% and 4.4%
+over the macros, where the grid takes 28.1% and 26.8%. The LEF view obstructs M1 to M7 over the
+whole outline, so nothing of the SoC may route over the block, and every SoC net must go around
+it. Note that the obstructions reach 0.023 um beyond the north and south edges. Keep that
+distance clear when you abut another block there.
 
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/views`` from the final database, the one that
-sign-off reads, and checks them against it. The *Jasper-JTP hand-off views* lists the files and
-says what the timing models leave out.
+``make views`` writes the hand-off views to ``build/views`` from the final database
+(``build/pd/final.odb``, the one that sign-off reads), with the constraints of the functional and
+the shift mode, and then runs ``make check-views``, which checks them against that database.
+``make test-views`` shows that each check fails on a doctored copy of its view. The *Jasper-JTP
+hand-off views* lists the files and checks, and says what the timing models leave out.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +376,7 @@ says what the timing models leave out.
      - simulation, LVS and flat timing of the SoC
    * - Timing models
      - ``jtp_top_ss.lib``, ``jtp_top_tt.lib``, ``jtp_top_ff.lib``
-     - setup at SS (0.63 V, 100 C), power at TT (0.7 V, 25 C), hold at FF (0.77 V, 0 C)
+     - setup at SS (0.63 V, 100 C), typical timing at TT (0.7 V, 25 C), hold at FF (0.77 V, 0 C)
    * - Parasitics
      - ``jtp_top_ss.spef``, ``jtp_top_tt.spef``, ``jtp_top_ff.spef``
      - flat timing at the same corners
@@ -341,7 +399,8 @@ SRAM, the power figures above, and the IR drop, whose worst points are SRAM supp
 Open items
 ----------
 
-The block is not signed off. The items below are open, and their figures are those of this run.
+The block is not signed off. The items below are open, and their figures are those of the
+sign-off of commit bda0add unless the row names another database.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +411,8 @@ The block is not signed off. The items below are open, and their figures are tho
    * - Clock skew at a port register
      - ``u_buffer_0.u_sram_h1_m0.macro_enable`` is clocked 39.6 ps after the ``clk`` mean at SS,
        against 34.7 ps (5% of the period), and 40.2 ps by the project's clock check against 30 ps
-     - the ``phy_ready`` budget is met on this run, but one of its registers lies outside the
+     - the ``phy_ready`` budget is met on that run, but one of its registers lies outside the
        skew rule that the budgets rest on
    * - Cell count
-     - 202,043 placed cells against about 84,000
+     - 202,161 placed cells on the final database of commit a84b3f1 against about 84,000
      - none at the boundary, because the outline is fixed

@@ -5,8 +5,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database, which the ECO stage leaves in
-``build/pd/final.odb`` together with the DEF, GDS and netlist that sign-off reads. Each view is
-then checked against that database before the target ends. Set ``VIEWS_DIR`` to write the views
+``build/pd/final.odb`` together with the DEF and netlist that sign-off reads. The layout view is
+a copy of ``build/pd/final.gds``, which the finish stage streams from that DEF. Each view is then
+checked against the database before the target ends. Set ``VIEWS_DIR`` to write the views
 somewhere other than ``build/views``.
 
 .. list-table::
@@ -26,7 +27,8 @@ somewhere other than ``build/views``.
      - the router
    * - Constraints, one for each mode
      - ``jtp_top.func.sdc``, ``jtp_top.shift.sdc``
-     - the router's timer, after reading ``constraints/jtp_func.sdc`` or ``constraints/jtp_shift.sdc``
+     - the router's timer, one session for each mode, after reading ``constraints/jtp_func.sdc``
+       or ``constraints/jtp_shift.sdc``
    * - Timing models at SS, TT and FF
      - ``jtp_top_ss.lib``, ``jtp_top_tt.lib``, ``jtp_top_ff.lib``
      - the router's timer, one session for each corner
@@ -76,8 +78,9 @@ clock port and sets the clock uncertainty to zero, so the figures count what the
 The check reads each model at zero clock and data slew and at the constraints' output load
 (4 fF), which it interpolates.
 
-On the final database the largest difference was 1.6 ps at SS, 1.1 ps at TT and 0.8 ps at FF, all
-on clock-to-output arcs, where the load falls between two table points.
+On the final database of commit a84b3f1 the largest difference was 1.3 ps at SS, 0.7 ps at TT and
+0.6 ps at FF, all on the earliest clock-to-output of ``axil_rdata[0]``, where the load falls
+between two table points.
 
 ``make test-views`` runs the checks on the built views and on doctored copies, which
 ``tests/cases/views/doctor.py`` makes. Each copy must fail with its own message.
@@ -110,8 +113,8 @@ on clock-to-output arcs, where the load falls between two table points.
      - one shape drawn on M8
      - ``1 shapes on M8``
 
-The runner also feeds each check a missing input, and gives the Liberty check the source
-constraints with their drivers, which it must refuse.
+The runner also feeds the LEF and Liberty checks a missing input, and gives the Liberty check
+the source constraints with their drivers, which it must refuse.
 
 What the timing models leave out
 --------------------------------
