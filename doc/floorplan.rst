@@ -1,5 +1,5 @@
 Jasper-JTP floorplan, power grid and clock tree
-==============================================
+===============================================
 
 The block is a 1.6:1 rectangle with the 24 buffer macros in two rows along its north and south
 edges and the logic in the band between them. Data enters at the west edge (CSI), leaves at the
