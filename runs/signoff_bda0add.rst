@@ -56,9 +56,11 @@ Failure
 
    fail port_skew/func/SS/clk: 0.039554 ns (at most 0.034722), u_buffer_0.u_sram_h1_m0.macro_enable$_SDFF_PP0_/CLK at 0.3439, mean 0.3043; 1 of 238 port registers over
 
-The register holds the access enable of one buffer SRAM and sits beside it. The output unit's
-read request, which follows ``phy_ready``, reaches it through logic, so it counts as a port
-register. Its clock arrives 39.6 ps after the mean at SS, against 5% of the period (34.7 ps). The
+The register holds the access enable of one buffer SRAM and sits beside it. This record first
+gave the output unit's read request, which follows ``phy_ready``, as the port path; the traced
+path is ``scan_in[0]`` through an input buffer and six hold buffers, since the register was the
+first flip-flop of scan chain 0 (runs record *Port registers, port hold and the ECO's hold
+buffers*). Its clock arrives 39.6 ps after the mean at SS, against 5% of the period (34.7 ps). The
 project's clock check reads it at +40.2 ps against its 30 ps and fails too; it reads the same on
 the routed database before the ECO, so the ECO stage did not cause it. The layout of commit
 2c827cf passed this check; the placement changed with the RTL of commit fde44b4. It is open
