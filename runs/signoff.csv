@@ -1,16 +1,16 @@
 name,figure,value
-jtp,bench_cycles_per_precoder,238
-jtp,bench_frame_cycles,17923
-jtp,bench_frame_tone_groups,64
-jtp,cell_area_um2,28556.3
+jtp,bench_cycles_per_precoder,240
+jtp,bench_frame_cycles,40963
+jtp,bench_frame_tone_groups,160
+jtp,cell_area_um2,29118.2
 jtp,core_area_um2,74311.3
 jtp,die_area_um2,74311.3
 jtp,excepted_endpoints,0
 jtp,exceptions,2
-jtp,hold_slack_ns,0.002484
+jtp,hold_slack_ns,0.001559
 jtp,period_ns,0.694444
-jtp,power_mw,298.054
-jtp,setup_slack_ns,0.023167
+jtp,power_mw,219.365
+jtp,setup_slack_ns,0.007784
 jtp,synth_cells,178732
 jtp,timed_endpoints,146834
-jtp,wire_length_um,1.44084e+06
+jtp,wire_length_um,1.42699e+06

@@ -6,7 +6,7 @@ with four antennas each and up to eight user streams from the CSI buffer, orthog
 modified Gram-Schmidt in an eight-lane QR array, solves for the zero-forcing weights, scales each
 user's weights so that no access point exceeds its power limit, and sends the 16 x 8 weight
 matrix to the PHY's spatial mapper. It is one hardened block, `jtp` (top module `jtp_top`),
-built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz. The design is not signed off: the whole sign-off run of commit bda0add passes 27 checks and fails one, the clock check, on a single port register clocked 4.8 ps too late; the block is also 2.4 times the planned cell count. The open items are listed below.
+built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz. The design is not signed off: the whole sign-off run of commit a84b3f1 passes 26 checks, clocks among them, and ends with an error in one, the register-by-register RTL check, whose random runs moved nothing behind the listed retimed registers (runs record *Sign-off of commit a84b3f1*). The block is also 2.4 times the planned cell count. The table below still gives the figures of the run of commit bda0add; the run of commit a84b3f1 gave setup +7.8 ps, hold +1.6 ps, 240 cycles per precoder on a five-buffer workload, 219.4 mW and 202,161 placed cells.
 
 ![Final database of commit bda0add: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
 
@@ -83,6 +83,10 @@ Closed:
   minutes.
 
 Open (each in `signoff/pending`):
+
+- RTL check: on the layout of commit a84b3f1 the command's register-by-register check ended in an
+  error twice (its random runs moved nothing behind `[[retimed]]`); the cause is not found.
+- Release 1.0 (a whole run without `--record` on the release commit) was not run.
 
 - Clocks: one port register, `u_buffer_0.u_sram_h1_m0.macro_enable`, is clocked 39.6 ps after the
   mean at SS against 34.7 ps (sign-off) and 40.2 ps against the project's 30 ps. It sits beside
