@@ -88,13 +88,7 @@ Open (each in `signoff/pending`):
   error twice (its random runs moved nothing behind `[[retimed]]`); the cause is not found.
 - Release 1.0 (a whole run without `--record` on the release commit) was not run.
 
-- Clocks: one port register, `u_buffer_0.u_sram_h1_m0.macro_enable`, is clocked 39.6 ps after the
-  mean at SS against 34.7 ps (sign-off) and 40.2 ps against the project's 30 ps. It sits beside
-  its SRAM at a late leaf of the tree; the layout of commit 2c827cf passed, and placement moved
-  with the RTL of commit fde44b4. The next step is to hang it on an earlier leaf, or to register
-  the read request before the macros, and to run the whole sign-off again. So the block is not
-  signed off.
-- Size: 202,043 placed cells against about 84,000. The QR array alone synthesizes to about
+- Size: 202,161 placed cells (commit a84b3f1) against about 84,000. The QR array alone synthesizes to about
   128,000 cells against 36,000 in the plan; four lanes would still place about 140,000 and double
   the cycles per precoder (runs record *Sizing run at four lanes*).
 
