@@ -45,6 +45,13 @@ those steps over 28%. CI runs the flow through the ECO stage, so its scan check 
 netlist too. ``make test-checks`` runs every check on cases that must pass and on planted
 faults that must fail.
 
+``make signoff`` runs ``make checks``, ``make check-floorplan`` and then
+``make equivalence-routed``, the equivalence checker's proof of the final netlist against the RTL
+from reset, with ``scan_en`` held at 0 and the scan outputs removed. The proof stands in for the
+sign-off command's register-by-register RTL check, whose random runs can't hand the QR array a
+job (runs record *The RTL check's random runs*; ``signoff/pending``). ``make
+test-equivalence-routed`` shows the proof failing on a copy of the netlist with one gate swapped.
+
 Scan shift
 ----------
 

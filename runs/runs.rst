@@ -179,5 +179,36 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 202,043 placed cells; fails clocks (one port register 39.6 ps from the mean)
      - *Sign-off of commit bda0add*
 
+   * - Chains looped out from the scan pins, port hold timed from the fast-corner reference, ECO hold margin just under zero
+     - fde44b4 (flow a84b3f1)
+     - ECO, GDS
+     - +4.3 after the ECO (flow)
+     - 0
+     - 4.3 (flow)
+     - 0
+     - 0
+     - 207,441 instances before and after the ECO (0 hold buffers added)
+     - *Port registers, port hold and the ECO's hold buffers*
+   * - Whole sign-off with ``--record``
+     - fde44b4 (flow a84b3f1)
+     - sign-off
+     - +7.8 (sign-off)
+     - 0
+     - 1.6 (sign-off)
+     - 0
+     - 0
+     - 202,161 placed cells; clocks pass; the RTL check ends in an error
+     - *Sign-off of commit a84b3f1*
+   * - RTL check alone on the rebuilt layout of commit a84b3f1
+     - fde44b4 (flow of commit 82a08f4, equal to a84b3f1's)
+     - sign-off, RTL check only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same error after 3,508 s
+     - *The RTL check's random runs*
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
-run on the layout of commit bda0add (runs record *Sign-off of commit bda0add*).
+run on the layout of commit a84b3f1 (runs record *Sign-off of commit a84b3f1*).
