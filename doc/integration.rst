@@ -10,9 +10,10 @@ north and south edges. The behaviour at the ports is specified in the *Jasper-JT
 the floorplan is explained in *Jasper-JTP floorplan, power grid and clock tree*.
 
 The figures of the layout (pins, scan chains, port registers, clock check, tracks and layers)
-come from the final database of commit a84b3f1. The figures that only the whole sign-off gives
-(clock means, shift timing, IR drop and power) come from the run of commit bda0add (runs record
-*Sign-off of commit bda0add*), and each is marked as such.
+come from the final database of commit a84b3f1. Release 1.0, commit e71d40d, rebuilds the same
+layout. The figures that only the whole sign-off gives (clock means, shift timing, IR drop and
+power) come from the release run of commit e71d40d (runs record *Release 1.0: sign-off of commit
+e71d40d*).
 
 Outline and pins
 ----------------
@@ -66,54 +67,54 @@ clocks at the pins therefore comes straight out of the slack of the paths betwee
 
 The block has its own clock trees, and the mean insertion delay from the pin to the registers is
 what the SoC tree must balance against at each corner. Sign-off's timer gives the means, here
-from the run of commit bda0add. The project's clock check (``make check-clocks``) extracts the
-database on its own and gives the spread over the registers. On the database of commit bda0add
-its means were a few picoseconds apart from sign-off's. Its columns below come from the final
-database of commit a84b3f1.
+the mean arrival over the flip-flops' clock pins in the timing tables of the release run of
+commit e71d40d (SRAM clock pins left out). The project's clock check (``make check-clocks``)
+extracts the database on its own and gives the spread over the registers; its columns below come
+from the final database of commit a84b3f1, the same layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean, sign-off of commit bda0add
+     - Mean, release run
      - Mean, clock check
      - Min to max, clock check
    * - ``clk``
      - SS
-     - 304.3 ps
+     - 297.1 ps
      - 297.0 ps
      - 287.7 to 324.1 ps
    * - ``clk``
      - TT
-     - 233.0 ps
+     - 228.5 ps
      - 227.6 ps
      - 220.1 to 246.7 ps
    * - ``clk``
      - FF
-     - 194.1 ps
+     - 191.2 ps
      - 189.8 ps
      - 182.9 to 205.7 ps
    * - ``aclk``
      - SS
-     - 321.7 ps
+     - 309.0 ps
      - 311.0 ps
      - 308.6 to 311.8 ps
    * - ``aclk``
      - TT
-     - 240.0 ps
+     - 230.3 ps
      - 231.6 ps
      - 229.3 to 232.3 ps
    * - ``aclk``
      - FF
-     - 192.4 ps
+     - 184.3 ps
      - 185.1 ps
      - 183.0 to 185.8 ps
 
 The ``aclk`` tree is delayed at its root so that its mean follows that of ``clk``. By the means
-of the sign-off of commit bda0add it arrives 17.4 ps after ``clk`` at SS and 1.7 ps before it at
-FF. By the clock check on the final database of commit a84b3f1 it arrives 14.0 ps after ``clk``
-at SS and 4.7 ps before it at FF.
+of the release run it arrives 11.9 ps after ``clk`` at SS, 1.8 ps after it at TT and 6.9 ps
+before it at FF. By the clock check on the final database of commit a84b3f1 it arrives 14.0 ps
+after ``clk`` at SS and 4.7 ps before it at FF.
 
 The skew that the SoC leaves between ``clk`` and ``aclk`` at the pins must stay well inside the
 slack of the paths between the clocks. The flow's timer gives the following on the final database
@@ -276,7 +277,8 @@ To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz with their rising
 ``scan_en`` also opens every clock gate. Each stage takes the inverted output of the stage before
 it, so the chains invert at every flip-flop, and your pattern generator must take the inversions
 from the netlist. In the functional mode ``scan_en`` must be 0, and ``scan_out`` is then undefined.
-In the sign-off of commit bda0add the shift mode met setup with 4.53 ns to spare at SS, and every
+In the release run of commit e71d40d the shift mode met setup with 4.48 ns to spare at SS and
+hold with 1.6 ps at FF (an SRAM data input, the same end as in the functional mode), and every
 chain shifted in the project's scan simulation (``make check-scan``).
 
 Power
@@ -313,10 +315,10 @@ its rail under an 18 um landing. ``make bumps`` writes the feed points to ``scri
      - 0.544 um
      - 4.608 um
 
-Sign-off's static solve of commit bda0add at the bench's full-load activity, from ideal sources
-at the feed points, gave the figures below. The drop of the package and the bumps adds to these.
-If the 2.5% of the specification is to hold at the cells, the SoC side of each rail may drop no
-more than what the last column gives.
+Sign-off's static solve in the release run of commit e71d40d, at the bench's full-load activity
+(219 mW), from ideal sources at the feed points, gave the figures below. The drop of the package
+and the bumps adds to these. If the 2.5% of the specification is to hold at the cells, the SoC
+side of each rail may drop no more than what the last column gives.
 
 .. list-table::
    :header-rows: 1
@@ -326,18 +328,18 @@ more than what the last column gives.
      - Worst point
      - Left for the SoC side
    * - ``VDD``
-     - 1.38% (9.6 mV)
-     - SRAM ``u_buffer_2.u_sram_h0_m2``
-     - 1.12% (7.9 mV)
+     - 0.91% (6.3 mV)
+     - clock buffer ``clkbuf_8_6__f_clk`` at (125.9, 23.0) um
+     - 1.59% (11.2 mV)
    * - ``VSS``
-     - 1.66% (11.6 mV)
-     - SRAM ``u_buffer_1.u_sram_h1_m0``
-     - 0.84% (5.9 mV)
+     - 1.04% (7.3 mV)
+     - clock buffer ``clkbuf_leaf_94_clk`` at (127.4, 5.9) um
+     - 1.46% (10.2 mV)
 
-The sign-off of commit bda0add gives 298.1 mW at TT on the bench's workload. Its internal,
-switching and leakage parts add up to 202.1 mW, and its macro figure of 193.1 mW appears to be
-counted twice in the total, which has not been analysed further. Plan the supply for the larger
-figure until it is.
+The release run of commit e71d40d gives 219.4 mW at TT on the bench's workload. Its internal
+(167.2 mW), switching (48.3 mW) and leakage (3.9 mW) parts add up to the total. The 24 SRAMs take
+97.2 mW of it, about 4 mW each, from their typical Liberty alone; the clock network takes 30.0 mW,
+the flip-flops 53.8 mW and the logic 38.4 mW.
 
 Routing over the block
 ----------------------
@@ -394,13 +396,13 @@ The SRAM (``fakeram_256x64``) has a typical Liberty model only, and the constrai
 delays by 10% either way to stand for the slow and fast corners. Every figure that includes an
 SRAM's delay, its setup or hold, or its power is therefore an estimate. That covers the setup and
 hold slacks of paths that start or end at an SRAM, the arcs of the timing models that pass an
-SRAM, the power figures above, and the IR drop, whose worst points are SRAM supply pins.
+SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 
 Open items
 ----------
 
 The block is not signed off. The items below are open, and their figures are those of the
-sign-off of commit bda0add unless the row names another database.
+release run of commit e71d40d.
 
 .. list-table::
    :header-rows: 1
@@ -408,11 +410,17 @@ sign-off of commit bda0add unless the row names another database.
    * - Item
      - Figure
      - What it means for you
-   * - Clock skew at a port register
-     - ``u_buffer_0.u_sram_h1_m0.macro_enable`` is clocked 39.6 ps after the ``clk`` mean at SS,
-       against 34.7 ps (5% of the period), and 40.2 ps by the project's clock check against 30 ps
-     - the ``phy_ready`` budget is met on that run, but one of its registers lies outside the
-       skew rule that the budgets rest on
+   * - Register-by-register RTL check
+     - ends in an error: the sign-off command's random runs never hand the QR array a job, so
+       nothing behind the registers that synthesis moved changes (a limit of the command); the
+       equivalence proof of the final netlist against the RTL from reset passes in its place
+     - none at the boundary; the netlist you receive is proved equal to the RTL with ``scan_en``
+       at 0
    * - Cell count
-     - 202,161 placed cells on the final database of commit a84b3f1 against about 84,000
+     - 202,161 placed cells against about 84,000
      - none at the boundary, because the outline is fixed
+   * - Thin margins
+     - setup +7.8 ps at SS (``phy_ready`` to the output registers), hold +1.6 ps at FF (an SRAM
+       data input)
+     - keep the ``phy_ready`` input delay within its budget; the hold end rests on the SRAM's
+       typical-only model

@@ -210,5 +210,16 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - the same error after 3,508 s
      - *The RTL check's random runs*
 
+   * - Release 1.0: whole sign-off without ``--record``, project checks, equivalence proof
+     - fde44b4 (flow e71d40d)
+     - sign-off
+     - +7.8 (sign-off)
+     - 0
+     - 1.6 (sign-off)
+     - 0
+     - 0
+     - 202,161 placed cells (listed); the RTL check ends in an error (listed as a limit of the command)
+     - *Release 1.0: sign-off of commit e71d40d*
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run on the layout of commit a84b3f1 (runs record *Sign-off of commit a84b3f1*).
