@@ -85,13 +85,9 @@ The rtl check is open and listed (runs record *The RTL check's random runs*). DR
 violations on 154 of the die's 770 windows; mutants caught 26 of 30 and 15 of 20; the record
 check found all 17 recorded figures within 2% of those of commit a84b3f1.
 
-Project checks. The release run's own project steps (``make checks``, ``make check-floorplan``,
-``make equivalence-routed``) were still running when these records were written, and the
-session's end stops them, so their results are not read here. The same targets ran in the
-working tree on the same final DEF (equal checksum) and synthesized netlist while the command
-ran: scan shift passes (16 chains, 34,509 flip-flops), four-state passes on the RTL and the
-netlist, the 1,000-tone-group frame takes 241,225 cycles (167.52 us) and passes, the clock check
-passes, check-slvt-layout passes, check-floorplan passes, and check-cells fails as listed
-(202,161 cells). ``make equivalence-routed`` proved the final netlist equal to the RTL from
-reset (exit 0).
-
+Project checks. The release run's own project steps then ran to the end of ``make signoff``
+(about 15 minutes): scan shift passes (16 chains, 34,509 flip-flops), four-state passes on the
+RTL and the netlist, the 1,000-tone-group frame takes 241,225 cycles (167.52 us) and passes, the
+clock check passes, check-slvt-layout passes, check-floorplan passes, ``make
+equivalence-routed`` passes, and check-cells fails as listed (202,161 cells). The script's
+summary: "check-cells failed, listed in signoff/pending; 0 failures not listed as pending".

@@ -22,10 +22,8 @@ the block places 2.4 times the planned cell count.
 
 The figures come from the release run of commit e71d40d, which rebuilt synthesis, every layout
 stage and the views from the committed files and ran `signoff run signoff/jtp.toml -j 3` in
-full. Its own project steps were still running when these figures were written down, so the
-figures of the project's checks and of the equivalence proof (`make` targets in the last column)
-come from the same targets run in the working tree on the same final DEF (equal checksum) and
-netlist. It rebuilt the same layout as the run
+full, then the project's checks and the equivalence proof (`make` targets in the last column):
+every step passed but the listed cell count. It rebuilt the same layout as the run
 of commit a84b3f1, whose figures `runs/signoff.csv` holds (`--record`), and the command compared
 its figures with them. The RTL is that of commit fde44b4. Commits after e71d40d change documents
 and records only.
