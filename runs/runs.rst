@@ -221,5 +221,38 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 202,161 placed cells (listed); the RTL check ends in an error (listed as a limit of the command)
      - *Release 1.0: sign-off of commit e71d40d*
 
+   * - RTL check alone, again and with ``[[retimed]]`` cut down or left out, on the release layout
+     - fde44b4 (flow da57120)
+     - sign-off check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same error after 3,890 s; with no entry 264 scaler registers differ
+     - *The RTL check's random runs*, section *Second look*
+
+   * - RTL check alone on unplaced netlists of five synthesis settings
+     - fde44b4 (flow da57120)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 270, 343, 6, 327 and 137 registers differ (6 with the cut index)
+     - *The RTL check's random runs*, section *Second look*
+
+   * - Layout of the netlist with array bits named as the check names them (separate work tree)
+     - fde44b4 (flow da57120 with one synthesis line changed)
+     - ECO (flow's last report)
+     - +5.6 (flow)
+     - 0
+     - -1.8 (flow)
+     - not read
+     - 0
+     - 208,624 cells; not signed off and not in the flow
+     - *The RTL check's random runs*, section *Second look*
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run on the layout of commit a84b3f1 (runs record *Sign-off of commit a84b3f1*).

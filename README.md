@@ -100,16 +100,22 @@ Closed (by the release run of commit e71d40d unless another run is named):
   within 1.30 ps of the timer at SS, 0.72 ps at TT and 0.55 ps at FF, no GDS shape above M7), the
   M1 to M7 stack (`make stack`), the track and layer figures, and the integration notes
   (`doc/integration.rst`, `doc/views.rst`, `doc/floorplan.rst`).
-- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit 82a08f4 with an empty HOME in 36
-  minutes; later commits change the sign-off steps, records and documents.
+- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit da57120 with an empty HOME in 37
+  minutes (2,217 s); later commits change records, documents and `signoff/pending` only.
 
 Open (each in `signoff/pending`):
 
-- RTL check (`tool:`): the sign-off command's register-by-register RTL check ends in an error,
-  because its random runs never hand the QR array a job, so nothing behind the `[[retimed]]`
-  registers moves. The cause is found by reasoning from the ingest's framing rule, not by a run,
-  and why the same check passed on commit bda0add was not established (runs record *The RTL
-  check's random runs*). The equivalence proof stands in.
+- RTL check (`tool:`): the sign-off command's register-by-register RTL check can't pass on
+  this design, as runs of the check alone established with the same command version (runs
+  record *The RTL check's random runs*, section *Second look*). With any `[[retimed]]` entry it
+  ends in an error, because its random runs never start a job for the QR array or the scaler
+  (the same error again after 3,890 s on the release layout). With no entry, 264 scaler
+  registers differ only where a write index past the end of an eight-entry array, which reset
+  never reaches, is dropped by the standard and the netlist but, by inference from the runs,
+  written by the check's reading of the RTL; and two or three bits of the QR tree's
+  whole-array input lengths find no partner. The equivalence proof stands in. A synthesis that
+  cuts the index to the array's bounds removes the scaler part; it was tried on unplaced
+  netlists only and is not in the flow (`tools/README.rst`).
 - Size: 202,161 placed cells against about 84,000. The QR array and its square root alone
   synthesize to 129,176 cells (`doc/plan.rst`, section Size); four lanes would still place about
   140,000 and double the cycles per precoder (runs record *Sizing run at four lanes*).
@@ -133,7 +139,7 @@ benches, the sign-off command's lock, design, bench, mutant and coverage checks,
 its equivalence proof, the flow at full size through detailed routing with its gate against
 `signoff/pending`, the ECO stage, the early sign-off on the placed design, the floorplan and scan
 checks, the scan shift simulation and the equivalence proof of the ECO stage's netlist. It took
-36 minutes on 15 cores (the CI run of commit 82a08f4).
+37 minutes on 15 cores (the CI run of commit da57120).
 
 You need the team's tools that `tools/README.rst` lists (synthesis, place and route, simulation
 and equivalence), OpenROAD, KLayout, Verilator, Python 3 with NumPy, and `signoff`, the sign-off
