@@ -40,9 +40,10 @@ $(STACK_DIR)/asap7_tech_m7.lef: $(STACK_STAMP)
 	$(PYTHON) scripts/make_stack.py --out $(STACK_DIR)
 
 # Synthesis of the top against SS with the functional constraints. Clock gate test pins
-# that synthesis ties low are moved to scan_en afterwards.
+# that synthesis ties low are moved to scan_en afterwards, and the flip-flops of registers that
+# the RTL writes as a whole array or reads through a port take the RTL's names.
 SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synth.mk \
-  scripts/connect_test_enable.py $(STACK_INPUTS)
+  scripts/connect_test_enable.py scripts/rtl_register_names.py $(STACK_INPUTS)
 SYNTH_STAMP := $(call stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(PLATFORM))
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -50,7 +51,9 @@ synth: $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP) $(STACK_DIR)/asap7_tech_m7.lef
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN)
-	$(PYTHON) scripts/connect_test_enable.py $(SYNTH_DIR)/$(TOP).mapped.v $@.new
+	$(PYTHON) scripts/connect_test_enable.py $(SYNTH_DIR)/$(TOP).mapped.v $@.enable
+	$(PYTHON) scripts/rtl_register_names.py $@.enable $@.new
+	rm $@.enable
 	mv $@.new $@
 	$(PYTHON) scripts/check_slvt.py $@
 
@@ -61,6 +64,7 @@ check-slvt: $(SYNTH_DIR)/$(TOP).v
 test:
 	$(PYTHON_EXE) tests/test_gds_layers.py
 	$(PYTHON) tests/test_check_slvt.py
+	$(PYTHON) tests/test_rtl_register_names.py
 
 # Sign-off configuration on the RTL alone, and the early constraint check on the netlist
 signoff-design:
