@@ -15,7 +15,8 @@ EQCHECK_DIR := $(BUILD)/equivalence
 EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQCHECK_LIBERTY = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib* \
   $(PLATFORM)/lib/NLDM/fakeram_256x64.lib | sed "s/.*/'&'/" | paste -sd, -)
-EQCHECK_STAMP = $(call stamp,$(EQCHECK_DIR).sha,$(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in,$(EQCHECK_VERSION))
+EQCHECK_STAMP = $(call stamp,$(EQCHECK_DIR).sha,$(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in \
+  scripts/rtl_register_names.py,$(EQCHECK_VERSION))
 
 eqcheck: $(EQCHECK_DIR)/passed
 
@@ -32,7 +33,7 @@ EQCHECK_ROUTED_INPUT = $(if $(filter $(PD_BUILD)/final.v,$(EQCHECK_ROUTED_NETLIS
 eqcheck-routed: $(EQCHECK_ROUTED_DIR)/passed
 
 $(EQCHECK_ROUTED_DIR)/passed: $(EQCHECK_ROUTED_INPUT) $(SYNTH_DIR)/$(TOP).v design.json $(RTL_FILES) \
-    tools/tools.mk tools/eqcheck_job.yaml.in tools/eqcheck_netlist.py
+    tools/tools.mk tools/eqcheck_job.yaml.in tools/eqcheck_netlist.py scripts/rtl_register_names.py
 	$(EQCHECK_ROUTED_RUN)
 	touch $@
 
