@@ -63,9 +63,9 @@ read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 run_step signoff-run signoff run signoff/jtp.toml "${signoff_args[@]}"
 grep -E '^SIGNOFF ' "$logs/signoff-run.log" | tail -1
 
-# Run the project's own checks and note each recipe that failed. The equivalence proof of the
-# final netlist against the RTL stands in for the command's register-by-register RTL check,
-# whose random runs can't start the QR array (signoff/pending).
+# Run the project's own checks and note each recipe that failed, then the equivalence proof of
+# the final netlist against the RTL from reset, which reads the RTL without synthesis's cut
+# indexes (tools/README.rst).
 echo "signoff: project checks"
 for target in checks check-floorplan equivalence-routed; do
   $make -k "$target" > "$logs/$target.log" 2>&1

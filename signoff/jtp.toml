@@ -52,8 +52,3 @@ reason = "the register slave answers every access with OKAY, as the interface sp
 what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "every access is to a whole 32-bit register, so address bits 1 and 0 are ignored, as the interface specifies"
-
-# Registers whose next state the register-by-register comparison can't match
-[[retimed]]
-registers = ["u_scaler.gain*", "u_scaler.square_mant*", "u_qr.exponent*", "u_qr.nonzero*", "u_qr.norm_shift*", "u_qr.tree_length*"]
-reason = "the equivalence checker proves the synthesized and final netlists equal to the RTL from reset, so their next state differs only in states that reset never reaches, which a comparison from free start states counts as a difference"
