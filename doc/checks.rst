@@ -47,10 +47,33 @@ faults that must fail.
 
 ``make signoff`` runs ``make checks``, ``make check-floorplan`` and then
 ``make equivalence-routed``, the equivalence checker's proof of the final netlist against the RTL
-from reset, with ``scan_en`` held at 0 and the scan outputs removed. The proof stands in for the
-sign-off command's register-by-register RTL check, whose random runs can't hand the QR array a
-job (runs record *The RTL check's random runs*; ``signoff/pending``). ``make
-test-equivalence-routed`` shows the proof failing on a copy of the netlist with one gate swapped.
+from reset, with ``scan_en`` held at 0 and the scan outputs removed. Its reference reads the RTL
+as synthesis does, with indexes past an array's end cut to its bounds. The sign-off command's
+register-by-register RTL check compares the same netlist from free start states (runs record
+*The RTL check's random runs*). ``make test-equivalence-routed`` shows the proof failing on a
+copy of the netlist with one gate swapped.
+
+``scripts/rtl_register_names.py`` gives 54 flip-flops of the QR tree the names of their RTL
+registers after synthesis. ``tests/test_rtl_register_names.py`` (``make test``) checks the new
+names against the flip-flops' connections in a netlist and a DEF, and expects the script to
+fail on a missing flip-flop, a name already taken and its own output; it failed on a copy of the
+script with the element order turned round.
+
+Scaler write indexes
+--------------------
+
+The cut differs from the standard only where a write passes an array's end: the standard drops
+such a write. The scaler writes ``gain`` and ``square_mant`` (eight entries each) at
+``step * MULTIPLIERS + n``, with the step that comes with the result's tag. ``make
+formal-scaler-index`` proves with SymbiYosys (``formal/scaler_index.sby``, engine PDR) that no
+tag that writes those arrays carries a step that takes the index past the end, in any state that
+reset reaches, at eight and at four lanes. The checker (``formal/scaler_index_props.sv``) is bound
+into the scaler and starts from any register state with reset asserted in the first cycle; the
+scaler's inputs are free. ``make test-formal-scaler-index`` removes the line that clears the step
+on the way into the ROOT state in a copy of the RTL, and expects the eight-lane proof to fail; it
+does. Reads past an end (the synthesis tool's warnings on the scaler's reads of ``gain``,
+``power_mant``, ``power_exp`` and the next factors) give an unknown value under the standard, so
+the cut only picks one of the values the standard allows there. Both runs are in ``make ci``.
 
 Scan shift
 ----------

@@ -117,6 +117,65 @@ also taken through ``make eco`` (8 threads) in a separate work tree: 208,624 cel
 +5.6 ps and hold -1.8 ps at its own last report. It was not signed off, and that naming is no
 remedy (table above).
 
-Not done: a netlist that cuts the write index and keeps the tree's input lengths paired was not
-built, laid out or taken through a whole sign-off. Each layout change needs a whole sign-off of
-about four and a half hours.
+The next section builds the netlist that the last paragraph of this one left out.
+
+Third look: the cut index on a laid-out netlist, and the RTL's names
+-------------------------------------------------------------------
+
+Each run below is the check alone (signoff 1.6d, ``--only rtl -v``, its own ``--out``), with no
+``[[retimed]]`` entry, on a layout that ``make eco`` (8 threads) built in a separate work tree
+from the release flow with the synthesis read changed to cut indexes to the arrays' bounds.
+That flow gave 208,649 cells, setup +3.8 ps and hold +3.1 ps at its last report; the
+sign-off timer (``--only slack``) read setup +4.8 ps and hold +0.7 ps on it, all 36 items
+passing.
+
+.. list-table:: RTL check runs alone on laid-out netlists with the cut index, signoff 1.6d
+   :header-rows: 1
+
+   * - netlist
+     - result
+   * - cut index, synthesis names
+     - 79 of 34,603 registers differ or pair with nothing, 1,501 s. The tree's length register
+       is ``u_qr.tree_length`` in the check's reading of the RTL, where the tree drives its
+       output port, and ``u_qr.u_tree.length`` in the netlist: neither side's six bits found a
+       partner, nor did one input-length bit (RTL ``u_qr.u_tree.in_length[41]``, netlist
+       ``[1][5]``). The QR exponents, nonzero flags and shift that the length feeds were left
+       unmatched behind them. Every scaler register matched.
+   * - the same layout, with those 54 flip-flops renamed after the RTL in the DEF and the
+       synthesized netlist (the renaming that ``scripts/rtl_register_names.py`` now does)
+     - passes, 7 of 7 items, 1,999 s: 28,412 of 34,609 registers' next states proved, 0
+       differences in 64 random runs of 20,000 cycles, and a note that 6,197 of 105,665 compare
+       points rest on the random cycles (multiplier products and the ingest's sums)
+
+How the check pairs registers was not read from the command. By inference from these runs, it
+pairs flip-flops by name where the names agree and otherwise by some other means, which failed
+on different bits of the same registers in different netlists (two or three input-length bits in
+the second look, one and the length register here). Names that are the RTL's own take the
+guess away. The check's reading writes the input lengths as one word with element 0 in the
+top bits: its unpaired ``[41]`` matches the netlist's ``[1][5]``, at (8 - 1 - 1) x 6 + 5.
+
+What changed in the flow, from these runs:
+
+- synthesis reads the RTL with the cut index (``tools/README.rst``, section *Synthesis settings
+  tried for the RTL check*);
+- ``scripts/rtl_register_names.py`` renames the tree's 48 input-length flip-flops to
+  ``u_qr.u_tree.in_length[k]``, k = (7 - l) x 6 + b, and its 6 length flip-flops to
+  ``u_qr.tree_length[b]``, right after synthesis, so every later stage carries the names.
+  Only instance names change; ``tests/test_rtl_register_names.py`` (in ``make test``) checks the
+  bit order by the flip-flops' connections and fails on a missing or already taken name, and it
+  failed on a copy of the script with the element order turned round;
+- the equivalence runs hand the checker a copy with the synthesis names back, since its hints
+  from synthesis use them (``make equivalence`` proved the renamed netlist's copy in about a
+  minute, where the renamed netlist itself was still being searched after 17 minutes);
+- the routed proof reads its reference with the cut too. Read as the standard does, the proof
+  of the cut-index final netlist found no relation for 13,370 registers and gave up after
+  3,156 s (inconclusive, exit 2), so a proof of the cut against the standard by the equivalence
+  checker was not obtained. With the cut, ``make equivalence-routed`` proved the final netlist
+  in about 90 s;
+- in its place, ``make formal-scaler-index`` proves that the scaler's two writes never pass
+  their arrays' ends from reset, which is the only place where the cut and the standard differ
+  (``doc/checks.rst``, section *Scaler write indexes*); it passed in 7 s at eight and at four
+  lanes and failed on a copy of the RTL whose step is not cleared on the way into ROOT;
+- ``signoff/jtp.toml`` has no ``[[retimed]]`` list, and the check's pending row is gone.
+
+The figures of the whole run on the new flow are in its own record.
