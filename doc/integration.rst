@@ -9,11 +9,14 @@ the resets and the scan ports sit in the gap that the macro rows leave near the 
 north and south edges. The behaviour at the ports is specified in the *Jasper-JTP interface*, and
 the floorplan is explained in *Jasper-JTP floorplan, power grid and clock tree*.
 
-The figures of the layout (pins, scan chains, port registers, clock check, tracks and layers)
-come from the final database of commit a84b3f1. Release 1.0, commit e71d40d, rebuilds the same
-layout. The figures that only the whole sign-off gives (clock means, shift timing, IR drop and
-power) come from the release run of commit e71d40d (runs record *Release 1.0: sign-off of commit
-e71d40d*).
+The figures of the layout (pins, scan chains, clock check, views) come from the closing run of
+commit bd25f48, and those that only the whole sign-off gives (clock means, shift timing, IR drop
+and power) from its sign-off command (runs record *Sign-off of commit bd25f48*). That commit
+builds a new layout from a new synthesis read of the same RTL; release 1.0 (commit e71d40d) is
+an earlier layout. Port register distances, tracks and layers were read from the final database
+of the same flow in a separate work tree, whose DEF equals the closing run's. The flow timer's
+slacks between the two clocks below are still those of the final database of commit a84b3f1
+(release 1.0's layout) and were not read again.
 
 Outline and pins
 ----------------
@@ -34,22 +37,22 @@ tracks apart.
    * - ``csi_*``
      - west
      - M4
-     - y 136.944 to 159.624
+     - y 150.000 to 165.288
      - 69
    * - ``phy_*``
      - east
      - M4
-     - y 93.840 to 117.480
+     - y 102.768 to 122.568
      - 68
    * - ``axil_*``, ``aclk``, ``aresetn``, ``irq``
      - north
      - M5
-     - x 126.000 to 218.088
+     - x 126.000 to 181.320
      - 101
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - x 126.000 to 210.504
+     - x 152.016 to 186.312
      - 35
 
 The flow places the pins again against their loads after the first global placement, so a
@@ -67,58 +70,59 @@ clocks at the pins therefore comes straight out of the slack of the paths betwee
 
 The block has its own clock trees, and the mean insertion delay from the pin to the registers is
 what the SoC tree must balance against at each corner. Sign-off's timer gives the means, here
-the mean arrival over the flip-flops' clock pins in the timing tables of the release run of
-commit e71d40d (SRAM clock pins left out). The project's clock check (``make check-clocks``)
+the mean arrival over the flip-flops' clock pins in the timing tables of the closing run of
+commit bd25f48 (SRAM clock pins left out). The project's clock check (``make check-clocks``)
 extracts the database on its own and gives the spread over the registers; its columns below come
-from the final database of commit a84b3f1, the same layout.
+from the same run.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean, release run
+     - Mean, closing run
      - Mean, clock check
      - Min to max, clock check
    * - ``clk``
      - SS
-     - 297.1 ps
-     - 297.0 ps
-     - 287.7 to 324.1 ps
+     - 285.0 ps
+     - 285.8 ps
+     - 272.3 to 327.8 ps
    * - ``clk``
      - TT
-     - 228.5 ps
-     - 227.6 ps
-     - 220.1 to 246.7 ps
+     - 219.5 ps
+     - 219.4 ps
+     - 207.6 to 249.6 ps
    * - ``clk``
      - FF
-     - 191.2 ps
-     - 189.8 ps
-     - 182.9 to 205.7 ps
+     - 184.2 ps
+     - 183.5 ps
+     - 172.5 to 206.9 ps
    * - ``aclk``
      - SS
-     - 309.0 ps
-     - 311.0 ps
-     - 308.6 to 311.8 ps
+     - 296.1 ps
+     - 298.9 ps
+     - 297.3 to 299.5 ps
    * - ``aclk``
      - TT
-     - 230.3 ps
-     - 231.6 ps
-     - 229.3 to 232.3 ps
+     - 220.8 ps
+     - 222.6 ps
+     - 220.7 to 223.5 ps
    * - ``aclk``
      - FF
-     - 184.3 ps
-     - 185.1 ps
-     - 183.0 to 185.8 ps
+     - 176.5 ps
+     - 177.8 ps
+     - 175.9 to 178.8 ps
 
 The ``aclk`` tree is delayed at its root so that its mean follows that of ``clk``. By the means
-of the release run it arrives 11.9 ps after ``clk`` at SS, 1.8 ps after it at TT and 6.9 ps
-before it at FF. By the clock check on the final database of commit a84b3f1 it arrives 14.0 ps
-after ``clk`` at SS and 4.7 ps before it at FF.
+of the closing run it arrives 11.1 ps after ``clk`` at SS, 1.3 ps after it at TT and 7.7 ps
+before it at FF. By the clock check of the same run it arrives 13.1 ps after ``clk`` at SS,
+3.3 ps after it at TT and 5.7 ps before it at FF.
 
 The skew that the SoC leaves between ``clk`` and ``aclk`` at the pins must stay well inside the
-slack of the paths between the clocks. The flow's timer gives the following on the final database
-of commit a84b3f1 with extracted wires (setup at SS, hold at FF). These are not sign-off figures.
+slack of the paths between the clocks. The flow's timer gave the following on the final database
+of commit a84b3f1 (release 1.0's layout) with extracted wires (setup at SS, hold at FF); they
+were not read again on the closing layout. These are not sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +281,9 @@ To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz with their rising
 ``scan_en`` also opens every clock gate. Each stage takes the inverted output of the stage before
 it, so the chains invert at every flip-flop, and your pattern generator must take the inversions
 from the netlist. In the functional mode ``scan_en`` must be 0, and ``scan_out`` is then undefined.
-In the release run of commit e71d40d the shift mode met setup with 4.48 ns to spare at SS and
-hold with 1.6 ps at FF (an SRAM data input, the same end as in the functional mode), and every
-chain shifted in the project's scan simulation (``make check-scan``).
+In the closing run of commit bd25f48 the shift mode met setup with @SHIFT_SETUP_NS@ to spare at
+SS and hold with @HOLD_FF@ at FF (an SRAM data input, the same end as in the functional mode), and
+every chain shifted in the project's scan simulation (``make check-scan``).
 
 Power
 -----
@@ -401,8 +405,8 @@ SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 Open items
 ----------
 
-The block is not signed off. The items below are open, and their figures are those of the
-release run of commit e71d40d.
+@OPEN_INTRO@ The items below are open, and their figures are those of the closing run of commit
+bd25f48.
 
 .. list-table::
    :header-rows: 1
@@ -410,17 +414,15 @@ release run of commit e71d40d.
    * - Item
      - Figure
      - What it means for you
-   * - Register-by-register RTL check
-     - ends in an error: the sign-off command's random runs never hand the QR array a job, so
-       nothing behind the registers that synthesis moved changes (a limit of the command); the
-       equivalence proof of the final netlist against the RTL from reset passes in its place
-     - none at the boundary; the netlist you receive is proved equal to the RTL with ``scan_en``
-       at 0
    * - Cell count
-     - 202,161 placed cells against about 84,000
+     - 203,320 placed cells against about 84,000
      - none at the boundary, because the outline is fixed
-   * - Thin margins
-     - setup +7.8 ps at SS (``phy_ready`` to the output registers), hold +1.6 ps at FF (an SRAM
-       data input)
-     - keep the ``phy_ready`` input delay within its budget; the hold end rests on the SRAM's
-       typical-only model
+   * - Thin hold margin
+     - hold @HOLD_FF@ at FF (an SRAM data input); setup @SETUP_SS@ at SS (``phy_ready`` to the
+       output registers)
+     - the hold end rests on the SRAM's typical-only model; keep the ``phy_ready`` input delay
+       within its budget
+   * - Cut indexes in synthesis
+     - the netlist writes another word where the RTL's standard reading would drop a write past
+       an array's end; no such write happens from reset (formal proof of the scaler's two writes)
+     - none at the boundary; the netlist is proved equal to the RTL, read with the cut, from reset

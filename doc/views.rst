@@ -80,7 +80,8 @@ The check reads each model at zero clock and data slew and at the constraints' o
 
 On the final database of commit a84b3f1 the largest difference was 1.3 ps at SS, 0.7 ps at TT and
 0.6 ps at FF, all on the earliest clock-to-output of ``axil_rdata[0]``, where the load falls
-between two table points.
+between two table points. In the closing run of commit bd25f48 it was 0.82 ps at SS (the earliest
+clock-to-output of ``irq``), 0.42 ps at TT and 0.33 ps at FF (the setup of ``axil_awvalid``).
 
 ``make test-views`` runs the checks on the built views and on doctored copies, which
 ``tests/cases/views/doctor.py`` makes. Each copy must fail with its own message.

@@ -120,7 +120,7 @@ remedy (table above).
 The next section builds the netlist that the last paragraph of this one left out.
 
 Third look: the cut index on a laid-out netlist, and the RTL's names
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 Each run below is the check alone (signoff 1.6d, ``--only rtl -v``, its own ``--out``), with no
 ``[[retimed]]`` entry, on a layout that ``make eco`` (8 threads) built in a separate work tree

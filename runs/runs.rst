@@ -254,5 +254,49 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 208,624 cells; not signed off and not in the flow
      - *The RTL check's random runs*, section *Second look*
 
+   * - Layout of the netlist with cut indexes (separate work tree), sign-off slack alone
+     - fde44b4 (flow 5252478 with the cut index)
+     - ECO; sign-off slack
+     - +4.8 (sign-off)
+     - 0
+     - 0.7 (sign-off)
+     - 0
+     - 0
+     - 208,649 cells; flow +3.8 and +3.1 ps
+     - *The RTL check's random runs*, section *Third look*
+
+   * - RTL check alone on that layout, synthesis names and then the 54 flip-flops renamed
+     - fde44b4 (flow 5252478 with the cut index)
+     - sign-off check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 79 registers unmatched (1,501 s); renamed: passes, 7 of 7 (1,999 s)
+     - *The RTL check's random runs*, section *Third look*
+
+   * - Equivalence proof of that layout's final netlist against the RTL read without the cut
+     - fde44b4 (flow 5252478 with the cut index)
+     - equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - inconclusive after 3,156 s (13,370 registers without a relation); with the cut, proved in about 90 s
+     - *The RTL check's random runs*, section *Third look*
+
+   * - Layout of the closing flow (cut index and RTL names, separate work tree), sign-off slack alone
+     - fde44b4 (flow bd25f48)
+     - ECO; sign-off slack
+     - +22.2 (sign-off)
+     - 0
+     - 2.7 (sign-off)
+     - 0
+     - 0
+     - 208,600 cells; flow +9.8 and +4.2 ps; final DEF equal to the closing run's
+     - *Sign-off of commit bd25f48*
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run on the layout of commit a84b3f1 (runs record *Sign-off of commit a84b3f1*).
