@@ -178,4 +178,7 @@ What changed in the flow, from these runs:
   lanes and failed on a copy of the RTL whose step is not cleared on the way into ROOT;
 - ``signoff/jtp.toml`` has no ``[[retimed]]`` list, and the check's pending row is gone.
 
-The figures of the whole run on the new flow are in its own record.
+The check was then run alone once more on the layout that the committed flow builds (renaming
+at synthesis, final DEF equal to that of the closing run): it passed, 7 of 7 items, in 2,047 s,
+with 28,423 registers' next states proved and 0 differences in the random runs. The figures of
+the whole run on the new flow are in its own record.

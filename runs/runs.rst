@@ -287,15 +287,15 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - inconclusive after 3,156 s (13,370 registers without a relation); with the cut, proved in about 90 s
      - *The RTL check's random runs*, section *Third look*
 
-   * - Layout of the closing flow (cut index and RTL names, separate work tree), sign-off slack alone
+   * - Layout of the closing flow (cut index and RTL names, separate work tree), sign-off slack and rtl alone
      - fde44b4 (flow bd25f48)
-     - ECO; sign-off slack
+     - ECO; sign-off slack, rtl
      - +22.2 (sign-off)
      - 0
      - 2.7 (sign-off)
      - 0
      - 0
-     - 208,600 cells; flow +9.8 and +4.2 ps; final DEF equal to the closing run's
+     - 208,600 cells; flow +9.8 and +4.2 ps; rtl passes, 7 of 7 (2,047 s); final DEF equal to the closing run's
      - *Sign-off of commit bd25f48*
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
