@@ -281,8 +281,8 @@ To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz with their rising
 ``scan_en`` also opens every clock gate. Each stage takes the inverted output of the stage before
 it, so the chains invert at every flip-flop, and your pattern generator must take the inversions
 from the netlist. In the functional mode ``scan_en`` must be 0, and ``scan_out`` is then undefined.
-In the closing run of commit bd25f48 the shift mode met setup with @SHIFT_SETUP_NS@ to spare at
-SS and hold with @HOLD_FF@ at FF (an SRAM data input, the same end as in the functional mode), and
+In the closing run of commit bd25f48 the shift mode met setup with 4.55 ns to spare at
+SS and hold with +2.7 ps at FF (an SRAM data input, the same end as in the functional mode), and
 every chain shifted in the project's scan simulation (``make check-scan``).
 
 Power
@@ -405,7 +405,7 @@ SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 Open items
 ----------
 
-@OPEN_INTRO@ The items below are open, and their figures are those of the closing run of commit
+The items below are open, and their figures are those of the closing run of commit
 bd25f48.
 
 .. list-table::
@@ -418,7 +418,7 @@ bd25f48.
      - 203,320 placed cells against about 84,000
      - none at the boundary, because the outline is fixed
    * - Thin hold margin
-     - hold @HOLD_FF@ at FF (an SRAM data input); setup @SETUP_SS@ at SS (``phy_ready`` to the
+     - hold +2.7 ps at FF (an SRAM data input); setup +22.2 ps at SS (``phy_ready`` to the
        output registers)
      - the hold end rests on the SRAM's typical-only model; keep the ``phy_ready`` input delay
        within its budget
