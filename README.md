@@ -8,47 +8,50 @@ user's weights so that no access point exceeds its power limit, and sends the 16
 matrix to the PHY's spatial mapper. It is one hardened block, `jtp` (top module `jtp_top`),
 built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz.
 
-**Release 1.0 is commit e71d40d.** Its whole sign-off run, `make signoff SIGNOFF_ARGS="-j 3"`
-on a clean checkout with `build/` empty, gave SIGNOFF OPEN: 27 checks pass, and the one open
-check, rtl, is listed (runs record *Release 1.0: sign-off of commit e71d40d*). The block is not signed off: two items stay open, each listed in
-`signoff/pending` with its figure and cause. The sign-off command's register-by-register RTL
-check ends in an error because its random runs can't hand the QR array a job (a limit of the
-command; the equivalence proof of the final netlist against the RTL stands in and passes), and
-the block places 2.4 times the planned cell count.
+**Sign-off: the whole run of commit bd25f48 is not yet recorded here.** The closing run is `make signoff SIGNOFF_ARGS="-j 3 --record"`
+on a clean checkout of commit bd25f48 with `build/` empty and an empty HOME (runs record
+*Sign-off of commit bd25f48*). Until its record lands, the sign-off figures below come from the command's slack and rtl checks run alone on a layout of the same flow built in a separate work tree, whose final DEF equals the run's, and the project's figures from the run's own project steps. One item of the project's own stays open and
+listed in `signoff/pending`: the block places 2.4 times the planned cell count.
 
-![Final database of commit a84b3f1, the same layout as release 1.0: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
+Release 1.0 (commit e71d40d) stays as it was: SIGNOFF OPEN, with the register-by-register RTL
+check listed as a limit of the command. Commit bd25f48 closes that check in the flow: synthesis
+reads the RTL with indexes cut to the arrays' bounds, 54 flip-flops of the QR tree carry the
+names of their RTL registers, and a formal proof shows that the cut changes nothing that reset
+reaches (runs record *The RTL check's random runs*, section *Third look*).
+
+![Final database of commit bd25f48: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
 
 ## Targets and results
 
-The figures come from the release run of commit e71d40d, which rebuilt synthesis, every layout
-stage and the views from the committed files and ran `signoff run signoff/jtp.toml -j 3` in
-full, then the project's checks and the equivalence proof (`make` targets in the last column):
-every step passed but the listed cell count. It rebuilt the same layout as the run
-of commit a84b3f1, whose figures `runs/signoff.csv` holds (`--record`), and the command compared
-its figures with them. The RTL is that of commit fde44b4. Commits after e71d40d change documents
-and records only.
+Until the record of the closing run lands, the sign-off figures come from checks of the
+sign-off command run alone (slack, rtl) on a layout of the same flow whose final DEF equals the
+closing run's, and the project's figures (`make` targets in the last column) from the project
+steps of the closing run's first call, which stopped before the command (runs record *The RTL
+check's random runs*, section *Third look*). The RTL is that of commit fde44b4, unchanged since release 1.0. Commits after bd25f48
+add the formal proof of the scaler's write indexes to `make ci`, CI's check for the tools it
+uses, and records; none of them changes what the flow builds or what the sign-off command reads.
 
-| Target | Specification | Measured (release run of commit e71d40d) | Source |
+| Target | Specification | Measured (layout of commit bd25f48) | Source |
 | --- | --- | --- | --- |
-| Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 21 ps setup uncertainty | setup WNS +7.8 ps at SS (`phy_ready` to `u_output.port_data_n[19]`), +63.0 ps at TT, +94.6 ps at FF; the flow read +4.3 ps, TNS 0, after the ECO | sign-off slack; flow |
-| Hold | 8 ps uncertainty, every corner | +1.6 ps at FF (an SRAM data input), +9.7 ps at TT, +18.6 ps at SS; ports +12.7 ps at FF (run of commit a84b3f1, same layout) | sign-off slack |
-| Register clock `aclk` | 720 MHz, synchronous with `clk` | met; every path between the two clocks timed; `aclk` mean 11.9 ps after `clk`'s at SS, 1.8 ps after at TT, 6.9 ps before at FF | sign-off slack and clocks |
-| Scan shift mode | 100 MHz | setup +4.48 ns at SS, hold +1.6 ps at FF | sign-off slack |
-| Throughput | at most 256 cycles per precoder at eight lanes | 240, sustained over five buffers of the workload (fails above 256) | sign-off bench |
-| 1,000-tone-group frame | under 180 us | 167.5 us (241,225 cycles for 1,000 tone groups, 240 a tone group in the `long_frame` run) | `make check-frame-time` |
-| Size | about 84,000 placed cells and 24 macros | 178,732 synthesized, 202,161 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
-| SLVT share | at most 28% of instances | 26.9% after synthesis, 27.0% on the final layout | flow |
-| Outline | 1.6:1 at 58% starting utilization, fixed at freeze | 344.034 x 216.000 um (1.593:1, 74,311.3 um2), 57.9% at the floorplan | flow; sign-off goals |
-| Layers | signals on M2 to M7, no shape above M7, grid at most about 30% of M6 and M7 | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (final database of commit a84b3f1, the same layout) | `make views`; `make track-report` |
-| Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off routing passes (6 of 6) | flow; sign-off routing |
-| Clock tree | every port register within 5% of the period of its clock's mean, `aclk` balanced to `clk` | sign-off clocks passes (16 of 16); flip-flop arrivals of `clk` at SS from 288.0 to 323.5 ps around a mean of 297.1 ps; the project's clock check passes (`aclk` 14.0 ps after `clk` at SS and 4.7 ps before it at FF on its own extraction) | sign-off clocks; `make check-clocks` |
-| Power | about 200 mW at full load, 4 mW a SRAM | 219.4 mW at TT on the workload: internal 167.2, switching 48.3 and leakage 3.9 mW, which add up to the total; the 24 SRAMs take 97.2 mW of it (4.05 mW each), clock 30.0, sequential 53.8 and combinational 38.4 mW | sign-off power |
-| Static IR drop | at most 2.5% a rail | 1.04% (7.3 mV) on `VSS`, 0.91% (6.3 mV) on `VDD` | sign-off IR |
-| Equivalence | netlists equal to the RTL | final netlist equal to the synthesized one (sign-off equiv, 6 of 6); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the command's register-by-register RTL check ends in an error (**open, listed as a limit of the command**) | sign-off; `make signoff` |
-| Gate-level bench | the bench on the synthesized and final netlists | 24 of 24 runs pass on both netlists | sign-off gatesim |
-| Bench, mutants, coverage | all runs pass; 85% of 30 and 70% of 20 mutants; 90% of lines and branches | bench 16 of 16; mutants 86.7% (26 of 30) and 75.0% (15 of 20); coverage passes (3 of 3) | sign-off |
-| DRC, LVS | the kit's deck; pins and wiring traced | DRC 0 judged violations on the 154 windows that the command draws (334,042 markers of stock rules not judged); the GDS holds every wire and cell of the database; LVS passes (7 of 7) | sign-off |
-| Modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) pass; 16 chains of 34,509 flip-flops shift | sign-off; `make check-scan` |
+| Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 21 ps setup uncertainty | setup WNS +22.2 ps at SS (`phy_ready` to `u_output.port_last_n`), +72.2 ps at TT, +100.0 ps at FF; the flow read +9.8 ps, TNS 0, after the ECO | sign-off slack; flow |
+| Hold | 8 ps uncertainty, every corner | +2.7 ps at FF (an SRAM data input), +10.4 ps at TT, +18.3 ps at SS; the flow read +4.2 ps | sign-off slack; flow |
+| Register clock `aclk` | 720 MHz, synchronous with `clk` | met; every path between the two clocks timed; `aclk`'s mean 11.1 ps after `clk`'s at SS, 1.3 ps after at TT and 7.7 ps before at FF (sign-off's timing tables); the project's clock check reads +13.1, +3.3 and -5.7 ps against limits of 34.6, 19.8 and 14.8 ps | sign-off slack and clocks; `make check-clocks` |
+| Scan shift mode | 100 MHz | setup +4.55 ns at SS, hold +2.7 ps at FF | sign-off slack |
+| Throughput | at most 256 cycles per precoder at eight lanes | 240 (release run of commit e71d40d; the RTL is unchanged), sustained over five buffers of the workload (fails above 256) | sign-off bench |
+| 1,000-tone-group frame | under 180 us | 167.52 us (241,225 cycles for 1,000 tone groups, 240 a tone group in the `long_frame` run) | `make check-frame-time` |
+| Size | about 84,000 placed cells and 24 macros | 180,196 synthesized, 203,320 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
+| SLVT share | at most 28% of instances | 26.5% after synthesis, 24.7% on the final layout | flow; `make check-slvt-layout` |
+| Outline | 1.6:1 at 58% starting utilization, fixed at freeze | 344.034 x 216.000 um (1.593:1, 74,311.3 um2); sign-off goals pass (die area 74,310 to 74,312 um2) | flow; sign-off goals |
+| Layers | signals on M2 to M7, no shape above M7, grid at most about 30% of M6 and M7 | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (final database of the same flow in a work tree, DEF equal to the run's) | `make views`; `make track-report` |
+| Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off routing not yet read | flow; sign-off routing |
+| Clock tree | every port register within 5% of the period of its clock's mean, `aclk` balanced to `clk` | sign-off clocks not yet read; flip-flop arrivals of `clk` at SS from 272.3 to 327.8 ps around a mean of 285.8 ps by the project's clock check, which passes | sign-off clocks; `make check-clocks` |
+| Power | about 200 mW at full load, 4 mW a SRAM | not yet read (219.4 mW on release 1.0's layout) | sign-off power |
+| Static IR drop | at most 2.5% a rail | not yet read (1.04% on release 1.0's layout) | sign-off IR |
+| Equivalence | netlists equal to the RTL | sign-off rtl passes alone, 7 of 7, on the layout of the committed flow; final netlist equal to the synthesized one (sign-off equiv not yet read); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the scaler's write indexes never pass their arrays' ends from reset (`make formal-scaler-index`) | sign-off; `make signoff`; `make ci` |
+| Gate-level bench | the bench on the synthesized and final netlists | not yet read | sign-off gatesim |
+| Bench, mutants, coverage | all runs pass; 85% of 30 and 70% of 20 mutants; 90% of lines and branches | not yet read (RTL and bench unchanged since release 1.0: bench 16 of 16, mutants 86.7% and 75.0%) | sign-off |
+| DRC, LVS | the kit's deck; pins and wiring traced | not yet read; LVS not yet read | sign-off |
+| Modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | not yet read; 16 chains of 34,509 flip-flops shift | sign-off; `make check-scan` |
 
 ## RTL freeze
 
@@ -73,7 +76,7 @@ failed at 180.2 us, and the solve now gives a compute port slot up to a refused 
 
 ## Status
 
-Closed (by the release run of commit e71d40d unless another run is named):
+Closed (each with the run that shows it):
 
 - The specification, the interface, the datapath and scaler sections and the review table
   (`doc/design_review.rst`, DR-01 to DR-20), with a bit-exact reference model that generates the
@@ -81,53 +84,51 @@ Closed (by the release run of commit e71d40d unless another run is named):
 - The RTL of every unit at full size, with eight lanes and 24 `fakeram_256x64` macros.
 - The bench in Verilator and the simulator, the gate-level benches, mutants and coverage, the
   sustained rate of 240 cycles a precoder in the sign-off workload (five buffers), and the
-  1,000-tone-group frame at 167.5 us (`make check-frame-time`). A copy of the RTL with the solve's
-  slot rule turned off fails the workload run at 266 (runs record *Sustained rate in the workload
-  run*).
-- Timing in both modes at every corner by the sign-off timer (setup +7.8 ps, hold +1.6 ps),
-  with electrical limits, constraints and exceptions passing, and the clock tree: every port
-  register within 5% of the period of its clock's mean. The scan chains loop out from and back to
-  the scan pins, so no port register sits beside a macro in the middle of the die (runs record
-  *Port registers, port hold and the ECO's hold buffers*).
-- Hold at the ports, timed in the flow from the same reference register as sign-off (+12.7 ps at
-  FF by the run of commit a84b3f1), with no hold buffer added by the ECO stage (207,441 cells
-  before and after).
-- Power (219.4 mW at TT on the workload, its parts adding up), static IR drop (1.04% on the worse rail), DRC, LVS, routing and the
-  equivalence of the final netlist with the synthesized one.
-- The equivalence proof of the final netlist against the RTL (`make equivalence-routed`), which
-  stands in for the command's RTL check.
-- Hand-off views (`make views`, with their checks against the database: LEF pins, Liberty arcs
-  within 1.30 ps of the timer at SS, 0.72 ps at TT and 0.55 ps at FF, no GDS shape above M7), the
-  M1 to M7 stack (`make stack`), the track and layer figures, and the integration notes
-  (`doc/integration.rst`, `doc/views.rst`, `doc/floorplan.rst`).
-- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit da57120 with an empty HOME in 37
-  minutes (2,217 s); later commits change records, documents and `signoff/pending` only.
+  1,000-tone-group frame at 167.52 us (`make check-frame-time`). A copy of the RTL with the
+  solve's slot rule turned off fails the workload run at 266 (runs record *Sustained rate in the
+  workload run*).
+- Timing in both modes at every corner by the sign-off timer (setup +22.2 ps, hold +2.7 ps; the
+  slack check alone on a DEF equal to the closing run's).
+- The register-by-register RTL check (sign-off rtl passes alone, 7 of 7, on the layout of the committed flow), after three changes to synthesis:
+  indexes past an array's end cut to its bounds, as the check reads the RTL; the QR tree's 54
+  input-length and length flip-flops named after their RTL registers; no `[[retimed]]` list.
+  `make formal-scaler-index` proves that the cut changes nothing that reset reaches, and fails
+  on a broken copy of the RTL (`doc/checks.rst`, section *Scaler write indexes*).
+- The equivalence of the final netlist with the RTL from reset (`make equivalence-routed`, in the
+  project steps of the closing run's first call).
+- Hand-off views (`make views` in the closing run, with their checks against the database: 275
+  LEF pins, Liberty arcs within 0.82 ps of the timer at SS, 0.42 ps at TT and 0.33 ps at FF, no
+  GDS shape above M7), the M1 to M7 stack (`make stack`), the track and layer figures, and the
+  integration notes (`doc/integration.rst`, `doc/views.rst`, `doc/floorplan.rst`).
+- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit 7469020 with an empty HOME in
+  31 minutes; later commits change records and documents only.
 
-Open (each in `signoff/pending`):
+Not yet read on the closing layout: the whole sign-off of commit bd25f48 (power, IR drop, DRC,
+LVS, routing, clocks, electrical, gate-level benches and the other checks). Release 1.0's
+layout passed all of them but rtl.
 
-- RTL check (`tool:`): the sign-off command's register-by-register RTL check can't pass on
-  this design, as runs of the check alone established with the same command version (runs
-  record *The RTL check's random runs*, section *Second look*). With any `[[retimed]]` entry it
-  ends in an error, because its random runs never start a job for the QR array or the scaler
-  (the same error again after 3,890 s on the release layout). With no entry, 264 scaler
-  registers differ only where a write index past the end of an eight-entry array, which reset
-  never reaches, is dropped by the standard and the netlist but, by inference from the runs,
-  written by the check's reading of the RTL; and two or three bits of the QR tree's
-  whole-array input lengths find no partner. The equivalence proof stands in. A synthesis that
-  cuts the index to the array's bounds removes the scaler part; it was tried on unplaced
-  netlists only and is not in the flow (`tools/README.rst`).
-- Size: 202,161 placed cells against about 84,000. The QR array and its square root alone
-  synthesize to 129,176 cells (`doc/plan.rst`, section Size); four lanes would still place about
-  140,000 and double the cycles per precoder (runs record *Sizing run at four lanes*).
+Open (in `signoff/pending`):
+
+- Size: 203,320 placed cells against about 84,000. The QR array and its square root alone
+  synthesize to 129,176 cells (`doc/plan.rst`, section Size, from the synthesis of commit
+  a84b3f1); four lanes would still place about 140,000 and double the cycles per precoder (runs
+  record *Sizing run at four lanes*).
 
 Weaknesses found and not mended:
 
-- Margins are thin: setup +7.8 ps at SS and hold +1.6 ps at FF. The worst hold end is an SRAM
-  data input, whose timing rests on the SRAM's typical-only model.
-- Some port registers sit far from their pins' edge: the PHY port's flip-flops 82 um on average
-  from the east edge, the end of scan chain 15 at 177 um (its `aclk` flip-flops sit at the north
-  edge) and the reset pipeline at 107 um (runs record *Port registers, port hold and the ECO's
-  hold buffers*). Sign-off's clock check passes them.
+- Hold margin is thin: +2.7 ps at FF, at an SRAM data input whose timing rests on the SRAM's
+  typical-only model.
+- Synthesis reads the RTL with indexes cut to the arrays' bounds, which departs from the
+  standard where a write would pass an array's end. The formal proof covers the scaler's two
+  such writes, the only ones the synthesis tool reports; a later RTL change could add another,
+  and only the synthesis tool's warnings (read without the cut) would show it.
+- The 54 renamed flip-flops are found by name; a change to the QR tree's names stops synthesis
+  (the script fails), and it must then be changed with them.
+- Some port registers sit far from their pins' edge on this layout: the PHY port's flip-flops
+  68.5 um on average from the east edge (93.2 um at most), chain 15's end flip-flops about
+  200 um from the scan pins (the `aclk` flip-flops sit at the north edge), the reset pipeline
+  134 um and the CSI port's clock gate 108 um (`make port-registers` on the final database of
+  the same flow in a work tree). Sign-off's clock check passes them.
 - Mutant 98 only moves `csi_tready` by a cycle, which the interface does not constrain.
 - The interference limit in `doc/datapath.rst` (k squared times 2 to the -13) exceeds 0 dB above
   a condition number of about 90, so no null is promised there.
@@ -138,11 +139,13 @@ The test command is `make ci`, which `.ci/run` calls. It runs the project's test
 benches, the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and
 its equivalence proof, the flow at full size through detailed routing with its gate against
 `signoff/pending`, the ECO stage, the early sign-off on the placed design, the floorplan and scan
-checks, the scan shift simulation and the equivalence proof of the ECO stage's netlist. It took
-37 minutes on 15 cores (the CI run of commit da57120).
+checks, the scan shift simulation, the equivalence proof of the ECO stage's netlist, and the
+formal proof of the scaler's write indexes with its test. It took 31 minutes on 15 cores (the CI
+run of commit 7469020, started at low priority beside a sign-off run).
 
 You need the team's tools that `tools/README.rst` lists (synthesis, place and route, simulation
-and equivalence), OpenROAD, KLayout, Verilator, Python 3 with NumPy, and `signoff`, the sign-off
+and equivalence), OpenROAD, KLayout, Verilator, Yosys and SymbiYosys, Python 3 with NumPy, and
+`signoff`, the sign-off
 command that the project is judged by.
 
 | Command | What it does |
@@ -152,6 +155,7 @@ command that the project is judged by.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, into `build/`, each from the database of the stage before |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC |
 | `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 3 hours 48 minutes for the command alone (13,686 s) and 4 hours from the empty build to its verdict on 15 cores (release run of commit e71d40d) |
+| `make formal-scaler-index` | the formal proof that the scaler's gain and square writes stay inside their arrays from reset (`test-formal-scaler-index` shows it failing on a broken copy) |
 | `make checks` | the project's checks of what `signoff` does not measure (`doc/checks.rst`) |
 | `make track-report` | the tracks that the grid and the signals take on M4 to M7 |
 | `tests/run_bench.sh both` | the top-level bench in Verilator and in the simulator |
