@@ -319,8 +319,8 @@ its rail under an 18 um landing. ``make bumps`` writes the feed points to ``scri
      - 0.544 um
      - 4.608 um
 
-Sign-off's static solve in the release run of commit e71d40d, at the bench's full-load activity
-(219 mW), from ideal sources at the feed points, gave the figures below. The drop of the package
+Sign-off's static solve in the closing run of commit bd25f48, at the bench's full-load activity
+(210 mW), from ideal sources at the feed points, gave the figures below. The drop of the package
 and the bumps adds to these. If the 2.5% of the specification is to hold at the cells, the SoC
 side of each rail may drop no more than what the last column gives.
 
@@ -332,18 +332,18 @@ side of each rail may drop no more than what the last column gives.
      - Worst point
      - Left for the SoC side
    * - ``VDD``
-     - 0.91% (6.3 mV)
-     - clock buffer ``clkbuf_8_6__f_clk`` at (125.9, 23.0) um
-     - 1.59% (11.2 mV)
+     - 0.97% (6.8 mV)
+     - clock buffer ``clkbuf_4_3__f_clk`` at (218.5, 26.2) um
+     - 1.53% (10.7 mV)
    * - ``VSS``
-     - 1.04% (7.3 mV)
-     - clock buffer ``clkbuf_leaf_94_clk`` at (127.4, 5.9) um
-     - 1.46% (10.2 mV)
+     - 0.97% (6.8 mV)
+     - SRAM clock buffer ``sram_clock18710`` at (68.6, 42.1) um
+     - 1.53% (10.7 mV)
 
-The release run of commit e71d40d gives 219.4 mW at TT on the bench's workload. Its internal
-(167.2 mW), switching (48.3 mW) and leakage (3.9 mW) parts add up to the total. The 24 SRAMs take
-97.2 mW of it, about 4 mW each, from their typical Liberty alone; the clock network takes 30.0 mW,
-the flip-flops 53.8 mW and the logic 38.4 mW.
+The closing run of commit bd25f48 gives 210.4 mW at TT on the bench's workload. Its internal
+(160.6 mW), switching (46.1 mW) and leakage (3.7 mW) parts add up to the total. The 24 SRAMs take
+97.2 mW of it, about 4 mW each, from their typical Liberty alone; the clock network takes 26.4 mW,
+the flip-flops 51.0 mW and the logic 35.9 mW.
 
 Routing over the block
 ----------------------
@@ -405,8 +405,8 @@ SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 Open items
 ----------
 
-The items below are open, and their figures are those of the closing run of commit
-bd25f48.
+The block is signed off (SIGNOFF PASS in the closing run of commit bd25f48). The items below are
+open or weak, and their figures are those of that run.
 
 .. list-table::
    :header-rows: 1

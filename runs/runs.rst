@@ -298,5 +298,16 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 208,600 cells; flow +9.8 and +4.2 ps; rtl passes, 7 of 7 (2,047 s); final DEF equal to the closing run's
      - *Sign-off of commit bd25f48*
 
+   * - Closing run: whole sign-off with ``--record``, project checks, equivalence proof
+     - fde44b4 (flow bd25f48)
+     - sign-off
+     - +22.2 (sign-off)
+     - 0
+     - 2.7 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks; 203,320 placed cells (listed)
+     - *Sign-off of commit bd25f48*
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
-run on the layout of commit a84b3f1 (runs record *Sign-off of commit a84b3f1*).
+run of commit bd25f48 (runs record *Sign-off of commit bd25f48*).

@@ -8,9 +8,12 @@ user's weights so that no access point exceeds its power limit, and sends the 16
 matrix to the PHY's spatial mapper. It is one hardened block, `jtp` (top module `jtp_top`),
 built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz.
 
-**Sign-off: the whole run of commit bd25f48 is not yet recorded here.** The closing run is `make signoff SIGNOFF_ARGS="-j 3 --record"`
+**Sign-off: SIGNOFF PASS for `jtp`.** The closing run is `make signoff SIGNOFF_ARGS="-j 3 --record"`
 on a clean checkout of commit bd25f48 with `build/` empty and an empty HOME (runs record
-*Sign-off of commit bd25f48*). Until its record lands, the sign-off figures below come from the command's slack and rtl checks run alone on a layout of the same flow built in a separate work tree, whose final DEF equals the run's, and the project's figures from the run's own project steps. One item of the project's own stays open and
+*Sign-off of commit bd25f48*; its first call built every stage and stopped before the command
+on files that a stopped earlier run had left in the command's folder, and a second call in the
+same checkout, with those files removed, ran the command and the project's steps). The command
+passed all 27 checks that apply, with nothing on its pending list (lock, frozen, antenna, rebuilt, levels, faults and record are not applicable there; the lock check passed in the working tree), and the project's steps then passed too, but the listed cell count. One item of the project's own stays open and
 listed in `signoff/pending`: the block places 2.4 times the planned cell count.
 
 Release 1.0 (commit e71d40d) stays as it was: SIGNOFF OPEN, with the register-by-register RTL
@@ -23,35 +26,34 @@ reaches (runs record *The RTL check's random runs*, section *Third look*).
 
 ## Targets and results
 
-Until the record of the closing run lands, the sign-off figures come from checks of the
-sign-off command run alone (slack, rtl) on a layout of the same flow whose final DEF equals the
-closing run's, and the project's figures (`make` targets in the last column) from the project
-steps of the closing run's first call, which stopped before the command (runs record *The RTL
-check's random runs*, section *Third look*). The RTL is that of commit fde44b4, unchanged since release 1.0. Commits after bd25f48
+The figures come from the closing run of commit bd25f48, which rebuilt synthesis, every layout
+stage and the views from the committed files, ran `signoff run signoff/jtp.toml -j 3 --record`
+in full and then the project's checks and the equivalence proof (`make` targets in the last
+column). The RTL is that of commit fde44b4, unchanged since release 1.0. Commits after bd25f48
 add the formal proof of the scaler's write indexes to `make ci`, CI's check for the tools it
 uses, and records; none of them changes what the flow builds or what the sign-off command reads.
 
-| Target | Specification | Measured (layout of commit bd25f48) | Source |
+| Target | Specification | Measured (closing run of commit bd25f48) | Source |
 | --- | --- | --- | --- |
 | Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 21 ps setup uncertainty | setup WNS +22.2 ps at SS (`phy_ready` to `u_output.port_last_n`), +72.2 ps at TT, +100.0 ps at FF; the flow read +9.8 ps, TNS 0, after the ECO | sign-off slack; flow |
 | Hold | 8 ps uncertainty, every corner | +2.7 ps at FF (an SRAM data input), +10.4 ps at TT, +18.3 ps at SS; the flow read +4.2 ps | sign-off slack; flow |
 | Register clock `aclk` | 720 MHz, synchronous with `clk` | met; every path between the two clocks timed; `aclk`'s mean 11.1 ps after `clk`'s at SS, 1.3 ps after at TT and 7.7 ps before at FF (sign-off's timing tables); the project's clock check reads +13.1, +3.3 and -5.7 ps against limits of 34.6, 19.8 and 14.8 ps | sign-off slack and clocks; `make check-clocks` |
 | Scan shift mode | 100 MHz | setup +4.55 ns at SS, hold +2.7 ps at FF | sign-off slack |
-| Throughput | at most 256 cycles per precoder at eight lanes | 240 (release run of commit e71d40d; the RTL is unchanged), sustained over five buffers of the workload (fails above 256) | sign-off bench |
+| Throughput | at most 256 cycles per precoder at eight lanes | 240, sustained over five buffers of the workload (fails above 256) | sign-off bench |
 | 1,000-tone-group frame | under 180 us | 167.52 us (241,225 cycles for 1,000 tone groups, 240 a tone group in the `long_frame` run) | `make check-frame-time` |
 | Size | about 84,000 placed cells and 24 macros | 180,196 synthesized, 203,320 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
 | SLVT share | at most 28% of instances | 26.5% after synthesis, 24.7% on the final layout | flow; `make check-slvt-layout` |
 | Outline | 1.6:1 at 58% starting utilization, fixed at freeze | 344.034 x 216.000 um (1.593:1, 74,311.3 um2); sign-off goals pass (die area 74,310 to 74,312 um2) | flow; sign-off goals |
 | Layers | signals on M2 to M7, no shape above M7, grid at most about 30% of M6 and M7 | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (final database of the same flow in a work tree, DEF equal to the run's) | `make views`; `make track-report` |
-| Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off routing not yet read | flow; sign-off routing |
-| Clock tree | every port register within 5% of the period of its clock's mean, `aclk` balanced to `clk` | sign-off clocks not yet read; flip-flop arrivals of `clk` at SS from 272.3 to 327.8 ps around a mean of 285.8 ps by the project's clock check, which passes | sign-off clocks; `make check-clocks` |
-| Power | about 200 mW at full load, 4 mW a SRAM | not yet read (219.4 mW on release 1.0's layout) | sign-off power |
-| Static IR drop | at most 2.5% a rail | not yet read (1.04% on release 1.0's layout) | sign-off IR |
-| Equivalence | netlists equal to the RTL | sign-off rtl passes alone, 7 of 7, on the layout of the committed flow; final netlist equal to the synthesized one (sign-off equiv not yet read); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the scaler's write indexes never pass their arrays' ends from reset (`make formal-scaler-index`) | sign-off; `make signoff`; `make ci` |
-| Gate-level bench | the bench on the synthesized and final netlists | not yet read | sign-off gatesim |
-| Bench, mutants, coverage | all runs pass; 85% of 30 and 70% of 20 mutants; 90% of lines and branches | not yet read (RTL and bench unchanged since release 1.0: bench 16 of 16, mutants 86.7% and 75.0%) | sign-off |
-| DRC, LVS | the kit's deck; pins and wiring traced | not yet read; LVS not yet read | sign-off |
-| Modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | not yet read; 16 chains of 34,509 flip-flops shift | sign-off; `make check-scan` |
+| Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off routing passes (6 of 6) | flow; sign-off routing |
+| Clock tree | every port register within 5% of the period of its clock's mean, `aclk` balanced to `clk` | sign-off clocks passes (16 of 16; port registers of `clk` within 24.2 ps of the mean at SS against 34.7 ps); flip-flop arrivals of `clk` at SS from 272.3 to 327.8 ps around a mean of 285.8 ps by the project's clock check, which passes | sign-off clocks; `make check-clocks` |
+| Power | about 200 mW at full load, 4 mW a SRAM | 210.4 mW at TT on the workload: internal 160.6, switching 46.1 and leakage 3.7 mW, which add up to the total; the 24 SRAMs take 97.2 mW of it (4.05 mW each), clock 26.4, sequential 51.0 and combinational 35.9 mW | sign-off power |
+| Static IR drop | at most 2.5% a rail | 0.97% (6.8 mV) on `VDD` and 0.97% (6.8 mV) on `VSS` | sign-off IR |
+| Equivalence | netlists equal to the RTL | sign-off rtl passes, 7 of 7: 28,423 of 34,609 registers proved, 0 differences in 64 random runs; final netlist equal to the synthesized one (sign-off equiv 6 of 6); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the scaler's write indexes never pass their arrays' ends from reset (`make formal-scaler-index`) | sign-off; `make signoff`; `make ci` |
+| Gate-level bench | the bench on the synthesized and final netlists | 24 of 24 runs pass on both netlists | sign-off gatesim |
+| Bench, mutants, coverage | all runs pass; 85% of 30 and 70% of 20 mutants; 90% of lines and branches | bench 16 of 16; mutants 86.7% (26 of 30) and 75.0% (15 of 20); coverage 99.6% of lines and 98.8% of branches | sign-off |
+| DRC, LVS | the kit's deck; pins and wiring traced | DRC 0 judged violations on the 154 windows that the command draws (338,445 markers of 14 stock rules not judged); the GDS holds every wire and cell of the database; LVS passes (7 of 7) | sign-off |
+| Modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | sdc (21 of 21), constrained (19 of 19), exceptions (3 of 3) and electrical (13 of 13) pass; 16 chains of 34,509 flip-flops shift | sign-off; `make check-scan` |
 
 ## RTL freeze
 
@@ -76,7 +78,7 @@ failed at 180.2 us, and the solve now gives a compute port slot up to a refused 
 
 ## Status
 
-Closed (each with the run that shows it):
+Closed (by the closing run of commit bd25f48 unless another run is named):
 
 - The specification, the interface, the datapath and scaler sections and the review table
   (`doc/design_review.rst`, DR-01 to DR-20), with a bit-exact reference model that generates the
@@ -87,25 +89,21 @@ Closed (each with the run that shows it):
   1,000-tone-group frame at 167.52 us (`make check-frame-time`). A copy of the RTL with the
   solve's slot rule turned off fails the workload run at 266 (runs record *Sustained rate in the
   workload run*).
-- Timing in both modes at every corner by the sign-off timer (setup +22.2 ps, hold +2.7 ps; the
-  slack check alone on a DEF equal to the closing run's).
-- The register-by-register RTL check (sign-off rtl passes alone, 7 of 7, on the layout of the committed flow), after three changes to synthesis:
+- Timing in both modes at every corner by the sign-off timer (setup +22.2 ps, hold
+  +2.7 ps), with electrical limits, constraints and exceptions passing, and the clock tree:
+  every port register within 5% of the period of its clock's mean.
+- The register-by-register RTL check (sign-off rtl passes, 7 of 7: 28,423 of 34,609 registers proved, 0 differences in 64 random runs), after three changes to synthesis:
   indexes past an array's end cut to its bounds, as the check reads the RTL; the QR tree's 54
   input-length and length flip-flops named after their RTL registers; no `[[retimed]]` list.
   `make formal-scaler-index` proves that the cut changes nothing that reset reaches, and fails
   on a broken copy of the RTL (`doc/checks.rst`, section *Scaler write indexes*).
-- The equivalence of the final netlist with the RTL from reset (`make equivalence-routed`, in the
-  project steps of the closing run's first call).
+- Power (210.4 mW at TT on the workload, its parts adding up), static IR drop (0.97% on either rail), DRC, LVS, routing and the equivalence of
+  the final netlist with the synthesized one and with the RTL.
 - Hand-off views (`make views` in the closing run, with their checks against the database: 275
   LEF pins, Liberty arcs within 0.82 ps of the timer at SS, 0.42 ps at TT and 0.33 ps at FF, no
   GDS shape above M7), the M1 to M7 stack (`make stack`), the track and layer figures, and the
   integration notes (`doc/integration.rst`, `doc/views.rst`, `doc/floorplan.rst`).
-- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit 7469020 with an empty HOME in
-  31 minutes; later commits change records and documents only.
-
-Not yet read on the closing layout: the whole sign-off of commit bd25f48 (power, IR drop, DRC,
-LVS, routing, clocks, electrical, gate-level benches and the other checks). Release 1.0's
-layout passed all of them but rtl.
+- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit 7469020 with an empty HOME in 31 minutes; later commits change records and documents only.
 
 Open (in `signoff/pending`):
 
@@ -154,7 +152,7 @@ command that the project is judged by.
 | `make stack` | the M1 to M7 technology LEF, layer map and extraction rules, built from the installed platform |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, into `build/`, each from the database of the stage before |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC |
-| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 3 hours 48 minutes for the command alone (13,686 s) and 4 hours from the empty build to its verdict on 15 cores (release run of commit e71d40d) |
+| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 2 hours 59 minutes for the command alone (10,725 s) in the closing run of commit bd25f48 on 15 cores, whose first call had built every stage from the empty build in about 15 minutes |
 | `make formal-scaler-index` | the formal proof that the scaler's gain and square writes stay inside their arrays from reset (`test-formal-scaler-index` shows it failing on a broken copy) |
 | `make checks` | the project's checks of what `signoff` does not measure (`doc/checks.rst`) |
 | `make track-report` | the tracks that the grid and the signals take on M4 to M7 |
