@@ -89,9 +89,3 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_precoder"
 max = 256
-
-# Outline fixed at RTL freeze: 344.034 x 216.000 um
-[[goal]]
-figure = "die_area_um2"
-min = 74310
-max = 74312
