@@ -29,6 +29,17 @@ $(shell mkdir -p $(dir $(1)); \
   [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] || echo "$$sum" > $(1))$(1)
 endef
 
+# The same stamp written by a recipe, for inputs that the build itself makes: the stamp's rule
+# lists those inputs and FORCE, so the hash is taken only once they exist, and the stamp's date
+# moves only when the hash changes. $(1) is the list of files, $(2) the words.
+define stamp_recipe
+@mkdir -p $(dir $@); sum=$$( (sha256sum $(1); echo '$(2)') | sha256sum | cut -c1-64); \
+  [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Reduced M1-M7 stack
 STACK_INPUTS := scripts/make_stack.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/KLayout/asap7.lyp
@@ -56,6 +67,9 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP) $(STACK_DIR)/asap7_tech_m7.lef
 	rm $@.enable
 	mv $@.new $@
 	$(PYTHON) scripts/check_slvt.py $@
+
+# Synthesis writes the equivalence reference beside the netlist
+$(SYNTH_DIR)/reference.v: $(SYNTH_DIR)/$(TOP).v ;
 
 check-slvt: $(SYNTH_DIR)/$(TOP).v
 	$(PYTHON) scripts/check_slvt.py $<
