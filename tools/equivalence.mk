@@ -15,8 +15,12 @@ EQCHECK_DIR := $(BUILD)/equivalence
 EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQCHECK_LIBERTY = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib* \
   $(PLATFORM)/lib/NLDM/fakeram_256x64.lib | sed "s/.*/'&'/" | paste -sd, -)
-EQCHECK_STAMP = $(call stamp,$(EQCHECK_DIR).sha,$(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in \
-  scripts/rtl_register_names.py,$(EQCHECK_VERSION))
+# The stamp hashes the netlist and its reference once synthesis has written them
+EQCHECK_STAMP := $(EQCHECK_DIR).sha
+
+$(EQCHECK_STAMP): $(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in \
+    scripts/rtl_register_names.py FORCE
+	$(call stamp_recipe,$(filter-out FORCE,$^),$(EQCHECK_VERSION))
 
 eqcheck: $(EQCHECK_DIR)/passed
 
