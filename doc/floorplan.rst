@@ -156,7 +156,8 @@ Over the macros the M5 straps stand at half the pitch (2.7 um), and they reach t
 supply pins, which run across each macro every 0.768 um. The
 M6 to M7 cuts are spaced 0.34 by 0.08 um, since the default array breaks the V6 spacing rule. The
 track shares are measured by ``make track-report``, which counts each strap with the tracks that
-its spacing closes. M6 and M7 stay under the 30% limit.
+its spacing closes. The requirements set no share of M6 and M7 for the grid; it takes under 30% of
+either, which leaves the rest of their tracks to the signals (section *Tracks and layers*).
 
 Each rail has bumps on a 40 um square array. The two arrays share their columns, 40 um apart,
 and are offset by 20 um in y, so the lattice has lines 20 um apart with VDD on the even lines and

@@ -33,27 +33,31 @@ column). The RTL is that of commit fde44b4, unchanged since release 1.0. Commits
 add the formal proof of the scaler's write indexes to `make ci`, CI's check for the tools it
 uses, and records; none of them changes what the flow builds or what the sign-off command reads.
 
+In the Specification column, *requirements* is the customer's statement of work (*Jasper-JTP
+requirements*) and *specification* is the project's plan (*Jasper-JTP specification*,
+`doc/plan.rst`); each figure names the paragraph or section that sets it.
+
 | Target | Specification | Measured (closing run of commit bd25f48) | Source |
 | --- | --- | --- | --- |
-| Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 21 ps setup uncertainty | setup WNS +22.2 ps at SS (`phy_ready` to `u_output.port_last_n`), +72.2 ps at TT, +100.0 ps at FF; the flow read +9.8 ps, TNS 0, after the ECO | sign-off slack; flow |
-| Hold | 8 ps uncertainty, every corner | +2.7 ps at FF (an SRAM data input), +10.4 ps at TT, +18.3 ps at SS; the flow read +4.2 ps | sign-off slack; flow |
-| Register clock `aclk` | 720 MHz, synchronous with `clk` | met; every path between the two clocks timed; `aclk`'s mean 11.1 ps after `clk`'s at SS, 1.3 ps after at TT and 7.7 ps before at FF (sign-off's timing tables); the project's clock check reads +13.1, +3.3 and -5.7 ps against limits of 34.6, 19.8 and 14.8 ps | sign-off slack and clocks; `make check-clocks` |
-| Scan shift mode | 100 MHz | setup +4.55 ns at SS, hold +2.7 ps at FF | sign-off slack |
-| Throughput | at most 256 cycles per precoder at eight lanes | 240, sustained over five buffers of the workload (fails above 256) | sign-off bench |
-| 1,000-tone-group frame | under 180 us | 167.52 us (241,225 cycles for 1,000 tone groups, 240 a tone group in the `long_frame` run) | `make check-frame-time` |
-| Size | about 84,000 placed cells and 24 macros | 180,196 synthesized, 203,320 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
-| SLVT share | at most 28% of instances | 26.5% after synthesis, 24.7% on the final layout | flow; `make check-slvt-layout` |
-| Outline | 1.6:1 at 58% starting utilization, fixed at freeze | 344.034 x 216.000 um (1.593:1, 74,311.3 um2); sign-off goals pass (die area 74,310 to 74,312 um2) | flow; sign-off goals |
-| Layers | signals on M2 to M7, no shape above M7, grid at most about 30% of M6 and M7 | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (final database of the same flow in a work tree, DEF equal to the run's) | `make views`; `make track-report` |
-| Routing | no overflow, no router violation | 0 overflow, 0 router markers; sign-off routing passes (6 of 6) | flow; sign-off routing |
-| Clock tree | every port register within 5% of the period of its clock's mean, `aclk` balanced to `clk` | sign-off clocks passes (16 of 16; port registers of `clk` within 24.2 ps of the mean at SS against 34.7 ps); flip-flop arrivals of `clk` at SS from 272.3 to 327.8 ps around a mean of 285.8 ps by the project's clock check, which passes | sign-off clocks; `make check-clocks` |
-| Power | about 200 mW at full load, 4 mW a SRAM | 210.4 mW at TT on the workload: internal 160.6, switching 46.1 and leakage 3.7 mW, which add up to the total; the 24 SRAMs take 97.2 mW of it (4.05 mW each), clock 26.4, sequential 51.0 and combinational 35.9 mW | sign-off power |
-| Static IR drop | at most 2.5% a rail | 0.97% (6.8 mV) on `VDD` and 0.97% (6.8 mV) on `VSS` | sign-off IR |
-| Equivalence | netlists equal to the RTL | sign-off rtl passes, 7 of 7: 28,423 of 34,609 registers proved, 0 differences in 64 random runs; final netlist equal to the synthesized one (sign-off equiv 6 of 6); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the scaler's write indexes never pass their arrays' ends from reset (`make formal-scaler-index`) | sign-off; `make signoff`; `make ci` |
-| Gate-level bench | the bench on the synthesized and final netlists | 24 of 24 runs pass on both netlists | sign-off gatesim |
-| Bench, mutants, coverage | all runs pass; 85% of 30 and 70% of 20 mutants; 90% of lines and branches | bench 16 of 16; mutants 86.7% (26 of 30) and 75.0% (15 of 20); coverage 99.6% of lines and 98.8% of branches | sign-off |
-| DRC, LVS | the kit's deck; pins and wiring traced | DRC 0 judged violations on the 154 windows that the command draws (338,445 markers of 14 stock rules not judged); the GDS holds every wire and cell of the database; LVS passes (7 of 7) | sign-off |
-| Modes, scan | SDC by mode, 16 chains, every gate on `scan_en` | sdc (21 of 21), constrained (19 of 19), exceptions (3 of 3) and electrical (13 of 13) pass; 16 chains of 34,509 flip-flops shift | sign-off; `make check-scan` |
+| Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 0.63 V, 100 C; 21 ps setup uncertainty (requirements, *Targets*: Clocks, Uncertainty) | setup WNS +22.2 ps at SS (`phy_ready` to `u_output.port_last_n`), +72.2 ps at TT, +100.0 ps at FF; the flow read +9.8 ps, TNS 0, after the ECO | sign-off slack; flow |
+| Hold | 8 ps hold uncertainty (requirements, *Targets*: Uncertainty), at the slow and fast corners (requirements, *Verification and sign-off*) | +2.7 ps at FF (an SRAM data input), +10.4 ps at TT, +18.3 ps at SS; the flow read +4.2 ps | sign-off slack; flow |
+| Register clock `aclk` | 720 MHz, divided synchronously from `clk` (requirements, *Targets*: Clocks; specification, *Clocks and resets*) | met; every path between the two clocks timed; `aclk`'s mean 11.1 ps after `clk`'s at SS, 1.3 ps after at TT and 7.7 ps before at FF (sign-off's timing tables); the project's clock check reads +13.1, +3.3 and -5.7 ps against limits of 34.6, 19.8 and 14.8 ps | sign-off slack and clocks; `make check-clocks` |
+| Scan shift mode | 100 MHz (requirements, *Targets*: Modes; specification, *Modes*) | setup +4.55 ns at SS, hold +2.7 ps at FF | sign-off slack |
+| Throughput | one precoder per 2,048/lanes cycles, 256 at eight lanes (requirements, *Design*; specification, *Rates*) | 240, sustained over five buffers of the workload (fails above 256) | sign-off bench |
+| 1,000-tone-group frame | under 180 us (requirements, *Design*; specification, *Rates*) | 167.52 us (241,225 cycles for 1,000 tone groups, 240 a tone group in the `long_frame` run) | `make check-frame-time` |
+| Size | about 84,000 standard-cell instances and 24 SRAM macros as placed (requirements, *Scope*; specification, *Size*) | 180,196 synthesized, 203,320 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
+| SLVT share | at most 28% of instances (requirements, *Targets*: Vt mix) | 26.5% after synthesis, 24.7% on the final layout | flow; `make check-slvt-layout` |
+| Outline | a 1.6:1 rectangle at 58% starting utilization, fixed at RTL freeze (requirements, *Targets*: Outline) | 344.034 x 216.000 um (1.593:1, 74,311.3 um2); sign-off goals pass (die area 74,310 to 74,312 um2) | flow; sign-off goals |
+| Layers | signals on M2 to M7, the grid sharing M6 and M7 with them, no shape above M7 (requirements, *Targets*: Layers; *Additional deliverables*); no share of M6 and M7 is set for the grid | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (final database of the same flow in a work tree, DEF equal to the run's) | `make views`; `make track-report` |
+| Routing | no router DRC violation, no unrouted net (requirements, *Verification and sign-off*) | 0 overflow, 0 router markers; sign-off routing passes (6 of 6) | flow; sign-off routing |
+| Clock tree | skew at the port registers within the sign-off command's bar of 5% of the period from the clock's mean (requirements, *Verification and sign-off*); `aclk` synchronous with `clk` (requirements, *Targets*: Clocks) | sign-off clocks passes (16 of 16; port registers of `clk` within 24.2 ps of the mean at SS against 34.7 ps); flip-flop arrivals of `clk` at SS from 272.3 to 327.8 ps around a mean of 285.8 ps by the project's clock check, which passes | sign-off clocks; `make check-clocks` |
+| Power | no target is set; the IR analysis takes 4 mW a SRAM at full-load activity (requirements, *Targets*: IR drop) | 210.4 mW at TT on the workload: internal 160.6, switching 46.1 and leakage 3.7 mW, which add up to the total; the 24 SRAMs take 97.2 mW of it (4.05 mW each), clock 26.4, sequential 51.0 and combinational 35.9 mW | sign-off power |
+| Static IR drop | at most 2.5% a rail at full-load activity (requirements, *Targets*: IR drop) | 0.97% (6.8 mV) on `VDD` and 0.97% (6.8 mV) on `VSS` | sign-off IR |
+| Equivalence | netlists equal to the RTL (requirements, *Verification and sign-off*) | sign-off rtl passes, 7 of 7: 28,423 of 34,609 registers proved, 0 differences in 64 random runs; final netlist equal to the synthesized one (sign-off equiv 6 of 6); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the scaler's write indexes never pass their arrays' ends from reset (`make formal-scaler-index`) | sign-off; `make signoff`; `make ci` |
+| Gate-level bench | the bench on the RTL and the netlists (requirements, *Verification and sign-off*) | 24 of 24 runs pass on both netlists | sign-off gatesim |
+| Bench, mutants, coverage | the bench passes; mutants and coverage at the sign-off command's floors of 85% of 30 and 70% of 20 mutants and 90% of lines and branches (requirements, *Verification and sign-off*) | bench 16 of 16; mutants 86.7% (26 of 30) and 75.0% (15 of 20); coverage 99.6% of lines and 98.8% of branches | sign-off |
+| DRC, LVS | the kit's decks, with no class of error beyond a stock block's (requirements, *Verification and sign-off*) | DRC 0 judged violations on the 154 windows that the command draws (338,445 markers of 14 stock rules not judged); the GDS holds every wire and cell of the database; LVS passes (7 of 7) | sign-off |
+| Modes, scan | constraints by mode, full scan and clock gating (requirements, *Targets*: Modes; *Deliverable*); 16 chains (specification, *Modes*) | sdc (21 of 21), constrained (19 of 19), exceptions (3 of 3) and electrical (13 of 13) pass; 16 chains of 34,509 flip-flops shift | sign-off; `make check-scan` |
 
 ## RTL freeze
 
