@@ -97,6 +97,16 @@ layer-report: $(PD_BUILD)/final.odb scripts/layer_report.tcl $(PD_RCX_RULES)
 	grep '^layer_report' $(PD_BUILD)/layer_report.log
 	cat $(PD_BUILD)/layers.rpt
 
+# Report the worst setup and hold slack between clk and aclk at SS and at FF, one corner a session
+.PHONY: clock-pairs
+
+clock-pairs: $(PD_BUILD)/final.odb scripts/clock_pairs.tcl $(PD_RCX_RULES)
+	for corner in SS FF; do \
+	  CHECK_DB=$< CHECK_WORK=$(PD_BUILD)/clock_pairs CLOCK_PAIRS_CORNER=$$corner $(PNR) scripts/clock_pairs.tcl \
+	    > $(PD_BUILD)/clock_pairs_$$corner.log 2>&1 || { tail -20 $(PD_BUILD)/clock_pairs_$$corner.log; exit 1; }; \
+	  grep '^clock_pairs' $(PD_BUILD)/clock_pairs_$$corner.log; \
+	done
+
 # List the registers next to each port group with their distance from the pins' edge
 .PHONY: port-registers
 
