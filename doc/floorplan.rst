@@ -458,8 +458,11 @@ share of ``final.def``.
 Tracks and layers
 -----------------
 
-The figures in this section come from the final database of commit a84b3f1
-(``build/pd/final.odb`` as the flow of that commit builds it).
+The figures in this section come from the final database of the release run of release 1.0.1
+(commit 9163128, runs record *Release run of release 1.0.1*), whose DEF has the MD5 checksum
+dd1c4c6b7cf2bce1420866ca9eb3175b, the same as the closing run of commit bd25f48. They were read
+with ``scripts/track_report.tcl`` and ``scripts/layer_report.tcl`` on that run's
+``build/pd/final.odb``.
 
 ``make track-report`` gives the share of each layer's track length that the grid and the signals
 take, over the logic and over the macros. The grid is charged with every track that a strap
@@ -480,38 +483,38 @@ covers or closes by its spacing.
      - 4,500
      - 0.0%
      - 0.0%
-     - 27.1%
+     - 25.3%
      - 0.0%
    * - M5
      - vertical
      - 7,167
      - 21.2%
      - 41.1%
-     - 17.8%
-     - 5.3%
+     - 18.3%
+     - 5.2%
    * - M6
      - horizontal
      - 3,375
      - 27.7%
      - 28.1%
-     - 17.5%
-     - 19.9%
+     - 18.0%
+     - 23.0%
    * - M7
      - vertical
      - 5,376
      - 28.0%
      - 26.8%
-     - 10.8%
-     - 4.4%
+     - 12.4%
+     - 3.9%
 
-Over the logic the grid and the signals together take 45.2% of M6 and 38.8% of M7, and over the
-macros 48.0% and 31.2%.
+Over the logic the grid and the signals together take 45.7% of M6 and 40.4% of M7, and over the
+macros 51.1% and 30.7%.
 
 ``make layer-report`` extracts the final database and times it in the functional mode. It then
 takes every signal net whose driver lies on a path within 5% of the period (34.7 ps) of the worst
 setup slack, and compares the layers of their wires with those of all signal nets. Clock nets are
-left out. The flow's timer reads the worst slack as 4.3 ps, so the window takes 398 of the
-212,657 signal nets, those with 39.1 ps of slack or less. The report also gives the 1,101 nets of
+left out. The flow's timer reads the worst slack as 9.8 ps, so the window takes 20,656 of the
+213,752 signal nets, those with 44.5 ps of slack or less. The report also gives the 1,063 nets of
 the buffers' read buses, which are the outputs of the 768 read registers and their repeaters, and
 the 1,536 nets from the macros' read pins.
 
@@ -525,47 +528,47 @@ the 1,536 nets from the macros' read pins.
      - Read buses
      - Macro outputs
    * - M2
-     - 14.4%
-     - 16.8%
-     - +2.4
-     - 13.6%
+     - 13.9%
+     - 24.6%
+     - +10.7
+     - 13.1%
      - 0.6%
    * - M3
-     - 23.9%
-     - 20.3%
-     - -3.6
-     - 8.7%
-     - 12.7%
+     - 23.6%
+     - 35.8%
+     - +12.1
+     - 8.5%
+     - 14.5%
    * - M4
-     - 22.8%
-     - 11.3%
-     - -11.5
-     - 57.3%
-     - 2.3%
+     - 21.4%
+     - 19.6%
+     - -1.7
+     - 55.8%
+     - 2.6%
    * - M5
-     - 16.6%
-     - 9.1%
-     - -7.5
-     - 2.5%
+     - 17.0%
+     - 7.5%
+     - -9.5
+     - 2.8%
      - 51.2%
    * - M6
-     - 14.7%
-     - 30.1%
-     - +15.4
-     - 17.8%
+     - 15.6%
+     - 6.9%
+     - -8.7
+     - 19.7%
      - 2.1%
    * - M7
-     - 7.6%
-     - 12.5%
-     - +4.9
+     - 8.5%
+     - 5.7%
+     - -2.8
      - 0.1%
-     - 31.1%
+     - 29.0%
    * - Wire
-     - 1,358,757 um
-     - 1,915 um
-     -
-     - 17,378 um
-     - 121,448 um
+     - 1,360,179 um
+     - 71,256 um
+     - 
+     - 21,629 um
+     - 121,849 um
 
 *Toward Quantifying the IC Design Value of Interconnect Technology Improvement* (Chan, Kahng
 and Li), section *Experiments and Results*, part *RC-Awareness in EDA Tools*, checks a router in
@@ -573,19 +576,21 @@ the same way. For each layer it takes the share of the setup-critical nets' wire
 of all wire. A router that knows the layers' R and C should put setup-critical nets on the layers
 where both are small, and the paper found its router not fully responsive to them. Here those
 layers are M6 and M7, which have a quarter to a third of the resistance per micron of M2 and M3
-(``flow/wire_rc.tcl``). On this database the critical nets have 20.3 points more of their wire on
-M6 and M7 than all nets have, 19.0 points less on M4 and M5, and about the same share on M2 and
-M3. They are few, though. The window holds 398 nets with 1,915 um of wire, an average of 4.8 um
-against 6.4 um for all nets, so their paths are made mostly of cell delay, and the shares say
-little about how the router weighs R and C. Because the critical nets already lean toward M6 and
-M7, the figures give no reason to steer them upward.
+(``flow/wire_rc.tcl``). On this database the critical nets have 11.5 points less of their wire on
+M6 and M7 than all nets have, 11.2 points less on M4 and M5, and 22.8 points more on M2 and M3.
+The window is wide, since a tenth of the signal nets lie on paths within 35 ps of the worst
+slack. Its nets are short, 3.4 um on average against 6.4 um for all nets, and a net that
+short is routed on M2 and M3 between neighbouring cells whatever its slack. The paths in the
+window are therefore made mostly of cell delay, and the shares say little about how the router
+weighs R and C. The long critical nets are too few to move the shares, so the figures give no
+reason to steer nets upward.
 
 The flow gives the buffers' 256-bit read buses no layers of their own. Every stage sets
 ``set_routing_layers -signal M2-M7 -clock M4-M7``, and no net has a narrower range or a rule of
-its own. The buses leave the read registers mostly on M4 (57.3%) and M6 (17.8%), and the long
+its own. The buses leave the read registers mostly on M4 (55.8%) and M6 (19.7%), and the long
 vertical part of the read path, from the macros' read pins into the band, runs on M5 (51.2%) and
-M7 (31.1%). Not one of these nets lies in the window. The worst read bus net has 111.8 ps of
-slack, and the worst macro output net 228.9 ps. M6 and M7 keep more than half of their tracks
+M7 (29.0%). Not one of these nets lies in the window. The worst read bus net has 123.2 ps of
+slack, and the worst macro output net 260.7 ps. M6 and M7 keep more than half of their tracks
 free over the logic, and global routing ends without overflow. The figures therefore support
 leaving the buses to the router, and give no reason to reserve M6 and M7 tracks for them.
 

@@ -9,14 +9,14 @@ the resets and the scan ports sit in the gap that the macro rows leave near the 
 north and south edges. The behaviour at the ports is specified in the *Jasper-JTP interface*, and
 the floorplan is explained in *Jasper-JTP floorplan, power grid and clock tree*.
 
-The figures of the layout (pins, scan chains, clock check, views) come from the closing run of
-commit bd25f48, and those that only the whole sign-off gives (clock means, shift timing, IR drop
-and power) from its sign-off command (runs record *Sign-off of commit bd25f48*). That commit
-builds a new layout from a new synthesis read of the same RTL; release 1.0 (commit e71d40d) is
-an earlier layout. Port register distances, tracks and layers were read from the final database
-of the same flow in a separate work tree, whose DEF equals the closing run's. The flow timer's
-slacks between the two clocks below are still those of the final database of commit a84b3f1
-(release 1.0's layout) and were not read again.
+The figures of the layout (pins, scan chains, clock check, views) and those that only the whole
+sign-off gives (clock means, shift timing, IR drop and power) come from the closing run of commit
+bd25f48 (runs record *Sign-off of commit bd25f48*). Release 1.0.1 (commit 9163128) builds the
+same layout: its release run's final DEF has the same MD5 checksum
+(dd1c4c6b7cf2bce1420866ca9eb3175b). The port register distances, the tracks and layers and the
+flow timer's slacks between the two clocks below were read on the final database of that release
+run (runs record *Release run of release 1.0.1*). Release 1.0 (commit e71d40d) is an earlier
+layout.
 
 Outline and pins
 ----------------
@@ -120,26 +120,27 @@ before it at FF. By the clock check of the same run it arrives 13.1 ps after ``c
 3.3 ps after it at TT and 5.7 ps before it at FF.
 
 The skew that the SoC leaves between ``clk`` and ``aclk`` at the pins must stay well inside the
-slack of the paths between the clocks. The flow's timer gave the following on the final database
-of commit a84b3f1 (release 1.0's layout) with extracted wires (setup at SS, hold at FF); they
-were not read again on the closing layout. These are not sign-off figures.
+slack of the paths between the clocks. ``make clock-pairs`` times the final database with
+extracted wires, one corner a session, and gives the worst path of each direction. The table
+gives its setup slack at SS and hold slack at FF on the final database of the release run of
+release 1.0.1. These are the flow timer's figures, not sign-off figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
-     - Setup slack
-     - Hold slack
+     - Setup slack at SS
+     - Hold slack at FF
    * - ``clk`` to ``aclk``
-     - 300.5 ps
-     - 26.1 ps
+     - 334.2 ps (``u_regs.irq``)
+     - 22.1 ps (``u_regs.axil_rdata[27]``)
    * - ``aclk`` to ``clk``
-     - 101.3 ps
-     - 32.1 ps
+     - 85.6 ps (``u_config.limit[1]``)
+     - 49.5 ps (``u_config.limit[90]``)
 
 An ``aclk`` edge that arrives late at the pins takes from the hold slack of ``clk`` to ``aclk``
 and the setup slack of ``aclk`` to ``clk``, and an early one takes from the other two. On this
-database ``aclk`` must therefore reach the pins between 32.1 ps before and 26.1 ps after ``clk``,
+database ``aclk`` must therefore reach the pins between 49.5 ps before and 22.1 ps after ``clk``,
 less whatever margin you keep.
 
 Resets
@@ -210,7 +211,8 @@ and every port of either domain has an input or output delay of 5,000 ps.
 The registers that each port group reads or drives, with no register between, lie at the
 distances below from the edge that holds the group's pins. The distance is taken to the
 register's centre. ``make port-registers`` lists every one of them in
-``build/pd/port_registers.tsv``.
+``build/pd/port_registers.tsv``. The figures come from the final database of the release run of
+release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -224,33 +226,34 @@ register's centre. ``make port-registers`` lists every one of them in
    * - ``csi_*``
      - west
      - 159
-     - 3.6 um
-     - 42.9 um
-     - ``u_ingest.queue_count``, ``u_ingest.csi_tready`` and the ingest clock gate
+     - 16.8 um
+     - 107.9 um
+     - the ingest clock gate (107.9 um), ``u_ingest.queue_count`` and ``u_ingest.csi_tready``
+       (86 to 87 um)
    * - ``phy_*``
      - east
      - 68
-     - 81.9 um
-     - 119.9 um
-     - ``u_output.taken`` and ``u_output.port_valid_n`` (from ``phy_ready``)
+     - 68.5 um
+     - 93.2 um
+     - ``u_output.port_valid_n`` and ``u_output.taken`` (from ``phy_ready``)
    * - ``axil_*``, ``aresetn``, ``irq``
      - north
      - 232
-     - 40.2 um
-     - 52.5 um
+     - 8.1 um
+     - 16.9 um
      - ``u_regs.limit`` (from the write address)
    * - ``scan_in``, ``scan_out``
      - south
      - 32
-     - 21.1 um
-     - 177.3 um
-     - the ends of chain 15 in ``u_regs`` (177.3 and 163.8 um), then 43.3 um
+     - 19.6 um
+     - 199.9 um
+     - the ends of chain 15 in ``u_regs`` (199.9 and 199.4 um), then 17.4 um
    * - ``rst_n``
      - south
      - 2
-     - 107.1 um
-     - 107.3 um
-     - ``u_reset_pipe`` stages 1 and 4
+     - 133.9 um
+     - 139.2 um
+     - ``u_reset_pipe`` stages 4 and 1
 
 Chain 15 holds the ``aclk`` flip-flops, which all lie in the register file by the north edge, so
 its ends are far from the scan pins.
