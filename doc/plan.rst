@@ -583,7 +583,348 @@ every flip-flop is swapped for its scan twin, but the chains take most of the ho
 12,503, 7,769 sit between a flip-flop and the scan input of the next one on its chain, 3,626 on
 functional paths, 1,040 at SRAM inputs and 68 on shared paths or at ports.
 
-At eight lanes the planned size is therefore the measured one, about 179,000 synthesized and
-202,000 placed cells. The 84,000 placed cells of the requirements are missed, and the miss stays
-open. Four lanes would still place about 140,000 cells and double the cycles per precoder (runs
-record *Sizing run at four lanes*).
+At eight lanes release 1.0 therefore places about 203,000 cells, against the 84,000 of the
+requirements (Jasper-JTP requirements, *Scope*). Four lanes would still place about 140,000 cells
+and double the cycles per precoder (runs record *Sizing run at four lanes*). Release 1.1 keeps
+eight lanes and makes the units smaller.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes how the arithmetic is built and leaves every result bit as it is, so the
+testbench, the vectors and the model do not change. It keeps eight lanes, at most 256 cycles a
+precoder sustained, a frame of 1,000 tone groups in under 180 us, 1.44 GHz at SS with the same
+constraints, SLVT cells at most 28% of instances, the layer rules and a static IR drop of at most
+2.5% (Jasper-JTP requirements, *Design* and *Targets*).
+
+In release 1.0 the cells of each unit are carried as follows. Flip-flop counts are those of the
+unit table above, and a lane's figures are for one of the eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Carried by
+   * - QR lanes, update product
+     - 51,670
+     - One complex product a lane of a 16-bit element by a 19-bit coefficient, as four real
+       16 by 19 bit products in twelve pieces of 16 by 7 bits. A lane holds 930 flip-flops: the
+       operands and their copies (140), the pieces (268), the element carried to the update
+       (96), the complex product (70), the solve's term and aligned sum (148) behind two
+       35-bit and two 39-bit shifters, the dot's operands and their copies (128), and the
+       operation's record and shifts (about 80)
+   * - QR lanes, dot and norm product
+     - 33,837
+     - Four real 16 by 16 bit products a lane in sixteen pieces of 8 or 9 bits. A lane holds
+       570 flip-flops: the pieces (268), the four products (128), the summed dot (66) and the
+       write word carried from ``t + 7`` to ``t + 10`` (96)
+   * - QR lanes, element state, sums, normalization and write word
+     - 17,864
+     - Pivot, next pivot and weight of two elements in 16-bit parts, with 38-bit running sums
+       and 39-bit totals (500 flip-flops a lane), the leading-one search and the normalization
+       shifters
+   * - QR dot-product tree
+     - 3,754
+     - Input registers for two 33-bit parts of eight lanes (528 flip-flops) and two adder trees
+       to 37 bits
+   * - QR coefficient pipeline
+     - 9,491
+     - Seven held dot products of two 37-bit parts (518 flip-flops), and for each part a
+       26 by 18 and a 23 by 18 bit product in six pieces each, fed by four copies of the
+       mantissa
+   * - QR coefficient banks
+     - 3,389
+     - Two banks of 28 coefficients of two 19-bit parts, with the squares and shifts of eight
+       pivots (2,594 flip-flops)
+   * - Block-exponent solve and window program
+     - 3,940
+     - Column exponents, the comparison tree of the largest exponent, counters
+   * - Reciprocal square root
+     - 5,231
+     - Twelve stages with the products ``B_i d`` (13 by 8 bits), ``y0^2`` (18 by 18),
+       ``m s`` (21 by 21) and ``y0 r`` (18 by 20), each of the last three in two pieces
+   * - Scaler lanes
+     - 16,833
+     - Four lanes, each with two 18 by 19 bit products in two pieces, 37-bit results and two
+       42-bit rounding shifters with their lost-bit detection
+   * - Scaler ratio
+     - 1,193
+     - One 18 by 18 bit product in three pieces
+   * - Scaler power sums, gains and word registers
+     - 9,591
+     - Read and write words (1,024 flip-flops), 32 compact partial powers (704), eight column
+       powers (288), gains and squares (264), two sets of smallest factors (432) and four
+       40-bit sums
+   * - Ingest
+     - 6,726
+     - Eight beats of a user (512 flip-flops), four 16-bit squares a beat for the energy, and
+       the shifters
+   * - Buffers and their ports
+     - 9,311
+     - The registers beside the 24 macros and after each read word (2,556 flip-flops), the
+       compute port
+   * - Output, sequencer, registers, clock gates and reset pipes
+     - 5,902
+     - The output queue and port flip-flops, the buffer counts and the register file
+
+The changes are given below. A trial synthesis takes one module alone through the project's
+synthesis script with every port at 80 ps, as in *Jasper-JTP power scaler*, section *Size*.
+Where flip-flops are counted, each is taken at 1.3 cells, the ratio of the coefficient banks.
+Every change keeps the number of lane stages, because one more stage on the window path
+lengthens every window by a cycle, which costs 8 cycles a precoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Saving
+     - Estimated from
+     - Cost in cycles and stages
+   * - QR lanes, update product
+     - Three real products. For the element ``a + jb`` and the coefficient ``c + jd`` the lane
+       forms ``k1 = c (a + b)``, ``k2 = a (d - c)`` and ``k3 = b (c + d)``, and the product is
+       ``(k1 - k3) + j (k1 + k2)``, equal bit for bit. The coefficient's two sums are formed
+       once, before the central register, and the element's sum in the lane input cycle.
+       The operand copies go
+     - 6,100
+     - Trial synthesis of stages 0 to 2 of one lane: 4,029 cells with four products, 3,251 with
+       three, times eight, less 100 cells for the coefficient's sums
+     - None, if the element's sum closes in the lane input cycle
+   * - QR lanes, dot and norm product
+     - Half rate, two real products a lane. An element of a column other than the pivot takes
+       two cycles, the real part ``u_r v_r + u_i v_i`` and then the imaginary part
+       ``u_r v_i - u_i v_r``, from the same two products with the parts of ``v`` exchanged and
+       the second product subtracted. The pivot's norm has no imaginary part and keeps one
+       cycle an element. The second element is read from the write word's delay registers
+     - 15,200
+     - Trial synthesis of the dot stages of one lane: 3,988 cells now, 2,092 at half rate,
+       times eight
+     - None for the rate, which stays at 240 cycles (section *Window program at half-rate
+       dot*). Dot products other than the norm leave the tree two cycles later after their
+       slot
+   * - QR dot-product tree
+     - One 33-bit part a cycle. The sum of the two halves adds values two cycles apart, or one
+       for the norm
+     - 1,100
+     - Trial synthesis of the tree: 3,146 cells now, 2,016
+     - None
+   * - QR lanes, solve scalars
+     - The term shift and the alignment shift reach every lane at stage 2 from one central
+       pipe, instead of passing stages 0 to 2 in each lane
+     - 330
+     - 252 flip-flops
+     - None. One more net is broadcast to the eight lanes
+   * - QR coefficient pipeline
+     - One copy of the mantissa for each product stage, shared by both parts, where each part
+       has its own
+     - 50
+     - 36 flip-flops
+     - None
+   * - QR coefficient banks, block-exponent solve
+     - No change. The banks hold the function's coefficients, and two are needed because the
+       next tone group's windows write row ``w`` while the solve still reads the rows in the
+       opposite order
+     - 0
+     -
+     -
+   * - Reciprocal square root
+     - ``y0^2`` is built as a square, which forms each cross product of two bit positions once
+     - 300
+     - Half the pieces of the 18 by 18 product, taken as a quarter of the unit's arithmetic
+     - None
+   * - Scaler lanes and ratio
+     - No change. The 18 by 19 bit product is the narrowest that serves both ``G_j fm_a`` (16 by
+       18 unsigned bits) and ``sm_j cm_aj`` (17 by 17) in one multiplier
+     - 0
+     -
+     -
+   * - Scaler power sums, gains and word registers
+     - The read word's half 1 takes the part of half 0 whose elements the lanes have already
+       taken (384 flip-flops for 512). A column power is held only until its root request is
+       granted (two entries for eight)
+     - 450
+     - 344 flip-flops
+     - None
+   * - Ingest, buffers, output, sequencer, registers
+     - No change
+     - 0
+     -
+     -
+
+The placed count adds to the synthesized count the hold buffers on the scan chains, at 0.225 a
+flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of the layout, at
+8.7% of the synthesized count (15,542 for 178,732).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirements
+     - Release 1.0
+     - Release 1.1
+   * - Synthesized cells
+     -
+     - 180,196
+     - about 156,700
+   * - Flip-flops
+     -
+     - 34,509
+     - about 30,400
+   * - Placed cells
+     - about 84,000
+     - 203,320
+     - about 177,000
+   * - Cycles a precoder, sustained
+     - 256 or fewer
+     - 240
+     - 240
+   * - Frame of 1,000 tone groups
+     - under 180 us
+     - 167.5 us
+     - about 167.5 us
+
+Release 1.1 therefore still misses the 84,000 placed cells, by about 93,000, and the miss stays
+open. The lanes keep about 82,000 cells and the scaler about 27,000. The SLVT share and the
+timing of the smaller netlist are not yet measured.
+
+One product a lane
+~~~~~~~~~~~~~~~~~~
+
+A lane could form its update and its dot with one complex product, because a solve slot uses
+only the first of its two. Release 1.1 does not do so, because the schedule then does not keep
+256 cycles with a margin.
+
+A window slot needs each of its elements in the product twice: the update at ``t + 4``, and the
+dot at ``t + 8``, once the updated element exists at ``t + 7``. A window slot therefore holds the
+product for four cycles, and window slots can run only two in every four. The windows hold it
+for 128 cycles of a tone group, one pass for each of window 0's eight slots (its coefficients
+are zero) and two for each of the 28 slots of windows 1 to 7. The solve needs 72 cycles for its
+36 terms, so 200 of the 240 cycles are taken. The window loop stays at 30 cycles (norm at
+``T_w + 15``, root at ``T_w + 27``, coefficient at ``T_w + 33``), so window 1 holds the product for
+28 of its 30 cycles and window 2 for 24. The solve's first columns need their terms at just that
+time, each last term at least 12 cycles after the one before, and they stall. Beside a
+240-cycle program the solve takes 248 cycles, which sets the rate.
+
+Programs of up to 256 cycles shorten the solve to 230 cycles but move the limit to the scaler.
+Under the present yield rule every slot that the solve gives up can cost it a term's product
+slot as well, and the next free one can be 30 cycles away. If only the solve's writes, which
+use no product, give way, the solve finishes in time, but the scaler waits behind the solve's
+reads and falls behind at four passes once its jobs vary by a few cycles. The figures below come
+from a slot-level model of the window program, the solve's issue rules and the scaler's
+requests, which is not part of the repository. It gives release 1.0's 216-cycle solve and 240
+cycles a precoder, and 266.8 cycles without the yield rule, where the testbench measured 266
+(section *Rates*). Variation adds 0 to 8 cycles to each scaler job and 0 to 10 cycles to its
+first request, and its columns give the worst of 30 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Schedule
+     - Program
+     - Solve beside the windows
+     - Passes 1 to 4
+     - Four passes, varied
+     - Passes mixed, varied
+   * - Release 1.0, two products
+     - 240
+     - 216
+     - 240
+     - 240.3
+     - 242.5
+   * - Release 1.0 without the yield rule
+     - 240
+     - 216
+     - 240 to 266.8
+     - 280.4
+     - 246.1
+   * - One product, present yield rule
+     - 240
+     - 248
+     - 252 to 262
+     - 255.5
+     - 257.7
+   * - One product, present yield rule, windows 2 and 3 later by 4 and 2 cycles
+     - 246
+     - 230
+     - 246 to 260
+     - 261.4
+     - 260.4
+   * - One product, writes give way, same windows
+     - 246
+     - 230
+     - 246
+     - 272.4
+     - 248.6
+   * - One product, writes give way, same windows, 6 cycles at the end
+     - 252
+     - 230
+     - 252
+     - 252.1
+     - 253.6
+   * - One product, writes give way, 256-cycle program
+     - 256
+     - 232
+     - 256
+     - 256.2
+     - 257.1
+   * - Half-rate dot (release 1.1)
+     - 240
+     - 188
+     - 240
+     - 240.3
+     - 241.3
+
+Only the 252-cycle program keeps 256 cycles in every column, by 2 to 4 cycles, and neighbouring
+settings move the rate by up to 20 cycles. One product a lane would have saved about 30,000
+cells (the dot stages of a lane, 3,988 cells, less 157 for the operand selection and 40 for the
+held element, times eight). The half-rate dot saves half of that and keeps 240 cycles under the
+same variation.
+
+Window program at half-rate dot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window loop stays at 30 cycles and the program at 240. Only the slots of the columns after
+the pivot move apart, since each holds the dot products for four cycles. Window ``w`` starts at
+``T_w = T_0 + 30 w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``T_w``
+     - Slot for column ``w``
+   * - ``T_w + 4 i - 2``, ``i = 1`` to ``7 - w``
+     - Slot for column ``w + i``
+   * - ``T_w + 8``, ``T_w + 9``
+     - Norm pieces of the pivot's two elements, one cycle each
+   * - ``T_w + 15``
+     - ``n_w`` complete, request to ``jtp_rsqrt``
+   * - ``T_w + 4 i + 6`` to ``T_w + 4 i + 9``
+     - Dot pieces of column ``w + i``, the real and then the imaginary part of each element
+   * - ``T_w + 4 i + 15``
+     - ``d_w(w+i)`` complete
+   * - ``T_w + 27``
+     - ``mant_w`` and ``sh_w`` back from ``jtp_rsqrt``. Entry of ``c~_w(w+1)`` into the
+       coefficient pipeline
+   * - ``T_w + 4 i + 25``, ``i = 1`` to ``6 - w``
+     - Entry of ``c~_w(w+1+i)``, in the central register six cycles later, when its slot of
+       window ``w + 1`` needs it
+   * - ``T_w + 30``
+     - ``T_(w+1)``. The lanes replace their pivot by ``u_w << z_w``
+
+The slot of window ``w + 1`` that reads a column comes at least 26 cycles after the slot of
+window ``w`` that wrote it. Window 0's last slot reaches the lanes at ``T_0 + 30``, when the pivot
+is replaced, which is harmless because its coefficients are zero.
+
+The solve keeps the rules of *Jasper-JTP datapath*, section *Solve operations*, and the yield
+rule. In the schedule model it takes 188 cycles beside the windows, 196 when every write gives
+way once, and at most 220 if all 16 of the scaler's slots fall on solve slots, so the windows
+set the rate at 240 cycles. *Jasper-JTP datapath*, sections *Lane pipeline*, *Windows* and
+*Throughput*, are revised with the change.
+
+At four lanes the slots after the pivot are 8 cycles apart, and windows 0 to 3 outgrow the
+32-cycle loop. The program then takes about 320 cycles against 512. The four-lane schedule has
+not been modelled.
