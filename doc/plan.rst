@@ -688,9 +688,9 @@ lengthens every window by a cycle, which costs 8 cycles a precoder.
        ``(k1 - k3) + j (k1 + k2)``, equal bit for bit. The coefficient's two sums are formed
        once, before the central register, and the element's sum in the lane input cycle.
        The operand copies go
-     - 6,100
-     - Trial synthesis of stages 0 to 2 of one lane: 4,029 cells with four products, 3,251 with
-       three, times eight, less 100 cells for the coefficient's sums
+     - 5,300
+     - Trial synthesis of one lane: 12,659 cells in release 1.0 and 11,987 with three products,
+       times eight, less 100 cells for the coefficient's sums
      - None, if the element's sum closes in the lane input cycle
    * - QR lanes, dot and norm product
      - Half rate, two real products a lane. An element of a column other than the pivot takes
@@ -698,9 +698,9 @@ lengthens every window by a cycle, which costs 8 cycles a precoder.
        ``u_r v_i - u_i v_r``, from the same two products with the parts of ``v`` exchanged and
        the second product subtracted. The pivot's norm has no imaginary part and keeps one
        cycle an element. The second element is read from the write word's delay registers
-     - 15,200
-     - Trial synthesis of the dot stages of one lane: 3,988 cells now, 2,092 at half rate,
-       times eight
+     - 13,500
+     - Trial synthesis of one lane with three products: 11,987 cells, and 10,302 with the
+       half-rate dot, times eight
      - None for the rate, which stays at 240 cycles (section *Window program at half-rate
        dot*). Dot products other than the norm leave the tree two cycles later after their
        slot
@@ -767,15 +767,15 @@ flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of t
    * - Synthesized cells
      -
      - 180,196
-     - about 156,700
+     - about 159,200
    * - Flip-flops
      -
      - 34,509
-     - about 30,400
+     - about 31,100
    * - Placed cells
      - about 84,000
      - 203,320
-     - about 177,000
+     - about 180,000
    * - Cycles a precoder, sustained
      - 256 or fewer
      - 240
@@ -785,9 +785,11 @@ flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of t
      - 167.5 us
      - about 167.5 us
 
-Release 1.1 therefore still misses the 84,000 placed cells, by about 93,000, and the miss stays
-open. The lanes keep about 82,000 cells and the scaler about 27,000. The SLVT share and the
-timing of the smaller netlist are not yet measured.
+Release 1.1 therefore still misses the 84,000 placed cells, by about 96,000, and the miss stays
+open. The lanes keep about 84,000 cells and the scaler about 27,000. The SLVT share and the
+timing of the smaller netlist are not yet measured. Before repair, synthesis estimates a worst
+slack of -92 ps for the trial lane with three products and the half-rate dot, against -87 ps for
+release 1.0's lane.
 
 One product a lane
 ~~~~~~~~~~~~~~~~~~
@@ -877,10 +879,10 @@ first request, and its columns give the worst of 30 runs.
      - 241.3
 
 Only the 252-cycle program keeps 256 cycles in every column, by 2 to 4 cycles, and neighbouring
-settings move the rate by up to 20 cycles. One product a lane would have saved about 30,000
-cells (the dot stages of a lane, 3,988 cells, less 157 for the operand selection and 40 for the
-held element, times eight). The half-rate dot saves half of that and keeps 240 cycles under the
-same variation.
+settings move the rate by up to 20 cycles. One product a lane would have saved about 29,000
+cells (trial synthesis of one lane, 12,659 cells in release 1.0 and 9,027 with one product,
+times eight). The half-rate dot and its tree save about 12,600 of them and keep 240 cycles
+under the same variation.
 
 Window program at half-rate dot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
