@@ -786,13 +786,14 @@ flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of t
      - about 167.5 us
 
 Release 1.1 therefore still misses the 84,000 placed cells, by about 96,000, and the miss stays
-open. The lanes keep about 84,000 cells and the scaler about 27,000. The SLVT share and the
+open. Of the 159,200 synthesized cells the eight lanes still take about 84,000 and the scaler
+about 27,000. The SLVT share and the
 timing of the smaller netlist are not yet measured. Before repair, synthesis estimates a worst
 slack of -92 ps for the trial lane with three products and the half-rate dot, against -87 ps for
 release 1.0's lane.
 
 One product a lane
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 A lane could form its update and its dot with one complex product, because a solve slot uses
 only the first of its two. Release 1.1 does not do so, because the schedule then does not keep
@@ -885,7 +886,7 @@ times eight). The half-rate dot and its tree save about 12,600 of them and keep 
 under the same variation.
 
 Window program at half-rate dot
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The window loop stays at 30 cycles and the program at 240. Only the slots of the columns after
 the pivot move apart, since each holds the dot products for four cycles. Window ``w`` starts at
