@@ -787,10 +787,9 @@ flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of t
 
 Release 1.1 therefore still misses the 84,000 placed cells, by about 96,000, and the miss stays
 open. Of the 159,200 synthesized cells the eight lanes still take about 84,000 and the scaler
-about 27,000. The SLVT share and the
-timing of the smaller netlist are not yet measured. Before repair, synthesis estimates a worst
-slack of -92 ps for the trial lane with three products and the half-rate dot, against -87 ps for
-release 1.0's lane.
+about 27,000. The SLVT share and the timing of the smaller netlist are not yet measured. Before
+repair, synthesis estimates a worst slack of -92 ps for the trial lane with three products and
+the half-rate dot, against -87 ps for release 1.0's lane.
 
 One product a lane
 ^^^^^^^^^^^^^^^^^^
