@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Each finding below gives the failing case that the review showed, the change made in the plan,
 and the test or run that covers it. DR-16 to DR-20 come from a second reading of the plan, after
 the layout was closed. Each of them was run on the design as built, and the last column says
-whether the design already handled it.
+whether the design already handled it. DR-21 to DR-26 come from the review of the size plan of
+release 1.1 (*Jasper-JTP specification*, section *Size*, subsection *Release 1.1*) before its RTL.
+Their timing figures are read at SS on the final database of release 1.0.1 (DEF MD5
+dd1c4c6b7cf2bce1420866ca9eb3175b), into which release 1.1 would put the new logic.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +180,79 @@ whether the design already handled it.
      - Failed and fixed. Bench run ``long_frame`` fails at 180 us and measures 241,225 cycles
        (167.5 us), and ``make check-frame-time`` holds it. Bench run ``workload`` fails above
        2,048/``LANES`` cycles a tone group. It measures 240, and 266 with the slot rule turned off.
+   * - DR-21
+     - serious
+     - Release 1.1 forms the coefficient's sums ``c + d`` and ``d - c`` before the central
+       register. For a window slot that register takes the coefficient straight from the
+       pipeline's shift and saturation, and that path (``u_qr.coeff_shift`` to
+       ``u_qr.lane_coeff_im``) has 48.6 ps of slack. A 20-bit adder alone takes about 170 ps at
+       SS in trial synthesis, so the path misses by about 120 ps. The plan's trial lane drives
+       the sums from ports at 80 ps and cannot show it.
+     - Open. Form both sums in each lane in the cycle into its input register, where the
+       broadcast from the central register has 199.7 ps of slack (``coeff_re_0`` of lane 7).
+       That takes 16 adders for two, about 1,100 to 1,800 cells by trial synthesis of the
+       adders, which come off the 5,300 of the change.
+     - ``scripts/lane_path_margin.tcl`` in the layout tool. With 170 ps added it fails on this
+       group at -121.4 ps, and with nothing added it passes. On a release 1.1 database it is run
+       with nothing added.
+   * - DR-22
+     - serious
+     - The element's sum ``a + b`` of the three-product update is formed in the lane input
+       cycle. For the solve's own and earlier terms the element is the read word, and the path
+       from the compute port's buffer select through the read mux to
+       ``u_qr.g_lane[7].u_lane.element_im_0`` has 97.1 ps of slack. A 17-bit adder takes about
+       170 ps, so the condition under which the plan gives the change no cost fails by about
+       73 ps, and the plan gives no cost for the other case.
+     - Open. Give the element's sum a cycle of its own in front of the lane input, for every
+       operation, and load the central register a cycle later. The coefficient is then needed a
+       cycle later as well, so the window loop stays at 30 cycles, but the write word moves to
+       ``t + 12``. ``WRITE_LATENCY`` must stay odd and becomes 13, the solve's spacing rules
+       change, and the schedule model must be run with them. Otherwise keep four real products
+       a lane, which gives up the 5,300 cells.
+     - ``scripts/lane_path_margin.tcl``, as for DR-21. It fails on this group at -72.9 ps with
+       170 ps added.
+   * - DR-23
+     - serious
+     - The change of the solve scalars drives the term and alignment shifts of all eight lanes
+       at stage 2 from one central register. These selects start the lane's latest stage-3
+       paths. ``align_2`` reaches ``addend_re_3`` of lane 1 with 85.1 ps of slack and ``shift_2``
+       reaches ``term_re_3`` of lane 2 with 94.0 ps, through a buffer tree of about 45 loads a
+       branch inside the lane. The lanes are placed from x = 37 um to x = 339 um, and the
+       existing broadcast from the central ``lane_shift`` register to ``shift_0`` of lane 7 takes
+       288 ps as built. The plan gives the change no cost.
+     - Open. Keep a stage-2 register of both shifts in each lane, loaded from the central pipe
+       at stage 1. That still saves stages 0 and 1, 168 flip-flops or about 220 cells for 330.
+     - ``scripts/lane_path_margin.tcl`` with the 288 ps of the existing broadcast added fails
+       at -194.0 and -202.9 ps on these groups, and passes with nothing added.
+   * - DR-24
+     - minor
+     - At ``LANES`` = 4 a scale lane takes four elements of each half, one a cycle. When half 1
+       arrives in cycle ``t + 4`` the lanes have taken one element each from half 0, so 192
+       bits of half 0 are still needed. A shared read word of 384 flip-flops then has room for
+       only 192 of the 256 bits of half 1, and loses two elements of every word at four lanes.
+     - Open. Size the shared read word as ``256 + 256 (E - 1) / E`` bits for ``E`` elements a
+       lane and half, 384 at eight lanes and 448 at four.
+     - None yet. The scaler unit bench runs at ``LANES`` = 8 and 4 and will cover it once the
+       change is in the RTL.
+   * - DR-25
+     - minor
+     - The change table of release 1.1 leaves out two units of the table of what carries the
+       cells. The lanes' element state, sums, normalization and write word (17,864 cells) have no
+       row, and the window program, which the half-rate dot gives new slot times and dot phases,
+       is counted with the block-exponent solve (3,940 cells) in a row that says no change.
+     - Open. Give both units a row with the cells that the half-rate dot adds (the second
+       element held for the dot, the part exchange, the slot and phase counts) and their cost.
+     - None, a change of the document.
+   * - DR-26
+     - minor
+     - The plan keeps every lane stage because "one more stage on the window path lengthens
+       every window by a cycle, which costs 8 cycles a precoder". A window starts on a slot
+       start, and slots start every other cycle, so a 31-cycle loop becomes 32 and the program
+       256 cycles. The plan's schedule model with the half-rate dot and 32-cycle windows gives
+       256 cycles at fixed passes, 256.2 at four varied passes and 257.4 at mixed passes, over
+       the 256 of the requirements (*Design*).
+     - Open. State the cost of a stage by where it lies. After the coefficient meets the element
+       it costs 16 cycles a precoder and the model's rate exceeds 256. In front of the lane input
+       it costs no window cycle but moves the write word (DR-22).
+     - A run of the plan's slot-level schedule model, which is not part of the repository, with
+       32-cycle windows. None in the repository yet.
