@@ -8,7 +8,8 @@ the layout was closed. Each of them was run on the design as built, and the last
 whether the design already handled it. DR-21 to DR-26 come from the review of the size plan of
 release 1.1 (*Jasper-JTP specification*, section *Size*, subsection *Release 1.1*) before its RTL.
 Their timing figures are read at SS on the final database of release 1.0.1 (DEF MD5
-dd1c4c6b7cf2bce1420866ca9eb3175b), into which release 1.1 would put the new logic.
+dd1c4c6b7cf2bce1420866ca9eb3175b), into which release 1.1 would put the new logic. Their fix
+column gives the change that the plan still needs.
 
 .. list-table::
    :header-rows: 1
