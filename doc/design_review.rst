@@ -189,10 +189,11 @@ column gives the change that the plan still needs.
        ``u_qr.lane_coeff_im``) has 48.6 ps of slack. A 20-bit adder alone takes about 170 ps at
        SS in trial synthesis, so the path misses by about 120 ps. The plan's trial lane drives
        the sums from ports at 80 ps and cannot show it.
-     - Open. Form both sums in each lane in the cycle into its input register, where the
-       broadcast from the central register has 199.7 ps of slack (``coeff_re_0`` of lane 7).
-       That takes 16 adders for two, about 1,100 to 1,800 cells by trial synthesis of the
-       adders, which come off the 5,300 of the change.
+     - Each lane forms both sums on the way from the central register into its input register,
+       where the broadcast has 199.7 ps of slack (``coeff_re_0`` of lane 7). The 16 adders,
+       at 179 cells a lane by trial synthesis, take the change's saving from 5,300 to about
+       3,900 cells (*Jasper-JTP specification*, section *Size*, subsection *Release 1.1*, row of
+       the update product).
      - ``scripts/lane_path_margin.tcl`` in the layout tool. With 170 ps added it fails on this
        group at -121.4 ps, and with nothing added it passes. On a release 1.1 database it is run
        with nothing added.
@@ -204,12 +205,13 @@ column gives the change that the plan still needs.
        ``u_qr.g_lane[7].u_lane.element_im_0`` has 97.1 ps of slack. A 17-bit adder takes about
        170 ps, so the condition under which the plan gives the change no cost fails by about
        73 ps, and the plan gives no cost for the other case.
-     - Open. Give the element's sum a cycle of its own in front of the lane input, for every
-       operation, and load the central register a cycle later. The coefficient is then needed a
-       cycle later as well, so the window loop stays at 30 cycles, but the write word moves to
-       ``t + 12``. ``WRITE_LATENCY`` must stay odd and becomes 13, the solve's spacing rules
-       change, and the schedule model must be run with them. Otherwise keep four real products
-       a lane, which gives up the 5,300 cells.
+     - Every operation passes an element stage that registers the read word at ``t + 4``, and
+       the sum is formed from lane registers in the next cycle. The central register is loaded
+       a cycle later, so the window loop stays at 30 cycles. ``WRITE_LATENCY`` stays 11, because
+       the updated element already waited three cycles for the write word, and the solve's
+       spacing rules do not change. The schedule model keeps 240 cycles (241.3 at mixed varied
+       passes), and the three-product update keeps its 3,900 cells (*Jasper-JTP
+       specification*, subsection *Release 1.1*, part *Element stage*).
      - ``scripts/lane_path_margin.tcl``, as for DR-21. It fails on this group at -72.9 ps with
        170 ps added.
    * - DR-23
@@ -221,8 +223,9 @@ column gives the change that the plan still needs.
        branch inside the lane. The lanes are placed from x = 37 um to x = 339 um, and the
        existing broadcast from the central ``lane_shift`` register to ``shift_0`` of lane 7 takes
        288 ps as built. The plan gives the change no cost.
-     - Open. Keep a stage-2 register of both shifts in each lane, loaded from the central pipe
-       at stage 1. That still saves stages 0 and 1, 168 flip-flops or about 220 cells for 330.
+     - Each lane keeps a stage-2 register of both shifts, loaded from the central pipe at
+       stage 1. The change saves stages 0 and 1, 168 flip-flops or about 220 cells for 330
+       (*Jasper-JTP specification*, subsection *Release 1.1*, row of the solve scalars).
      - ``scripts/lane_path_margin.tcl`` with the 288 ps of the existing broadcast added fails
        at -194.0 and -202.9 ps on these groups, and passes with nothing added.
    * - DR-24
@@ -231,8 +234,9 @@ column gives the change that the plan still needs.
        arrives in cycle ``t + 4`` the lanes have taken one element each from half 0, so 192
        bits of half 0 are still needed. A shared read word of 384 flip-flops then has room for
        only 192 of the 256 bits of half 1, and loses two elements of every word at four lanes.
-     - Open. Size the shared read word as ``256 + 256 (E - 1) / E`` bits for ``E`` elements a
-       lane and half, 384 at eight lanes and 448 at four.
+     - The shared read word holds ``256 + 256 (E - 1) / E`` bits for ``E`` elements a lane and
+       half, 384 at eight lanes and 448 at four (*Jasper-JTP specification*, subsection
+       *Release 1.1*, row of the scaler's power sums, gains and word registers).
      - None yet. The scaler unit bench runs at ``LANES`` = 8 and 4 and will cover it once the
        change is in the RTL.
    * - DR-25
@@ -241,8 +245,9 @@ column gives the change that the plan still needs.
        cells. The lanes' element state, sums, normalization and write word (17,864 cells) have no
        row, and the window program, which the half-rate dot gives new slot times and dot phases,
        is counted with the block-exponent solve (3,940 cells) in a row that says no change.
-     - Open. Give both units a row with the cells that the half-rate dot adds (the second
-       element held for the dot, the part exchange, the slot and phase counts) and their cost.
+     - Both units have a row of their own in the change table of *Jasper-JTP specification*,
+       subsection *Release 1.1*, with the cells that the half-rate dot and the element stage
+       add or move (about 30 and 100 cells more) and no cost in cycles.
      - None, a change of the document.
    * - DR-26
      - minor
@@ -252,8 +257,9 @@ column gives the change that the plan still needs.
        256 cycles. The plan's schedule model with the half-rate dot and 32-cycle windows gives
        256 cycles at fixed passes, 256.2 at four varied passes and 257.4 at mixed passes, over
        the 256 of the requirements (*Design*).
-     - Open. State the cost of a stage by where it lies. After the coefficient meets the element
-       it costs 16 cycles a precoder and the model's rate exceeds 256. In front of the lane input
-       it costs no window cycle but moves the write word (DR-22).
+     - The plan states the cost of a stage by where it lies (*Jasper-JTP specification*,
+       subsection *Release 1.1*). On the window loop it costs 16 cycles a precoder and the
+       model's rate exceeds 256, so release 1.1 adds none there. In front of the lane input it
+       costs no cycle (DR-22).
      - A run of the plan's slot-level schedule model, which is not part of the repository, with
        32-cycle windows. None in the repository yet.

@@ -671,8 +671,16 @@ unit table above, and a lane's figures are for one of the eight.
 The changes are given below. A trial synthesis takes one module alone through the project's
 synthesis script with every port at 80 ps, as in *Jasper-JTP power scaler*, section *Size*.
 Where flip-flops are counted, each is taken at 1.3 cells, the ratio of the coefficient banks.
-Every change keeps the number of lane stages, because one more stage on the window path
-lengthens every window by a cycle, which costs 8 cycles a precoder.
+
+What a pipeline stage costs depends on where it is added. Windows start on slot starts, which
+come every other cycle. A stage on the window loop (anywhere from the lane input register, where
+the coefficient meets the element, through the dot, the norm, the root and the coefficient
+pipeline back to the central register) therefore turns the 30-cycle loop into 32 cycles, not 31.
+The program then takes 256 cycles, and the schedule model gives 256.2 cycles a precoder at four
+varied passes and 257.4 at mixed passes, over the 256 of the requirements. Release 1.1 adds no
+such stage. A stage in front of the lane input delays the element and the coefficient alike, so
+the loop keeps its 30 cycles, and only the events after the lane input move (section *Element
+stage*).
 
 .. list-table::
    :header-rows: 1
@@ -685,13 +693,16 @@ lengthens every window by a cycle, which costs 8 cycles a precoder.
    * - QR lanes, update product
      - Three real products. For the element ``a + jb`` and the coefficient ``c + jd`` the lane
        forms ``k1 = c (a + b)``, ``k2 = a (d - c)`` and ``k3 = b (c + d)``, and the product is
-       ``(k1 - k3) + j (k1 + k2)``, equal bit for bit. The coefficient's two sums are formed
-       once, before the central register, and the element's sum in the lane input cycle.
-       The operand copies go
-     - 5,300
-     - Trial synthesis of one lane: 12,659 cells in release 1.0 and 11,987 with three products,
-       times eight, less 100 cells for the coefficient's sums
-     - None, if the element's sum closes in the lane input cycle
+       ``(k1 - k3) + j (k1 + k2)``, equal bit for bit. Each lane forms the coefficient's two
+       sums on the way from the central register into its input register (16 adders of
+       20 bits in all), because the central register's own input path has no room for an
+       adder. The element's sum is formed in the element stage's cycle. The operand copies go
+     - 3,900
+     - Trial synthesis of one lane: 12,659 cells in release 1.0 and 11,987 with three products
+       and the coefficient's sums taken from ports, less 179 cells a lane for the two adders
+       (trial synthesis of the adders alone), times eight. The same lane with both adders and
+       the element stage inside synthesizes to 12,038 cells, so the figure is on the safe side
+     - None in cycles (section *Element stage*)
    * - QR lanes, dot and norm product
      - Half rate, two real products a lane. An element of a column other than the pivot takes
        two cycles, the real part ``u_r v_r + u_i v_i`` and then the imaginary part
@@ -710,25 +721,48 @@ lengthens every window by a cycle, which costs 8 cycles a precoder.
      - 1,100
      - Trial synthesis of the tree: 3,146 cells now, 2,016
      - None
+   * - QR lanes, element state, sums, normalization and write word
+     - Changed only as the rows above require. The element stage's read word (32 flip-flops a
+       lane) takes the place of one delay register of the write word, and the half-rate dot's
+       two held operands with their phase (35) take the place of the dot's operand copies (64).
+       Each lane also keeps its own copy of the operand choice (3), so that the element's sum
+       starts from lane registers only
+     - -30
+     - The first two changes are in the trial lanes above. The operand choice is 24
+       flip-flops
+     - None. The write word keeps ``t + 11``, and the held weight column is ready a cycle
+       later (section *Element stage*)
    * - QR lanes, solve scalars
-     - The term shift and the alignment shift reach every lane at stage 2 from one central
-       pipe, instead of passing stages 0 to 2 in each lane
-     - 330
-     - 252 flip-flops
-     - None. One more net is broadcast to the eight lanes
+     - The term shift and the alignment shift pass stages 0 and 1 in one central pipe and are
+       loaded into a stage-2 register in each lane, instead of passing stages 0 to 2 in each
+       lane. Each stage-3 select therefore still starts at a register in its own lane, and
+       the broadcast from the central pipe has a whole cycle to itself
+     - 220
+     - 168 flip-flops
+     - None
    * - QR coefficient pipeline
      - One copy of the mantissa for each product stage, shared by both parts, where each part
        has its own
      - 50
      - 36 flip-flops
      - None
-   * - QR coefficient banks, block-exponent solve
+   * - QR coefficient banks
      - No change. The banks hold the function's coefficients, and two are needed because the
        next tone group's windows write row ``w`` while the solve still reads the rows in the
        opposite order
      - 0
      -
      -
+   * - Block-exponent solve and window program
+     - The slots after the pivot move to ``T_w + 4 i - 2``, the dot tree takes one part a
+       cycle with a phase count, and the central register is loaded a cycle later. The
+       block-exponent solve keeps its function and its issue rules, and its scalar stages run a
+       cycle later
+     - -100
+     - An estimate of the changed counters and comparisons against the unit's 3,940 cells, not
+       synthesized
+     - None. The program keeps 240 cycles (sections *Window program at half-rate dot* and
+       *Element stage*)
    * - Reciprocal square root
      - ``y0^2`` is built as a square, which forms each cross product of two bit positions once
      - 300
@@ -742,10 +776,12 @@ lengthens every window by a cycle, which costs 8 cycles a precoder.
      -
    * - Scaler power sums, gains and word registers
      - The read word's half 1 takes the part of half 0 whose elements the lanes have already
-       taken (384 flip-flops for 512). A column power is held only until its root request is
-       granted (two entries for eight)
+       taken. With ``E`` elements a lane and half, one element of each lane has left half 0
+       when half 1 arrives, so the shared word holds ``256 + 256 (E - 1) / E`` bits: 384
+       flip-flops for 512 at eight lanes, and 448 at four. A column power is held only until its
+       root request is granted (two entries for eight)
      - 450
-     - 344 flip-flops
+     - 344 flip-flops at eight lanes
      - None
    * - Ingest, buffers, output, sequencer, registers
      - No change
@@ -767,7 +803,7 @@ flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of t
    * - Synthesized cells
      -
      - 180,196
-     - about 159,200
+     - about 160,800
    * - Flip-flops
      -
      - 34,509
@@ -775,7 +811,7 @@ flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of t
    * - Placed cells
      - about 84,000
      - 203,320
-     - about 180,000
+     - about 181,800
    * - Cycles a precoder, sustained
      - 256 or fewer
      - 240
@@ -785,11 +821,14 @@ flip-flop (7,769 for 34,509 flip-flops in release 1.0), and the other cells of t
      - 167.5 us
      - about 167.5 us
 
-Release 1.1 therefore still misses the 84,000 placed cells, by about 96,000, and the miss stays
-open. Of the 159,200 synthesized cells the eight lanes still take about 84,000 and the scaler
-about 27,000. The SLVT share and the timing of the smaller netlist are not yet measured. Before
-repair, synthesis estimates a worst slack of -92 ps for the trial lane with three products and
-the half-rate dot, against -87 ps for release 1.0's lane.
+The changes save about 19,400 synthesized cells and 3,400 flip-flops. Release 1.1 therefore
+still misses the 84,000 placed cells, by about 98,000, and the miss stays open. Of the 160,800
+synthesized cells the eight lanes still take about 85,800 and the scaler about 27,200. The SLVT
+share and the timing of the smaller netlist are not yet measured. Before repair, synthesis
+estimates a worst slack of -88 ps for the trial lane with three products, the half-rate dot,
+the coefficient's sums and the element stage, against -87 ps for release 1.0's lane. The paths
+that release 1.1 changes (the coefficient's sums into the lane input register, the element's
+path and the shift selects at stage 3) are to be timed at SS on its own database.
 
 One product a lane
 ^^^^^^^^^^^^^^^^^^
@@ -871,12 +910,18 @@ first request, and its columns give the worst of 30 runs.
      - 256
      - 256.2
      - 257.1
-   * - Half-rate dot (release 1.1)
+   * - Half-rate dot, with or without the element stage (release 1.1)
      - 240
      - 188
      - 240
      - 240.3
      - 241.3
+   * - Half-rate dot, 32-cycle windows
+     - 256
+     - 198
+     - 256
+     - 256.2
+     - 257.4
 
 Only the 252-cycle program keeps 256 cycles in every column, by 2 to 4 cycles, and neighbouring
 settings move the rate by up to 20 cycles. One product a lane would have saved about 29,000
@@ -889,7 +934,7 @@ Window program at half-rate dot
 
 The window loop stays at 30 cycles and the program at 240. Only the slots of the columns after
 the pivot move apart, since each holds the dot products for four cycles. Window ``w`` starts at
-``T_w = T_0 + 30 w``.
+``T_w = T_0 + 30 w``. The cycles below include the element stage.
 
 .. list-table::
    :header-rows: 1
@@ -900,33 +945,112 @@ the pivot move apart, since each holds the dot products for four cycles. Window 
      - Slot for column ``w``
    * - ``T_w + 4 i - 2``, ``i = 1`` to ``7 - w``
      - Slot for column ``w + i``
-   * - ``T_w + 8``, ``T_w + 9``
+   * - ``T_w + 9``, ``T_w + 10``
      - Norm pieces of the pivot's two elements, one cycle each
-   * - ``T_w + 15``
+   * - ``T_w + 16``
      - ``n_w`` complete, request to ``jtp_rsqrt``
-   * - ``T_w + 4 i + 6`` to ``T_w + 4 i + 9``
+   * - ``T_w + 4 i + 7`` to ``T_w + 4 i + 10``
      - Dot pieces of column ``w + i``, the real and then the imaginary part of each element
-   * - ``T_w + 4 i + 15``
+   * - ``T_w + 4 i + 16``
      - ``d_w(w+i)`` complete
-   * - ``T_w + 27``
+   * - ``T_w + 28``
      - ``mant_w`` and ``sh_w`` back from ``jtp_rsqrt``. Entry of ``c~_w(w+1)`` into the
        coefficient pipeline
-   * - ``T_w + 4 i + 25``, ``i = 1`` to ``6 - w``
+   * - ``T_w + 4 i + 26``, ``i = 1`` to ``6 - w``
      - Entry of ``c~_w(w+1+i)``, in the central register six cycles later, when its slot of
        window ``w + 1`` needs it
    * - ``T_w + 30``
      - ``T_(w+1)``. The lanes replace their pivot by ``u_w << z_w``
 
 The slot of window ``w + 1`` that reads a column comes at least 26 cycles after the slot of
-window ``w`` that wrote it. Window 0's last slot reaches the lanes at ``T_0 + 30``, when the pivot
-is replaced, which is harmless because its coefficients are zero.
+window ``w`` that wrote it. Window 0's last slot takes the pivot in cycles ``T_0 + 30`` and
+``T_0 + 31``, when the pivot is replaced, which is harmless because its coefficients are zero.
 
 The solve keeps the rules of *Jasper-JTP datapath*, section *Solve operations*, and the yield
-rule. In the schedule model it takes 188 cycles beside the windows, 196 when every write gives
-way once, and at most 220 if all 16 of the scaler's slots fall on solve slots, so the windows
-set the rate at 240 cycles. *Jasper-JTP datapath*, sections *Lane pipeline*, *Windows* and
-*Throughput*, are revised with the change.
+rule (section *Element stage*). In the schedule model it takes 188 cycles beside the windows,
+196 when every write gives way once, and at most 220 if all 16 of the scaler's slots fall on
+solve slots, so the windows set the rate at 240 cycles. *Jasper-JTP datapath*, sections *Lane
+pipeline*, *Windows*, *Solve operations* and *Throughput*, are revised with the change.
 
 At four lanes the slots after the pivot are 8 cycles apart, and windows 0 to 3 outgrow the
 32-cycle loop. The program then takes about 320 cycles against 512. The four-lane schedule has
 not been modelled.
+
+Element stage
+^^^^^^^^^^^^^
+
+Every operation passes an element stage in front of the lane input register. The read word is
+registered there in cycle ``t + 4``, together with the lane's own copy of the operand choice. In
+the next cycle the lane chooses the multiplier's element (the staged read element, the held
+pivot or the held weight column), forms its sum ``a + b``, and loads both into the lane input
+register at ``t + 5``. The path from the compute port's read mux thus ends at a register with
+no adder behind it, as in release 1.0 (97 ps of slack at SS on the release 1.0.1 database), and
+the sum's path starts and ends at registers in the lane. The central register is loaded a cycle
+later, so the coefficient and the shifts still meet the element at the lane input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Release 1.0
+     - Release 1.1
+   * - Read word in the element stage
+     -
+     - ``t + 4``
+   * - Held pivot or weight chosen
+     - ``t + 3``
+     - ``t + 4``
+   * - Central register loaded, half 0
+     - ``t + 2``
+     - ``t + 3``
+   * - Lane input register
+     - ``t + 4``
+     - ``t + 5``
+   * - Updated element of a window slot
+     - ``t + 7``
+     - ``t + 8``
+   * - Write word, half 0 (``WRITE_LATENCY``)
+     - ``t + 11``
+     - ``t + 11``
+   * - Solve's scalar stages
+     - ``t``, ``t + 1``
+     - ``t + 1``, ``t + 2``
+   * - ``E_(k+1)`` in its register, after the last term of column ``k + 1``
+     - 13
+     - 14
+   * - Half 0 of the normalized column ``k + 1``, after its last term
+     - 15
+     - 16
+   * - ``W_(k+1)``, after the last term of column ``k + 1``
+     - 6 or more
+     - 6 or more
+   * - ``L_(k+1)``, after the last term of column ``k + 1``
+     - 12 or more
+     - 12 or more
+   * - ``R_j``, after the last write
+     - 14 or more
+     - 14 or more
+   * - Window loop
+     - 30
+     - 30
+
+``WRITE_LATENCY`` stays at 11. The updated element of a window slot already waited three cycles
+in the write word's delay registers, and the stage takes one of them, so the compute port, the
+scaler and the distance from a write to a read do not change. The window loop keeps its 30
+cycles, because the norm, the dot products and therefore the coefficients come a cycle later,
+and the coefficient is needed a cycle later as well.
+
+The solve's spacing rules do not change. ``W_(k+1)`` loads the write word from the held column
+in cycle ``t + 10``, which the normalized half 0 reaches 16 cycles after the last term, so 6
+cycles still suffice, now with no cycle to spare. ``L_(k+1)`` takes the held column in cycle
+``t + 4`` and its exponent in cycle ``t + 2``, both a cycle later than before, so it still waits
+exactly 12 cycles. The same holds at four lanes, where the rules stay at ``2 E + 2`` and
+``10 + E`` cycles.
+
+The schedule model therefore gives the figures of the half-rate dot: 154 cycles for the solve
+alone, 188 beside the windows, 196 when every write gives way once, and 240 cycles a precoder at
+fixed passes, 240.3 at four varied passes and 241.3 at mixed ones. That keeps 14.7 cycles of
+margin against 256. If the held column had to pass the element stage, the last term would wait
+14 cycles, and the model gives the same figures. Four real products in the update would need no
+stage and give the same rate, but would give up the 3,900 cells of the three-product update, so
+release 1.1 takes the element stage.
