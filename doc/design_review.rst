@@ -260,6 +260,7 @@ column gives the change that the plan still needs.
      - The plan states the cost of a stage by where it lies (*Jasper-JTP specification*,
        subsection *Release 1.1*). On the window loop it costs 16 cycles a precoder and the
        model's rate exceeds 256, so release 1.1 adds none there. In front of the lane input it
-       costs no cycle (DR-22).
+       costs no cycle (DR-22). The plan's schedule table, which ``scripts/schedule_model.py``
+       prints, holds the 32-cycle case.
      - A run of the plan's slot-level schedule model, which is not part of the repository, with
        32-cycle windows. None in the repository yet.
