@@ -828,7 +828,9 @@ share and the timing of the smaller netlist are not yet measured. Before repair,
 estimates a worst slack of -88 ps for the trial lane with three products, the half-rate dot,
 the coefficient's sums and the element stage, against -87 ps for release 1.0's lane. The paths
 that release 1.1 changes (the coefficient's sums into the lane input register, the element's
-path and the shift selects at stage 3) are to be timed at SS on its own database.
+path and the shift selects at stage 3) are to be timed at SS on its own database. On the release
+1.0.1 database the broadcast into the lane input register has 199.7 ps of slack, so a 170 ps
+adder would leave only about 30 ps there.
 
 One product a lane
 ^^^^^^^^^^^^^^^^^^
