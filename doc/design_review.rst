@@ -9,7 +9,8 @@ whether the design already handled it. DR-21 to DR-26 come from the review of th
 release 1.1 (*Jasper-JTP specification*, section *Size*, subsection *Release 1.1*) before its RTL.
 Their timing figures are read at SS on the final database of release 1.0.1 (DEF MD5
 dd1c4c6b7cf2bce1420866ca9eb3175b), into which release 1.1 would put the new logic. Their fix
-column gives the change that the plan still needs.
+column gives the change that the plan now makes. The RTL of these changes is not built yet, so
+their test column names the check or run that covers the plan.
 
 .. list-table::
    :header-rows: 1
@@ -262,5 +263,5 @@ column gives the change that the plan still needs.
        model's rate exceeds 256, so release 1.1 adds none there. In front of the lane input it
        costs no cycle (DR-22). The plan's schedule table, which ``scripts/schedule_model.py``
        prints, holds the 32-cycle case.
-     - A run of the plan's slot-level schedule model, which is not part of the repository, with
-       32-cycle windows. None in the repository yet.
+     - ``scripts/schedule_model.py``, whose table has the 32-cycle case (256.2 cycles at four
+       varied passes, 257.4 at mixed passes).
