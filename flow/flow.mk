@@ -38,8 +38,9 @@ $(PD_BUILD)/floorplan.odb: $(PD_NETLIST) $(PD_SDC) $(PD_TECH_LEF) $(PD_COMMON) f
     flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl
 	$(call pd_stage,floorplan,floorplan:|macros:|scan:|pins:)
 
-$(PD_BUILD)/placed.odb: $(PD_BUILD)/floorplan.odb $(PD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
-	$(call pd_stage,place,pins:|worst|tns)
+$(PD_BUILD)/placed.odb: $(PD_BUILD)/floorplan.odb $(PD_COMMON) flow/place.tcl flow/port_regions.tcl \
+    flow/scan_stitch.tcl flow/pins.tcl
+	$(call pd_stage,place,regions:|pins:|worst|tns)
 
 $(PD_BUILD)/cts.odb: $(PD_BUILD)/placed.odb $(PD_COMMON) flow/cts.tcl flow/port_timing.tcl
 	$(call pd_stage,cts,cts:|worst|tns)

@@ -14,6 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Spread the cells once without the pins
 global_placement -skip_io -density 0.60
 
+# Keep the port flip-flops by their edges
+source flow/port_regions.tcl
+
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 
