@@ -118,7 +118,120 @@ Pins
      - M5
 
 Pins are two tracks apart. They are placed once at the floorplan and again against their loads
-after the first global placement.
+after the first global placement, by which time the port flip-flops stand in their regions, so
+the CSI and PHY pins end up beside them.
+
+Port regions
+------------
+
+The PHY's input and output delays of 451 ps leave about 220 ps of the 694.4 ps period inside the
+block, so the PHY port flip-flops must stand at the east edge. Left to itself the placer puts them
+next to the output unit's holding registers that feed them, 68.5 um from the edge on average and
+93.2 um at most. The placement stage therefore holds them in a region against the east edge, and
+the CSI port flip-flops in one against the west edge (``flow/port_regions.tcl``). The regions are
+made after the first global placement and kept to the end of the flow.
+
+The members are found by query. From every port of the group the script walks forward through
+the logic to the first flip-flops, and from every output back to the flip-flops that drive it.
+Clock gates met on the way are left to the tree builder, which moves them onto their branches.
+For the PHY the logic cells on the walk join the region too, which on the current netlist are the
+fan-out of ``phy_ready`` to the selects of the port flip-flops. The CSI region holds the
+flip-flops alone, because the 310 ps budget leaves about 360 ps inside.
+
+Each region is a box against its edge, sized from its members:
+
+* Its height gives every pin of the group four M4 tracks (0.192 um), twice the pins' least
+  distance, rounded up to whole rows, so that each pin can stand beside its flip-flop.
+* Its width holds the members' cell area at half the box area, widened a site at a time until the
+  taps and end caps fit as well. The other half is left for sizing the members up and for the
+  buffers that repair puts on their nets, which join the region.
+* It is centred on the members' mean height after the first global placement and kept within
+  the band.
+
+The members are then moved into the box at their own height, so that the chains are stitched
+and the pins placed against their new places. In the placed database no other cell stands in a
+box, taps and end caps aside.
+
+.. list-table:: Regions on the netlist of commit fde44b4
+   :header-rows: 1
+
+   * - Region
+     - Members
+     - Cell area
+     - Pins
+     - Rows and height
+     - Sites and width
+     - Box (um)
+   * - PHY, east
+     - 68 flip-flops, 91 logic cells
+     - 32.3 um2
+     - 68
+     - 49, 13.23 um
+     - 95, 5.130 um
+     - x 338.904 to 344.034, y 105.030 to 118.260
+   * - CSI, west
+     - 138 flip-flops
+     - 50.3 um2
+     - 69
+     - 50, 13.50 um
+     - 142, 7.668 um
+     - x 0.000 to 7.668, y 152.010 to 165.510
+
+For the PHY, 32.3 um2 at half of 13.23 um of height needs 4.88 um, or 91 sites, and the end caps
+of its 49 rows take four more. For the CSI, 50.3 um2 needs 7.45 um, or 138 sites, and four more.
+By the final database the repair has added buffers that raise the PHY members to 190 cells and
+35.7 um2, which with the taps fill 55% of the box.
+
+The distance of a port register is that of its centre from the edge of its pins, and
+``make port-registers`` lists every one for you. The table gives the flip-flops of each group on
+the final database of the flow before and after the regions, on the same netlist. Clock gates are
+counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, edge
+     - Flip-flops
+     - Before, mean and most
+     - With the regions, mean and most
+   * - PHY, east
+     - 68
+     - 68.5 um, 93.2 um
+     - 2.7 um, 4.5 um
+   * - CSI, west
+     - 138
+     - 16.6 um, 87.1 um
+     - 4.4 um, 7.0 um
+   * - AXI4-Lite, north
+     - 227
+     - 8.3 um, 16.9 um
+     - 8.4 um, 17.1 um
+   * - Scan ends, south
+     - 32
+     - 19.6 um, 199.9 um
+     - 19.5 um, 200.5 um
+   * - Reset pipe, south
+     - 2
+     - 133.9 um, 139.2 um
+     - 124.9 um, 128.4 um
+
+The CSI inputs also reach 21 clock gates. Twenty stand within 8.3 um of the west edge with the
+registers they gate, and the ingest unit's own gate stands 79.2 um in (107.9 um before). The scan
+ends of chain 15 lie in the register file by the north edge, and the reset pipe's two stages next
+to the logic that they reset, as before.
+
+With the wire gone, the paths from ``phy_ready`` are bound by the input delay window rather than
+by the place of the flip-flops. The input may change from 0 ps to 451 ps after the mean clock
+arrival. At SS the data then has about 160 ps from the pin to a flip-flop's D pin, after the
+setup uncertainty, the setup time and 5% of the clock latency either way. At FF it must take at
+least about 40 ps, the 8 ps hold uncertainty, the hold time and the same derates, plus the hold
+margin that the flow keeps. The cells on this path are two to two and a half times slower at SS
+than at FF, so the shortest of the 68 branches already spends about 100 ps of the 160 at SS once
+it meets hold. The rest must cover the difference between the shortest and the longest branch.
+Where repair speeds up the shared part for setup, hold repair puts a buffer back in front of it,
+and every layout built so far has one there. The minimum input delay of 0 ps sets that floor, not
+the place of the flip-flops, so only a minimum delay above 0 ps that the SoC guarantees would
+remove the buffer.
 
 Power grid
 ----------
