@@ -309,5 +309,16 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - SIGNOFF PASS, 27 checks; 203,320 placed cells (listed)
      - *Sign-off of commit bd25f48*
 
+   * - Port regions at the east and west edges, against the same flow without them
+     - fde44b4
+     - ECO
+     - +5.0 (flow; +9.8 without)
+     - 0
+     - 3.8 (flow; 4.2 without)
+     - 0
+     - 0
+     - 209,357 cells; PHY port flip-flops 2.7 and 4.5 um from the edge (68.5 and 93.2 without)
+     - *Port regions at the east and west edges*
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run of commit bd25f48 (runs record *Sign-off of commit bd25f48*).
