@@ -260,6 +260,12 @@ module jtp_scaler
     return (value > 40'd65535) ? 16'hFFFF : value[15:0];
   endfunction
 
+  // Column group of the present step. Taking the step modulo the group count keeps every index
+  // of the gain and factor arrays inside them, also in steps that issue nothing.
+  int step_group;
+
+  assign step_group = int'(step) % USER_STEPS;
+
   // Squares start in the cycle in which the new gains are written, and take them from the lanes
   logic [15:0] square_gain [MULTIPLIERS];
 
@@ -268,7 +274,7 @@ module jtp_scaler
       if (result_tag.mode == GAIN_OP && result_tag.step == 3'(step))
         square_gain[n] = saturate(lane_shifted[n]);
       else
-        square_gain[n] = gain[int'(step) * MULTIPLIERS + n];
+        square_gain[n] = gain[step_group * MULTIPLIERS + n];
   end
 
   // Exponent of a gain's square, max(0, 2 bitlength(G) - 16)
@@ -286,6 +292,11 @@ module jtp_scaler
   tag_t        result_tag;
 
   assign result_tag = tag_pipe[LANE_DELAY];
+
+  // Column group of the result, which the gain and square writes take in the same way
+  int result_group;
+
+  assign result_group = int'(result_tag.step) % USER_STEPS;
 
   logic signed [17:0] operand_a [MULTIPLIERS];
   logic signed [18:0] operand_b [MULTIPLIERS];
@@ -335,10 +346,10 @@ module jtp_scaler
       issue_tag.first = (int'(step) % USER_STEPS == 0);
       operand_round   = 1'b1;
       for (int n = 0; n < MULTIPLIERS; n++) begin
-        int point;
-        int column;
-        point  = int'(step) / USER_STEPS;
-        column = MULTIPLIERS * (int'(step) % USER_STEPS) + n;
+        logic [1:0] point;
+        int         column;
+        point  = 2'(int'(step) / USER_STEPS);
+        column = MULTIPLIERS * step_group + n;
         if (result_tag.mode == SQUARE_OP && int'(result_tag.step) == int'(step) % USER_STEPS)
           operand_a[n] = 18'(lane_shifted[n][16:0]);
         else
@@ -351,10 +362,10 @@ module jtp_scaler
       issue_tag.mode = GAIN_OP;
       issue_tag.step = 3'(step);
       for (int n = 0; n < MULTIPLIERS; n++) begin
-        operand_a[n] = 18'({1'b0, gain[int'(step) * MULTIPLIERS + n]});
-        if (next_valid[int'(step) * MULTIPLIERS + n]) begin
-          operand_b[n]     = 19'(next_mant[int'(step) * MULTIPLIERS + n]);
-          operand_shift[n] = next_exp[int'(step) * MULTIPLIERS + n];
+        operand_a[n] = 18'({1'b0, gain[step_group * MULTIPLIERS + n]});
+        if (next_valid[step_group * MULTIPLIERS + n]) begin
+          operand_b[n]     = 19'(next_mant[step_group * MULTIPLIERS + n]);
+          operand_shift[n] = next_exp[step_group * MULTIPLIERS + n];
         end else begin
           // Keep the gain of a column that no access point bounds: G * 2^17 * 2^-17
           operand_b[n]     = 19'sd131072;
@@ -594,14 +605,14 @@ module jtp_scaler
   always_ff @(posedge clk) begin
     if (state == READ && rs_result_valid && result_index >= 4'd4)
       gain[3'(result_index - 4'd4)] <= start_gain(rs_mant, rs_shift);
+
     if (result_tag.mode == GAIN_OP) begin
       for (int n = 0; n < MULTIPLIERS; n++)
-        gain[int'(result_tag.step) * MULTIPLIERS + n] <= saturate(lane_shifted[n]);
+        gain[result_group * MULTIPLIERS + n] <= saturate(lane_shifted[n]);
     end
     if (result_tag.mode == SQUARE_OP) begin
-      for (int n = 0; n < MULTIPLIERS; n++) begin
-        square_mant[int'(result_tag.step) * MULTIPLIERS + n] <= 17'(lane_shifted[n]);
-      end
+      for (int n = 0; n < MULTIPLIERS; n++)
+        square_mant[result_group * MULTIPLIERS + n] <= 17'(lane_shifted[n]);
     end
   end
 
