@@ -49,12 +49,7 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
     lappend parameters -parameter $parameter
   }
 }
-# -cut_indexes: an index past an array's end is cut to the array's bounds. The scaler writes
-# gain and square_mant at step * 8 + n, past the end only where step is nonzero, which no state
-# from reset reaches at eight lanes (SV-254). The standard drops such a write; with the cut the
-# netlist does what the sign-off command's RTL check reads from free start states. The
-# equivalence proof of the final netlist starts from a reference read without the cut.
-read_rtl -top $top -cut_indexes {*}$parameters $sources
+read_rtl -top $top {*}$parameters $sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 

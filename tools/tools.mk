@@ -29,16 +29,14 @@ endef
 
 # Equivalence of the routed netlist with the RTL. The chains drive scan_out, which the RTL ties
 # low, so the port leaves the reference and the netlist copy, and scan_en is held at 0. Fill,
-# tap and decap cells have no Liberty view and leave the copy too. The reference reads the RTL
-# with the cut indexes of synthesis (synth.tcl): read without them, the checker found no
-# relation for 13,370 registers within its budget (exit 2, README.rst).
+# tap and decap cells have no Liberty view and leave the copy too.
 EQCHECK_ROUTED_DIR ?= $(BUILD)/eqcheck-routed/final
 EQCHECK_ROUTED_NETLIST ?= $(PD_BUILD)/final.v
 EQCHECK_REF_LIBS = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib* \
   $(PLATFORM)/lib/NLDM/fakeram_256x64.lib | sed 's/^/--lib /')
 define EQCHECK_ROUTED_RUN
 	rm -rf $(EQCHECK_ROUTED_DIR) && mkdir -p $(EQCHECK_ROUTED_DIR)/in
-	gatesyn ref --top $(TOP) $(EQCHECK_REF_LIBS) $(addprefix -G ,$(SYNTH_PARAMETERS)) --cut-indexes --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(EQCHECK_REF_LIBS) $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
 	  --findings $(EQCHECK_ROUTED_DIR)/reference.findings -o $(EQCHECK_ROUTED_DIR)/in/reference.v $(RTL_FILES) \
 	  > $(EQCHECK_ROUTED_DIR)/reference.log 2>&1 || (tail -20 $(EQCHECK_ROUTED_DIR)/reference.log; exit 1)
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQCHECK_ROUTED_DIR)/in/
