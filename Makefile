@@ -127,28 +127,17 @@ test-units:
 	tests/unit/scaler/run.sh
 	tests/unit/top/run.sh
 
-# Continuous integration: sources, the scaler index proof, bench, mutants and coverage (90% of lines and branches, held
+# Continuous integration: sources, bench, mutants and coverage (90% of lines and branches, held
 # from RTL freeze on), synthesis and equivalence, the flow through detailed routing with its
 # gate and then the ECO stage, the early sign-off on the placed design, the floorplan and scan
 # checks, and the proof of the ECO stage's netlist
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci formal-scaler-index test-formal-scaler-index
-
-# Formal proof that the scaler's gain and square writes stay inside their arrays from reset, so
-# that synthesis's cut indexes change nothing that reset reaches; the test shows it failing on a
-# copy of the RTL with one line removed
-formal-scaler-index:
-	scripts/formal_scaler_index.sh
-
-test-formal-scaler-index:
-	scripts/formal_scaler_index.sh --test
+.PHONY: ci
 
 ci:
 	$(MAKE) test
 	$(MAKE) test-units
-	$(MAKE) formal-scaler-index
-	$(MAKE) test-formal-scaler-index
 	signoff run signoff/jtp.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/ci-function
 	$(MAKE) synth
 	$(MAKE) equivalence

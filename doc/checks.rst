@@ -47,8 +47,7 @@ faults that must fail.
 
 ``make signoff`` runs ``make checks``, ``make check-floorplan`` and then
 ``make equivalence-routed``, the equivalence checker's proof of the final netlist against the RTL
-from reset, with ``scan_en`` held at 0 and the scan outputs removed. Its reference reads the RTL
-as synthesis does, with indexes past an array's end cut to its bounds. The sign-off command's
+from reset, with ``scan_en`` held at 0 and the scan outputs removed. The sign-off command's
 register-by-register RTL check compares the same netlist from free start states (runs record
 *The RTL check's random runs*). ``make test-equivalence-routed`` shows the proof failing on a
 copy of the netlist with one gate swapped.
@@ -59,21 +58,22 @@ names against the flip-flops' connections in a netlist and a DEF, and expects th
 fail on a missing flip-flop, a name already taken and its own output; it failed on a copy of the
 script with the element order turned round.
 
-Scaler write indexes
---------------------
+Array indexes
+-------------
 
-The cut differs from the standard only where a write passes an array's end: the standard drops
-such a write. The scaler writes ``gain`` and ``square_mant`` (eight entries each) at
-``step * MULTIPLIERS + n``, with the step that comes with the result's tag. ``make
-formal-scaler-index`` proves with SymbiYosys (``formal/scaler_index.sby``, engine PDR) that no
-tag that writes those arrays carries a step that takes the index past the end, in any state that
-reset reaches, at eight and at four lanes. The checker (``formal/scaler_index_props.sv``) is bound
-into the scaler and starts from any register state with reset asserted in the first cycle; the
-scaler's inputs are free. ``make test-formal-scaler-index`` removes the line that clears the step
-on the way into the ROOT state in a copy of the RTL, and expects the eight-lane proof to fail; it
-does. Reads past an end (the synthesis tool's warnings on the scaler's reads of ``gain``,
-``power_mant``, ``power_exp`` and the next factors) give an unknown value under the standard, so
-the cut only picks one of the values the standard allows there. Both runs are in ``make ci``.
+Keep every array index in the RTL inside its array in every state, reachable or not, because
+the readers of the RTL differ on an index that can pass the end. The standard drops such a write
+and gives an unknown value for such a read, a netlist may write or read another entry, and the
+sign-off command's RTL check cuts the index to the array's bounds. Synthesis warns of every index
+that can pass an end, so treat such a warning in ``build/synth/synth.log`` as a fault of the RTL.
+
+The scaler takes the column group of its gain and square writes from the step in the result's
+tag. Each write names the groups that exist and writes nothing for a step past them, which is
+what the standard made of the former index ``step * MULTIPLIERS + n``. The reads take the step
+modulo the group count. Synthesis read the former RTL with indexes cut to the arrays' bounds,
+and a formal proof showed that no state reached from reset wrote past the end. The proof was
+retired with the change, because no step value can now make the readers differ, so it would
+decide nothing.
 
 Scan shift
 ----------
@@ -266,7 +266,7 @@ seen. You can repeat a mutant's run with the ``.cmd`` file beside its log in
        mutant has loaded the same value. The close entry of that cycle carries data that is
        never written
    * - control 101
-     - ``jtp_scaler.sv:394``
+     - ``jtp_scaler.sv:405``
      - ``tag_pipe[1]`` of the scaler loses its reset
      - ``tag_pipe[1]`` loads ``issue_tag`` in every cycle, and ``issue_tag`` is zero from the
        second reset edge because the scaler's state and ``consume_active`` are reset. A core
