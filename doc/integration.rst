@@ -425,7 +425,9 @@ open or weak, and their figures are those of that run.
        output registers)
      - the hold end rests on the SRAM's typical-only model; keep the ``phy_ready`` input delay
        within its budget
-   * - Cut indexes in synthesis
+   * - Cut indexes in synthesis (release 1.0.1)
      - the netlist writes another word where the RTL's standard reading would drop a write past
-       an array's end; no such write happens from reset (formal proof of the scaler's two writes)
+       an array's end; no such write happens from reset (formal proof of the scaler's two writes
+       at that release). Since release 1.0.1 the scaler's indexes stay in range by construction,
+       and synthesis reads the RTL by the standard; the netlist is the same
      - none at the boundary; the netlist is proved equal to the RTL, read with the cut, from reset

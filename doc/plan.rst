@@ -410,9 +410,11 @@ repair and hold buffers were expected to add about 30%, which gave 84,000 to 90,
 in line with the requirements. The figures below are measured on the netlist that synthesis makes
 from the RTL of commit fde44b4, and on the final database of commit bda0add after the ECO, which
 was built from that netlist. Cell counts leave out fill, tap and decap cells and the 24 SRAM
-macros. The flow of commit bd25f48 reads the same RTL with indexes cut to the arrays' bounds: its
-synthesis gives 180,196 cells (1,464 more) and its final database 203,320 placed cells (closing
-run of that commit). The unit table below was not made again for that netlist.
+macros. The flow of commit bd25f48 (release 1.0.1) reads the same RTL with indexes cut to the
+arrays' bounds: its synthesis gives 180,196 cells (1,464 more) and its final database 203,320
+placed cells (closing run of that commit). After release 1.0.1 the scaler's indexes take the step
+modulo the column-group count, and synthesis reads that RTL by the standard to the same netlist
+of 180,196 cells. The unit table below was not made again for that netlist.
 
 .. list-table::
    :header-rows: 1

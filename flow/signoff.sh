@@ -64,8 +64,7 @@ run_step signoff-run signoff run signoff/jtp.toml "${signoff_args[@]}"
 grep -E '^SIGNOFF ' "$logs/signoff-run.log" | tail -1
 
 # Run the project's own checks and note each recipe that failed, then the equivalence proof of
-# the final netlist against the RTL from reset, which reads the RTL without synthesis's cut
-# indexes (tools/README.rst).
+# the final netlist against the RTL from reset.
 echo "signoff: project checks"
 for target in checks check-floorplan equivalence-routed; do
   $make -k "$target" > "$logs/$target.log" 2>&1

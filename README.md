@@ -8,21 +8,30 @@ user's weights so that no access point exceeds its power limit, and sends the 16
 matrix to the PHY's spatial mapper. It is one hardened block, `jtp` (top module `jtp_top`),
 built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz.
 
-**Sign-off: SIGNOFF PASS for `jtp`.** The closing run is `make signoff SIGNOFF_ARGS="-j 3 --record"`
-on a clean checkout of commit bd25f48 with `build/` empty and an empty HOME (runs record
-*Sign-off of commit bd25f48*; its first call built every stage and stopped before the command
-on files that a stopped earlier run had left in the command's folder, and a second call in the
-same checkout, with those files removed, ran the command and the project's steps). The command
-passed all 27 checks that apply, with nothing on its pending list (lock, frozen, antenna, rebuilt, levels, faults and record are not applicable there; the lock check passed in the working tree), and the project's steps then passed too, but the listed cell count. One item of the project's own stays open and
-listed in `signoff/pending`: the block places 2.4 times the planned cell count.
+## Releases
 
-Release 1.0 (commit e71d40d) stays as it was: SIGNOFF OPEN, with the register-by-register RTL
-check listed as a limit of the command. Commit bd25f48 closes that check in the flow: synthesis
-reads the RTL with indexes cut to the arrays' bounds, 54 flip-flops of the QR tree carry the
-names of their RTL registers, and a formal proof shows that the cut changes nothing that reset
-reaches (runs record *The RTL check's random runs*, section *Third look*).
+| Release | Commit | State | Record |
+| --- | --- | --- | --- |
+| 1.0.1 | 9163128 | **SIGNOFF PASS** in its release run: `make signoff` without `--record` on a clean checkout beside the lock, with `build/` empty and an empty HOME; @RELCHECKS@ | runs record *Release run of release 1.0.1* |
+| 1.0 | e71d40d | SIGNOFF OPEN, with the register-by-register RTL check listed as a limit of the command, as it was released | runs record *Release 1.0: sign-off of commit e71d40d* |
+| 1.1 | not released | in progress: the size plan, its review and the schedule model are written, and the PHY and CSI port registers have regions by their edges; the RTL is that of release 1.0.1 | `doc/plan.rst`, section *Size*, subsection *Release 1.1* |
 
-![Final database of commit bd25f48: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
+Release 1.0.1 is the signed-off layout. Its RTL is that of commit fde44b4, unchanged since
+release 1.0, and its flow is that of commit bd25f48, whose closing run first gave SIGNOFF PASS
+with `--record` (runs record *Sign-off of commit bd25f48*). The release run builds the same
+layout: its final DEF has the MD5 checksum dd1c4c6b7cf2bce1420866ca9eb3175b, as the closing run's
+did. The release adds to that commit the lock as now locked (no die-area goal; the command's
+record check holds the die area within 2% of runs/signoff.csv), a clean build without hashing
+errors, and the Specification column below.
+
+Commits after release 1.0.1 on main do not change the RTL. They read the hand-off figures again
+on the release run's final database, add the size plan of release 1.1 with its review (DR-21 to
+DR-26) and its schedule model, and add the port regions to the placement stage
+(`doc/floorplan.rst`, section *Port regions*). With the regions main builds a different layout
+from the release's, which the flow has taken to the final database but sign-off has not judged
+(runs record *Port regions*).
+
+![Final database of release 1.0.1 (the same DEF as the closing run of commit bd25f48): cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
 
 ## Targets and results
 
