@@ -51,10 +51,9 @@ $(STACK_DIR)/asap7_tech_m7.lef: $(STACK_STAMP)
 	$(PYTHON) scripts/make_stack.py --out $(STACK_DIR)
 
 # Synthesis of the top against SS with the functional constraints. Clock gate test pins
-# that synthesis ties low are moved to scan_en afterwards, and the flip-flops of registers that
-# the RTL writes as a whole array or reads through a port take the RTL's names.
+# that synthesis ties low are moved to scan_en afterwards.
 SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synth.mk \
-  scripts/connect_test_enable.py scripts/rtl_register_names.py $(STACK_INPUTS)
+  scripts/connect_test_enable.py $(STACK_INPUTS)
 SYNTH_STAMP := $(call stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(PLATFORM))
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -62,9 +61,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP) $(STACK_DIR)/asap7_tech_m7.lef
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN)
-	$(PYTHON) scripts/connect_test_enable.py $(SYNTH_DIR)/$(TOP).mapped.v $@.enable
-	$(PYTHON) scripts/rtl_register_names.py $@.enable $@.new
-	rm $@.enable
+	$(PYTHON) scripts/connect_test_enable.py $(SYNTH_DIR)/$(TOP).mapped.v $@.new
 	mv $@.new $@
 	$(PYTHON) scripts/check_slvt.py $@
 

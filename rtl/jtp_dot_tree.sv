@@ -9,18 +9,22 @@ module jtp_dot_tree #(
   input  logic [5:0]         lane_length [LANES],
   output logic signed [36:0] sum_re,
   output logic signed [36:0] sum_im,
-  output logic [5:0]         length
+  output logic [5:0]         largest
 );
 
-  // Input registers at the tree end of the lane wires
-  logic signed [32:0] in_re [LANES];
-  logic signed [32:0] in_im [LANES];
-  logic [5:0] in_length [LANES];
+  // Input registers at the tree end of the lane wires. Each is one word with lane 0 in the top
+  // bits, the order of a whole-array copy, so that synthesis and the register-by-register RTL
+  // check give every flip-flop the same name.
+  logic [33*LANES-1:0] in_re;
+  logic [33*LANES-1:0] in_im;
+  logic [6*LANES-1:0] in_length;
 
   always_ff @(posedge clk) begin
-    in_re <= lane_re;
-    in_im <= lane_im;
-    in_length <= lane_length;
+    for (int l = 0; l < LANES; l++) begin
+      in_re[33*(LANES-1-l) +: 33] <= lane_re[l];
+      in_im[33*(LANES-1-l) +: 33] <= lane_im[l];
+      in_length[6*(LANES-1-l) +: 6] <= lane_length[l];
+    end
   end
 
   // First stage: all lanes but the last pair
@@ -36,8 +40,8 @@ module jtp_dot_tree #(
       acc_re = '0;
       acc_im = '0;
       for (int l = g * PAIRS; l < (g + 1) * PAIRS; l++) begin
-        acc_re = acc_re + 36'(in_re[l]);
-        acc_im = acc_im + 36'(in_im[l]);
+        acc_re = acc_re + 36'($signed(in_re[33*(LANES-1-l) +: 33]));
+        acc_im = acc_im + 36'($signed(in_im[33*(LANES-1-l) +: 33]));
       end
       first_re[g] <= acc_re;
       first_im[g] <= acc_im;
@@ -73,29 +77,28 @@ module jtp_dot_tree #(
     sum_im <= total_im;
   end
 
-  // Largest bit length over the lanes, from the lengths that each reach
+  // Largest bit length over the lanes, from the lengths that each reach. The QR array
+  // registers it beside the column value.
   logic [39:1] reached;
 
   always_comb begin
     reached = '0;
     for (int b = 1; b <= 39; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (in_length[l] >= 6'(b)) begin
+        if (in_length[6*(LANES-1-l) +: 6] >= 6'(b)) begin
           reached[b] = 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [5:0] largest;
+  always_comb begin
     largest = '0;
     for (int b = 1; b <= 39; b++) begin
       if (reached[b]) begin
         largest = 6'(b);
       end
     end
-    length <= largest;
   end
 
 endmodule

@@ -465,6 +465,7 @@ module jtp_qr
   logic [5:0] lane_length [LANES];
   logic signed [36:0] tree_re;
   logic signed [36:0] tree_im;
+  logic [5:0] tree_largest;
   logic [5:0] tree_length;
 
   logic [2:0] lane_kind;
@@ -530,8 +531,14 @@ module jtp_qr
     .lane_length (lane_length),
     .sum_re      (tree_re),
     .sum_im      (tree_im),
-    .length      (tree_length)
+    .largest     (tree_largest)
   );
+
+  // Register the tree's length here and not in the tree. The RTL check names the register
+  // after the net that the array reads, and synthesis then keeps the same name.
+  always_ff @(posedge clk) begin
+    tree_length <= tree_largest;
+  end
 
   // Pivot norm to the reciprocal square root
   logic window_regular;
