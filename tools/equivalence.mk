@@ -18,8 +18,7 @@ EQCHECK_LIBERTY = $(shell ls $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nl
 # The stamp hashes the netlist and its reference once synthesis has written them
 EQCHECK_STAMP := $(EQCHECK_DIR).sha
 
-$(EQCHECK_STAMP): $(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in \
-    scripts/rtl_register_names.py FORCE
+$(EQCHECK_STAMP): $(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_job.yaml.in FORCE
 	$(call stamp_recipe,$(filter-out FORCE,$^),$(EQCHECK_VERSION))
 
 eqcheck: $(EQCHECK_DIR)/passed
@@ -37,7 +36,7 @@ EQCHECK_ROUTED_INPUT = $(if $(filter $(PD_BUILD)/final.v,$(EQCHECK_ROUTED_NETLIS
 eqcheck-routed: $(EQCHECK_ROUTED_DIR)/passed
 
 $(EQCHECK_ROUTED_DIR)/passed: $(EQCHECK_ROUTED_INPUT) $(SYNTH_DIR)/$(TOP).v design.json $(RTL_FILES) \
-    tools/tools.mk tools/eqcheck_job.yaml.in tools/eqcheck_netlist.py scripts/rtl_register_names.py
+    tools/tools.mk tools/eqcheck_job.yaml.in tools/eqcheck_netlist.py
 	$(EQCHECK_ROUTED_RUN)
 	touch $@
 

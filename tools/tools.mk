@@ -12,20 +12,13 @@ export PD_REPAIR_HOOKS := tools/repair_settings.tcl
 export PD_ECO_HOOKS := tools/eco_repair.tcl
 
 # Equivalence of a netlist with the RTL. The checker refuses inputs in its working folder and
-# paths through a link, so it runs in the real folder with its inputs one folder below. The
-# netlist copy gives back the synthesis names of the flip-flops that synthesis renamed after
-# the RTL (scripts/rtl_register_names.py), since the hints use those names. Where the hints
-# already name the QR tree's length register as the RTL does, the netlist is copied as it is.
+# paths through a link, so it runs in the real folder with its inputs one folder below.
 EQCHECK_WALL ?= 3600
-define EQCHECK_NAMES
-	if grep -q 'q\$$u_qr\.tree_length\[0\]' $(2)/in/hints/mapped.v; then cp $(1) $(2)/in/netlist.v; \
-	  else $(PYTHON) scripts/rtl_register_names.py --reverse $(1) $(2)/in/netlist.v; fi
-endef
 define EQCHECK_RUN
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/
-	$(call EQCHECK_NAMES,$(EQCHECK_NETLIST),$(EQCHECK_DIR))
+	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
 	sed -e 's|@NETLIST@|netlist.v|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(NUM_THREADS)|' \
 	  -e 's|@WALL@|$(EQCHECK_WALL)|' -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" tools/eqcheck_job.yaml.in > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
@@ -45,9 +38,7 @@ define EQCHECK_ROUTED_RUN
 	  --findings $(EQCHECK_ROUTED_DIR)/reference.findings -o $(EQCHECK_ROUTED_DIR)/in/reference.v $(RTL_FILES) \
 	  > $(EQCHECK_ROUTED_DIR)/reference.log 2>&1 || (tail -20 $(EQCHECK_ROUTED_DIR)/reference.log; exit 1)
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQCHECK_ROUTED_DIR)/in/
-	$(PYTHON) tools/eqcheck_netlist.py $(EQCHECK_ROUTED_NETLIST) $(EQCHECK_ROUTED_DIR)/netlist.v --remove-port scan_out
-	$(call EQCHECK_NAMES,$(EQCHECK_ROUTED_DIR)/netlist.v,$(EQCHECK_ROUTED_DIR))
-	rm $(EQCHECK_ROUTED_DIR)/netlist.v
+	$(PYTHON) tools/eqcheck_netlist.py $(EQCHECK_ROUTED_NETLIST) $(EQCHECK_ROUTED_DIR)/in/netlist.v --remove-port scan_out
 	sed -e 's|@NETLIST@|netlist.v|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(NUM_THREADS)|' \
 	  -e 's|@WALL@|$(EQCHECK_WALL)|' -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" tools/eqcheck_job.yaml.in > $(EQCHECK_ROUTED_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_ROUTED_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
