@@ -75,7 +75,6 @@ check-slvt: $(SYNTH_DIR)/$(TOP).v
 test:
 	$(PYTHON_EXE) tests/test_gds_layers.py
 	$(PYTHON) tests/test_check_slvt.py
-	$(PYTHON) tests/test_rtl_register_names.py
 
 # Sign-off configuration on the RTL alone, and the early constraint check on the netlist
 signoff-design:

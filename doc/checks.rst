@@ -52,11 +52,12 @@ register-by-register RTL check compares the same netlist from free start states 
 *The RTL check's random runs*). ``make test-equivalence-routed`` shows the proof failing on a
 copy of the netlist with one gate swapped.
 
-``scripts/rtl_register_names.py`` gives 54 flip-flops of the QR tree the names of their RTL
-registers after synthesis. ``tests/test_rtl_register_names.py`` (``make test``) checks the new
-names against the flip-flops' connections in a netlist and a DEF, and expects the script to
-fail on a missing flip-flop, a name already taken and its own output; it failed on a copy of the
-script with the element order turned round.
+The RTL check pairs a flip-flop with the RTL register of the same name where there is one (runs
+record *The RTL check's random runs*, section *Third look*). The QR tree therefore holds its
+input registers as words with lane 0 in the top bits, the order in which the check reads a copy
+of a whole array, and the tree's length register sits in the QR array as ``u_qr.tree_length``,
+the name of the net that the check gives it. Synthesis keeps those names, so no step after
+synthesis renames a flip-flop.
 
 Array indexes
 -------------
