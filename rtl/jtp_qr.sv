@@ -756,20 +756,22 @@ module jtp_qr
   endfunction
 
   logic signed [25:0] scaled_re_1, scaled_im_1;
-  logic signed [19:0] partial_2 [2][6];
   logic signed [25:0] scaled_1 [2];
-  logic signed [19:0] partial_4 [2][6];
   logic signed [22:0] quotient_3 [2];
-  logic signed [41:0] product_re_5, product_im_5;
+  logic signed [19:0] product_re_5, product_im_5;
   logic signed [18:0] coeff_new_re;
   logic signed [18:0] coeff_new_im;
   logic signed [43:0] quotient_sum [2];
   logic signed [41:0] product_sum [2];
+  logic signed [18:0] partial_high_2 [2][3];
+  logic [18:0] partial_low_2 [2][3];
+  logic signed [16:0] partial_high_4 [2][3];
+  logic [17:0] partial_low_4 [2][3];
   // Each multiplier stage and part has its own copy of the mantissa, to keep the fanout low
   logic [17:0] mant_first [2];
   logic [17:0] mant_second [2];
-  logic signed [6:0] mant_first_piece [2][3];
-  logic signed [6:0] mant_second_piece [2][3];
+  logic [5:0] mant_first_piece [2][3];
+  logic [5:0] mant_second_piece [2][3];
 
   always_ff @(posedge clk) begin
     if (run && offset == ROOT_AT) begin
@@ -781,12 +783,12 @@ module jtp_qr
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_mant
-    assign mant_first_piece[p][0] = {1'b0, mant_first[p][17:12]};
-    assign mant_first_piece[p][1] = {1'b0, mant_first[p][11:6]};
-    assign mant_first_piece[p][2] = {1'b0, mant_first[p][5:0]};
-    assign mant_second_piece[p][0] = {1'b0, mant_second[p][17:12]};
-    assign mant_second_piece[p][1] = {1'b0, mant_second[p][11:6]};
-    assign mant_second_piece[p][2] = {1'b0, mant_second[p][5:0]};
+    assign mant_first_piece[p][0] = mant_first[p][17:12];
+    assign mant_first_piece[p][1] = mant_first[p][11:6];
+    assign mant_first_piece[p][2] = mant_first[p][5:0];
+    assign mant_second_piece[p][0] = mant_second[p][17:12];
+    assign mant_second_piece[p][1] = mant_second[p][11:6];
+    assign mant_second_piece[p][2] = mant_second[p][5:0];
   end
 
   always_ff @(posedge clk) begin
@@ -797,25 +799,26 @@ module jtp_qr
       coeff_slot[0] <= coeff_entry_slot;
     end
 
-    // Stages 2 and 4 multiply in four pieces of about 13 by 10 bits
+    // Stages 2 and 4 multiply in six pieces: the signed top and the unsigned rest of the
+    // operand, each by three 6-bit pieces of the mantissa
     for (int p = 0; p < 2; p++) begin
       for (int m = 0; m < 3; m++) begin
-        partial_2[p][m] <= $signed(scaled_1[p][25:13]) * mant_first_piece[p][m];
-        partial_2[p][3 + m] <= $signed({1'b0, scaled_1[p][12:0]}) * mant_first_piece[p][m];
+        partial_high_2[p][m] <= $signed(scaled_1[p][25:13]) * $signed({1'b0, mant_first_piece[p][m]});
+        partial_low_2[p][m] <= scaled_1[p][12:0] * mant_first_piece[p][m];
       end
 
       // Stage 3: first quotient
       quotient_3[p] <= 23'(quotient_sum[p] >>> 20);
 
       for (int m = 0; m < 3; m++) begin
-        partial_4[p][m] <= $signed(quotient_3[p][22:12]) * mant_second_piece[p][m];
-        partial_4[p][3 + m] <= $signed({1'b0, quotient_3[p][11:0]}) * mant_second_piece[p][m];
+        partial_high_4[p][m] <= $signed(quotient_3[p][22:12]) * $signed({1'b0, mant_second_piece[p][m]});
+        partial_low_4[p][m] <= quotient_3[p][11:0] * mant_second_piece[p][m];
       end
     end
 
-    // Stage 5: coefficient before its shift
-    product_re_5 <= product_sum[0];
-    product_im_5 <= product_sum[1];
+    // Stage 5: coefficient before its shift, without the 20 bits that every shift drops
+    product_re_5 <= 20'(product_sum[0] >>> 20);
+    product_im_5 <= 20'(product_sum[1] >>> 20);
 
     for (int s = 1; s < 5; s++) begin
       coeff_slot[s] <= coeff_slot[s-1];
@@ -826,54 +829,34 @@ module jtp_qr
   assign scaled_1[1] = scaled_im_1;
 
   for (genvar p = 0; p < 2; p++) begin : g_part
-    assign quotient_sum[p] = (((44'(partial_2[p][0]) <<< 13) + 44'(partial_2[p][3])) <<< 12)
-                           + (((44'(partial_2[p][1]) <<< 13) + 44'(partial_2[p][4])) <<< 6)
-                           + (44'(partial_2[p][2]) <<< 13) + 44'(partial_2[p][5]);
-    assign product_sum[p] = (((42'(partial_4[p][0]) <<< 12) + 42'(partial_4[p][3])) <<< 12)
-                          + (((42'(partial_4[p][1]) <<< 12) + 42'(partial_4[p][4])) <<< 6)
-                          + (42'(partial_4[p][2]) <<< 12) + 42'(partial_4[p][5]);
+    assign quotient_sum[p] = (((44'(partial_high_2[p][0]) <<< 13) + $signed(44'(partial_low_2[p][0]))) <<< 12)
+                           + (((44'(partial_high_2[p][1]) <<< 13) + $signed(44'(partial_low_2[p][1]))) <<< 6)
+                           + (44'(partial_high_2[p][2]) <<< 13) + $signed(44'(partial_low_2[p][2]));
+    assign product_sum[p] = (((42'(partial_high_4[p][0]) <<< 12) + $signed(42'(partial_low_4[p][0]))) <<< 12)
+                          + (((42'(partial_high_4[p][1]) <<< 12) + $signed(42'(partial_low_4[p][1]))) <<< 6)
+                          + (42'(partial_high_4[p][2]) <<< 12) + $signed(42'(partial_low_4[p][2]));
   end
 
-  // Shift and saturate, zero for an irregular pivot. The shift is set with the root.
-  logic [4:0] coeff_shift;
+  // Shift and saturate, zero for an irregular pivot. The shift past the 20 bits already
+  // dropped is set with the root.
+  logic [3:0] coeff_shift;
 
   always_ff @(posedge clk) begin
     if (run && offset == ROOT_AT) begin
-      coeff_shift <= (rsqrt_shift > 5'd14) ? rsqrt_shift + 5'd6 : 5'd20;
+      coeff_shift <= (rsqrt_shift > 5'd14) ? 4'(rsqrt_shift - 5'd14) : 4'd0;
     end
   end
 
   assign coeff_new_re = root_regular ? saturate19(41'(product_re_5 >>> coeff_shift)) : 19'sd0;
   assign coeff_new_im = root_regular ? saturate19(41'(product_im_5 >>> coeff_shift)) : 19'sd0;
 
-  // Write the bank a cycle later, off the path into the central register
-  logic coeff_store;
-  logic coeff_store_bank;
-  logic [4:0] coeff_store_slot;
-  logic signed [18:0] coeff_store_re;
-  logic signed [18:0] coeff_store_im;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      coeff_store <= 1'b0;
-    end else begin
-      coeff_store <= coeff_valid[5];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    coeff_store_bank <= run_bank;
-    coeff_store_slot <= coeff_slot[4];
-    coeff_store_re <= coeff_new_re;
-    coeff_store_im <= coeff_new_im;
-  end
-
+  // Write the bank beside the central register
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int c = 0; c < 28; c++) begin
-        if (coeff_store && coeff_store_bank == 1'(b) && coeff_store_slot == 5'(c)) begin
-          bank_coeff_re[b][c] <= coeff_store_re;
-          bank_coeff_im[b][c] <= coeff_store_im;
+        if (coeff_valid[5] && run_bank == 1'(b) && coeff_slot[4] == 5'(c)) begin
+          bank_coeff_re[b][c] <= coeff_new_re;
+          bank_coeff_im[b][c] <= coeff_new_im;
         end
       end
     end
