@@ -631,6 +631,9 @@ Only the valid bits of the pipeline are reset. The operand and result registers 
 The pipeline has twelve register stages. Stage 1 holds the granted operand and its tag. The
 stages then take one step each: the leading-one position (2), the normalizing shift and ``m`` (3),
 the seed product ``B_i d`` (4), ``y0`` (5), the two halves of ``y0^2`` (6) and their sum ``s``
-(7), the two halves of ``m s`` (8) and ``t`` with ``r`` (9), the two halves of ``y0 r`` (10), and
-``y1`` with the clamp (11). Stage 12 is the output register. Every multiplier is split into two
-partial products of about 18 by 10 bits, each of which fits one cycle at 694 ps.
+(7), the two halves of ``m s`` (8) and ``t`` with ``r`` (9), the product ``y0 (r - 2^19)`` (10),
+and ``y1`` with the clamp (11). Stage 12 is the output register. For every operand but zero,
+``r`` lies within ``2^19 - 806`` and ``2^19 + 5`` (a sweep of every normalized operand), so the
+unit keeps only ``r - 2^19``, in 11 bits, and forms ``y1`` as
+``y0 + floor(y0 (r - 2^19) / 2^19)``. The other multipliers are split into two partial products
+of about 18 by 10 bits, each of which fits one cycle at 694 ps.

@@ -185,43 +185,42 @@ module jtp_rsqrt
   end
 
   logic [41:0] product_sum;
-  logic [19:0] factor_9;
+  logic signed [10:0] offset_9;
   logic [17:0] seed_9;
   logic [4:0] exponent_9;
   logic zero_9;
 
   assign product_sum = {product_high_8, 10'd0} + 42'(product_low_8);
 
-  // The factor is 3 - t with t = floor(m s / 2^20) + 1, all in Q2.18
+  // The factor is 3 - t with t = floor(m s / 2^20) + 1, all in Q2.18. For every nonzero
+  // operand it lies within 2^19 - 806 and 2^19 + 5 (all normalized operands checked), so only
+  // its offset from 2^19 is kept. A zero operand gives another factor, and a result of zero.
   always_ff @(posedge clk) begin
-    factor_9 <= 20'(21'd786431 - 21'(product_sum >> 20));
+    offset_9 <= 11'(21'd262143 - 21'(product_sum >> 20));
     seed_9 <= seed_8;
     exponent_9 <= exponent_8;
     zero_9 <= zero_8;
   end
 
-  // Stages 10 and 11: Newton step
-  logic [27:0] step_high_10;
-  logic [27:0] step_low_10;
+  // Stages 10 and 11: Newton step, y0 r / 2^19 as y0 + y0 (r - 2^19) / 2^19
+  logic signed [27:0] step_10;
+  logic [17:0] seed_10;
   logic [4:0] exponent_10;
   logic zero_10;
 
   always_ff @(posedge clk) begin
-    step_high_10 <= seed_9 * factor_9[19:10];
-    step_low_10 <= seed_9 * factor_9[9:0];
+    step_10 <= $signed({1'b0, seed_9}) * offset_9;
+    seed_10 <= seed_9;
     exponent_10 <= exponent_9;
     zero_10 <= zero_9;
   end
 
-  logic [37:0] step_sum;
   logic [18:0] root_11;
   logic [4:0] exponent_11;
   logic zero_11;
 
-  assign step_sum = {step_high_10, 10'd0} + 38'(step_low_10);
-
   always_ff @(posedge clk) begin
-    root_11 <= 19'(step_sum >> 19);
+    root_11 <= 19'($signed({1'b0, seed_10}) + (step_10 >>> 19));
     exponent_11 <= exponent_10;
     zero_11 <= zero_10;
   end
