@@ -24,12 +24,11 @@ did. The release adds to that commit the lock as now locked (no die-area goal; t
 record check holds the die area within 2% of runs/signoff.csv), a clean build without hashing
 errors, and the Specification column below.
 
-Commits after release 1.0.1 on main do not change the RTL. They read the hand-off figures again
-on the release run's final database, add the size plan of release 1.1 with its review (DR-21 to
-DR-26) and its schedule model, and add the port regions to the placement stage
-(`doc/floorplan.rst`, section *Port regions*). With the regions main builds a different layout
-from the release's, which the flow has taken to the final database but sign-off has not judged
-(runs record *Port regions*).
+Commits after release 1.0.1 on main read the hand-off figures again on the release run's final
+database, add the size plan of release 1.1 with its review (DR-21 to DR-26) and its schedule
+model, and begin its RTL and layout work (section *Status*). Main therefore builds a netlist and
+a layout that differ from the release's; CI takes them through detailed routing, and sign-off
+has not judged them.
 
 ![Final database of release 1.0.1 (the same DEF as the closing run of commit bd25f48): cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
 
@@ -62,7 +61,7 @@ requirements*) and *specification* is the project's plan (*Jasper-JTP specificat
 | Clock tree | skew at the port registers within the sign-off command's bar of 5% of the period from the clock's mean (requirements, *Verification and sign-off*); `aclk` synchronous with `clk` (requirements, *Targets*: Clocks) | sign-off clocks passes (16 of 16; port registers of `clk` within 24.2 ps of the mean at SS against 34.7 ps); flip-flop arrivals of `clk` at SS from 272.3 to 327.8 ps around a mean of 285.8 ps by the project's clock check, which passes | sign-off clocks; `make check-clocks` |
 | Power | no target is set; the IR analysis takes 4 mW a SRAM at full-load activity (requirements, *Targets*: IR drop) | 210.4 mW at TT on the workload: internal 160.6, switching 46.1 and leakage 3.7 mW, which add up to the total; the 24 SRAMs take 97.2 mW of it (4.05 mW each), clock 26.4, sequential 51.0 and combinational 35.9 mW | sign-off power |
 | Static IR drop | at most 2.5% a rail at full-load activity (requirements, *Targets*: IR drop) | 0.97% (6.8 mV) on `VDD` and 0.97% (6.8 mV) on `VSS` | sign-off IR |
-| Equivalence | netlists equal to the RTL (requirements, *Verification and sign-off*) | sign-off rtl passes, 7 of 7: 28,423 of 34,609 registers proved, 0 differences in 64 random runs; final netlist equal to the synthesized one (sign-off equiv 6 of 6); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the scaler's write indexes never pass their arrays' ends from reset (`make formal-scaler-index`) | sign-off; `make signoff`; `make ci` |
+| Equivalence | netlists equal to the RTL (requirements, *Verification and sign-off*) | sign-off rtl passes, 7 of 7: 28,423 of 34,609 registers proved, 0 differences in 64 random runs; final netlist equal to the synthesized one (sign-off equiv 6 of 6); final netlist proved equal to the RTL from reset (`make equivalence-routed`); the scaler's write indexes never pass their arrays' ends from reset (`make formal-scaler-index` at that commit) | sign-off; `make signoff`; `make ci` |
 | Gate-level bench | the bench on the RTL and the netlists (requirements, *Verification and sign-off*) | 24 of 24 runs pass on both netlists | sign-off gatesim |
 | Bench, mutants, coverage | the bench passes; mutants and coverage at the sign-off command's floors of 85% of 30 and 70% of 20 mutants and 90% of lines and branches (requirements, *Verification and sign-off*) | bench 16 of 16; mutants 86.7% (26 of 30) and 75.0% (15 of 20); coverage 99.6% of lines and 98.8% of branches | sign-off |
 | DRC, LVS | the kit's decks, with no class of error beyond a stock block's (requirements, *Verification and sign-off*) | DRC 0 judged violations on the 154 windows that the command draws (338,445 markers of 14 stock rules not judged); the GDS holds every wire and cell of the database; LVS passes (7 of 7) | sign-off |
@@ -91,7 +90,7 @@ failed at 180.2 us, and the solve now gives a compute port slot up to a refused 
 
 ## Status
 
-Closed (by the closing run of commit bd25f48 unless another run is named):
+Closed in release 1.0.1 (by its release run unless another run is named):
 
 - The specification, the interface, the datapath and scaler sections and the review table
   (`doc/design_review.rst`, DR-01 to DR-20), with a bit-exact reference model that generates the
@@ -102,45 +101,75 @@ Closed (by the closing run of commit bd25f48 unless another run is named):
   1,000-tone-group frame at 167.52 us (`make check-frame-time`). A copy of the RTL with the
   solve's slot rule turned off fails the workload run at 266 (runs record *Sustained rate in the
   workload run*).
-- Timing in both modes at every corner by the sign-off timer (setup +22.2 ps, hold
-  +2.7 ps), with electrical limits, constraints and exceptions passing, and the clock tree:
-  every port register within 5% of the period of its clock's mean.
-- The register-by-register RTL check (sign-off rtl passes, 7 of 7: 28,423 of 34,609 registers proved, 0 differences in 64 random runs), after three changes to synthesis:
-  indexes past an array's end cut to its bounds, as the check reads the RTL; the QR tree's 54
-  input-length and length flip-flops named after their RTL registers; no `[[retimed]]` list.
-  `make formal-scaler-index` proves that the cut changes nothing that reset reaches, and fails
-  on a broken copy of the RTL (`doc/checks.rst`, section *Scaler write indexes*).
-- Power (210.4 mW at TT on the workload, its parts adding up), static IR drop (0.97% on either rail), DRC, LVS, routing and the equivalence of
-  the final netlist with the synthesized one and with the RTL.
-- Hand-off views (`make views` in the closing run, with their checks against the database: 275
-  LEF pins, Liberty arcs within 0.82 ps of the timer at SS, 0.42 ps at TT and 0.33 ps at FF, no
-  GDS shape above M7), the M1 to M7 stack (`make stack`), the track and layer figures, and the
-  integration notes (`doc/integration.rst`, `doc/views.rst`, `doc/floorplan.rst`).
-- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit 7469020 with an empty HOME in 31 minutes; later commits change records and documents only.
+- Timing in both modes at every corner by the sign-off timer (setup +22.2 ps, hold +2.7 ps),
+  with electrical limits, constraints and exceptions passing, and the clock tree: every port
+  register within 5% of the period of its clock's mean.
+- The register-by-register RTL check (sign-off rtl, 7 of 7), power (210.4 mW at TT on the
+  workload, its parts adding up), static IR drop (0.97% on either rail), DRC, LVS, routing and
+  the equivalence of the final netlist with the synthesized one and with the RTL.
+- The sign-off command's lock check (against the lock beside the checkout) and its record check
+  (against `runs/signoff.csv` of the closing run of commit bd25f48).
+- Hand-off views (275 LEF pins, Liberty arcs within 0.82 ps of the timer at SS, no GDS shape
+  above M7), the M1 to M7 stack, and the hand-off figures read on the release run's final
+  database: tracks and layers (`doc/floorplan.rst`), port-register distances and the slacks
+  between the two clocks (`doc/integration.rst`).
 
-Open (in `signoff/pending`):
+Done on main after release 1.0.1, not yet in a release:
 
-- Size: 203,320 placed cells against about 84,000. The QR array and its square root alone
-  synthesize to 129,176 cells (`doc/plan.rst`, section Size, from the synthesis of commit
-  a84b3f1); four lanes would still place about 140,000 and double the cycles per precoder (runs
-  record *Sizing run at four lanes*).
+- The size plan of release 1.1 (`doc/plan.rst`, section *Size*, subsection *Release 1.1*), its
+  review (DR-21 to DR-26, each answered in the plan) and the slot-level schedule model that
+  gives its cycle figures (`scripts/schedule_model.py`). The plan keeps 240 cycles a precoder
+  and reaches about 160,800 synthesized and 181,800 placed cells.
+- The scaler's gain, square and factor indexes take the step modulo the column-group count, so
+  that no index can pass its array's end. Synthesis and the routed equivalence reference read
+  the RTL by the standard again, and the synthesis warnings show no index past an array's end.
+  The netlist is the same as release 1.0.1's. The formal proof of the old indexes is retired,
+  since there is nothing left for it to prove.
+- The QR tree's input registers are held as words and its length register in the QR array, so
+  synthesis gives every flip-flop its RTL name, and the renaming step after synthesis is gone.
+- Two small area steps: the QR coefficient pipeline's product pieces and stage 5 cut to what
+  their operands need, and the reciprocal square root's Newton step as one 18 by 11 bit product
+  (synthesis of main gives 179,468 cells, 34,332 of them registers, against 180,196 in release 1.0.1, in the CI run of commit bc6590c).
+- Port regions in the placement stage: the PHY port flip-flops and the fan-out of `phy_ready` by
+  the east edge, and the CSI port flip-flops by the west edge (`doc/floorplan.rst`, section
+  *Port regions*; runs record *Port regions at the east and west edges*). On the netlist of release 1.0.1 the PHY port
+  flip-flops moved from 68.5 um (93.2 um at most) to 2.7 um (4.5 um) from the east edge.
+- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit bc6590c with an empty HOME in
+  35 minutes, beside the release run. Its flow took main's netlist through detailed routing
+  (routed setup -1.3 ps on the PHY outputs, listed in `signoff/pending`; after the ECO +2.1 ps
+  setup and +0.8 ps hold by the flow timer), and the final netlist was proved equal to the RTL
+  read without the cut. On that final database 201,695 cells are placed (`make check-cells`),
+  the SLVT share is 27.0% (27.8% after synthesis), and the PHY port flip-flops stand 2.4 um from
+  the east edge on average and 4.3 um at most (`make port-registers`). Later commits change
+  documents and records only.
+
+Open:
+
+- Size (in `signoff/pending`): 203,320 placed cells in release 1.0.1 against about 84,000. The
+  plan of release 1.1 still misses it by about 98,000 cells; nothing within the fixed function,
+  lanes and rate gets near 84,000.
+- Release 1.1: the half-rate dot, the three-product update with its element stage, the stage-2
+  shift registers and the scaler's shared read word are planned but not built; the RTL freeze and
+  the new outline at 58% follow them. Main's layout (new RTL steps and port regions) has been
+  taken through the flow in CI but not through sign-off.
 
 Weaknesses found and not mended:
 
-- Hold margin is thin: +2.7 ps at FF, at an SRAM data input whose timing rests on the SRAM's
-  typical-only model.
-- Synthesis reads the RTL with indexes cut to the arrays' bounds, which departs from the
-  standard where a write would pass an array's end. The formal proof covers the scaler's two
-  such writes, the only ones the synthesis tool reports; a later RTL change could add another,
-  and only the synthesis tool's warnings (read without the cut) would show it.
-- The 54 renamed flip-flops are found by name; a change to the QR tree's names stops synthesis
-  (the script fails), and it must then be changed with them.
-- Some port registers sit far from their pins' edge on this layout: the PHY port's flip-flops
-  68.5 um on average from the east edge (93.2 um at most), chain 15's end flip-flops about
-  200 um from the scan pins (the `aclk` flip-flops sit at the north edge), the reset pipeline
-  134 um and the CSI port's clock gate 108 um (`make port-registers` on the final database of
-  the same flow in a work tree). Sign-off's clock check passes them.
-- Mutant 98 only moves `csi_tready` by a cycle, which the interface does not constrain.
+- Hold margin is thin in release 1.0.1: +2.7 ps at FF, at an SRAM data input whose timing rests
+  on the SRAM's typical-only model.
+- Synthesis swings by up to 4,000 cells, tens of picoseconds of estimated slack and two points of
+  SLVT share between RTL versions of equal function; the SLVT share of main's synthesis is
+  27.8% after synthesis and 27.0% on the final layout (CI run of commit bc6590c) against the limit of 28%.
+- With the port regions the `phy_ready` paths are held by the input delay window: they keep a
+  hold buffer on the shared input, and the flow's final slack from `phy_ready` fell from +9.8 to
+  +5.0 ps on the netlist of release 1.0.1 (runs record *Port regions at the east and west edges*).
+- The scaler's modulo indexes write another word where the old RTL's standard reading dropped a
+  write, in states that reset does not reach; only the benches guard the step schedule, and no
+  check fails on its own on a new warning of an index past an array's end.
+- Chain 15's end flip-flops sit about 200 um from the scan pins (the `aclk` flip-flops are in
+  the register file at the north edge) and the reset pipeline about 130 um from the south edge.
+- Mutant 98 only moves `csi_tready` by a cycle, which the interface does not constrain. The
+  mutant score of all mutants stands at 26 of 30 (86.7%) against a floor of 85%.
 - The interference limit in `doc/datapath.rst` (k squared times 2 to the -13) exceeds 0 dB above
   a condition number of about 90, so no null is promised there.
 
@@ -150,12 +179,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the project's test
 benches, the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and
 its equivalence proof, the flow at full size through detailed routing with its gate against
 `signoff/pending`, the ECO stage, the early sign-off on the placed design, the floorplan and scan
-checks, the scan shift simulation, the equivalence proof of the ECO stage's netlist, and the
-formal proof of the scaler's write indexes with its test. It took 31 minutes on 15 cores (the CI
-run of commit 7469020, started at low priority beside a sign-off run).
+checks, the scan shift simulation and the equivalence proof of the ECO stage's netlist. It took 35 minutes on 15 cores for commit bc6590c, started at low priority beside a sign-off run.
 
 You need the team's tools that `tools/README.rst` lists (synthesis, place and route, simulation
-and equivalence), OpenROAD, KLayout, Verilator, Yosys and SymbiYosys, Python 3 with NumPy, and
+and equivalence), OpenROAD, KLayout, Verilator, Yosys, Python 3 with NumPy, and
 `signoff`, the sign-off
 command that the project is judged by.
 
@@ -166,9 +193,10 @@ command that the project is judged by.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, into `build/`, each from the database of the stage before |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC |
 | `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 2 hours 59 minutes for the command alone (10,725 s) in the closing run of commit bd25f48 on 15 cores, whose first call had built every stage from the empty build in about 15 minutes |
-| `make formal-scaler-index` | the formal proof that the scaler's gain and square writes stay inside their arrays from reset (`test-formal-scaler-index` shows it failing on a broken copy) |
 | `make checks` | the project's checks of what `signoff` does not measure (`doc/checks.rst`) |
 | `make track-report` | the tracks that the grid and the signals take on M4 to M7 |
+| `make port-registers`, `make clock-pairs` | the port registers' distances from their edges, and the worst setup and hold slack between `clk` and `aclk` at SS and FF, on the final database |
+| `python3 scripts/schedule_model.py` | the slot-level schedule model that gives the cycle figures of the release 1.1 size plan |
 | `tests/run_bench.sh both` | the top-level bench in Verilator and in the simulator |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of
