@@ -834,6 +834,17 @@ path and the shift selects at stage 3) are to be timed at SS on its own database
 1.0.1 database the broadcast into the lane input register has 199.7 ps of slack, so a 170 ps
 adder would leave only about 30 ps there.
 
+Two steps are built so far, beside the plan's rows. The coefficient pipeline's product pieces
+are cut to the widths of their operands, stage 5 keeps the 20 bits that every coefficient shift
+can leave, and the bank is written without its extra stage, which takes the unit from 9,487 to
+8,860 cells. The reciprocal square root forms its Newton step from the seed and the factor's
+offset from 2^19, one 18 by 11 bit product in place of two of 18 by 10 and their sum, which
+takes it from 5,302 to 4,485 cells. Neither changes a latency. With them, the scaler's in-range
+indexes and the QR tree's registers held as words, synthesis gives 179,468 cells, 34,332 of
+them registers, and an SLVT share of 27.8% (CI run of commit bc6590c), against 180,196 cells in
+release 1.0.1. Synthesis varies by several thousand cells between RTL versions of equal
+function, so a unit's count says more about a step than the total does.
+
 One product a lane
 ^^^^^^^^^^^^^^^^^^
 
