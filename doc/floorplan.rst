@@ -407,35 +407,35 @@ one ``clk`` period.
 .. list-table::
    :header-rows: 1
 
-   * - Final database of commit a84b3f1, extracted (``make check-clocks``)
+   * - Final database of release 1.0.1's release run, extracted (``make check-clocks``)
      - SS
      - TT
      - FF
    * - ``clk`` insertion delay at the registers, min to max, mean
-     - 287.7 to 324.1 ps, 297.0 ps
-     - 220.1 to 246.7 ps, 227.6 ps
-     - 182.9 to 205.7 ps, 189.8 ps
+     - 272.3 to 327.8 ps, 285.8 ps
+     - 207.6 to 249.6 ps, 219.4 ps
+     - 172.5 to 206.9 ps, 183.5 ps
    * - ``clk`` skew
-     - 36.4 ps
-     - 26.6 ps
-     - 22.8 ps
+     - 55.5 ps
+     - 41.9 ps
+     - 34.4 ps
    * - ``aclk`` insertion delay, min to max, mean (9 delay stages)
-     - 308.6 to 311.8 ps, 311.0 ps
-     - 229.3 to 232.3 ps, 231.6 ps
-     - 183.0 to 185.8 ps, 185.1 ps
+     - 297.3 to 299.5 ps, 298.9 ps
+     - 220.7 to 223.5 ps, 222.6 ps
+     - 175.9 to 178.8 ps, 177.8 ps
    * - ``aclk`` skew
-     - 3.2 ps
-     - 3.0 ps
+     - 2.3 ps
+     - 2.8 ps
      - 2.8 ps
    * - ``aclk`` mean less ``clk`` mean
-     - +14.0 ps
-     - +3.9 ps
-     - -4.7 ps
+     - +13.1 ps
+     - +3.3 ps
+     - -5.7 ps
 
-The routed database reads the same to 0.1 ps. At SS and TT the ``clk`` skew is larger than the
-builder's limit of 25 ps, because the inferred clock gates and the repairs after the tree add
-stages on some branches. The ``aclk`` tree was balanced within 10 ps on placement estimates. On
-the extracted wires it arrives 14.0 ps after ``clk`` at SS, within the limit.
+At every corner the ``clk`` skew is larger than the builder's limit of 25 ps, because the
+inferred clock gates and the repairs after the tree add stages on some branches, and it stays
+within the 69.4 ps limit. The ``aclk`` tree was balanced within 10 ps on placement estimates. On
+the extracted wires it arrives 13.1 ps after ``clk`` at SS, within the limit.
 
 Scan
 ----

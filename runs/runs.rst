@@ -320,5 +320,27 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 209,357 cells; PHY port flip-flops 2.7 and 4.5 um from the edge (68.5 and 93.2 without)
      - *Port regions at the east and west edges*
 
+   * - CI of main after release 1.0.1 (scaler indexes in range, QR tree names, coefficient pipeline and square-root steps, port regions), clean checkout
+     - 199c147 and bc6590c
+     - ECO
+     - -1.3 routed, +2.1 after the ECO (flow)
+     - -1.3 routed, 0 after the ECO
+     - 0.8 (flow)
+     - 0
+     - 0
+     - 179,468 synthesized and 201,695 placed cells; 199c147 stopped at the flow gate on the unlisted slack; bc6590c passed in 35 minutes with it listed
+     - *Release run of release 1.0.1*, section *Main after the release*
+
+   * - Release run of release 1.0.1: whole ``make signoff`` without ``--record`` beside the lock
+     - fde44b4 (flow 9163128)
+     - sign-off
+     - +22.2 (sign-off)
+     - 0
+     - 2.7 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks with lock and record; 203,320 placed cells (listed); final DEF equal to the closing run of bd25f48
+     - *Release run of release 1.0.1*
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run of commit bd25f48 (runs record *Sign-off of commit bd25f48*).

@@ -12,7 +12,7 @@ built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz.
 
 | Release | Commit | State | Record |
 | --- | --- | --- | --- |
-| 1.0.1 | 9163128 | **SIGNOFF PASS** in its release run: `make signoff` without `--record` on a clean checkout beside the lock, with `build/` empty and an empty HOME; @RELCHECKS@ | runs record *Release run of release 1.0.1* |
+| 1.0.1 | 9163128 | **SIGNOFF PASS** in its release run: `make signoff` without `--record` on a clean checkout beside the lock, with `build/` empty and an empty HOME; 29 checks passed, the lock check against the lock and the record check against `runs/signoff.csv` among them; the project's steps pass but the listed cell count | runs record *Release run of release 1.0.1* |
 | 1.0 | e71d40d | SIGNOFF OPEN, with the register-by-register RTL check listed as a limit of the command, as it was released | runs record *Release 1.0: sign-off of commit e71d40d* |
 | 1.1 | not released | in progress: the size plan, its review and the schedule model are written, and the PHY and CSI port registers have regions by their edges; the RTL is that of release 1.0.1 | `doc/plan.rst`, section *Size*, subsection *Release 1.1* |
 
@@ -34,18 +34,19 @@ has not judged them.
 
 ## Targets and results
 
-The figures come from the closing run of commit bd25f48, which rebuilt synthesis, every layout
-stage and the views from the committed files, ran `signoff run signoff/jtp.toml -j 3 --record`
-in full and then the project's checks and the equivalence proof (`make` targets in the last
-column). The RTL is that of commit fde44b4, unchanged since release 1.0. Commits after bd25f48
-add the formal proof of the scaler's write indexes to `make ci`, CI's check for the tools it
-uses, and records; none of them changes what the flow builds or what the sign-off command reads.
+The figures come from the release run of release 1.0.1 (commit 9163128, runs record *Release
+run of release 1.0.1*), which rebuilt synthesis, every layout stage and the views from the
+committed files in a clean checkout, ran `signoff run signoff/jtp.toml -j 3` in full and then
+the project's checks and the equivalence proof (`make` targets in the last column). Its final
+DEF and every figure of the command's report equal those of the closing run of commit bd25f48.
+Main after the release builds a different netlist and layout, whose figures from CI are in the
+section *Status*.
 
 In the Specification column, *requirements* is the customer's statement of work (*Jasper-JTP
 requirements*) and *specification* is the project's plan (*Jasper-JTP specification*,
 `doc/plan.rst`); each figure names the paragraph or section that sets it.
 
-| Target | Specification | Measured (closing run of commit bd25f48) | Source |
+| Target | Specification | Measured (release run of release 1.0.1) | Source |
 | --- | --- | --- | --- |
 | Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 0.63 V, 100 C; 21 ps setup uncertainty (requirements, *Targets*: Clocks, Uncertainty) | setup WNS +22.2 ps at SS (`phy_ready` to `u_output.port_last_n`), +72.2 ps at TT, +100.0 ps at FF; the flow read +9.8 ps, TNS 0, after the ECO | sign-off slack; flow |
 | Hold | 8 ps hold uncertainty (requirements, *Targets*: Uncertainty), at the slow and fast corners (requirements, *Verification and sign-off*) | +2.7 ps at FF (an SRAM data input), +10.4 ps at TT, +18.3 ps at SS; the flow read +4.2 ps | sign-off slack; flow |
@@ -55,8 +56,8 @@ requirements*) and *specification* is the project's plan (*Jasper-JTP specificat
 | 1,000-tone-group frame | under 180 us (requirements, *Design*; specification, *Rates*) | 167.52 us (241,225 cycles for 1,000 tone groups, 240 a tone group in the `long_frame` run) | `make check-frame-time` |
 | Size | about 84,000 standard-cell instances and 24 SRAM macros as placed (requirements, *Scope*; specification, *Size*) | 180,196 synthesized, 203,320 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
 | SLVT share | at most 28% of instances (requirements, *Targets*: Vt mix) | 26.5% after synthesis, 24.7% on the final layout | flow; `make check-slvt-layout` |
-| Outline | a 1.6:1 rectangle at 58% starting utilization, fixed at RTL freeze (requirements, *Targets*: Outline) | 344.034 x 216.000 um (1.593:1, 74,311.3 um2); sign-off goals pass (die area 74,310 to 74,312 um2) | flow; sign-off goals |
-| Layers | signals on M2 to M7, the grid sharing M6 and M7 with them, no shape above M7 (requirements, *Targets*: Layers; *Additional deliverables*); no share of M6 and M7 is set for the grid | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (final database of the same flow in a work tree, DEF equal to the run's) | `make views`; `make track-report` |
+| Outline | a 1.6:1 rectangle at 58% starting utilization, fixed at RTL freeze (requirements, *Targets*: Outline) | 344.034 x 216.000 um (1.593:1, 74,311.3 um2); the record check holds the die area within 2% of the recorded 74,311 um2 (the limits no longer hold a die-area goal) | flow; sign-off record |
+| Layers | signals on M2 to M7, the grid sharing M6 and M7 with them, no shape above M7 (requirements, *Targets*: Layers; *Additional deliverables*); no share of M6 and M7 is set for the grid | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (the release run's final database) | `make views`; `make track-report` |
 | Routing | no router DRC violation, no unrouted net (requirements, *Verification and sign-off*) | 0 overflow, 0 router markers; sign-off routing passes (6 of 6) | flow; sign-off routing |
 | Clock tree | skew at the port registers within the sign-off command's bar of 5% of the period from the clock's mean (requirements, *Verification and sign-off*); `aclk` synchronous with `clk` (requirements, *Targets*: Clocks) | sign-off clocks passes (16 of 16; port registers of `clk` within 24.2 ps of the mean at SS against 34.7 ps); flip-flop arrivals of `clk` at SS from 272.3 to 327.8 ps around a mean of 285.8 ps by the project's clock check, which passes | sign-off clocks; `make check-clocks` |
 | Power | no target is set; the IR analysis takes 4 mW a SRAM at full-load activity (requirements, *Targets*: IR drop) | 210.4 mW at TT on the workload: internal 160.6, switching 46.1 and leakage 3.7 mW, which add up to the total; the 24 SRAMs take 97.2 mW of it (4.05 mW each), clock 26.4, sequential 51.0 and combinational 35.9 mW | sign-off power |
@@ -86,6 +87,12 @@ branches.
 The RTL changed once since the freeze, at commit fde44b4: the bench's new 1,000-tone-group run
 failed at 180.2 us, and the solve now gives a compute port slot up to a refused scaler request
 (runs record *Throughput in a sustained frame*). The outline was kept.
+
+After release 1.0.1 the RTL changes again for the size of release 1.1 (section *Status*), each
+step with its reason and synthesized count in its commit message. Main keeps this outline until
+release 1.1's RTL freeze fixes a new one by the same rule. On main's netlist the outline is taken
+57.8% at the floorplan (26,119.7 um2 of cells after the scan swap and the macros, CI run of
+commit bc6590c), within the 0.5 points that `make check-floorplan` allows.
 
 
 ## Status
@@ -192,7 +199,7 @@ command that the project is judged by.
 | `make stack` | the M1 to M7 technology LEF, layer map and extraction rules, built from the installed platform |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, into `build/`, each from the database of the stage before |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC |
-| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 2 hours 59 minutes for the command alone (10,725 s) in the closing run of commit bd25f48 on 15 cores, whose first call had built every stage from the empty build in about 15 minutes |
+| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 3 hours 22 minutes for the command alone (12,112 s on 3 cores) in the release run of release 1.0.1, beside other jobs, after about 13 minutes for the stages and views |
 | `make checks` | the project's checks of what `signoff` does not measure (`doc/checks.rst`) |
 | `make track-report` | the tracks that the grid and the signals take on M4 to M7 |
 | `make port-registers`, `make clock-pairs` | the port registers' distances from their edges, and the worst setup and hold slack between `clk` and `aclk` at SS and FF, on the final database |
