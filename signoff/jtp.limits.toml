@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells, twice the planned 84,000
-cells = 168000
+# Planned size of the requirements: about 84,000 standard-cell instances
+cells = 84000
 
 [limits]
 ir_drop_pct = 2.5
