@@ -52,6 +52,10 @@ module jtp_ingest
   logic [1:0][63:0] queue_data;
   logic [1:0]       queue_last;
   logic [1:0][1:0]  queue_user;
+  logic [1:0][3:0][31:0] queue_limit;
+  logic [1:0][3:0]  queue_ap_mask;
+  logic [1:0][31:0] queue_user_map;
+  logic [1:0][2:0]  queue_passes;
   logic             queue_head;
   logic             queue_tail;
   logic [1:0]       queue_count;
@@ -70,6 +74,10 @@ module jtp_ingest
   logic       head_last;
   logic       head_start;
   logic       head_stop;
+  logic [3:0][31:0] head_limit;
+  logic [3:0] head_ap_mask;
+  logic [31:0] head_user_map;
+  logic [2:0] head_passes;
   logic [5:0] position;
   logic       in_frame;
   logic       accept;
@@ -179,6 +187,24 @@ module jtp_ingest
     end
   end
 
+  // Copy the committed set with each beat as the port takes it. A frame's first beat can wait in
+  // the queue while a commit completes, and the frame must keep the set of the edge that took it.
+  always_ff @(posedge gated_clk) begin
+    if (taken) begin
+      if (queue_tail) begin
+        queue_limit[1]    <= committed_limit;
+        queue_ap_mask[1]  <= committed_ap_mask;
+        queue_user_map[1] <= committed_user_map;
+        queue_passes[1]   <= committed_passes;
+      end else begin
+        queue_limit[0]    <= committed_limit;
+        queue_ap_mask[0]  <= committed_ap_mask;
+        queue_user_map[0] <= committed_user_map;
+        queue_passes[0]   <= committed_passes;
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       queue_head  <= 1'b0;
@@ -197,6 +223,10 @@ module jtp_ingest
   assign head_last  = queue_head ? queue_last[1] : queue_last[0];
   assign head_start = queue_head ? queue_user[1][0] : queue_user[0][0];
   assign head_stop  = queue_head ? queue_user[1][1] : queue_user[0][1];
+  assign head_limit    = queue_head ? queue_limit[1] : queue_limit[0];
+  assign head_ap_mask  = queue_head ? queue_ap_mask[1] : queue_ap_mask[0];
+  assign head_user_map = queue_head ? queue_user_map[1] : queue_user_map[0];
+  assign head_passes   = queue_head ? queue_passes[1] : queue_passes[0];
   assign position   = head_start ? 6'd0 : beat_index;
   assign in_frame   = head_start || (!dropping && (beat_index != 6'd0 || frame_open));
   assign fill_ready = !(fill_bank ? bank_busy[1] : bank_busy[0]);
@@ -250,13 +280,13 @@ module jtp_ingest
     end
   end
 
-  // Take the frame's configuration with its first beat
+  // Keep the configuration that came with the frame's first beat
   always_ff @(posedge gated_clk) begin
     if (pop && head_start) begin
-      frame_limit    <= committed_limit;
-      frame_ap_mask  <= committed_ap_mask;
-      frame_user_map <= committed_user_map;
-      frame_passes   <= committed_passes;
+      frame_limit    <= head_limit;
+      frame_ap_mask  <= head_ap_mask;
+      frame_user_map <= head_user_map;
+      frame_passes   <= head_passes;
     end
   end
 
@@ -314,7 +344,7 @@ module jtp_ingest
   end
 
   // Conjugate and mask the beat
-  assign beat_mask = head_start ? committed_ap_mask : frame_ap_mask;
+  assign beat_mask = head_start ? head_ap_mask : frame_ap_mask;
 
   always_comb begin
     case (position[2:1])

@@ -329,9 +329,10 @@ module jtp_output
   assign phy_last  = !port_last_n;
 
   // Follow the beat in the port flip-flops one cycle late. It left at the last edge if a new
-  // beat was taken in or phy_valid fell.
+  // beat was taken in or phy_valid fell. On the core reset's second edge phy_valid falls
+  // whatever phy_ready is, so the beat left only if phy_ready was high.
   always_ff @(posedge clk) begin
-    sent_valid <= phy_valid && !port_reset;
+    sent_valid <= phy_valid && (phy_ready || !port_reset);
     if (taken) begin
       sent_last       <= hold_flags[0].last;
       sent_frame_end  <= hold_flags[0].frame_end;

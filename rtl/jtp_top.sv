@@ -133,6 +133,7 @@ module jtp_top
     .clk                (clk),
     .reset              (reset),
     .hold               (port_reset || aport_reset),
+    .register_reset     (areset),
     .commit_request     (commit_request),
     .commit_acknowledge (commit_acknowledge),
     .staged_limit       (staged_limit),
