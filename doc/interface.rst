@@ -421,8 +421,10 @@ committed set, which returns to its reset values. Beats taken during the reset a
 after it the ingest drops beats until the next frame start. A tone group that was partly sent to
 the PHY is cut: ``phy_valid`` falls without ``phy_last``, and the next beat is beat 0 of a frame,
 with ``phy_first`` high. A PHY port must therefore discard a partial tone group when it sees
-``phy_first``. ``TG_COUNT`` and ``FRAME_COUNT`` restart at zero. The registers keep their values. A
-commit that was pending when the reset began is carried out after it ends.
+``phy_first``. A beat that the PHY takes at edge ``E + 1`` has left the block, and when it ends a
+frame, ``FRAME_DONE`` is set as for any other frame. ``TG_COUNT`` and ``FRAME_COUNT`` restart at
+zero. The registers keep their values. A commit that was pending when the reset began is carried
+out after it ends.
 
 The register file is not in reset while ``rst_n`` alone is low, so it takes and answers a write of
 ``COMMIT`` as usual. The commit is then pending and is carried out after the reset in the same way.
@@ -434,7 +436,13 @@ is taken at ``R + 5``. ``COMMIT`` reads 1 until the copy is made and 0 no later 
 
 ``aresetn`` alone clears the registers, the status, ``irq`` and the AXI4-Lite handshakes. A read or
 write in progress is lost, with no response. The ``clk`` domain keeps running with the committed
-set it holds, and a commit that had not completed is lost.
+set it holds, and a commit that had not completed is lost. The exception is a committed set whose
+``COMMIT`` write was taken no later than ``clk`` edge ``R + 2`` of the last core reset, that is, a
+commit pending across that reset or written during it. ``aresetn`` returns such a set to its reset
+values, because the block cannot tell its request from the state that the register file holds
+before its first reset. At power-up, when ``rst_n`` is released before ``aresetn`` is applied, that
+state can be copied, and the register reset then removes it. A commit written after the core
+reset keeps its set across ``aresetn``.
 
 Scan
 ----
