@@ -227,8 +227,15 @@ The ingest checks the framing and keeps going on errors, as follows.
      - The frame ends after its 1,024th tone group, and ``MALFORMED`` is set. Later tone groups are
        dropped until the next frame start.
 
-A beat that is dropped still counts for these rules, so ``csi_tuser[0]`` on a dropped beat that
-is not beat 0 of a tone group also sets ``MALFORMED``.
+``csi_tuser[0]`` on beat 63 starts a new frame at that beat, whatever ``csi_tlast``. While beats
+are dropped, ``csi_tlast`` only ends the drop and sets no ``MALFORMED``, and ``csi_tuser[1]`` is
+ignored. A ``csi_tuser[0]`` during a drop starts a frame, and sets ``MALFORMED`` unless it comes on
+the beat after one with ``csi_tlast``. Dropped tone groups do not count toward the 1,024. After a
+core reset the ingest starts with no frame open, at beat 0.
+
+``MALFORMED`` is set within 16 ``clk`` cycles of the edge that takes the offending beat. While the
+ingest waits for a free buffer, that beat can wait in the ingest's input queue of two beats, and
+the bit is then set no later than 16 cycles after the edge that takes the second beat after it.
 
 A dropped tone group never reaches the PHY port. Every complete tone group of a frame does, in
 order, unless a core reset intervenes. A frame that ends with ``csi_tuser[1]`` or at its 1,024th
@@ -253,7 +260,7 @@ of ``clk`` with ``phy_valid`` and ``phy_ready`` both high. The block keeps ``phy
 and it may lower ``phy_valid`` only after a beat is taken.
 
 ``phy_last`` is high on beat 63 of every tone group. ``phy_first`` is high on beat 0 of the first
-tone group of a frame. Tone groups leave in the order in which they arrived.
+tone group of a frame that reaches the PHY. Tone groups leave in the order in which they arrived.
 
 The weights of an inactive column, and of a singular column, are zero. Every other column holds
 the zero-forcing weights after power scaling: for every access point ``a``, the sum over its four
@@ -265,7 +272,8 @@ Registers
 
 The registers are in the ``aclk`` domain. A write with ``axil_wstrb`` clear in some byte leaves that
 byte unchanged. Reads of addresses that are not listed return zero, and writes to them are
-ignored. Every response is OKAY.
+ignored. Bits that the table does not name read as 0, and writes to them are ignored. Every
+response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +363,9 @@ Status and interrupt
 set and a clear of one bit in the same ``aclk`` cycle leave it set. ``SINGULAR[j]`` is set when
 column ``j`` of some tone group was active and its residual norm fell below the singular
 threshold. ``TG_COUNT`` and ``FRAME_COUNT`` count in the ``clk`` domain and are read as they stood
-at the ``aclk`` edge that takes the read. A tone group or frame shows in them, and in
-``FRAME_DONE``, no later than 16 ``clk`` cycles after the edge that takes its last PHY beat.
+at the ``aclk`` edge that takes the read. A tone group or frame shows in them, in ``FRAME_DONE``,
+and in ``SINGULAR`` for its singular columns, no later than 16 ``clk`` cycles after the edge that
+takes its last PHY beat.
 
 Requests that meet
 ------------------
@@ -369,7 +378,9 @@ Requests that meet
    * - A read and a write of one register taken on the same ``aclk`` edge
      - The read returns the value from before the write
    * - A write with ``axil_awvalid`` and ``axil_wvalid`` in different cycles
-     - The block waits for both, then takes them on one edge. One write is outstanding at a time
+     - The block waits for both, then takes them on one edge. It takes every write on the edge after
+       it first sees both valids high, so a write first offered at edge ``R + 5`` of a register
+       reset is taken at ``R + 6``. One write is outstanding at a time
    * - Several reads
      - One is outstanding at a time, and ``axil_arready`` stays low until its data is taken
    * - A status event and a write-1-to-clear of the same bit
@@ -386,7 +397,8 @@ Both resets are synchronous and active low. Edge ``E`` is the first rising edge 
 clock at which the reset pin is sampled low, and edge ``R`` is the first later edge at which it is
 sampled high. A reset must be low at no fewer than four consecutive edges of its clock
 (``R - E >= 4``), which covers the reset pipeline, the opening of every clock gate, and every
-handshake that it clears. The two resets may overlap in any way.
+handshake that it clears. The two resets may overlap in any way. At power-up, ``STATUS`` can hold
+events from before the first core reset, so clear it once both resets have ended.
 
 .. list-table::
    :header-rows: 1

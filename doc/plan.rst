@@ -218,9 +218,9 @@ whenever ``phy_ready`` is high or ``phy_valid`` is low.
 
 The offered beat is the second holding register in the cycle after a beat was taken and the first
 otherwise. The holding registers, the queue and its counts therefore move one cycle after the take
-and never see ``phy_ready`` itself, and the port still sends a beat in every cycle while
-``phy_ready`` stays high. A tone group sent, a frame sent and a buffer drained are reported in
-the cycle after the PHY takes the last beat.
+and never see ``phy_ready`` itself, and the port sends the 64 beats of a tone group in
+consecutive cycles while ``phy_ready`` stays high. A tone group sent, a frame sent and a buffer
+drained are reported in the cycle after the PHY takes the last beat.
 
 Sequencer
 ---------
@@ -394,13 +394,16 @@ group, and the workload measures 266.
 
 A frame shorter than a buffer still takes a whole buffer, which returns to FREE only when its
 last beat has left. The last PHY beat of a frame of ``n`` tone groups with ``p`` scaler passes
-leaves no more than ``2 x 256 + (64 + 32 p) + 64 n + 128`` cycles after its last CSI beat: one
-pair of QR windows and solve, one scaler job, the beats of the frame at the output, and 128
-cycles of pipeline and hand-off. The same bound holds for the last, partial buffer of a longer
-frame once the buffers before it have drained. The bench's ``csi_stall`` run holds a slow frame to
-this bound, and measured 1,154 cycles, and the ``long_frames`` run holds the last buffer of a
-40-tone-group frame to it. With three buffers, at most three frames shorter than a buffer are in
-flight at once, so such frames run at no fewer than three per bound.
+leaves no more than ``2 x 256 + (64 + 32 p) + 64 n + 128`` cycles after its last CSI beat, or
+after the edge that takes its first CSI beat plus ``(n - 1) x 2,048/LANES`` cycles, whichever is
+later. Its terms are one pair of QR windows and solve, one scaler job, the beats of the frame at
+the output, and 128 cycles of pipeline and hand-off. With ``LANES = 4``, ``2,048/LANES`` takes the
+place of 256 and the scaler job takes ``2 (64 + 32 p)``. The same bound holds for the last,
+partial buffer of a longer frame once the buffers before it have drained. The bench's
+``csi_stall`` run holds a slow frame to this bound, and measured 1,154 cycles, and the
+``long_frames`` run holds the last buffer of a 40-tone-group frame to it. With three buffers, at
+most three frames shorter than a buffer are in flight at once, so such frames run at no fewer
+than three per bound.
 
 Size
 ----
