@@ -238,63 +238,63 @@ Accuracy
 ~~~~~~~~
 
 The weights are compared with floating-point zero forcing on the same 16-bit channel by
-``tests/unit/qr/check_model.py``. For a channel of condition number ``k``, the model must keep
-the largest interference term of ``H W`` within ``k^2 2^-13`` of the wanted gain of its column, and
-the direction error of every weight column within ``k 2^-11``. The error comes from the 16-bit
-basis in the buffer, so it grows with the conditioning and not with the solve.
+``tests/unit/qr/check_model.py``. The tables give, for the channels of that check, the largest
+interference term of ``H W`` against the wanted gain of its column, and the largest direction
+error of a weight column, which is the sine of the angle between that column and the exact
+zero-forcing column. The figures are measurements of these channels only, because other random
+channels of the same condition number can give larger errors. The check fails when one of its
+channels of condition number ``k`` exceeds an interference of ``k^2 2^-13`` or a direction error
+of ``k 2^-11``, or when a column's norm is not within ``2^0.5`` of the exact one, which a wrong
+column exponent would miss by a whole octave. The error comes from the 16-bit basis in the
+buffer, so it grows with the conditioning and not with the solve.
 
 .. list-table::
    :header-rows: 1
 
    * - Channels (40 tone groups each)
      - Condition number
-     - Interference against its limit
-     - Direction error against its limit
+     - Largest interference
+     - Largest direction error
    * - Independent users
      - 2.6 to 4.8
-     - 3.0 dB below
-     - 0.88 of the limit
+     - -54.1 dB
+     - 0.0020
    * - Correlated users
      - 27 to 134
-     - 11.0 dB below
-     - 0.39 of the limit
-
-For independent users this is interference 54 dB or more below the wanted signal.
+     - -16.2 dB
+     - 0.010
 
 The check also holds four directed channels whose R factor has a weak column next to a strong
 coupling, for example ``r_66 = r_67 = 1/2`` and ``r_77 = 1/64``. There ``w_7`` carries an exponent
 six above the others, and ``w_6`` needs ``w_7`` at that exponent, or user 7 would receive
-``1 - 1/64`` of stream 6. The weights also pass a third limit, each column's norm within
-``2^0.5`` of the exact one, which a wrong column exponent would break by a whole octave.
+``1 - 1/64`` of stream 6.
 
 .. list-table::
    :header-rows: 1
 
    * - Directed channel
      - Condition number
-     - Interference against its limit
-     - Direction error against its limit
+     - Largest interference
+     - Largest direction error
    * - ``r_77 = 1/64``
      - 64
-     - -17.7 dB against -6.0 dB
-     - 0.24 of the limit
+     - -17.7 dB
+     - 0.0074
    * - ``r_55 = 1/64``
      - 64
-     - -27.2 dB against -6.0 dB
-     - 0.10 of the limit
+     - -27.2 dB
+     - 0.0032
    * - ``r_55 = 1/64``, ``r_66 = 1/8``, unscaled
      - 136
-     - +6.8 dB against +7.1 dB
-     - 0.75 of the limit
+     - +6.8 dB
+     - 0.050
    * - ``r_33 = r_77 = 1/64``
      - 64
-     - -15.8 dB against -6.0 dB
-     - 0.30 of the limit
+     - -15.8 dB
+     - 0.0095
 
-Note that the interference limit ``k^2 2^-13`` reaches the wanted gain at a condition number of
-about 90, so above that it promises no null. The unscaled channel of condition number 136 passes
-it with interference stronger than the wanted signal. Such a channel has lost most of its 16 bits
-to the conditioning, and the bound is left as it stands.
+The unscaled channel of condition number 136 leaves interference stronger than the wanted
+signal, because such a channel has lost most of its 16 bits to the conditioning.
 
 Schedule
 --------

@@ -177,8 +177,9 @@ Weaknesses found and not mended:
   the register file at the north edge) and the reset pipeline about 130 um from the south edge.
 - Mutant 98 only moves `csi_tready` by a cycle, which the interface does not constrain. The
   mutant score of all mutants stands at 26 of 30 (86.7%) against a floor of 85%.
-- The interference limit in `doc/datapath.rst` (k squared times 2 to the -13) exceeds 0 dB above
-  a condition number of about 90, so no null is promised there.
+- The accuracy figures in `doc/datapath.rst` are measurements of the model check's channels, not
+  limits. The check's interference threshold (k squared times 2 to the -13) exceeds 0 dB above a
+  condition number of about 90, so it checks no null there.
 
 ## Building and testing
 
