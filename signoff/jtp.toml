@@ -52,3 +52,15 @@ reason = "the register slave answers every access with OKAY, as the interface sp
 what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "every access is to a whole 32-bit register, so address bits 1 and 0 are ignored, as the interface specifies"
+
+# Port testbench. The power_up runs start every flip-flop and memory at random, from two fixed seeds.
+[[extra_bench]]
+top = "jtp_ports_tb"
+files = ["tb/jtp_ports_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=commit_edge",
+  "+test=power_up +verilator+rand+reset+2 +verilator+seed+147",
+  "+test=power_up +verilator+rand+reset+2 +verilator+seed+169",
+  "+test=reset_last_beat",
+]
