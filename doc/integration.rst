@@ -408,8 +408,12 @@ SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 Open items
 ----------
 
-The block is signed off (SIGNOFF PASS in the closing run of commit bd25f48). The items below are
-open or weak, and their figures are those of that run.
+The block is not signed off. The closing run of commit bd25f48 and the release run of release
+1.0.1 passed every check of the sign-off command under a size bar of 252,000 synthesized cells.
+Under the 84,000 cells of the requirements the bar is 126,000, which the release's 180,196 cells
+miss, so its verdict is SIGNOFF OPEN on size. The layout, timing, power and views in these notes
+are those of release 1.0.1 all the same. The items below are open or weak, and their figures are
+those of that run.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +422,8 @@ open or weak, and their figures are those of that run.
      - Figure
      - What it means for you
    * - Cell count
-     - 203,320 placed cells against about 84,000
+     - 180,196 synthesized cells against the size check's 126,000, and 203,320 placed cells
+       against about 84,000
      - none at the boundary, because the outline is fixed
    * - Thin hold margin
      - hold +2.7 ps at FF (an SRAM data input); setup +22.2 ps at SS (``phy_ready`` to the

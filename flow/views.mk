@@ -29,7 +29,7 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	grep -v '^ *set_driving_cell' $< >> $@
 	! grep -q '^ *set_driving_cell' $@
 
-# Write the abstract, the netlists and the functional constraints from the signed-off database
+# Write the abstract, the netlists and the functional constraints from the final database
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/$(TOP).func.sdc &: \
     $(PD_BUILD)/final.odb $(FUNC_SDC) flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
@@ -52,7 +52,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PD_BUILD)/final.odb $(VI
 	  (tail -20 $(VIEWS_LOGS)/views_$*.log; exit 1)
 	grep -E '^(views:|worst)' $(VIEWS_LOGS)/views_$*.log
 
-# Time the sampled ports on the signed-off database with each corner's parasitics
+# Time the sampled ports on the final database with each corner's parasitics
 VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt)
 

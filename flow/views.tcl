@@ -18,7 +18,7 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $library_dir/fakeram_256x64.lib
 
-# Read the signed-off database and this mode's constraints
+# Read the final database and this mode's constraints
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)

@@ -3,7 +3,10 @@ Release run of release 1.0.1
 
 Release 1.0.1 is commit 9163128. Its RTL is that of commit fde44b4 and its flow that of commit
 bd25f48, whose closing run gave SIGNOFF PASS with ``--record`` (runs record *Sign-off of commit
-bd25f48*). The release adds the lock as now locked (no die-area goal), a stamp for the
+bd25f48*). Both runs took limits that planned 168,000 cells, twice the requirements' figure, so
+their size check passed up to 252,000 synthesized cells. Release 1.0.1 is not signed off: under
+the requirements' 84,000 cells its verdict is SIGNOFF OPEN on size (section *Size against the
+requirements*). The release adds the lock as now locked (no die-area goal), a stamp for the
 equivalence run that is hashed only once synthesis has written its inputs, and the README's
 Specification column.
 
@@ -23,7 +26,7 @@ Verdict
 -------
 
 The command ran 12,112 s and gave SIGNOFF PASS with 29 checks passed, the lock and record checks
-among them:
+among them, under the size bar of 252,000 cells:
 
 .. code-block:: text
 
@@ -128,6 +131,30 @@ flip-flops), four-state passes on the RTL and the gate netlist, the 1,000-tone-g
 
    signoff:   check-cells failed, listed in signoff/pending
    signoff: 0 failures not listed as pending
+
+Size against the requirements
+-----------------------------
+
+The sign-off command's size check lets the synthesized netlist hold 1.5 times the planned cells,
+buffers and ties aside. The limits of the release run planned 168,000 cells, a bar of 252,000, and
+the release's netlist (180,196 cells from synthesis, 180,172 by the command's count) passed it. The
+limits now plan the 84,000 cells of the requirements' scope, a bar of 126,000, which the release's
+netlist misses. The release's verdict under the requirements is therefore SIGNOFF OPEN on size,
+with the miss listed in ``signoff/pending`` as ``jtp:size``, and every other check as in the run
+above. No area step within the fixed function, lanes and rate reaches the bar, because the QR array
+and its square root alone synthesize to 129,176 cells (*Jasper-JTP specification*, section *Size*).
+
+The size check alone (``signoff run signoff/jtp.toml --only size``) on main's synthesized
+netlist at commit fe72ea5 counts 179,005 cells against 126,000:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 40 s
+           fail cells: 1.79e+05 cells (at most 1.26e+05), buffers and ties aside; 84000 planned
+   figures: synth_cells=1.7944e+05
+   SIGNOFF PARTIAL jtp (not signed off): 0 passed; open: size
+
+The release's netlist was not checked again under the new bar.
 
 Main after the release
 ----------------------

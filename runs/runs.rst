@@ -306,7 +306,8 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 2.7 (sign-off)
      - 0
      - 0
-     - SIGNOFF PASS, 27 checks; 203,320 placed cells (listed)
+     - SIGNOFF PASS, 27 checks, under a size bar of 252,000 synthesized cells; SIGNOFF OPEN on
+       size under the requirements' 84,000 (bar 126,000); 203,320 placed cells (listed)
      - *Sign-off of commit bd25f48*
 
    * - Port regions at the east and west edges, against the same flow without them
@@ -339,8 +340,28 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - 2.7 (sign-off)
      - 0
      - 0
-     - SIGNOFF PASS, 29 checks with lock and record; 203,320 placed cells (listed); final DEF equal to the closing run of bd25f48
+     - SIGNOFF PASS, 29 checks with lock and record, under a size bar of 252,000 synthesized
+       cells; not signed off, SIGNOFF OPEN on size under the requirements' 84,000 (180,196
+       cells against 126,000); 203,320 placed cells (listed); final DEF equal to the closing run
+       of bd25f48
      - *Release run of release 1.0.1*
+
+   * - Size check alone on main's synthesized netlist, limits at the requirements' 84,000 cells
+     - 199c147 (commit fe72ea5)
+     - sign-off size
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 179,005 cells, buffers and ties aside, against 126,000: open, listed
+     - *Release run of release 1.0.1*, section *Size against the requirements*
+
+Every sign-off run in the table up to the release run of release 1.0.1 took limits that planned
+168,000 cells, so the size check passed synthesized netlists up to 252,000 cells. The limits now
+plan the requirements' 84,000 cells, a bar of 126,000, which every eight-lane netlist in the
+table misses. No run in the table is therefore signed off, and release 1.0.1 stands at SIGNOFF
+OPEN on size.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
 run of commit bd25f48 (runs record *Sign-off of commit bd25f48*).

@@ -19,7 +19,11 @@ every stage up to date (final DEF md5 dd1c4c6b…, the same as the work tree's l
 record *The RTL check's random runs*), and it ran the command in full and the project steps
 again.
 
-The command ran 10,725 s (2 hours 59 minutes) and gave SIGNOFF PASS. It wrote its figures to
+The command ran 10,725 s (2 hours 59 minutes) and gave SIGNOFF PASS under limits that planned
+168,000 cells, so its size check passed the synthesized netlist up to 252,000 cells. Against the
+requirements' 84,000 cells the bar is 126,000, which the netlist misses, and the verdict is
+SIGNOFF OPEN on size (runs record *Release run of release 1.0.1*, section *Size against the
+requirements*). It wrote its figures to
 ``runs/signoff.csv`` (``--record``), and had no earlier record to compare in the checkout's
 path of the run (``N/A  record``). The command's lock check had nothing to compare in the
 checkout, which has no lock beside it; ``signoff run signoff/jtp.toml --only lock`` in the
@@ -93,7 +97,8 @@ Figures against release 1.0 (runs record *Release 1.0: sign-off of commit e71d40
      - Closing run of commit bd25f48
    * - Verdict
      - SIGNOFF OPEN (rtl listed)
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks, under a size bar of 252,000 cells (SIGNOFF OPEN on size under the
+       requirements' 84,000)
    * - Setup WNS
      - +7.8 ps at SS
      - +22.2 ps at SS, +72.2 at TT, +100.0 at FF

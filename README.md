@@ -12,35 +12,45 @@ built in ASAP7 on a stack cut to M7 and clocked at 1.44 GHz.
 
 | Release | Commit | State | Record |
 | --- | --- | --- | --- |
-| 1.0.1 | 9163128 | **SIGNOFF PASS** in its release run: `make signoff` without `--record` on a clean checkout beside the lock, with `build/` empty and an empty HOME; 29 checks passed, the lock check against the lock and the record check against `runs/signoff.csv` among them; the project's steps pass but the listed cell count | runs record *Release run of release 1.0.1* |
+| 1.0.1 | 9163128 | **SIGNOFF OPEN** on size, not signed off. Its release run (`make signoff` without `--record` on a clean checkout beside the lock, with `build/` empty and an empty HOME) passed all 29 checks, lock and record among them, under a size bar of 252,000 synthesized cells. Under the requirements' 84,000 cells the bar is 126,000, and its 180,196 cells miss it (listed). The project's steps pass but the listed cell count | runs record *Release run of release 1.0.1* |
 | 1.0 | e71d40d | SIGNOFF OPEN, with the register-by-register RTL check listed as a limit of the command, as it was released | runs record *Release 1.0: sign-off of commit e71d40d* |
 | 1.1 | not released | in progress: the size plan, its review and the schedule model are written, and the PHY and CSI port registers have regions by their edges; the RTL is that of release 1.0.1 | `doc/plan.rst`, section *Size*, subsection *Release 1.1* |
 
-Release 1.0.1 is the signed-off layout. Its RTL is that of commit fde44b4, unchanged since
-release 1.0, and its flow is that of commit bd25f48, whose closing run first gave SIGNOFF PASS
-with `--record` (runs record *Sign-off of commit bd25f48*). The release run builds the same
-layout: its final DEF has the MD5 checksum dd1c4c6b7cf2bce1420866ca9eb3175b, as the closing run's
-did. The release adds to that commit the lock as now locked (no die-area goal; the command's
-record check holds the die area within 2% of runs/signoff.csv), a clean build without hashing
-errors, and the Specification column below.
+Release 1.0.1 is not signed off. Its release run printed SIGNOFF PASS while the limits planned
+168,000 cells, twice the requirements' figure, and the sign-off command lets the synthesized
+netlist hold 1.5 times the planned cells, so the size check passed up to 252,000 cells. The
+limits now plan the 84,000 cells of the requirements' scope, which puts the bar at 126,000. The
+release's 180,196 synthesized cells miss it, so under the requirements its verdict is SIGNOFF
+OPEN on size, with the miss listed in `signoff/pending`. Every other check passed in that run.
+Release 1.0.1 is the best routed database, and the hand-off views come from it.
+
+Its RTL is that of commit fde44b4, unchanged since release 1.0, and its flow is that of commit
+bd25f48, whose closing run passed every check with `--record` under the same size bar (runs
+record *Sign-off of commit bd25f48*). The release run builds the same layout: its final DEF has
+the MD5 checksum dd1c4c6b7cf2bce1420866ca9eb3175b, as the closing run's did. The release adds to
+that commit the lock as now locked (no die-area goal; the command's record check holds the die
+area within 2% of runs/signoff.csv), a clean build without hashing errors, and the Specification
+column below.
 
 Commits after release 1.0.1 on main read the hand-off figures again on the release run's final
 database, add the size plan of release 1.1 with its review (DR-21 to DR-26) and its schedule
 model, and begin its RTL and layout work (section *Status*). Main therefore builds a netlist and
-a layout that differ from the release's; CI takes them through detailed routing, and sign-off
-has not judged them.
+a layout that differ from the release's. CI takes them through detailed routing and the ECO
+stage. Sign-off has judged only main's size, which fails as listed (179,005 cells by the size
+check's count against 126,000), so main is not signed off either.
 
 ![Final database of release 1.0.1 (the same DEF as the closing run of commit bd25f48): cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
 
 ## Targets and results
 
-The figures come from the release run of release 1.0.1 (commit 9163128, runs record *Release
-run of release 1.0.1*), which rebuilt synthesis, every layout stage and the views from the
-committed files in a clean checkout, ran `signoff run signoff/jtp.toml -j 3` in full and then
-the project's checks and the equivalence proof (`make` targets in the last column). Its final
-DEF and every figure of the command's report equal those of the closing run of commit bd25f48.
-Main after the release builds a different netlist and layout, whose figures from CI are in the
-section *Status*.
+The figures come from the release run of release 1.0.1 (commit 9163128, runs record *Release run
+of release 1.0.1*), which rebuilt synthesis, every layout stage and the views from the committed
+files in a clean checkout, ran `signoff run signoff/jtp.toml -j 3` in full and then the project's
+checks and the equivalence proof (`make` targets in the last column). Its final DEF and every
+figure of the command's report equal those of the closing run of commit bd25f48. The size row
+holds that run's figures against the size bar of the requirements' 84,000 cells, not the bar of
+252,000 under which the run passed. Main after the release builds a different netlist and layout,
+whose figures from CI are in the section *Status*.
 
 In the Specification column, *requirements* is the customer's statement of work (*Jasper-JTP
 requirements*) and *specification* is the project's plan (*Jasper-JTP specification*,
@@ -54,7 +64,7 @@ requirements*) and *specification* is the project's plan (*Jasper-JTP specificat
 | Scan shift mode | 100 MHz (requirements, *Targets*: Modes; specification, *Modes*) | setup +4.55 ns at SS, hold +2.7 ps at FF | sign-off slack |
 | Throughput | one precoder per 2,048/lanes cycles, 256 at eight lanes (requirements, *Design*; specification, *Rates*) | 240, sustained over five buffers of the workload (fails above 256) | sign-off bench |
 | 1,000-tone-group frame | under 180 us (requirements, *Design*; specification, *Rates*) | 167.52 us (241,225 cycles for 1,000 tone groups, 240 a tone group in the `long_frame` run) | `make check-frame-time` |
-| Size | about 84,000 standard-cell instances and 24 SRAM macros as placed (requirements, *Scope*; specification, *Size*) | 180,196 synthesized, 203,320 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
+| Size | about 84,000 standard-cell instances and 24 SRAM macros as placed (requirements, *Scope*; specification, *Size*); the sign-off command's size check allows 1.5 times that, 126,000 synthesized cells | 180,196 synthesized against 126,000, 203,320 placed after the ECO (fill, tap and decap left out), 24 macros: **fails, listed** | sign-off size; `make check-cells` |
 | SLVT share | at most 28% of instances (requirements, *Targets*: Vt mix) | 26.5% after synthesis, 24.7% on the final layout | flow; `make check-slvt-layout` |
 | Outline | a 1.6:1 rectangle at 58% starting utilization, fixed at RTL freeze (requirements, *Targets*: Outline) | 344.034 x 216.000 um (1.593:1, 74,311.3 um2); the record check holds the die area within 2% of the recorded 74,311 um2 (the limits no longer hold a die-area goal) | flow; sign-off record |
 | Layers | signals on M2 to M7, the grid sharing M6 and M7 with them, no shape above M7 (requirements, *Targets*: Layers; *Additional deliverables*); no share of M6 and M7 is set for the grid | no shape above M7 in the GDS; the grid takes 27.7% of M6 and 28.0% of M7 over the logic (the release run's final database) | `make views`; `make track-report` |
@@ -96,6 +106,9 @@ commit bc6590c), within the 0.5 points that `make check-floorplan` allows.
 
 
 ## Status
+
+Neither release 1.0.1 nor main is signed off, because both miss the size (below, under *Open*).
+Every other check of the sign-off command passed in the release run of release 1.0.1.
 
 Closed in release 1.0.1 (by its release run unless another run is named):
 
@@ -152,9 +165,13 @@ Done on main after release 1.0.1, not yet in a release:
 
 Open:
 
-- Size (in `signoff/pending`): 203,320 placed cells in release 1.0.1 against about 84,000. The
-  plan of release 1.1 still misses it by about 98,000 cells; nothing within the fixed function,
-  lanes and rate gets near 84,000.
+- Size (in `signoff/pending`): the synthesized netlist holds 179,468 cells on main and 180,196
+  in release 1.0.1, against the size check's bar of 126,000 (1.5 times 84,000). The QR array and
+  its square root alone synthesize to 129,176 cells. The sign-off command's size check counts
+  179,005 on main, buffers and ties aside, and gives SIGNOFF OPEN on size. Release 1.0.1 places
+  203,320 cells and main 201,695, against about 84,000. The plan of release 1.1 still misses it
+  by about 98,000 placed cells; nothing within the fixed function, lanes and rate gets near
+  84,000.
 - Release 1.1: the half-rate dot, the three-product update with its element stage, the stage-2
   shift registers and the scaler's shared read word are planned but not built; the RTL freeze and
   the new outline at 58% follow them. Main's layout (new RTL steps and port regions) has been
