@@ -1,49 +1,74 @@
-# Flow gate on the routed database
-#
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-# cell, an unconnected supply, an unrouted net, a router violation or negative slack, unless
-# signoff/pending lists the sign-off check that the item belongs to.
+# Flow gate
 
 source flow/design.tcl
 
 set gate_db [expr {[info exists ::env(GATE_DB)] ? $::env(GATE_DB) : "$build_dir/routed.odb"}]
 set gate_drc [expr {[info exists ::env(GATE_DRC)] ? $::env(GATE_DRC) : "$build_dir/route_drc.rpt"}]
+set pending_file [expr {[info exists ::env(GATE_PENDING)] ? $::env(GATE_PENDING) : "signoff/pending"}]
+set stage [file rootname [file tail $gate_db]]
 set findings {}
 
-proc finding {check text} {
+proc finding {key text} {
   global findings
-  lappend findings [list $check $text]
-  puts "gate: $check: $text"
+  lappend findings [list $key $text ""]
+  puts "gate: $key: $text"
 }
 
-# Read the pending list
-set pending_file [expr {[info exists ::env(GATE_PENDING)] ? $::env(GATE_PENDING) : "signoff/pending"}]
-set pending {}
-set handle [open $pending_file]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(jtp:[a-z_]+)} $line -> key]} {
-    lappend pending $key
-  }
+proc stop {text} {
+  puts "gate: FAIL, $text"
+  exit 1
 }
-close $handle
 
-# Read the routed database and the functional constraints, counting names that match nothing
+# Check the inputs
 foreach path [list $pending_file $gate_db $gate_drc $::env(PD_SDC) $::env(PD_RCX_RULES)] {
   if {![file exists $path]} {
-    puts "gate: FAIL, $path is missing"
-    exit 1
+    stop "$path is missing"
   }
 }
+
+# Read the pending list. A slack row must name one item and open with its figure in ps, as in
+# "jtp:slack:output_setup/func/SS  -1.3 ps at ...", so that it covers that miss alone and only
+# down to that figure.
+set listed_checks {}
+set listed_slack [dict create]
+set handle [open $pending_file]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^\s*(jtp:\S+)\s*(.*)$} $line -> key reason]} {
+    continue
+  }
+  if {![regexp {^jtp:([a-z_]+)(?::(.*))?$} $key -> check item]} {
+    stop "cannot read the pending row $key"
+  }
+  if {$check ne "slack"} {
+    lappend listed_checks $check
+    continue
+  }
+  if {$item eq "" || [string first * $item] >= 0} {
+    stop "the pending row $key must name one slack item, as in jtp:slack:hold/func/FF"
+  }
+  if {![regexp {^(-?[0-9]+(?:\.[0-9]+)?) ps\M} $reason -> figure]} {
+    stop "the pending row $key must open with its figure in ps, as in -1.3 ps"
+  }
+  if {[dict exists $listed_slack $item]} {
+    stop "the pending row $key stands twice"
+  }
+  dict set listed_slack $item $figure
+}
+close $handle
+dict for {item figure} $listed_slack {
+  puts "gate: listed jtp:slack:$item at $figure ps"
+}
+
+# Read the database and the functional constraints
 read_db $gate_db
 set ::clock_tree_built 1
-set unmatched 0
 if {[catch {read_sdc -echo $::env(PD_SDC)} message]} {
   finding sdc "the constraints stop: $message"
 }
 set_propagated_clock [all_clocks]
 
 # Check the constraints for unconstrained endpoints and unclocked registers
-set setup_report [file join $build_dir gate_check_setup.rpt]
+set setup_report [file join $build_dir gate_${stage}_check_setup.rpt]
 check_setup -verbose > $setup_report
 set handle [open $setup_report]
 set setup_text [read $handle]
@@ -103,33 +128,103 @@ if {$violations > 0} {
   finding routing "$violations router violations"
 }
 
-# Time the routed design on extracted wires at SS
+# Time the design on extracted wires
 extract_parasitics -ext_model_file $::env(PD_RCX_RULES)
-write_spef $build_dir/gate.spef
-read_spef $build_dir/gate.spef
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "gate: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < 0} {
-  finding slack [format "setup slack %.1f ps" $setup_slack]
-}
-if {$hold_slack < 0} {
-  finding slack [format "hold slack %.1f ps" $hold_slack]
+write_spef $build_dir/gate_$stage.spef
+read_spef $build_dir/gate_$stage.spef
+
+# Take the worst slack of each item at each corner, named as sign-off names it, with the mode
+# named after its constraints file (jtp_func.sdc gives func)
+set mode [regsub {^jtp_(.*)\.sdc$} [file tail $::env(PD_SDC)] {\1}]
+set worst [dict create]
+set least(max) {}
+set least(min) {}
+foreach corner {SS FF} {
+  foreach side {max min} {
+    foreach end [find_timing_paths -corner $corner -path_delay $side -group_path_count 100000000 \
+        -endpoint_path_count 1] {
+      switch -- [$end check_role] {
+        recovery - removal {
+          set kind [$end check_role]
+        }
+        "clock gating setup" {
+          set kind gating_setup
+        }
+        "clock gating hold" {
+          set kind gating_hold
+        }
+        default {
+          set kind [expr {$side eq "max" ? "setup" : "hold"}]
+          if {[[$end pin] is_top_level_port]} {
+            set kind output_$kind
+          }
+        }
+      }
+      set item $kind/$mode/$corner
+      set slack [expr {[$end slack] * 1e12}]
+      if {![dict exists $worst $item] || $slack < [lindex [dict get $worst $item] 0]} {
+        set path "[get_full_name [get_property $end startpoint]] to [get_full_name [$end pin]]"
+        dict set worst $item [list $slack $path]
+      }
+      if {$least($side) eq "" || $slack < $least($side)} {
+        set least($side) $slack
+      }
+    }
+  }
 }
 
-# Hold every finding against the pending list
+# Stop if the paths miss the timer's own worst slack, so that no miss goes unreported
+foreach side {max min} {
+  set overall [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  if {$least($side) eq "" || $overall < $least($side) - 0.05} {
+    stop [format "the timer's worst %s slack is %.1f ps, but no path reaches it" $side $overall]
+  }
+}
+
+# Report every item and record its misses
+foreach item [lsort [dict keys $worst]] {
+  lassign [dict get $worst $item] slack path
+  puts [format "gate: slack %s %+.1f ps, %s" $item $slack $path]
+  if {$slack < 0} {
+    lappend findings [list slack:$item [format "%.1f ps, %s" $slack $path] $slack]
+  }
+}
+
+# Hold every finding against the pending list. A listed slack may read up to 0.5 ps below its
+# row's figure, which is rounded to 0.1 ps, and fails below that.
+set tolerance 0.5
 set failed 0
-foreach item $findings {
-  lassign $item check text
-  if {"jtp:$check" in $pending} {
-    puts "gate: listed jtp:$check, $text"
+foreach entry $findings {
+  lassign $entry key text slack
+  if {[regexp {^slack:(.*)$} $key -> item]} {
+    if {![dict exists $listed_slack $item]} {
+      puts "gate: unlisted jtp:$key, $text"
+      set failed 1
+    } elseif {$slack < [dict get $listed_slack $item] - $tolerance} {
+      puts "gate: worse than listed jtp:$key, $text against [dict get $listed_slack $item] ps"
+      set failed 1
+    } else {
+      puts "gate: listed jtp:$key, $text against [dict get $listed_slack $item] ps"
+    }
+  } elseif {$key in $listed_checks} {
+    puts "gate: listed jtp:$key, $text"
   } else {
-    puts "gate: unlisted jtp:$check, $text"
+    puts "gate: unlisted jtp:$key, $text"
     set failed 1
   }
 }
+
+# Name the slack rows that nothing here misses under
+dict for {item figure} $listed_slack {
+  if {![dict exists $worst $item]} {
+    puts "gate: note, jtp:slack:$item is not timed on this database"
+  } elseif {[lindex [dict get $worst $item] 0] >= 0} {
+    puts [format "gate: note, jtp:slack:%s meets timing here (%+.1f ps)" $item [lindex [dict get $worst $item] 0]]
+  }
+}
+
 if {$failed} {
   puts "gate: FAIL"
   exit 1
 }
-puts "gate: PASS, [llength $findings] findings, all listed in signoff/pending"
+puts "gate: PASS, [llength $findings] findings, all listed in $pending_file"
