@@ -104,13 +104,20 @@ endif
 # Equivalence of the synthesized and the routed netlist with the RTL
 -include tools/equivalence.mk
 
-# Flow gate: the routed database against the pending list
-.PHONY: flow-gate test-flow-gate
+# Flow gate: the routed database and the ECO stage's database against the pending list
+.PHONY: flow-gate flow-gate-eco test-flow-gate
+
+define flow_gate
+	GATE_DB=$(1) GATE_DRC=$(2) $(PNR) scripts/flow_gate.tcl > $(3) 2>&1 || (grep '^gate' $(3); exit 1)
+	grep '^gate' $(3)
+	if grep -E 'STA-0(36[0-9]|471)' $(3); then grep -q '^jtp:sdc' signoff/pending; fi
+endef
 
 flow-gate: $(PD_BUILD)/routed.odb
-	$(PNR) scripts/flow_gate.tcl > $(PD_BUILD)/gate.log 2>&1 || (grep '^gate' $(PD_BUILD)/gate.log; exit 1)
-	grep '^gate' $(PD_BUILD)/gate.log
-	if grep -E 'STA-0(36[0-9]|471)' $(PD_BUILD)/gate.log; then grep -q '^jtp:sdc' signoff/pending; fi
+	$(call flow_gate,$(PD_BUILD)/routed.odb,$(PD_BUILD)/route_drc.rpt,$(PD_BUILD)/gate.log)
+
+flow-gate-eco: $(PD_BUILD)/final.odb
+	$(call flow_gate,$(PD_BUILD)/final.odb,$(PD_BUILD)/eco_drc.rpt,$(PD_BUILD)/gate_final.log)
 
 test-flow-gate: $(PD_BUILD)/routed.odb
 	PNR="$(PNR)" tests/test_flow_gate.sh
@@ -125,8 +132,8 @@ test-units:
 
 # Continuous integration: sources, bench, mutants and coverage (90% of lines and branches, held
 # from RTL freeze on), synthesis and equivalence, the flow through detailed routing with its
-# gate and then the ECO stage, the early sign-off on the placed design, the floorplan and scan
-# checks, and the proof of the ECO stage's netlist
+# gate, the ECO stage with the same gate on its database, the early sign-off on the placed
+# design, the floorplan and scan checks, and the proof of the ECO stage's netlist
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci
@@ -141,6 +148,7 @@ ci:
 	$(MAKE) flow-gate
 	$(MAKE) test-flow-gate
 	$(MAKE) eco
+	$(MAKE) flow-gate-eco
 	$(MAKE) test-checks
 	signoff run signoff/jtp.toml --early $(PD_BUILD)/placed.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan
