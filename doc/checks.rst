@@ -214,6 +214,50 @@ decaps and the 24 macros do not. The count must lie within 10% of the 84,000 pla
 the requirements give, and every counted cell must be placed. The report splits the count into
 flip-flops, clock gates, buffers and inverters, and other logic.
 
+Flow gate
+---------
+
+CI holds two databases to ``signoff/pending`` with ``scripts/flow_gate.tcl``: the routed one
+(``make flow-gate``) and the one that the ECO stage writes (``make flow-gate-eco``), each with
+the router's report of its own stage. The gate fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal cell or macro, an unconnected supply, an unrouted net or a
+router violation, unless the list has a row for the sign-off check that the fault belongs to
+(``jtp:routing``, for example).
+
+The gate also times the database on extracted wires with the functional constraints at SS and
+FF. It takes the worst slack of each item, named as the sign-off command's slack check names it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Paths
+   * - ``setup/func/SS``, ``setup/func/FF``
+     - setup at registers, clock gates and SRAM pins
+   * - ``output_setup/func/SS``, ``output_setup/func/FF``
+     - setup at output ports
+   * - ``hold/func/SS``, ``hold/func/FF``
+     - hold at registers, clock gates and SRAM pins
+   * - ``output_hold/func/SS``, ``output_hold/func/FF``
+     - hold at output ports
+
+Recovery, removal and clock gating checks get items of their own in the same way. A negative
+slack passes only under a row for its own item whose reason opens with the figure in ps, such as
+``jtp:slack:output_setup/func/SS  -1.3 ps ...``, and only down to 0.5 ps below that figure. A
+listed setup miss therefore never covers a hold miss, another corner or a worse path. The gate
+fails on a slack row without an item, with a wildcard or without its figure, and when its paths
+do not reach the timer's own worst slack.
+
+``make test-flow-gate`` runs the gate on the routed database and must see it fail on a router
+violation with nothing listed, on a slack row without an item, on a slack row without a figure,
+on a hold miss of about 50 ps with every setup miss at SS listed, and on a setup miss of about
+100 ps against a row of -1.3 ps. It must see it pass on the real pending list. The planted
+misses come from copies of the constraints with 60 ps of hold and 121 ps of setup uncertainty.
+
+Note that the sign-off command reads the final database and fails a row under which nothing
+fails there, so a row for a routed miss that the ECO stage mends shows as a failure of its slack
+check in ``make signoff``.
+
 Mutants that survive
 --------------------
 

@@ -202,8 +202,10 @@ Weaknesses found and not mended:
 The test command is `make ci`, which `.ci/run` calls. It runs the project's tests and unit
 benches, the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and
 its equivalence proof, the flow at full size through detailed routing with its gate against
-`signoff/pending`, the ECO stage, the early sign-off on the placed design, the floorplan and scan
-checks, the scan shift simulation and the equivalence proof of the ECO stage's netlist. It took 35 minutes on 15 cores for commit bc6590c, started at low priority beside a sign-off run.
+`signoff/pending`, the ECO stage with the same gate on its database, the early sign-off on the
+placed design, the floorplan and scan checks, the scan shift simulation and the equivalence proof
+of the ECO stage's netlist. It took 35 minutes on 15 cores for commit bc6590c, started at low
+priority beside a sign-off run.
 
 You need the team's tools that `tools/README.rst` lists (synthesis, place and route, simulation
 and equivalence), OpenROAD, KLayout, Verilator, Yosys, Python 3 with NumPy, and
@@ -218,6 +220,7 @@ command that the project is judged by.
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC |
 | `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 3 hours 22 minutes for the command alone (12,112 s on 3 cores) in the release run of release 1.0.1, beside other jobs, after about 13 minutes for the stages and views |
 | `make checks` | the project's checks of what `signoff` does not measure (`doc/checks.rst`) |
+| `make flow-gate`, `make flow-gate-eco` | the routed and the ECO stage's database against `signoff/pending`, each slack miss against its row's figure (`doc/checks.rst`, section *Flow gate*) |
 | `make track-report` | the tracks that the grid and the signals take on M4 to M7 |
 | `make port-registers`, `make clock-pairs` | the port registers' distances from their edges, and the worst setup and hold slack between `clk` and `aclk` at SS and FF, on the final database |
 | `python3 scripts/schedule_model.py` | the slot-level schedule model that gives the cycle figures of the release 1.1 size plan |
