@@ -248,15 +248,19 @@ listed setup miss therefore never covers a hold miss, another corner or a worse 
 fails on a slack row without an item, with a wildcard or without its figure, and when its paths
 do not reach the timer's own worst slack.
 
+The sign-off command reads only the final database, and it fails a row under which nothing fails
+there. A miss that only the routed database has, and that the ECO stage repairs, is therefore
+listed under the project's own key for that stage, such as ``routed:slack:hold/func/FF  -0.5 ps
+...``, in the same form. The gate on the routed database reads both kinds of row. The gate on the
+ECO stage's database reads only the ``jtp:`` rows, because that database is the one that sign-off
+judges.
+
 ``make test-flow-gate`` runs the gate on the routed database and must see it fail on a router
 violation with nothing listed, on a slack row without an item, on a slack row without a figure,
-on a hold miss of about 50 ps with every setup miss at SS listed, and on a setup miss of about
-100 ps against a row of -1.3 ps. It must see it pass on the real pending list. The planted
-misses come from copies of the constraints with 60 ps of hold and 121 ps of setup uncertainty.
-
-Note that the sign-off command reads the final database and fails a row under which nothing
-fails there, so a row for a routed miss that the ECO stage mends shows as a failure of its slack
-check in ``make signoff``.
+on a hold miss of about 50 ps with every setup miss at SS listed, on the same hold miss with only
+rows of another stage for it, and on a setup miss of about 100 ps against a row of -1.3 ps. It
+must see it pass on the real pending list. The planted misses come from copies of the
+constraints with 60 ps of hold and 121 ps of setup uncertainty.
 
 Mutants that survive
 --------------------

@@ -28,15 +28,20 @@ foreach path [list $pending_file $gate_db $gate_drc $::env(PD_SDC) $::env(PD_RCX
 
 # Read the pending list. A slack row must name one item and open with its figure in ps, as in
 # "jtp:slack:output_setup/func/SS  -1.3 ps at ...", so that it covers that miss alone and only
-# down to that figure.
+# down to that figure. Sign-off judges the final database, so its rows (jtp:) hold at every
+# stage. A miss that only an earlier stage has, and that the ECO stage repairs, is listed under
+# the project's own key for that stage (routed:slack:hold/func/FF), which sign-off does not read.
 set listed_checks {}
 set listed_slack [dict create]
+set prefixes [expr {$stage eq "final" ? "jtp" : "jtp|$stage"}]
+set row_pattern "^\\s*((?:$prefixes):\\S+)\\s*(.*)\$"
+set listed_name [dict create]
 set handle [open $pending_file]
 foreach line [split [read $handle] \n] {
-  if {![regexp {^\s*(jtp:\S+)\s*(.*)$} $line -> key reason]} {
+  if {![regexp $row_pattern $line -> key reason]} {
     continue
   }
-  if {![regexp {^jtp:([a-z_]+)(?::(.*))?$} $key -> check item]} {
+  if {![regexp {^(?:jtp|[a-z]+):([a-z_]+)(?::(.*))?$} $key -> check item]} {
     stop "cannot read the pending row $key"
   }
   if {$check ne "slack"} {
@@ -53,10 +58,11 @@ foreach line [split [read $handle] \n] {
     stop "the pending row $key stands twice"
   }
   dict set listed_slack $item $figure
+  dict set listed_name $item $key
 }
 close $handle
 dict for {item figure} $listed_slack {
-  puts "gate: listed jtp:slack:$item at $figure ps"
+  puts "gate: listed [dict get $listed_name $item] at $figure ps"
 }
 
 # Read the database and the functional constraints
@@ -201,10 +207,10 @@ foreach entry $findings {
       puts "gate: unlisted jtp:$key, $text"
       set failed 1
     } elseif {$slack < [dict get $listed_slack $item] - $tolerance} {
-      puts "gate: worse than listed jtp:$key, $text against [dict get $listed_slack $item] ps"
+      puts "gate: worse than listed [dict get $listed_name $item], $text against [dict get $listed_slack $item] ps"
       set failed 1
     } else {
-      puts "gate: listed jtp:$key, $text against [dict get $listed_slack $item] ps"
+      puts "gate: listed [dict get $listed_name $item], $text against [dict get $listed_slack $item] ps"
     }
   } elseif {$key in $listed_checks} {
     puts "gate: listed jtp:$key, $text"
@@ -217,9 +223,9 @@ foreach entry $findings {
 # Name the slack rows that nothing here misses under
 dict for {item figure} $listed_slack {
   if {![dict exists $worst $item]} {
-    puts "gate: note, jtp:slack:$item is not timed on this database"
+    puts "gate: note, [dict get $listed_name $item] is not timed on this database"
   } elseif {[lindex [dict get $worst $item] 0] >= 0} {
-    puts [format "gate: note, jtp:slack:%s meets timing here (%+.1f ps)" $item [lindex [dict get $worst $item] 0]]
+    puts [format "gate: note, %s meets timing here (%+.1f ps)" [dict get $listed_name $item] [lindex [dict get $worst $item] 0]]
   }
 }
 

@@ -37,6 +37,8 @@ jtp:slack:output_setup/func/SS   -1.3 ps, every output setup miss at SS listed"
 printf '%s\n' "$setup_rows" > "$work/pending_setup"
 printf '%s\n' "$setup_rows" "jtp:slack  -1.3 ps with no item" > "$work/pending_bare"
 printf '%s\n' "$setup_rows" "jtp:slack:hold/func/FF  hold miss without its figure" > "$work/pending_no_figure"
+printf '%s\n' "$setup_rows" "final:slack:hold/func/FF  -80 ps, a row of another stage" \
+  "final:slack:hold/func/SS  -80 ps, a row of another stage" > "$work/pending_other_stage"
 # Plant a hold miss of about 52 ps and a setup miss of about 100 ps by raising the uncertainty from
 # the constraints' 8 and 21 ps. The copies keep the file's name, which gives the mode.
 sdc=$(basename "${PD_SDC:?PD_SDC is not set}")
@@ -54,6 +56,8 @@ run_case row_without_figure fail "FAIL, the pending row jtp:slack:hold/func/FF m
   GATE_PENDING="$work/pending_no_figure"
 run_case hold_miss_with_setup_listed fail "unlisted jtp:slack:hold/func/" \
   GATE_PENDING="$work/pending_setup" PD_SDC="$work/hold_60ps/$sdc"
+run_case hold_miss_with_other_stage_listed fail "unlisted jtp:slack:hold/func/" \
+  GATE_PENDING="$work/pending_other_stage" PD_SDC="$work/hold_60ps/$sdc"
 run_case setup_miss_below_figure fail "worse than listed jtp:slack:output_setup/func/SS" \
   GATE_PENDING="$work/pending_setup" PD_SDC="$work/setup_121ps/$sdc"
 run_case real_rows pass "PASS"
