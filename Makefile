@@ -122,13 +122,14 @@ flow-gate-eco: $(PD_BUILD)/final.odb
 test-flow-gate: $(PD_BUILD)/routed.odb
 	PNR="$(PNR)" tests/test_flow_gate.sh
 
-# Unit benches of the QR array, the scaler and the top level
+# Unit benches of the QR array, the scaler and the top level, and the port testbench's runs
 .PHONY: test-units
 
 test-units:
 	tests/unit/qr/run.sh
 	tests/unit/scaler/run.sh
 	tests/unit/top/run.sh
+	tests/unit/top/ports.sh
 
 # Continuous integration: sources, bench, mutants and coverage (90% of lines and branches, held
 # from RTL freeze on), synthesis and equivalence, the flow through detailed routing with its
