@@ -63,4 +63,5 @@ plusargs = [
   "+test=power_up +verilator+rand+reset+2 +verilator+seed+147",
   "+test=power_up +verilator+rand+reset+2 +verilator+seed+169",
   "+test=reset_last_beat",
+  "+test=commit_across_reset",
 ]

@@ -799,6 +799,192 @@ module jtp_ports_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Commit across a core reset, then the register reset alone
+
+  localparam int SET_RESET = 0;
+  localparam int SET_PREVIOUS = 1;
+  localparam int SET_STAGED = 2;
+
+  logic [31:0] set_limit [3][4];
+  logic [31:0] set_ap_mask [3];
+  logic [31:0] set_user_map [3];
+  logic [31:0] set_passes [3];
+  logic [65:0] set_frame [3][TG_BEATS];
+
+  function automatic string configuration_name(input int choice);
+    case (choice)
+      SET_RESET:    return "the reset values";
+      SET_PREVIOUS: return "the set committed before the core reset";
+      SET_STAGED:   return "the staged set";
+      default:      return "none of the recorded sets";
+    endcase
+  endfunction
+
+  // Tell which recorded set the tone group at PHY beat first was computed with, or -1
+  function automatic int configuration_of(input int first);
+    bit same;
+    for (int s = 0; s < 3; s++) begin
+      same = 1'b1;
+      for (int b = 0; b < TG_BEATS; b++) same = same && phy_beat[first + b] === set_frame[s][b];
+      if (same) return s;
+    end
+    return -1;
+  endfunction
+
+  task automatic write_configuration(input int choice);
+    for (int a = 0; a < 4; a++) axi_write(REG_LIMIT0 + 8'(4 * a), set_limit[choice][a]);
+    axi_write(REG_AP_MASK, set_ap_mask[choice]);
+    axi_write(REG_USER_MAP, set_user_map[choice]);
+    axi_write(REG_PASSES, set_passes[choice]);
+  endtask
+
+  task automatic send_frame(output int first);
+    first = phy_count;
+    put_frame(0, 1, 0, 0);
+    send_all();
+    wait_phy(first + TG_BEATS, 20000);
+  endtask
+
+  // Hold aresetn low for a number of aclk edges from clk edge first
+  task automatic register_reset_at(input longint first, input int edges);
+    if (!aclk_edge(first)) fail("register reset planned off the aclk edges");
+    drive_for(first);
+    aresetn = 1'b0;
+    axi_e = first;
+    drive_for(first + 2 * edges);
+    aresetn = 1'b1;
+    axi_r = first + 2 * edges;
+  endtask
+
+  task automatic both_resets();
+    longint first;
+    first = aclk_from(cycle + 8);
+    fork
+      core_reset_at(first, 4);
+      register_reset_at(first, 4);
+    join
+    wait_ports_ready();
+  endtask
+
+  // Poll COMMIT until it reads 0, and fail on a 1 read after clk edge deadline
+  task automatic commit_wait_until(input longint deadline, output longint done);
+    logic [31:0] data;
+    longint taken;
+    do begin
+      axi_read_at(REG_COMMIT, 0, data, taken);
+      if (data[0] !== 1'b0 && taken > deadline)
+        fail($sformatf("COMMIT reads %b at clk edge %0d, later than clk edge %0d", data[0], taken, deadline));
+    end while (data[0] !== 1'b0);
+    done = taken;
+  endtask
+
+  function automatic string signed_offset(input longint offset);
+    return offset < 0 ? $sformatf("- %0d", -offset) : $sformatf("+ %0d", offset);
+  endfunction
+
+  task automatic run_commit_across_reset();
+    string case_name [4] = '{"(a) COMMIT inside the core reset", "(b) COMMIT at R + 2", "(c) COMMIT at R + 3",
+                             "(d) COMMIT pending at E"};
+    bit e_odd [4] = '{1'b0, 1'b1, 1'b0, 1'b1};
+    int from_r [4] = '{-1, 2, 3, -4};
+    int expected [4] = '{SET_RESET, SET_RESET, SET_STAGED, SET_RESET};
+    int recorded [3];
+    longint e;
+    longint r;
+    longint planned;
+    longint written;
+    longint deadline;
+    longint done;
+    int first;
+    int set_before;
+    int set_after;
+    watchdog_cycles = 40000;
+    power_up_resets(4, 3, 9);
+    wait_ports_ready();
+    measure_latency();
+    make_channel(0);
+
+    // Choose a previous and a staged set that differ from the reset values in every field
+    for (int a = 0; a < 4; a++) begin
+      set_limit[SET_RESET][a] = LIMIT_RESET;
+      set_limit[SET_PREVIOUS][a] = 32'h00400000 * (a + 1);
+      set_limit[SET_STAGED][a] = 32'h00200000 + 32'h00100000 * ((a + 2) % 4);
+    end
+    set_ap_mask[SET_RESET] = AP_MASK_RESET;
+    set_ap_mask[SET_PREVIOUS] = 32'hE;
+    set_ap_mask[SET_STAGED] = 32'hB;
+    set_user_map[SET_RESET] = USER_MAP_RESET;
+    set_user_map[SET_PREVIOUS] = user_map(3);
+    set_user_map[SET_STAGED] = user_map(5);
+    set_passes[SET_RESET] = PASSES_RESET;
+    set_passes[SET_PREVIOUS] = 32'd3;
+    set_passes[SET_STAGED] = 32'd2;
+
+    // Record one frame under each set
+    for (int s = 0; s < 3; s++) begin
+      write_configuration(s);
+      commit();
+      send_frame(recorded[s]);
+      for (int b = 0; b < TG_BEATS; b++) set_frame[s][b] = phy_beat[recorded[s] + b];
+    end
+    for (int s = 0; s < 3; s++)
+      if (configuration_of(recorded[s]) != s)
+        fail($sformatf("%s and %s give the same weights, so the cases cannot tell them apart",
+                       configuration_name(configuration_of(recorded[s])), configuration_name(s)));
+    note("reference frames recorded with the reset values, the previous set and the staged set");
+
+    for (int c = 0; c < 4; c++) begin
+      // Start from both resets with the previous set committed and the staged set written
+      both_resets();
+      write_configuration(SET_PREVIOUS);
+      commit();
+      send_frame(first);
+      if (configuration_of(first) != SET_PREVIOUS)
+        fail($sformatf("%s: the frame before the core reset uses %s, expected %s", case_name[c],
+                       configuration_name(configuration_of(first)), configuration_name(SET_PREVIOUS)));
+      write_configuration(SET_STAGED);
+
+      // Reset the core for four edges and take COMMIT at the planned edge
+      e = cycle + 24;
+      if (e % 2 != longint'(e_odd[c])) e++;
+      r = e + 4;
+      planned = r + from_r[c];
+      if (!aclk_edge(planned)) fail($sformatf("%s: COMMIT planned off the aclk edges", case_name[c]));
+      fork
+        core_reset_at(e, 4);
+        axi_write_at(REG_COMMIT, 32'h1, planned - write_latency, written);
+      join
+      if (written != planned)
+        fail($sformatf("%s: COMMIT write taken at clk edge %0d, planned %0d (E %0d, R %0d)", case_name[c], written,
+                       planned, e, r));
+
+      // A commit from the reset completes by eight aclk cycles after R + 5, a later one by eight after its write
+      deadline = written < r ? r + 5 + 16 : written + 16;
+      commit_wait_until(deadline, done);
+      send_frame(first);
+      set_before = configuration_of(first);
+      note($sformatf("%s: E %0d, R %0d, COMMIT taken at R %s and read 0 at R + %0d, frame taken from R + %0d uses %s",
+                     case_name[c], e, r, signed_offset(written - r), done - r, csi_take[csi_index - TG_BEATS] - r,
+                     configuration_name(set_before)));
+      if (set_before != SET_STAGED)
+        fail($sformatf("%s: the frame after the commit uses %s, expected %s (COMMIT taken at R %s)", case_name[c],
+                       configuration_name(set_before), configuration_name(SET_STAGED), signed_offset(written - r)));
+
+      // Reset the registers alone and send the frame again
+      register_reset_at(aclk_from(cycle + 8), 4);
+      wait_ports_ready();
+      expect_reg(REG_USER_MAP, USER_MAP_RESET, 32'hFFFFFFFF, "USER_MAP after the register reset");
+      send_frame(first);
+      set_after = configuration_of(first);
+      note($sformatf("%s: aresetn low at clk edges %0d to %0d, then the frame uses %s", case_name[c], axi_e, axi_r - 2,
+                     configuration_name(set_after)));
+      if (set_after != expected[c])
+        fail($sformatf("%s: after aresetn alone the frame uses %s, expected %s (COMMIT taken at clk edge %0d, R %0d)",
+                       case_name[c], configuration_name(set_after), configuration_name(expected[c]), written, r));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
 
   initial begin
@@ -807,10 +993,11 @@ module jtp_ports_tb;
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d, clk period %f ns", test, seed, period_ns));
     case (test)
-      "commit_edge":     run_commit_edge();
-      "power_up":        run_power_up();
-      "reset_last_beat": run_reset_last_beat();
-      default:           fail({"unknown test ", test});
+      "commit_edge":         run_commit_edge();
+      "power_up":            run_power_up();
+      "reset_last_beat":     run_reset_last_beat();
+      "commit_across_reset": run_commit_across_reset();
+      default:               fail({"unknown test ", test});
     endcase
     idle_cycles(32);
     note("all checks passed");

@@ -226,7 +226,7 @@ command that the project is judged by.
 | `make port-registers`, `make clock-pairs` | the port registers' distances from their edges, and the worst setup and hold slack between `clk` and `aclk` at SS and FF, on the final database |
 | `python3 scripts/schedule_model.py` | the slot-level schedule model that gives the cycle figures of the release 1.1 size plan |
 | `tests/run_bench.sh both` | the top-level bench in Verilator and in the simulator |
-| `tests/unit/top/ports.sh` | the port testbench's runs in Verilator: a commit against a frame start, both resets from a random power-up state, and the last PHY beat at a core reset |
+| `tests/unit/top/ports.sh` | the port testbench's runs in Verilator: a commit against a frame start, both resets from a random power-up state, the last PHY beat at a core reset, and a commit around a core reset followed by the register reset alone |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of
 its inputs changes, not their dates. Nothing in the repository is a netlist, database, GDS or
