@@ -60,6 +60,7 @@ module jtp_ingest
   logic             queue_tail;
   logic [1:0]       queue_count;
   logic [1:0]       queue_count_next;
+  logic             ready;
   logic             taken;
   logic             pop;
 
@@ -161,15 +162,18 @@ module jtp_ingest
   logic                 out_tg_end;
   logic                 out_close;
 
-  // Accept beats from a flip-flop ready
-  assign taken            = csi_tvalid && csi_tready;
+  // Accept beats from a flip-flop ready. The port's flip-flop drives only the pin, and a copy
+  // drives the queue's enables, so that their fanout stays off the port's output timing.
+  assign taken            = csi_tvalid && ready;
   assign queue_count_next = queue_count + 2'(taken) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
       csi_tready <= 1'b0;
+      ready      <= 1'b0;
     end else begin
       csi_tready <= queue_count_next != 2'd2;
+      ready      <= queue_count_next != 2'd2;
     end
   end
 
