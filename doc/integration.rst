@@ -9,14 +9,12 @@ the resets and the scan ports sit in the gap that the macro rows leave near the 
 north and south edges. The behaviour at the ports is specified in the *Jasper-JTP interface*, and
 the floorplan is explained in *Jasper-JTP floorplan, power grid and clock tree*.
 
-The figures of the layout (pins, scan chains, clock check, views) and those that only the whole
-sign-off gives (clock means, shift timing, IR drop and power) come from the closing run of commit
-bd25f48 (runs record *Sign-off of commit bd25f48*). Release 1.0.1 (commit 9163128) builds the
-same layout: its release run's final DEF has the same MD5 checksum
-(dd1c4c6b7cf2bce1420866ca9eb3175b). The port register distances, the tracks and layers and the
-flow timer's slacks between the two clocks below were read on the final database of that release
-run (runs record *Release run of release 1.0.1*). Release 1.0 (commit e71d40d) is an earlier
-layout.
+The figures of the layout (pins, scan chains, port registers, tracks, the clock check and the
+flow timer's slacks between the two clocks) and those that only the whole sign-off gives (clock
+means, shift timing, IR drop and power) come from main's layout at commit 0f4db3b and its whole
+sign-off (runs record *Port defects and the layout of commit 0f4db3b*), whose final DEF has the
+MD5 checksum 556596842ae3cc5e1c42b3384b2dbbfc. That layout mends three defects at the ports that
+releases 1.0 and 1.0.1 have. Release 1.0.1 (commit 9163128) is an earlier layout.
 
 Outline and pins
 ----------------
@@ -37,22 +35,22 @@ tracks apart.
    * - ``csi_*``
      - west
      - M4
-     - y 150.000 to 165.288
+     - y 154.620 to 169.788
      - 69
    * - ``phy_*``
      - east
      - M4
-     - y 102.768 to 122.568
+     - y 87.900 to 123.132
      - 68
    * - ``axil_*``, ``aclk``, ``aresetn``, ``irq``
      - north
      - M5
-     - x 126.000 to 181.320
+     - x 126.012 to 218.076
      - 101
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - x 152.016 to 186.312
+     - x 126.204 to 207.036
      - 35
 
 The flow places the pins again against their loads after the first global placement, so a
@@ -70,8 +68,8 @@ clocks at the pins therefore comes straight out of the slack of the paths betwee
 
 The block has its own clock trees, and the mean insertion delay from the pin to the registers is
 what the SoC tree must balance against at each corner. Sign-off's timer gives the means, here
-the mean arrival over the flip-flops' clock pins in the timing tables of the closing run of
-commit bd25f48 (SRAM clock pins left out). The project's clock check (``make check-clocks``)
+the mean arrival over the flip-flops' clock pins in the timing tables of the whole sign-off of
+commit 0f4db3b (SRAM clock pins left out). The project's clock check (``make check-clocks``)
 extracts the database on its own and gives the spread over the registers; its columns below come
 from the same run.
 
@@ -80,50 +78,50 @@ from the same run.
 
    * - Clock
      - Corner
-     - Mean, closing run
+     - Mean, sign-off
      - Mean, clock check
      - Min to max, clock check
    * - ``clk``
      - SS
-     - 285.0 ps
-     - 285.8 ps
-     - 272.3 to 327.8 ps
+     - 297.6 ps
+     - 298.0 ps
+     - 287.7 to 341.8 ps
    * - ``clk``
      - TT
-     - 219.5 ps
-     - 219.4 ps
-     - 207.6 to 249.6 ps
+     - 230.1 ps
+     - 229.8 ps
+     - 220.8 to 266.7 ps
    * - ``clk``
      - FF
-     - 184.2 ps
-     - 183.5 ps
-     - 172.5 to 206.9 ps
+     - 193.9 ps
+     - 193.0 ps
+     - 184.8 to 226.6 ps
    * - ``aclk``
      - SS
-     - 296.1 ps
-     - 298.9 ps
-     - 297.3 to 299.5 ps
+     - 301.8 ps
+     - 305.0 ps
+     - 303.9 to 306.4 ps
    * - ``aclk``
      - TT
-     - 220.8 ps
-     - 222.6 ps
-     - 220.7 to 223.5 ps
+     - 224.4 ps
+     - 226.5 ps
+     - 225.8 to 227.6 ps
    * - ``aclk``
      - FF
-     - 176.5 ps
-     - 177.8 ps
-     - 175.9 to 178.8 ps
+     - 179.1 ps
+     - 180.6 ps
+     - 179.8 to 181.6 ps
 
 The ``aclk`` tree is delayed at its root so that its mean follows that of ``clk``. By the means
-of the closing run it arrives 11.1 ps after ``clk`` at SS, 1.3 ps after it at TT and 7.7 ps
-before it at FF. By the clock check of the same run it arrives 13.1 ps after ``clk`` at SS,
-3.3 ps after it at TT and 5.7 ps before it at FF.
+of the whole sign-off it arrives 4.2 ps after ``clk`` at SS, 5.7 ps before it at TT and 14.8 ps
+before it at FF. By the clock check of the same run it arrives 7.0 ps after ``clk`` at SS,
+3.3 ps before it at TT and 12.5 ps before it at FF.
 
 The skew that the SoC leaves between ``clk`` and ``aclk`` at the pins must stay well inside the
 slack of the paths between the clocks. ``make clock-pairs`` times the final database with
 extracted wires, one corner a session, and gives the worst path of each direction. The table
-gives its setup slack at SS and hold slack at FF on the final database of the release run of
-release 1.0.1. These are the flow timer's figures, not sign-off figures.
+gives its setup slack at SS and hold slack at FF on the final database of main's layout (commit
+0f4db3b). These are the flow timer's figures, not sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -132,15 +130,15 @@ release 1.0.1. These are the flow timer's figures, not sign-off figures.
      - Setup slack at SS
      - Hold slack at FF
    * - ``clk`` to ``aclk``
-     - 334.2 ps (``u_regs.irq``)
-     - 22.1 ps (``u_regs.axil_rdata[27]``)
+     - 303.4 ps (``u_regs.axil_rdata[17]``)
+     - 37.4 ps (``u_regs.status[6]``)
    * - ``aclk`` to ``clk``
-     - 85.6 ps (``u_config.limit[1]``)
-     - 49.5 ps (``u_config.limit[90]``)
+     - 114.2 ps (``u_config.limit[90]``)
+     - 25.1 ps (``u_config.limit[77]``)
 
 An ``aclk`` edge that arrives late at the pins takes from the hold slack of ``clk`` to ``aclk``
 and the setup slack of ``aclk`` to ``clk``, and an early one takes from the other two. On this
-database ``aclk`` must therefore reach the pins between 49.5 ps before and 22.1 ps after ``clk``,
+database ``aclk`` must therefore reach the pins between 25.1 ps before and 37.4 ps after ``clk``,
 less whatever margin you keep.
 
 Resets
@@ -211,8 +209,8 @@ and every port of either domain has an input or output delay of 5,000 ps.
 The registers that each port group reads or drives, with no register between, lie at the
 distances below from the edge that holds the group's pins. The distance is taken to the
 register's centre. ``make port-registers`` lists every one of them in
-``build/pd/port_registers.tsv``. The figures come from the final database of the release run of
-release 1.0.1.
+``build/pd/port_registers.tsv``. The figures come from the final database of main's layout
+(commit 0f4db3b).
 
 .. list-table::
    :header-rows: 1
@@ -225,34 +223,34 @@ release 1.0.1.
      - Farthest registers
    * - ``csi_*``
      - west
-     - 159
-     - 16.8 um
-     - 107.9 um
-     - the ingest clock gate (107.9 um), ``u_ingest.queue_count`` and ``u_ingest.csi_tready``
-       (86 to 87 um)
+     - 208
+     - 31.4 um
+     - 144.6 um
+     - the 68 clock gates of the input queue's copies of the committed set (101 to 144.6 um,
+       from ``csi_tvalid``), the ingest's root clock gate (56.7 um), then 7.0 um
    * - ``phy_*``
      - east
-     - 68
-     - 68.5 um
-     - 93.2 um
-     - ``u_output.port_valid_n`` and ``u_output.taken`` (from ``phy_ready``)
+     - 69
+     - 2.7 um
+     - 4.5 um
+     - ``u_output.port_data_n`` and ``u_output.sent_valid`` (from ``phy_ready``)
    * - ``axil_*``, ``aresetn``, ``irq``
      - north
      - 232
-     - 8.1 um
-     - 16.9 um
+     - 33.3 um
+     - 47.4 um
      - ``u_regs.limit`` (from the write address)
    * - ``scan_in``, ``scan_out``
      - south
      - 32
-     - 19.6 um
-     - 199.9 um
-     - the ends of chain 15 in ``u_regs`` (199.9 and 199.4 um), then 17.4 um
+     - 19.0 um
+     - 171.6 um
+     - the ends of chain 15 in ``u_regs`` (171.6 and 171.0 um), then 34.4 um
    * - ``rst_n``
      - south
      - 2
-     - 133.9 um
-     - 139.2 um
+     - 121.9 um
+     - 128.4 um
      - ``u_reset_pipe`` stages 4 and 1
 
 Chain 15 holds the ``aclk`` flip-flops, which all lie in the register file by the north edge, so
@@ -272,10 +270,10 @@ placement, so their lengths can change by a few flip-flops when the block is reb
      - Flip-flops in each
    * - 0 to 13
      - ``clk``
-     - 2,286
+     - 2,297
    * - 14
      - ``clk``
-     - 2,276
+     - 2,283
    * - 15
      - ``aclk``
      - 229
@@ -284,9 +282,9 @@ To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz with their rising
 ``scan_en`` also opens every clock gate. Each stage takes the inverted output of the stage before
 it, so the chains invert at every flip-flop, and your pattern generator must take the inversions
 from the netlist. In the functional mode ``scan_en`` must be 0, and ``scan_out`` is then undefined.
-In the closing run of commit bd25f48 the shift mode met setup with 4.55 ns to spare at
-SS and hold with +2.7 ps at FF (an SRAM data input, the same end as in the functional mode), and
-every chain shifted in the project's scan simulation (``make check-scan``).
+In the whole sign-off of commit 0f4db3b the shift mode met setup with 4.48 ns to spare at SS and
+hold with +0.8 ps at FF (a scan input of ``u_output.return_word``, the same end as in the
+functional mode), and every chain shifted in the project's scan simulation (``make check-scan``).
 
 Power
 -----
@@ -322,8 +320,8 @@ its rail under an 18 um landing. ``make bumps`` writes the feed points to ``scri
      - 0.544 um
      - 4.608 um
 
-Sign-off's static solve in the closing run of commit bd25f48, at the bench's full-load activity
-(210 mW), from ideal sources at the feed points, gave the figures below. The drop of the package
+Sign-off's static solve in the whole sign-off of commit 0f4db3b, at the bench's full-load activity
+(211 mW), from ideal sources at the feed points, gave the figures below. The drop of the package
 and the bumps adds to these. If the 2.5% of the specification is to hold at the cells, the SoC
 side of each rail may drop no more than what the last column gives.
 
@@ -335,25 +333,25 @@ side of each rail may drop no more than what the last column gives.
      - Worst point
      - Left for the SoC side
    * - ``VDD``
-     - 0.97% (6.8 mV)
-     - clock buffer ``clkbuf_4_3__f_clk`` at (218.5, 26.2) um
-     - 1.53% (10.7 mV)
+     - 1.32% (9.24 mV)
+     - SRAM clock buffer ``sram_clock16872`` at (218.4, 215.7) um
+     - 1.18% (8.3 mV)
    * - ``VSS``
-     - 0.97% (6.8 mV)
-     - SRAM clock buffer ``sram_clock18710`` at (68.6, 42.1) um
-     - 1.53% (10.7 mV)
+     - 1.03% (7.21 mV)
+     - clock buffer ``clkbuf_leaf_28_clk`` at (128.6, 4.3) um
+     - 1.47% (10.3 mV)
 
-The closing run of commit bd25f48 gives 210.4 mW at TT on the bench's workload. Its internal
-(160.6 mW), switching (46.1 mW) and leakage (3.7 mW) parts add up to the total. The 24 SRAMs take
-97.2 mW of it, about 4 mW each, from their typical Liberty alone; the clock network takes 26.4 mW,
-the flip-flops 51.0 mW and the logic 35.9 mW.
+The whole sign-off of commit 0f4db3b gives 211.5 mW at TT on the bench's workload. Its internal
+(161.3 mW), switching (46.4 mW) and leakage (3.7 mW) parts add up to the total. The 24 SRAMs take
+97.2 mW of it, about 4 mW each, from their typical Liberty alone; the clock network takes 27.2 mW,
+the flip-flops 50.1 mW and the logic 37.0 mW.
 
 Routing over the block
 ----------------------
 
 The SoC has no metal above M7, and the block uses every layer of the stack. Signals route on M2 to
 M7, the clock trees on M4 to M7, and the grid takes 27.7% of the M6 and 28.0% of the M7 tracks
-over the logic. The signals take a further 17.5% of M6 and 10.8% of M7 there, and 19.9% and 4.4%
+over the logic. The signals take a further 17.1% of M6 and 12.6% of M7 there, and 25.8% and 4.9%
 over the macros, where the grid takes 28.1% and 26.8%. The LEF view obstructs M1 to M7 over the
 whole outline, so nothing of the SoC may route over the block, and every SoC net must go around
 it. Note that the obstructions reach 0.023 um beyond the north and south edges. Keep that
@@ -408,12 +406,10 @@ SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 Open items
 ----------
 
-The block is not signed off. The closing run of commit bd25f48 and the release run of release
-1.0.1 passed every check of the sign-off command under a size bar of 252,000 synthesized cells.
-Under the 84,000 cells of the requirements the bar is 126,000, which the release's 180,196 cells
-miss, so its verdict is SIGNOFF OPEN on size. The layout, timing, power and views in these notes
-are those of release 1.0.1 all the same. The items below are open or weak, and their figures are
-those of that run.
+The block is not signed off. The whole sign-off of main at commit 0f4db3b gave SIGNOFF OPEN, with
+two checks open and listed: the size, and setup at SS by 0.6 ps. Release 1.0.1 passed every check
+under a size bar of 252,000 synthesized cells, and under the requirements' bar of 126,000 its
+verdict is SIGNOFF OPEN on size. The items below are open or weak on main's layout.
 
 .. list-table::
    :header-rows: 1
@@ -422,17 +418,24 @@ those of that run.
      - Figure
      - What it means for you
    * - Cell count
-     - 180,196 synthesized cells against the size check's 126,000, and 203,320 placed cells
+     - 178,351 synthesized cells against the size check's 126,000, and 201,977 placed cells
        against about 84,000
      - none at the boundary, because the outline is fixed
+   * - Setup at SS from ``phy_ready``
+     - -0.6 ps on two paths into the PHY port's data flip-flops, whose clock arrives 32.6 ps after
+       the mean at SS
+     - keep the SoC's ``phy_ready`` path at least 0.6 ps inside its budget of 451 ps at SS, or
+       wait for the layout that clocks those flip-flops at the mean
    * - Thin hold margin
-     - hold +2.7 ps at FF (an SRAM data input); setup +22.2 ps at SS (``phy_ready`` to the
-       output registers)
-     - the hold end rests on the SRAM's typical-only model; keep the ``phy_ready`` input delay
-       within its budget
-   * - Cut indexes in synthesis (release 1.0.1)
-     - the netlist writes another word where the RTL's standard reading would drop a write past
-       an array's end; no such write happens from reset (formal proof of the scaler's two writes
-       at that release). Since release 1.0.1 the scaler's indexes stay in range by construction,
-       and synthesis reads the RTL by the standard; the netlist is the same
-     - none at the boundary; the netlist is proved equal to the RTL, read with the cut, from reset
+     - hold +0.8 ps at FF, into a scan input of ``u_output.return_word``
+     - none at the boundary; it lies inside the block, on a scan path
+   * - Committed set across ``aresetn``
+     - a commit whose ``COMMIT`` write was taken no later than edge ``R + 2`` of the last core
+       reset returns to the reset values with a later ``aresetn`` alone (*Jasper-JTP interface*,
+       section *Resets*)
+     - commit again after a register reset that follows such a commit
+   * - Modulo indexes in the scaler
+     - the scaler's gain, square and factor indexes take the step modulo the column-group count,
+       so they stay in range by construction; in states that reset does not reach they write
+       another word where the old RTL dropped a write
+     - none at the boundary; the final netlist is proved equal to the RTL from reset

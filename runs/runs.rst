@@ -356,6 +356,27 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - -
      - 179,005 cells, buffers and ties aside, against 126,000: open, listed
      - *Release run of release 1.0.1*, section *Size against the requirements*
+   * - First layout of the mended port RTL, ``--only slack,electrical,clocks``
+     - cb4c09d
+     - GDS and sign-off slack
+     - +9.6 (sign-off), +7.0 (flow)
+     - 0
+     - 3.1 (sign-off)
+     - 0
+     - 0
+     - 178,773 synthesized cells; views fail on ``csi_tready`` (5.88 ps against 3.0)
+     - *Port defects and the layout of commit 0f4db3b*
+   * - Whole sign-off of main, ``make signoff SIGNOFF_ARGS="-j 3 --record"``
+     - 0f4db3b (RTL c70005c)
+     - sign-off
+     - -0.6 (sign-off, listed), -5.9 (flow)
+     - -0.7 (sign-off)
+     - 0.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 26 checks passed, size and slack listed; 178,351 synthesized and 201,977
+       placed cells; final DEF 556596842ae3cc5e1c42b3384b2dbbfc
+     - *Port defects and the layout of commit 0f4db3b*
 
 Every sign-off run in the table up to the release run of release 1.0.1 took limits that planned
 168,000 cells, so the size check passed synthesized netlists up to 252,000 cells. The limits now
@@ -364,4 +385,4 @@ table misses. No run in the table is therefore signed off, and release 1.0.1 sta
 OPEN on size.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
-run of commit bd25f48 (runs record *Sign-off of commit bd25f48*).
+sign-off of commit 0f4db3b (runs record *Port defects and the layout of commit 0f4db3b*).
