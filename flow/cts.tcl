@@ -72,6 +72,11 @@ foreach inst $srams {
 detailed_placement
 puts "cts: [llength $srams] SRAM clock pins hung on the register tree"
 
+# Clock the port registers at the mean that their budgets count from (flow/port_clock.tcl),
+# moving those later than 5 ps at SS where that helps
+source flow/port_clock.tcl
+clock_ports_at_mean 5.0
+
 # Read the constraints again against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PD_SDC)
@@ -104,7 +109,9 @@ time_port_hold 3
 
 # Repair setup at SS, with a margin for the routes, and hold at FF
 repair_timing -setup -setup_margin 10
+hold_port_trunks 1
 repair_timing -hold -hold_margin 5
+hold_port_trunks 0
 detailed_placement
 check_placement -verbose
 

@@ -43,7 +43,9 @@ remove_fillers
 
 # Repair on the extracted wires and mend the router's markers, with the layout tool's own steps
 source $::env(PD_ECO_HOOKS)
+hold_port_trunks 1
 eco_repair $build_dir $::env(PD_RCX_RULES)
+hold_port_trunks 0
 
 # Bring the SLVT share back under the specification's 28 %, with a point to spare, by swapping
 # cells with 100 ps of slack or more for their LVT twins

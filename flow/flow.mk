@@ -42,10 +42,10 @@ $(PD_BUILD)/placed.odb: $(PD_BUILD)/floorplan.odb $(PD_COMMON) flow/place.tcl fl
     flow/scan_stitch.tcl flow/pins.tcl
 	$(call pd_stage,place,regions:|pins:|worst|tns)
 
-$(PD_BUILD)/cts.odb: $(PD_BUILD)/placed.odb $(PD_COMMON) flow/cts.tcl flow/port_timing.tcl
+$(PD_BUILD)/cts.odb: $(PD_BUILD)/placed.odb $(PD_COMMON) flow/cts.tcl flow/port_timing.tcl flow/port_clock.tcl
 	$(call pd_stage,cts,cts:|worst|tns)
 
-$(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl
+$(PD_BUILD)/routed.odb: $(PD_BUILD)/cts.odb $(PD_COMMON) flow/route.tcl flow/port_timing.tcl
 	$(call pd_stage,route,route:|worst|tns)
 
 # Repair the last timing misses on the routed design, which sign-off then reads

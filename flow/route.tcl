@@ -1,6 +1,7 @@
 # Routing
 
 source flow/design.tcl
+source flow/port_timing.tcl
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
@@ -22,7 +23,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
+hold_port_trunks 1
 repair_timing -hold -hold_margin 5
+hold_port_trunks 0
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
