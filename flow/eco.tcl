@@ -43,9 +43,16 @@ remove_fillers
 
 # Repair on the extracted wires and mend the router's markers, with the layout tool's own steps
 source $::env(PD_ECO_HOOKS)
+# Time the SRAM inputs' hold with 6 ps more uncertainty than the constraints' 8 ps during the
+# repair: on the long SRAM clock wires the flow's extraction and sign-off's differ by a few
+# picoseconds (main's layout of commit a8987ec: +2.3 ps by the flow timer and -1.4 ps by sign-off
+# into an SRAM address pin, the only SRAM input under 5 ps of 1,776)
+set macro_clocks [get_pins -hierarchical {*u_macro/clk}]
+set_clock_uncertainty -hold 14 $macro_clocks
 hold_port_trunks 1
 eco_repair $build_dir $::env(PD_RCX_RULES)
 hold_port_trunks 0
+unset_clock_uncertainty -hold $macro_clocks
 
 # Bring the SLVT share back under the specification's 28 %, with a point to spare, by swapping
 # cells with 100 ps of slack or more for their LVT twins
