@@ -75,8 +75,13 @@ SPEF view. It samples 20 ports in four groups: ingest (``csi_tvalid``, ``csi_tda
 rising and falling edge it gives the setup and hold of an input, and the latest and earliest
 clock-to-output of an output. The session launches each sampled input at its clock's edge on the
 clock port and sets the clock uncertainty to zero, so the figures count what the model counts.
-The check reads each model at zero clock and data slew and at the constraints' output load
-(4 fF), which it interpolates.
+The check reads each model at zero clock and data slew, and each output at the constraints'
+output load (4 fF) plus the output pin's own capacitance, which it interpolates. A timer at the
+top counts that capacitance, the block's wire from its output buffer to the pin, into the load of
+the net, as an OpenSTA session with the view as a cell and ``set_load 4`` on its output shows
+(7.17 fF on ``scan_out[0]``, whose pin capacitance is 3.17 fF). Read at 4 fF alone, the
+clock-to-output of ``scan_out[0]`` on main's layout of commit a896183 came out 9.3 ps early at
+SS, because its output buffer is a BUFx2 at the far end of that wire.
 
 On the final database of commit a84b3f1 the largest difference was 1.3 ps at SS, 0.7 ps at TT and
 0.6 ps at FF, all on the earliest clock-to-output of ``axil_rdata[0]``, where the load falls
@@ -106,6 +111,9 @@ clock-to-output of ``irq``), 0.42 ps at TT and 0.33 ps at FF (the setup of ``axi
      - the ``csi_tvalid`` setup rows marked FAIL
    * - ``lib_clock_to_output``
      - 25 ps taken off the latest clock-to-output of ``phy_valid``
+     - the ``phy_valid`` late rows marked FAIL
+   * - ``lib_output_capacitance``
+     - 10 fF added to the capacitance of ``phy_valid``
      - the ``phy_valid`` late rows marked FAIL
    * - ``lib_missing_hold``
      - the hold arc of ``rst_n`` removed

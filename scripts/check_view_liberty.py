@@ -128,12 +128,19 @@ def model_arcs(library, load):
         elif group.kind == "bus":
             pins.extend(group.children("pin"))
 
-    # Ports and clocks carry no slew, and outputs see the constrained load
-    conditions = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                  "input_net_transition": 0.0, "total_output_net_capacitance": load}
+    # Ports and clocks carry no slew. An output sees the constrained load and its own pin
+    # capacitance, which the timer at the top adds to the net's load as it does a cell's: on
+    # scan_out[0], whose internal net is 3.17 fF, the two readings differ by 9 ps
     arcs = {}
     for pin in pins:
         port = pin.arguments[0]
+        own = 0.0
+        if pin.attributes.get("direction") == "output":
+            if "capacitance" not in pin.attributes:
+                raise CheckError(f"output {port} has no capacitance")
+            own = float(pin.attributes["capacitance"])
+        conditions = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+                      "input_net_transition": 0.0, "total_output_net_capacitance": load + own}
         for timing in pin.children("timing"):
             clock = timing.attributes.get("related_pin")
             kind = timing.attributes.get("timing_type")
@@ -248,7 +255,7 @@ def main():
               f"{arguments.tolerance} ps")
         sys.exit(1)
     print(f"check_view_liberty: PASS {len(figures)} arcs within {arguments.tolerance} ps, "
-          f"load {load} fF")
+          f"load {load} fF and each output's own capacitance")
 
 
 if __name__ == "__main__":

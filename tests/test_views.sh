@@ -57,8 +57,8 @@ spoil lef_side "$lef" "$work/lef_side.lef" &&
 expect FAIL "check_view_lef: FAIL missing input" lef_missing_input \
   python3 scripts/check_view_lef.py "$work/none.lef" "$def"
 
-# Port arcs at the slow corner: the built view, a late setup, an early clock-to-output and a
-# missing hold arc
+# Port arcs at the slow corner: the built view, a late setup, an early clock-to-output, an
+# output capacitance 10 fF too large and a missing hold arc
 lib=$views/jtp_top_ss.lib
 figures=$views/check/timing_ss.txt
 expect PASS "check_view_liberty: PASS" lib_good python3 scripts/check_view_liberty.py "$lib" "$figures" --sdc "$sdc"
@@ -68,6 +68,9 @@ spoil lib_setup "$lib" "$work/lib_setup.lib" &&
 spoil lib_clock_to_output "$lib" "$work/lib_clock_to_output.lib" &&
   expect FAIL "phy_valid *late rise .* FAIL" lib_clock_to_output \
     python3 scripts/check_view_liberty.py "$work/lib_clock_to_output.lib" "$figures" --sdc "$sdc"
+spoil lib_output_capacitance "$lib" "$work/lib_output_capacitance.lib" &&
+  expect FAIL "phy_valid *late rise .* FAIL" lib_output_capacitance \
+    python3 scripts/check_view_liberty.py "$work/lib_output_capacitance.lib" "$figures" --sdc "$sdc"
 spoil lib_missing_hold "$lib" "$work/lib_missing_hold.lib" &&
   expect FAIL "rst_n has no hold rise arc to clk" lib_missing_hold \
     python3 scripts/check_view_liberty.py "$work/lib_missing_hold.lib" "$figures" --sdc "$sdc"

@@ -12,6 +12,7 @@ CASES = {
     "lib_setup": "add 25 ps to the setup of csi_tvalid",
     "lib_clock_to_output": "take 25 ps off the latest clock-to-output of phy_valid",
     "lib_missing_hold": "drop the hold arc of rst_n",
+    "lib_output_capacitance": "add 10 fF to the capacitance of phy_valid, which the timer adds to its load",
     "gds_m8": "draw one shape on M8 in the top cell",
 }
 
@@ -99,6 +100,10 @@ def main():
             block, lambda group: "rising_edge" in group and "sdf_cond" not in group,
             lambda group: re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{\s*)(values\([^)]*\))",
                                  lambda match: match.group(1) + shift_values(match.group(2), -25), group)))
+    elif case == "lib_output_capacitance":
+        text = spoil_block(text, 'pin("phy_valid")', "timing()", lambda block: re.sub(
+            r"(\n\s*capacitance : )([\d.]+);",
+            lambda match: f"{match.group(1)}{float(match.group(2)) + 10:.4f};", block, count=1))
     elif case == "lib_missing_hold":
         text = spoil_block(text, 'pin("rst_n")', "\n    }\n", lambda block: change_arc(
             block, lambda group: "hold_rising" in group, lambda group: ""))
