@@ -228,10 +228,13 @@ least about 40 ps, the 8 ps hold uncertainty, the hold time and the same derates
 margin that the flow keeps. The cells on this path are two to two and a half times slower at SS
 than at FF, so the shortest of the 68 branches already spends about 100 ps of the 160 at SS once
 it meets hold. The rest must cover the difference between the shortest and the longest branch.
-Where repair speeds up the shared part for setup, hold repair puts a buffer back in front of it,
-and every layout built so far has one there. The minimum input delay of 0 ps sets that floor, not
-the place of the flip-flops, so only a minimum delay above 0 ps that the SoC guarantees would
-remove the buffer.
+Where repair speeds up the shared part for setup, hold repair puts a buffer back in front of it.
+On main's layout the PHY port flip-flops are clocked at the mean (section *Clock tree*), and the
+repair still pads the branch behind ``phy_ready``'s input buffer that feeds the gate enabling the
+64 data flip-flops, with two buffers (16.2 ps at FF), and the short path to ``sent_valid`` on a
+branch of its own, with three. The minimum input delay of 0 ps sets that floor, not the place of
+the flip-flops, so only a minimum delay above 0 ps that the SoC guarantees would remove the
+padding.
 
 Power grid
 ----------
@@ -350,6 +353,27 @@ so that the builder gives them no tree of their own. Afterwards each SRAM gets a
 clock pin, driven from the first branch of the register tree that arrives 70 ps before the
 SRAM's own registers. That covers the SRAM's 50 ps hold. On the registers' leaf itself the wire
 into the channel made the SRAM clock 245 ps late.
+
+Sign-off holds every register on a port path within 5% of the period (34.7 ps) of its clock's
+mean arrival, and the port budgets count from that mean, so a port register that the tree
+clocks late needs hold padding on its input paths. On main's placement the builder gives the 69
+PHY port flip-flops one buffer level more than the rest of the tree: their seven leaf buffers
+hang below one more leaf-level buffer, and they arrive about 35 ps after the mean at SS. The
+tree stage therefore gives each group of leaf buffers that clock only port registers, and are
+more than 5 ps late at SS, a driver of its own: a copy of the buffer above their old driver, on
+that buffer's input net, a quarter of the way from the net's driver to the group
+(``flow/port_clock.tcl``). A group moves only where leaving out its old driver's delay brings it
+nearer the mean. On main's placement that moves the seven PHY leaf buffers, which then sit 2.5
+to 4.5 ps before the mean at SS on the tree stage's estimates. The CSI leaf of ``csi_tready``
+and ``ready`` (14.6 ps late) stays, since the step would put it 22.9 ps early, and the AXI4-Lite
+registers lie within 0.4 ps of their mean. On the final database the flow timer puts the PHY
+port flip-flops 7.2 to 9.3 ps before the mean at SS and within 1.3 ps of it at FF: their clock
+wire to the east edge is long, and wire delay does not shrink at FF as cell delay does.
+
+The hold repairs of the tree, route and ECO stages run with the nets of every input port that
+reaches 16 registers or more, and of its input buffer, held, so that padding for one short
+branch does not delay the port's whole fan-out. The repair can still split off the loads of the
+input buffer's net behind a buffer of their own.
 
 The ``aclk`` tree is small, and it is delayed at its root by BUFx4 stages until its mean
 insertion delay is within 10 ps of that of ``clk``, on placement estimates. The constraints are

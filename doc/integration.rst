@@ -11,10 +11,11 @@ the floorplan is explained in *Jasper-JTP floorplan, power grid and clock tree*.
 
 The figures of the layout (pins, scan chains, port registers, tracks, the clock check and the
 flow timer's slacks between the two clocks) and those that only the whole sign-off gives (clock
-means, shift timing, IR drop and power) come from main's layout at commit 0f4db3b and its whole
-sign-off (runs record *Port defects and the layout of commit 0f4db3b*), whose final DEF has the
-MD5 checksum 556596842ae3cc5e1c42b3384b2dbbfc. That layout mends three defects at the ports that
-releases 1.0 and 1.0.1 have. Release 1.0.1 (commit 9163128) is an earlier layout.
+means, shift timing, IR drop and power) come from main's layout at commit a896183 and its whole
+sign-off (runs record *PHY port flip-flops clocked at the mean*), whose final DEF has the MD5
+checksum cca63f78059f57c99b2ffe85d2edd719. Its RTL mends three defects at the ports that releases
+1.0 and 1.0.1 have, and its tree clocks the PHY port flip-flops at the mean clock arrival. Release
+1.0.1 (commit 9163128) is an earlier layout.
 
 Outline and pins
 ----------------
@@ -67,9 +68,9 @@ as one synchronous system, with no synchronizer and no clock group. Any skew bet
 clocks at the pins therefore comes straight out of the slack of the paths between them.
 
 The block has its own clock trees, and the mean insertion delay from the pin to the registers is
-what the SoC tree must balance against at each corner. Sign-off's timer gives the means, here
-the mean arrival over the flip-flops' clock pins in the timing tables of the whole sign-off of
-commit 0f4db3b (SRAM clock pins left out). The project's clock check (``make check-clocks``)
+what the SoC tree must balance against at each corner. Sign-off's clocks check gives the means,
+the mean arrival over the registers' clock pins that the port budgets count from, in the whole
+sign-off of commit a896183 (SRAM clock pins and clock gates left out). The project's clock check (``make check-clocks``)
 extracts the database on its own and gives the spread over the registers; its columns below come
 from the same run.
 
@@ -83,45 +84,45 @@ from the same run.
      - Min to max, clock check
    * - ``clk``
      - SS
-     - 297.6 ps
-     - 298.0 ps
-     - 287.7 to 341.8 ps
+     - 298.5 ps
+     - 297.8 ps
+     - 285.8 to 346.1 ps
    * - ``clk``
      - TT
-     - 230.1 ps
-     - 229.8 ps
-     - 220.8 to 266.7 ps
+     - 231.1 ps
+     - 229.7 ps
+     - 219.3 to 269.9 ps
    * - ``clk``
      - FF
-     - 193.9 ps
+     - 194.8 ps
      - 193.0 ps
-     - 184.8 to 226.6 ps
+     - 183.7 to 229.3 ps
    * - ``aclk``
      - SS
-     - 301.8 ps
-     - 305.0 ps
-     - 303.9 to 306.4 ps
+     - 302.1 ps
+     - 305.5 ps
+     - 304.4 to 306.8 ps
    * - ``aclk``
      - TT
-     - 224.4 ps
-     - 226.5 ps
-     - 225.8 to 227.6 ps
+     - 224.6 ps
+     - 226.8 ps
+     - 225.9 to 227.9 ps
    * - ``aclk``
      - FF
-     - 179.1 ps
-     - 180.6 ps
-     - 179.8 to 181.6 ps
+     - 179.2 ps
+     - 180.8 ps
+     - 179.8 to 182.0 ps
 
 The ``aclk`` tree is delayed at its root so that its mean follows that of ``clk``. By the means
-of the whole sign-off it arrives 4.2 ps after ``clk`` at SS, 5.7 ps before it at TT and 14.8 ps
-before it at FF. By the clock check of the same run it arrives 7.0 ps after ``clk`` at SS,
-3.3 ps before it at TT and 12.5 ps before it at FF.
+of the whole sign-off it arrives 3.6 ps after ``clk`` at SS, 6.5 ps before it at TT and 15.6 ps
+before it at FF. By the clock check of the same run it arrives 7.7 ps after ``clk`` at SS,
+2.9 ps before it at TT and 12.2 ps before it at FF.
 
 The skew that the SoC leaves between ``clk`` and ``aclk`` at the pins must stay well inside the
 slack of the paths between the clocks. ``make clock-pairs`` times the final database with
 extracted wires, one corner a session, and gives the worst path of each direction. The table
 gives its setup slack at SS and hold slack at FF on the final database of main's layout (commit
-0f4db3b). These are the flow timer's figures, not sign-off figures.
+a896183). These are the flow timer's figures, not sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -130,15 +131,15 @@ gives its setup slack at SS and hold slack at FF on the final database of main's
      - Setup slack at SS
      - Hold slack at FF
    * - ``clk`` to ``aclk``
-     - 303.4 ps (``u_regs.axil_rdata[17]``)
-     - 37.4 ps (``u_regs.status[6]``)
+     - 296.3 ps (``u_regs.axil_rdata[9]``)
+     - 37.6 ps (``u_regs.status[6]``)
    * - ``aclk`` to ``clk``
-     - 114.2 ps (``u_config.limit[90]``)
-     - 25.1 ps (``u_config.limit[77]``)
+     - 107.1 ps (``u_config.limit[90]``)
+     - 19.2 ps (``u_config.user_map[31]``)
 
 An ``aclk`` edge that arrives late at the pins takes from the hold slack of ``clk`` to ``aclk``
 and the setup slack of ``aclk`` to ``clk``, and an early one takes from the other two. On this
-database ``aclk`` must therefore reach the pins between 25.1 ps before and 37.4 ps after ``clk``,
+database ``aclk`` must therefore reach the pins between 19.2 ps before and 37.6 ps after ``clk``,
 less whatever margin you keep.
 
 Resets
@@ -210,7 +211,7 @@ The registers that each port group reads or drives, with no register between, li
 distances below from the edge that holds the group's pins. The distance is taken to the
 register's centre. ``make port-registers`` lists every one of them in
 ``build/pd/port_registers.tsv``. The figures come from the final database of main's layout
-(commit 0f4db3b).
+(commit a896183).
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +234,7 @@ register's centre. ``make port-registers`` lists every one of them in
      - 69
      - 2.7 um
      - 4.5 um
-     - ``u_output.port_data_n`` and ``u_output.sent_valid`` (from ``phy_ready``)
+     - ``u_output.sent_valid`` and ``u_output.port_data_n`` (from ``phy_ready``)
    * - ``axil_*``, ``aresetn``, ``irq``
      - north
      - 232
@@ -249,8 +250,8 @@ register's centre. ``make port-registers`` lists every one of them in
    * - ``rst_n``
      - south
      - 2
-     - 121.9 um
-     - 128.4 um
+     - 122.4 um
+     - 129.5 um
      - ``u_reset_pipe`` stages 4 and 1
 
 Chain 15 holds the ``aclk`` flip-flops, which all lie in the register file by the north edge, so
@@ -282,9 +283,9 @@ To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz with their rising
 ``scan_en`` also opens every clock gate. Each stage takes the inverted output of the stage before
 it, so the chains invert at every flip-flop, and your pattern generator must take the inversions
 from the netlist. In the functional mode ``scan_en`` must be 0, and ``scan_out`` is then undefined.
-In the whole sign-off of commit 0f4db3b the shift mode met setup with 4.48 ns to spare at SS and
-hold with +0.8 ps at FF (a scan input of ``u_output.return_word``, the same end as in the
-functional mode), and every chain shifted in the project's scan simulation (``make check-scan``).
+In the whole sign-off of commit a896183 the shift mode met setup with 4.48 ns to spare at SS and
+hold with +4.1 ps at FF (an SRAM data input, the same end as in the functional mode), and every
+chain shifted in the project's scan simulation (``make check-scan``).
 
 Power
 -----
@@ -320,8 +321,8 @@ its rail under an 18 um landing. ``make bumps`` writes the feed points to ``scri
      - 0.544 um
      - 4.608 um
 
-Sign-off's static solve in the whole sign-off of commit 0f4db3b, at the bench's full-load activity
-(211 mW), from ideal sources at the feed points, gave the figures below. The drop of the package
+Sign-off's static solve in the whole sign-off of commit a896183, at the bench's full-load activity
+(219 mW), from ideal sources at the feed points, gave the figures below. The drop of the package
 and the bumps adds to these. If the 2.5% of the specification is to hold at the cells, the SoC
 side of each rail may drop no more than what the last column gives.
 
@@ -333,25 +334,25 @@ side of each rail may drop no more than what the last column gives.
      - Worst point
      - Left for the SoC side
    * - ``VDD``
-     - 1.32% (9.24 mV)
-     - SRAM clock buffer ``sram_clock16872`` at (218.4, 215.7) um
-     - 1.18% (8.3 mV)
+     - 1.36% (9.55 mV)
+     - SRAM clock buffer ``sram_clock16880`` at (218.4, 215.7) um
+     - 1.14% (7.9 mV)
    * - ``VSS``
-     - 1.03% (7.21 mV)
+     - 1.05% (7.32 mV)
      - clock buffer ``clkbuf_leaf_28_clk`` at (128.6, 4.3) um
-     - 1.47% (10.3 mV)
+     - 1.45% (10.2 mV)
 
-The whole sign-off of commit 0f4db3b gives 211.5 mW at TT on the bench's workload. Its internal
-(161.3 mW), switching (46.4 mW) and leakage (3.7 mW) parts add up to the total. The 24 SRAMs take
-97.2 mW of it, about 4 mW each, from their typical Liberty alone; the clock network takes 27.2 mW,
-the flip-flops 50.1 mW and the logic 37.0 mW.
+The whole sign-off of commit a896183 gives 219.1 mW at TT on the bench's workload. Its internal
+(167.3 mW), switching (47.9 mW) and leakage (3.9 mW) parts add up to the total. The 24 SRAMs take
+97.2 mW of it, about 4 mW each, from their typical Liberty alone; the clock network takes 27.5 mW,
+the flip-flops 55.5 mW and the logic 39.0 mW.
 
 Routing over the block
 ----------------------
 
 The SoC has no metal above M7, and the block uses every layer of the stack. Signals route on M2 to
 M7, the clock trees on M4 to M7, and the grid takes 27.7% of the M6 and 28.0% of the M7 tracks
-over the logic. The signals take a further 17.1% of M6 and 12.6% of M7 there, and 25.8% and 4.9%
+over the logic. The signals take a further 16.1% of M6 and 12.1% of M7 there, and 25.9% and 4.7%
 over the macros, where the grid takes 28.1% and 26.8%. The LEF view obstructs M1 to M7 over the
 whole outline, so nothing of the SoC may route over the block, and every SoC net must go around
 it. Note that the obstructions reach 0.023 um beyond the north and south edges. Keep that
@@ -364,7 +365,9 @@ Views
 (``build/pd/final.odb``, the one that sign-off reads), with the constraints of the functional and
 the shift mode, and then runs ``make check-views``, which checks them against that database.
 ``make test-views`` shows that each check fails on a doctored copy of its view. The *Jasper-JTP
-hand-off views* lists the files and checks, and says what the timing models leave out.
+hand-off views* lists the files and checks, and says what the timing models leave out. On main's
+layout of commit a896183 the views check fails on one arc, the setup of ``csi_tvalid``'s falling
+edge at SS and TT (section *Open items*); every other arc lies within 1.44 ps of the timer.
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +409,8 @@ SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of main at commit 0f4db3b gave SIGNOFF OPEN, with
-two checks open and listed: the size, and setup at SS by 0.6 ps. Release 1.0.1 passed every check
+The block is not signed off. The whole sign-off of main at commit a896183 gave SIGNOFF OPEN, with
+one check open and listed: the size. Release 1.0.1 passed every check
 under a size bar of 252,000 synthesized cells, and under the requirements' bar of 126,000 its
 verdict is SIGNOFF OPEN on size. The items below are open or weak on main's layout.
 
@@ -418,17 +421,23 @@ verdict is SIGNOFF OPEN on size. The items below are open or weak on main's layo
      - Figure
      - What it means for you
    * - Cell count
-     - 178,351 synthesized cells against the size check's 126,000, and 201,977 placed cells
+     - 178,351 synthesized cells against the size check's 126,000, and 201,816 placed cells
        against about 84,000
      - none at the boundary, because the outline is fixed
-   * - Setup at SS from ``phy_ready``
-     - -0.6 ps on two paths into the PHY port's data flip-flops, whose clock arrives 32.6 ps after
-       the mean at SS
-     - keep the SoC's ``phy_ready`` path at least 0.6 ps inside its budget of 451 ps at SS, or
-       wait for the layout that clocks those flip-flops at the mean
+   * - Setup of ``csi_tvalid``'s falling edge in the timing views
+     - the SS view gives -1.82 ps where the timer reads 3.41 ps, and the TT view is 3.89 ps off;
+       the project's views check allows 3.0 ps and fails. The timer's path runs through an arc
+       between two outputs of a full adder, which the view reads as if it left out
+     - add 5.3 ps to that arc at SS (4 ps at TT) when you time the CSI port with the views, or
+       time the block flat with its netlist and SPEF; the port's budget of 310 ps leaves the
+       path far inside it
    * - Thin hold margin
-     - hold +0.8 ps at FF, into a scan input of ``u_output.return_word``
-     - none at the boundary; it lies inside the block, on a scan path
+     - hold +4.1 ps at FF, into an SRAM data input
+     - none at the boundary; it lies inside the block
+   * - Setup margin of ``phy_ready``
+     - +9.8 ps at SS, into ``u_output.sent_valid``, whose short path carries its own hold
+       padding
+     - keep the SoC's ``phy_ready`` path inside its budget of 451 ps at SS
    * - Committed set across ``aresetn``
      - a commit whose ``COMMIT`` write was taken no later than edge ``R + 2`` of the last core
        reset returns to the reset values with a later ``aresetn`` alone (*Jasper-JTP interface*,

@@ -86,7 +86,13 @@ SS, because its output buffer is a BUFx2 at the far end of that wire.
 On the final database of commit a84b3f1 the largest difference was 1.3 ps at SS, 0.7 ps at TT and
 0.6 ps at FF, all on the earliest clock-to-output of ``axil_rdata[0]``, where the load falls
 between two table points. In the closing run of commit bd25f48 it was 0.82 ps at SS (the earliest
-clock-to-output of ``irq``), 0.42 ps at TT and 0.33 ps at FF (the setup of ``axil_awvalid``).
+clock-to-output of ``irq``), 0.42 ps at TT and 0.33 ps at FF (the setup of ``axil_awvalid``). On main's layout of commit a896183 the check fails on one arc: the setup of ``csi_tvalid``'s
+falling edge is -1.82 ps in the SS view and 3.41 ps by the timer (3.89 ps apart at TT, within
+3 ps at FF). The timer's latest path for that edge runs through a full adder (FAx1) from its
+``CON`` output to its ``SN`` output, an arc between two outputs of one cell. The view reads as
+if it left that arc out, which was not proved; the rising edge, whose path does not take it,
+matches to 0.00 ps. Every other arc
+lies within 1.44 ps at SS, 1.02 ps at TT and 0.81 ps at FF.
 
 ``make test-views`` runs the checks on the built views and on doctored copies, which
 ``tests/cases/views/doctor.py`` makes. Each copy must fail with its own message.

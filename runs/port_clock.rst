@@ -162,3 +162,112 @@ from its own buffer, and the capture arrival there is 6.2 ps later by sign-off's
 by the flow's. Of the 1,776 SRAM inputs, 7 have less than 8 ps of hold by the flow timer and 1
 less than 5 ps, so the ECO now times the SRAM inputs' hold with 14 ps of uncertainty during its
 repair, and adds 11 buffers (flow timer after the ECO: setup +6.1 ps, hold +5.3 ps).
+
+Views
+-----
+
+The views step of the whole sign-off below failed on two arcs of the Liberty views:
+
+.. code-block:: text
+
+   check_view_liberty: ingest        csi_tvalid       setup fall      -1.82     3.41  -5.23  FAIL
+   check_view_liberty: core_control  scan_out[0]      late rise      400.96   410.24  -9.28  FAIL
+
+The second was a fault of the project's check. The view's output pins carry the capacitance of
+the block's wire from the output buffer to the pin (3.17 fF on ``scan_out[0]``, driven by a
+BUFx2 at the far end of that wire), and a timer at the top adds it to the net's load: an OpenSTA
+session with the SS view as a cell and ``set_load 4`` on ``scan_out[0]`` times it at 7.17 fF.
+The check read every output at 4 fF alone. Read at the load plus the pin's capacitance (commit
+a39459d), every output arc lies within 0.36 ps of the timer at each corner.
+
+The first is not mended. The timer's latest path from a falling ``csi_tvalid`` runs through the
+full adder ``_272669_`` (FAx1) from its ``CON`` output to its ``SN`` output, and reaches
+``u_ingest.ready`` with a setup of 3.41 ps at SS; the view gives -1.82 ps, as if it left that
+arc out (not proved), and 3.89 ps too little at TT, within 3 ps at FF. The rising edge, whose path does not take that arc, matches to 0.00 ps.
+A layout that held only ``phy_ready``'s trunk in the hold repairs, so that ``csi_tvalid``'s
+padding went where the repair put it before, gave the same fault (5.83 ps at SS, 4.37 ps at TT),
+so the held trunks are not its cause. The layout of commit 0f4db3b passed this check, and what
+moved this path onto that arc was not found.
+
+Whole sign-off
+--------------
+
+The whole sign-off ran on a clean clone of commit a896183, with ``build/`` absent, an empty HOME
+and a copy of the lock beside the checkout: ``make signoff SIGNOFF_ARGS="-j 3 --record"``. It
+rebuilt synthesis, every layout stage and the views, ran the command in full (6,504 s), then the
+project's checks and the proof of the final netlist against the RTL, in 123 minutes. Its final
+DEF has the MD5 checksum cca63f78059f57c99b2ffe85d2edd719, the same as the ECO stage's database
+that the slack check above passed on, and the command wrote its figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 53 s
+   PASS  slack        36 of 36 items passed, 2239 s
+   PASS  clocks       16 of 16 items passed, 4479 s
+   PASS  drc          3 of 3 items passed, 6233 s
+   PASS  mutants      2 of 2 items passed, 6504 s
+   SIGNOFF OPEN jtp (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed (lock, design, structure, placement, grid, equiv, crossings, lvs,
+macros, bench, power, electrical, parasitics, corners, ir, coverage, rtl, exceptions,
+constrained, sdc, routing, gatesim, goals). Of the project's steps, ``check-cells`` failed as
+listed, and the views step failed unlisted, on the two arcs of section *Views*; with the check of
+commit a39459d only ``csi_tvalid``'s falling setup fails. The scan shift of 16 chains and 34,670
+flip-flops, the four-state runs, the 1,000-tone-group frame (167.52 us), the clock check, the
+SLVT share (27.0%), the floorplan check and the proof of the final netlist against the RTL passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 0f4db3b
+     - Commit a896183
+   * - Setup at SS, functional mode
+     - -0.6 ps (``phy_ready`` to ``u_output.port_data_n[19]``)
+     - +9.8 ps (``phy_ready`` to ``u_output.sent_valid``), +66.0 ps at TT, +98.3 ps at FF
+   * - Hold at FF
+     - +0.8 ps
+     - +4.1 ps (``u_buffer_1.u_sram_h0_m0.macro_data[58]`` into its SRAM)
+   * - Port registers of ``clk`` from the mean at SS, TT and FF
+     - 32.6 ps at SS (``u_output.port_data_n[38]``)
+     - 12.6 ps at SS and 8.1 ps at TT (``u_ingest.ready``), 7.5 ps at FF (a scan end)
+   * - Port registers of ``aclk`` from the mean
+     - not recorded
+     - 1.2 ps
+   * - Synthesized and placed cells
+     - 178,351 and 201,977
+     - 178,351 and 201,816
+   * - Power at TT on the workload
+     - 211.5 mW
+     - 219.1 mW
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.32% and 1.03%
+     - 1.36% and 1.05%
+   * - Mutants, all and control
+     - 26 of 30, 15 of 20
+     - 26 of 30, 15 of 20
+   * - Coverage, lines and branches
+     - 99.6%, 99.0%
+     - 99.6%, 99.0%
+
+By the flow timer on the final database, the port registers lie from the mean at SS and FF as
+follows (clock gates aside): PHY -9.3 to -7.2 ps and -0.3 to +1.3 ps, CSI -6.2 to +13.2 ps and
+-5.8 to +6.8 ps, AXI4-Lite -1.3 to +1.4 ps and -0.9 to +1.1 ps, scan ends -2.5 to +7.9 ps and
+-3.5 to +7.2 ps. Of the input ports, 115 have a hold buffer on the port's net or its input
+buffer's net, most of them data bits with one register each. The budgets of the CSI, AXI4-Lite,
+reset and scan inputs leave hundreds of picoseconds of setup, so their padding was not followed
+further. On ``phy_ready``'s input buffer net one buffer splits off the branch that enables the 64
+data flip-flops (two buffers, 16.2 ps at FF, on that branch), and ``u_output.sent_valid``'s short
+path carries three of its own.
+
+The whole sign-off took 123 minutes beside CI, which passed on a clean checkout of commit
+a896183 with an empty HOME in 24 minutes.
+
+Not checked
+-----------
+
+- The views of the variants of section *Variants tried* were not written, except for the layout
+  that held only ``phy_ready``'s trunk, at SS and TT.
+- Why ``csi_tvalid``'s latest falling path moved onto the full adder's arc between its outputs,
+  and whether the view leaves that arc out, was not established.
+- The routed database still misses setup by 10.6 ps at SS; only the ECO closes it.

@@ -378,6 +378,48 @@ record named in the last column gives the paths, the diagnosis and the fix.
        placed cells; final DEF 556596842ae3cc5e1c42b3384b2dbbfc
      - *Port defects and the layout of commit 0f4db3b*
 
+   * - Tree stage variants for the PHY port flip-flops' clock, on the placement of commit 0f4db3b
+     - c70005c
+     - tree stage (two variants to the ECO)
+     - -3.1 to +7.5 (flow, after the tree)
+     - 0
+     - +3.7 to +5.0 (flow)
+     - -
+     - -
+     - nine variants; the chosen one puts the 69 registers -4.5 to -2.5 ps from the mean at SS
+     - *PHY port flip-flops clocked at the mean*, section *Variants tried*
+   * - Main's layout with the PHY port clock mend, ``--only slack,electrical,clocks``
+     - c70005c (flow b874e20)
+     - GDS and sign-off slack
+     - +10.6 (sign-off), +7.4 (flow)
+     - 0
+     - -1.4 (sign-off), +2.3 (flow)
+     - 0
+     - 0
+     - hold miss into an SRAM address pin; electrical and clocks pass (port skew 12.6 ps)
+     - *PHY port flip-flops clocked at the mean*, section *Results*
+   * - Same with the ECO's SRAM hold margin, ``--only slack``
+     - c70005c (flow f66aa07)
+     - GDS and sign-off slack
+     - +9.8 (sign-off), +6.1 (flow)
+     - 0
+     - +4.1 (sign-off), +5.3 (flow)
+     - 0
+     - 0
+     - 36 of 36 items pass; 11 more cells
+     - *PHY port flip-flops clocked at the mean*, section *Results*
+   * - Whole sign-off of main, ``make signoff SIGNOFF_ARGS="-j 3 --record"``
+     - a896183 (RTL c70005c)
+     - sign-off
+     - +9.8 (sign-off), +6.1 (flow)
+     - 0
+     - 4.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 27 checks passed, size listed; views step fails on one arc; 178,351
+       synthesized and 201,816 placed cells; final DEF cca63f78059f57c99b2ffe85d2edd719
+     - *PHY port flip-flops clocked at the mean*
+
 Every sign-off run in the table up to the release run of release 1.0.1 took limits that planned
 168,000 cells, so the size check passed synthesized netlists up to 252,000 cells. The limits now
 plan the requirements' 84,000 cells, a bar of 126,000, which every eight-lane netlist in the
@@ -385,4 +427,4 @@ table misses. No run in the table is therefore signed off, and release 1.0.1 sta
 OPEN on size.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
-sign-off of commit 0f4db3b (runs record *Port defects and the layout of commit 0f4db3b*).
+sign-off of commit a896183 (runs record *PHY port flip-flops clocked at the mean*).
