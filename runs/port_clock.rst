@@ -261,7 +261,10 @@ data flip-flops (two buffers, 16.2 ps at FF, on that branch), and ``u_output.sen
 path carries three of its own.
 
 The whole sign-off took 123 minutes beside CI, which passed on a clean checkout of commit
-a896183 with an empty HOME in 24 minutes.
+a896183 with an empty HOME in 24 minutes. ``tests/test_views.sh`` of commit a39459d on that
+run's views gave 13 of 14 cases as they must be: every doctored copy fails with its own message,
+``lib_output_capacitance`` among them (16.9 ps on ``phy_valid``), and ``lib_good`` fails on the
+open arc of ``csi_tvalid``.
 
 Not checked
 -----------
