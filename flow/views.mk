@@ -46,13 +46,13 @@ $(VIEWS_DIR)/$(TOP).shift.sdc: $(PD_BUILD)/final.odb $(SHIFT_SDC) flow/views.tcl
 
 # Extract each corner and write its timing model, in a session of its own
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PD_BUILD)/final.odb $(VIEWS_SDC) \
-    flow/views_corner.tcl $(PD_RCX_RULES)
+    flow/views_corner.tcl flow/view_arcs.tcl $(PD_RCX_RULES)
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_CORNER=$* $(PNR) flow/views_corner.tcl > $(VIEWS_LOGS)/views_$*.log 2>&1 || \
 	  (tail -20 $(VIEWS_LOGS)/views_$*.log; exit 1)
-	grep -E '^(views:|worst)' $(VIEWS_LOGS)/views_$*.log
+	grep -E '^(views:|worst|view_arcs:)' $(VIEWS_LOGS)/views_$*.log
 
-# Time the sampled ports on the final database with each corner's parasitics
+# Time every port on the final database with each corner's parasitics
 VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt)
 

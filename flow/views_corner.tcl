@@ -35,8 +35,13 @@ read_spef $views_dir/${top}_$name.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the block as one Liberty cell
-write_timing_model -library_name ${top}_$name $views_dir/${top}_$name.lib
+# Write the block as one Liberty cell, then mend the port arcs whose worst paths take an arc
+# between two outputs of one cell, which the writer leaves out. The writer's own model stays in
+# the work folder.
+file mkdir $views_dir/work
+write_timing_model -library_name ${top}_$name $views_dir/work/${top}_$name.written.lib
+source flow/view_arcs.tcl
+view_repair_arcs $views_dir/work/${top}_$name.written.lib $views_dir/${top}_$name.lib
 
 foreach view [list ${top}_$name.spef ${top}_$name.lib] {
   puts "views: wrote $views_dir/$view ([file size $views_dir/$view] bytes)"
