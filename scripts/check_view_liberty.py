@@ -248,11 +248,19 @@ def main():
             failures += 1
         worst[group] = max(worst.get(group, 0.0), abs(difference))
 
+    # Every arc of the model must have a figure: an arc of a port that the timer leaves untimed,
+    # or to a clock that does not capture or launch it, is one the timer does not vouch for
+    timed = {(port, clock, kind, edge) for _, port, clock, kind, edge, _ in figures}
+    for port, clock, kind, edge in sorted(set(arcs) - timed):
+        print(f"check_view_liberty: FAIL {port} has a {kind} {edge} arc to {clock} in the Liberty, "
+              f"which the timer does not time")
+        failures += 1
+
     for group, difference in sorted(worst.items()):
         print(f"check_view_liberty: {group} differs by {difference:.2f} ps at most")
     if failures:
-        print(f"check_view_liberty: FAIL {failures} of {len(figures)} arcs missing or beyond "
-              f"{arguments.tolerance} ps")
+        print(f"check_view_liberty: FAIL {failures} of {len(figures)} arcs missing, beyond "
+              f"{arguments.tolerance} ps or not timed")
         sys.exit(1)
     print(f"check_view_liberty: PASS {len(figures)} arcs within {arguments.tolerance} ps, "
           f"load {load} fF and each output's own capacitance")

@@ -58,7 +58,7 @@ expect FAIL "check_view_lef: FAIL missing input" lef_missing_input \
   python3 scripts/check_view_lef.py "$work/none.lef" "$def"
 
 # Port arcs at the slow corner: the built view, a late setup, an early clock-to-output, an
-# output capacitance 10 fF too large and a missing hold arc
+# output capacitance 10 fF too large, a missing hold arc and an arc of a port that is held constant
 lib=$views/jtp_top_ss.lib
 figures=$views/check/timing_ss.txt
 expect PASS "check_view_liberty: PASS" lib_good python3 scripts/check_view_liberty.py "$lib" "$figures" --sdc "$sdc"
@@ -74,6 +74,9 @@ spoil lib_output_capacitance "$lib" "$work/lib_output_capacitance.lib" &&
 spoil lib_missing_hold "$lib" "$work/lib_missing_hold.lib" &&
   expect FAIL "rst_n has no hold rise arc to clk" lib_missing_hold \
     python3 scripts/check_view_liberty.py "$work/lib_missing_hold.lib" "$figures" --sdc "$sdc"
+spoil lib_untimed_arc "$lib" "$work/lib_untimed_arc.lib" &&
+  expect FAIL "scan_en has a setup rise arc to clk in the Liberty, which the timer does not time" \
+    lib_untimed_arc python3 scripts/check_view_liberty.py "$work/lib_untimed_arc.lib" "$figures" --sdc "$sdc"
 expect FAIL "check_view_liberty: FAIL missing input" lib_missing_figures \
   python3 scripts/check_view_liberty.py "$lib" "$work/none.txt" --sdc "$sdc"
 expect FAIL "has set_driving_cell" lib_driven_ports \

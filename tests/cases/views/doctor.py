@@ -12,6 +12,7 @@ CASES = {
     "lib_setup": "add 25 ps to the setup of csi_tvalid",
     "lib_clock_to_output": "take 25 ps off the latest clock-to-output of phy_valid",
     "lib_missing_hold": "drop the hold arc of rst_n",
+    "lib_untimed_arc": "give scan_en, which is held constant, the setup arc of csi_tvalid",
     "lib_output_capacitance": "add 10 fF to the capacitance of phy_valid, which the timer adds to its load",
     "gds_m8": "draw one shape on M8 in the top cell",
 }
@@ -104,6 +105,13 @@ def main():
         text = spoil_block(text, 'pin("phy_valid")', "timing()", lambda block: re.sub(
             r"(\n\s*capacitance : )([\d.]+);",
             lambda match: f"{match.group(1)}{float(match.group(2)) + 10:.4f};", block, count=1))
+    elif case == "lib_untimed_arc":
+        first, last = pin_block(text, 'pin("csi_tvalid")', "\n    }\n")
+        _, groups = timing_groups(text[first:last - len("\n    }\n")])
+        setup = [group for group in groups if "setup_rising" in group]
+        if len(setup) != 1:
+            sys.exit(f"doctor: csi_tvalid has {len(setup)} setup arcs, not one")
+        text = spoil_block(text, 'pin("scan_en")', "\n    }\n", lambda block: block + setup[0])
     elif case == "lib_missing_hold":
         text = spoil_block(text, 'pin("rst_n")', "\n    }\n", lambda block: change_arc(
             block, lambda group: "hold_rising" in group, lambda group: ""))
