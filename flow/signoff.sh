@@ -24,8 +24,8 @@ run_step() {
   return 1
 }
 
-# Tell whether a failed project check has a pending row, whose key is the check's name
-# without check- and with underscores (check-four-state-gate falls under four_state)
+# Tell whether a failed step has a pending row, whose key is the step's name without check- and
+# with underscores (check-four-state-gate falls under four_state, the views step under views)
 is_pending() {
   local key=${1#check-}
   key=${key//-/_}
@@ -40,7 +40,7 @@ summary() {
     echo "signoff: every step passed"
   fi
   for name in "${failures[@]}"; do
-    if [[ $name == check-* ]] && is_pending "$name"; then
+    if is_pending "$name"; then
       echo "signoff:   $name failed, listed in $pending"
     else
       echo "signoff:   $name failed"
