@@ -73,8 +73,8 @@ check-views: $(VIEWS) $(VIEWS_TIMING)
 	done
 
 # Show that each of those checks fails on a doctored copy of its view
-test-views: check-views
-	PD_BUILD=$(PD_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) tests/test_views.sh
+test-views: check-views flow/view_arcs.tcl
+	PD_BUILD=$(PD_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) PNR="$(PNR)" tests/test_views.sh
 
 # Build every stage from the sources, run the whole sign-off and the project's own checks. The
 # script calls make itself, so the recipe leaves out $(MAKE) and make -n does not start the run.

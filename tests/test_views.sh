@@ -8,6 +8,7 @@ views=${VIEWS_DIR:-build/views}
 sdc=${VIEWS_SDC:-$views/work/jtp_views.sdc}
 work=${WORK:-build/tests/views}
 doctor=tests/cases/views/doctor.py
+pnr=${PNR:?the layout tool's command line, as the Makefile gives it}
 mkdir -p "$work"
 passed=0
 failed=0
@@ -81,6 +82,20 @@ expect FAIL "check_view_liberty: FAIL missing input" lib_missing_figures \
   python3 scripts/check_view_liberty.py "$lib" "$work/none.txt" --sdc "$sdc"
 expect FAIL "has set_driving_cell" lib_driven_ports \
   python3 scripts/check_view_liberty.py "$lib" "$figures" --sdc constraints/jtp_func.sdc
+
+# Arc mending at the slow corner: on the model as the writer gave it, the step rewrites the
+# falling setup of csi_tvalid; where the writer's hold of csi_tvalid is 1 ps off the timer, though
+# its path takes no arc between two outputs of one cell, the step must refuse the model
+written=$views/work/jtp_top_ss.written.lib
+arcs() {
+  ARCS_SOURCE=$1 ARCS_TARGET=$2 PD_BUILD=$pd_build VIEWS_DIR=$views VIEWS_SDC=$sdc \
+    $pnr tests/cases/views/view_arcs.tcl
+}
+expect PASS "rewrote csi_tvalid setup fall to clk" arcs_good arcs "$written" "$work/arcs_good.lib"
+spoil written_hold "$written" "$work/written_hold.lib" &&
+  expect FAIL "csi_tvalid hold rise to clk: the writer's table and the timer differ by 1.00 ps" \
+    written_hold arcs "$work/written_hold.lib" "$work/written_hold_mended.lib"
+expect FAIL "view_arcs: FAIL the model has no pin csi_tvalid" arcs_no_pin arcs /dev/null "$work/arcs_no_pin.lib"
 
 # Layout layers: the built view and a copy with one shape on M8
 gds=$views/jtp_top.gds

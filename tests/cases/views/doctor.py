@@ -12,6 +12,7 @@ CASES = {
     "lib_setup": "add 25 ps to the setup of csi_tvalid",
     "lib_clock_to_output": "take 25 ps off the latest clock-to-output of phy_valid",
     "lib_missing_hold": "drop the hold arc of rst_n",
+    "written_hold": "add 1 ps to the hold of csi_tvalid in the model as the writer gave it",
     "lib_untimed_arc": "give scan_en, which is held constant, the setup arc of csi_tvalid",
     "lib_output_capacitance": "add 10 fF to the capacitance of phy_valid, which the timer adds to its load",
     "gds_m8": "draw one shape on M8 in the top cell",
@@ -112,6 +113,9 @@ def main():
         if len(setup) != 1:
             sys.exit(f"doctor: csi_tvalid has {len(setup)} setup arcs, not one")
         text = spoil_block(text, 'pin("scan_en")', "\n    }\n", lambda block: block + setup[0])
+    elif case == "written_hold":
+        text = spoil_block(text, 'pin("csi_tvalid")', "\n    }\n", lambda block: change_arc(
+            block, lambda group: "hold_rising" in group, lambda group: shift_values(group, 1)))
     elif case == "lib_missing_hold":
         text = spoil_block(text, 'pin("rst_n")', "\n    }\n", lambda block: change_arc(
             block, lambda group: "hold_rising" in group, lambda group: ""))
