@@ -8,7 +8,7 @@ views=${VIEWS_DIR:-build/views}
 sdc=${VIEWS_SDC:-$views/work/jtp_views.sdc}
 work=${WORK:-build/tests/views}
 doctor=tests/cases/views/doctor.py
-pnr=${PNR:?the layout tool's command line, as the Makefile gives it}
+pnr=${PNR:?PNR must give the layout command line, as the Makefile does}
 mkdir -p "$work"
 passed=0
 failed=0
