@@ -13,7 +13,9 @@ The figures of the layout (pins, scan chains, port registers, tracks, the clock 
 flow timer's slacks between the two clocks) and those that only the whole sign-off gives (clock
 means, shift timing, IR drop and power) come from main's layout at commit a896183 and its whole
 sign-off (runs record *PHY port flip-flops clocked at the mean*), whose final DEF has the MD5
-checksum cca63f78059f57c99b2ffe85d2edd719. Its RTL mends three defects at the ports that releases
+checksum cca63f78059f57c99b2ffe85d2edd719. The whole sign-off of commit 3fa8620 rebuilt that DEF
+byte for byte and gave the same sign-off figures, with the views step passing (runs record *Arcs
+between two outputs of one cell in the timing views*). Its RTL mends three defects at the ports that releases
 1.0 and 1.0.1 have, and its tree clocks the PHY port flip-flops at the mean clock arrival. Release
 1.0.1 (commit 9163128) is an earlier layout.
 
@@ -365,9 +367,12 @@ Views
 (``build/pd/final.odb``, the one that sign-off reads), with the constraints of the functional and
 the shift mode, and then runs ``make check-views``, which checks them against that database.
 ``make test-views`` shows that each check fails on a doctored copy of its view. The *Jasper-JTP
-hand-off views* lists the files and checks, and says what the timing models leave out. On main's
-layout of commit a896183 the views check fails on one arc, the setup of ``csi_tvalid``'s falling
-edge at SS and TT (section *Open items*); every other arc lies within 1.44 ps of the timer.
+hand-off views* lists the files and checks, and says what the timing models leave out. In the
+whole sign-off of commit 3fa8620 (main's layout) all 1,048 port arcs of each model lie within
+1.44 ps of the timer. The model writer leaves out cell arcs between two outputs of one cell, so
+the views step mends each setup or hold table whose worst path takes one, and the SS and TT
+models' falling setup of ``csi_tvalid`` holds the timer's figures (3.41 ps and -19.24 ps at zero
+slew, where the writer gave -1.82 and -23.13 ps).
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +414,8 @@ SRAM, the power figures above, and the IR drop, which the SRAMs' currents feed.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of main at commit a896183 gave SIGNOFF OPEN, with
-one check open and listed: the size. Release 1.0.1 passed every check
+The block is not signed off. The whole sign-off of main at commit 3fa8620 (the layout of commit
+a896183) gave SIGNOFF OPEN, with one check open and listed: the size. Release 1.0.1 passed every check
 under a size bar of 252,000 synthesized cells, and under the requirements' bar of 126,000 its
 verdict is SIGNOFF OPEN on size. The items below are open or weak on main's layout.
 
@@ -424,13 +429,6 @@ verdict is SIGNOFF OPEN on size. The items below are open or weak on main's layo
      - 178,351 synthesized cells against the size check's 126,000, and 201,816 placed cells
        against about 84,000
      - none at the boundary, because the outline is fixed
-   * - Setup of ``csi_tvalid``'s falling edge in the timing views
-     - the SS view gives -1.82 ps where the timer reads 3.41 ps, and the TT view is 3.89 ps off;
-       the project's views check allows 3.0 ps and fails. The timer's path runs through an arc
-       between two outputs of a full adder, which the view reads as if it left out
-     - add 5.3 ps to that arc at SS (4 ps at TT) when you time the CSI port with the views, or
-       time the block flat with its netlist and SPEF; the port's budget of 310 ps leaves the
-       path far inside it
    * - Thin hold margin
      - hold +4.1 ps at FF, into an SRAM data input
      - none at the boundary; it lies inside the block

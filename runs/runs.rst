@@ -419,6 +419,18 @@ record named in the last column gives the paths, the diagnosis and the fix.
      - SIGNOFF OPEN, 27 checks passed, size listed; views step fails on one arc; 178,351
        synthesized and 201,816 placed cells; final DEF cca63f78059f57c99b2ffe85d2edd719
      - *PHY port flip-flops clocked at the mean*
+   * - Whole sign-off of main with the views step's arc mending, ``make signoff SIGNOFF_ARGS="-j 3
+       --record"``
+     - 3fa8620 (RTL c70005c, layout flow a896183)
+     - sign-off
+     - +9.8 (sign-off)
+     - 0
+     - 4.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 27 checks passed, size listed; views step passes (1,048 arcs a corner within
+       1.44 ps); 0 unlisted failures; same final DEF as commit a896183
+     - *Arcs between two outputs of one cell in the timing views*
 
 Every sign-off run in the table up to the release run of release 1.0.1 took limits that planned
 168,000 cells, so the size check passed synthesized netlists up to 252,000 cells. The limits now
@@ -427,4 +439,5 @@ table misses. No run in the table is therefore signed off, and release 1.0.1 sta
 OPEN on size.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/jtp.toml --record``, last by the whole
-sign-off of commit a896183 (runs record *PHY port flip-flops clocked at the mean*).
+sign-off of commit 3fa8620 (runs record *Arcs between two outputs of one cell in the timing
+views*), which wrote the same figures as that of commit a896183.

@@ -22,35 +22,39 @@ could take a commit made after its first beat, a power-up with `rst_n` released 
 could leave the register file's power-up staging set committed, and a PHY beat taken on the
 second edge of a core reset never showed in `FRAME_DONE` (runs record *Port defects and the
 layout of commit 0f4db3b*). Its tree clocks the PHY port flip-flops at the mean clock arrival
-that the port budgets count from (runs record *PHY port flip-flops clocked at the mean*). The
-layout went through the whole sign-off, `make signoff SIGNOFF_ARGS="-j 3 --record"` on a clean
-checkout of commit a896183 with `build/` absent and an empty HOME. It gave SIGNOFF OPEN: 27
-checks passed, setup (+9.8 ps at SS) and hold (+4.1 ps at FF) among them, and one is open and
-listed in `signoff/pending`, the size (178,351 synthesized cells against a bar of 126,000). Of
-the project's steps, the listed cell count failed, and so did the views step, on one arc of the
-Liberty views (section *Status*). Main is therefore not signed off either.
+that the port budgets count from (runs record *PHY port flip-flops clocked at the mean*), and
+its views step mends the timing model's arcs that the model writer leaves out (runs record *Arcs
+between two outputs of one cell in the timing views*). The layout went through the whole
+sign-off, `make signoff SIGNOFF_ARGS="-j 3 --record"` on a clean checkout of commit 3fa8620 with
+`build/` absent and an empty HOME, which rebuilt the final DEF of commit a896183's flow byte for
+byte. It gave SIGNOFF OPEN: 27 checks passed, setup (+9.8 ps at SS) and hold (+4.1 ps at FF)
+among them, and one is open and listed in `signoff/pending`, the size (178,351 synthesized cells
+against a bar of 126,000). Of the project's steps, only the listed cell count failed; the views
+step passed. Main is therefore not signed off either.
 
 Release 1.0.1's RTL is that of commit fde44b4, and its flow is that of commit bd25f48, whose
 closing run passed every check with `--record` under the same size bar of 252,000 cells (runs
 record *Sign-off of commit bd25f48*). Its release run builds the same layout, whose final DEF has
 the MD5 checksum dd1c4c6b7cf2bce1420866ca9eb3175b.
 
-![Final database of main at commit a896183: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
+![Final database of main at commit a896183, which the whole sign-off of commit 3fa8620 rebuilt: cell density in the band between the two rows of 24 buffer macros, drawn by make layout-picture](doc/layout.png)
 
 ## Targets and results
 
-The figures come from the whole sign-off of main's layout at commit a896183 (runs record *PHY
-port flip-flops clocked at the mean*), which rebuilt synthesis, every layout stage and the views
-from the committed files in a clean checkout, ran `signoff run signoff/jtp.toml -j 3 --record`
-in full and then the project's checks and the equivalence proof (`make` targets in the last
-column). Its verdict is SIGNOFF OPEN, with the size listed. Its final DEF has the MD5 checksum
-cca63f78059f57c99b2ffe85d2edd719.
+The figures come from the whole sign-off of main at commit 3fa8620 (runs record *Arcs between
+two outputs of one cell in the timing views*), which rebuilt synthesis, every layout stage and
+the views from the committed files in a clean checkout, ran `signoff run signoff/jtp.toml -j 3
+--record` in full and then the project's checks and the equivalence proof (`make` targets in the
+last column). Its verdict is SIGNOFF OPEN, with the size listed. Its final DEF has the MD5
+checksum cca63f78059f57c99b2ffe85d2edd719, that of the whole sign-off of commit a896183 (runs
+record *PHY port flip-flops clocked at the mean*), and every figure below and in
+`runs/signoff.csv` came out the same in both runs.
 
 In the Specification column, *requirements* is the customer's statement of work (*Jasper-JTP
 requirements*) and *specification* is the project's plan (*Jasper-JTP specification*,
 `doc/plan.rst`); each figure names the paragraph or section that sets it.
 
-| Target | Specification | Measured (whole sign-off of commit a896183) | Source |
+| Target | Specification | Measured (whole sign-off of commit 3fa8620) | Source |
 | --- | --- | --- | --- |
 | Core clock `clk` | 1.44 GHz (694.444 ps) at SS, 0.63 V, 100 C; 21 ps setup uncertainty (requirements, *Targets*: Clocks, Uncertainty) | setup WNS +9.8 ps at SS (`phy_ready` to `u_output.sent_valid`), +66.0 ps at TT, +98.3 ps at FF; the flow read +6.1 ps after the ECO | sign-off slack; flow |
 | Hold | 8 ps hold uncertainty (requirements, *Targets*: Uncertainty), at the slow and fast corners (requirements, *Verification and sign-off*) | +4.1 ps at FF (`u_buffer_1.u_sram_h0_m0.macro_data[58]` into its SRAM's `wd_in[58]`), +10.2 ps at TT, +18.3 ps at SS; the flow read +5.3 ps | sign-off slack; flow |
@@ -104,8 +108,8 @@ placement, within the 0.5 points that `make check-floorplan` allows.
 
 Neither release 1.0.1 nor main is signed off. Both miss the size, which is listed in
 `signoff/pending` with its figure and cause. Every other check of the sign-off command passed in
-the whole sign-off of main at commit a896183, setup and hold at every corner among them. Of the
-project's own steps in that run, the views step failed on one arc (below).
+the whole sign-off of main at commit 3fa8620, setup and hold at every corner among them, and of
+the project's own steps in that run only the listed cell count failed.
 
 Closed in release 1.0.1 and still true on main:
 
@@ -118,7 +122,7 @@ Closed in release 1.0.1 and still true on main:
   1,000-tone-group frame at 167.52 us (`make check-frame-time`).
 - The M1 to M7 stack and the sign-off command's lock check.
 
-Closed on main since release 1.0.1 (figures from the whole sign-off of commit a896183 unless
+Closed on main since release 1.0.1 (figures from the whole sign-off of commit 3fa8620 unless
 another run is named):
 
 - Setup at SS, which the layout of commit 0f4db3b missed by 0.6 ps on `phy_ready`'s paths. The
@@ -131,7 +135,16 @@ another run is named):
   within 12.6 ps of the mean (runs record *PHY port flip-flops clocked at the mean*).
 - The views check reads each output's model at the constrained load plus the pin's own
   capacitance, which a timer at the top counts; it read `scan_out[0]` 9.3 ps early before.
-
+- The timing views' falling setup of `csi_tvalid`, which the SS model gave 5.23 ps early and the
+  TT model 3.89 ps early. The model writer leaves out every cell arc from one output pin to
+  another, such as the full adder's `CON` to `SN`, which that edge's worst path takes: a model
+  written with all 13,264 such arcs of the design disabled is the same file (runs record *Arcs
+  between two outputs of one cell in the timing views*). The views step now rewrites each setup
+  and hold table whose worst path takes such an arc with the timer's figures
+  (`flow/view_arcs.tcl`), the check times all 271 ports but the clocks (1,048 arcs a corner)
+  and fails a model arc that the timer does not time, and `signoff/pending` can list a failed
+  step of any kind under its name. In the whole sign-off of commit 3fa8620 every arc lies within
+  1.44 ps at SS, 1.02 ps at TT and 0.81 ps at FF.
 - Three port defects mended at their cause, each with a run of the port testbench
   (`tb/jtp_ports_tb.sv`) that fails on the RTL before the mend: a commit that completes after a
   frame's first beat no longer reaches that frame, a register reset after a power-up with `rst_n`
@@ -141,9 +154,11 @@ another run is named):
 - The CSI port's ready flip-flop drives only its pin, so its clock-to-output was 440.9 ps at SS on
   the layout of commit 0f4db3b, and every arc of its Liberty views lay within 2.45 ps of the
   timer.
-- One new layout of main and its whole sign-off (`make signoff SIGNOFF_ARGS="-j 3 --record"`, 123
-  minutes): 27 checks passed, size open and listed. The project's checks and the proof of the
-  final netlist against the RTL passed, but the listed cell count and the views step.
+- Main's layout and its whole sign-off (`make signoff SIGNOFF_ARGS="-j 3 --record"`, 147
+  minutes for commit 3fa8620, beside CI): 27 checks passed, size open and listed. Every project
+  step and the proof of the final netlist against the RTL passed, but the listed cell count;
+  the script's summary gives 0 failures not listed as pending. `make test-views` on that run's
+  views gave 18 of 18 cases as they must be.
 - The size check under the requirements' 84,000 cells (bar 126,000), with its miss listed.
 - CI's flow gate holds each slack miss to its row's figure, with setup and hold under their own
   items, and runs on the ECO stage's database too (`doc/checks.rst`, section *Flow gate*).
@@ -153,8 +168,8 @@ another run is named):
   review (DR-21 to DR-26) and its schedule model (`scripts/schedule_model.py`); the scaler's
   modulo indexes, the QR tree's word registers, and two small area steps in the QR coefficient
   pipeline and the reciprocal square root; port regions by the east and west edges.
-- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit a896183 with an empty HOME in 24
-  minutes.
+- CI (`.ci/run`, `make ci`) passed on a clean checkout of commit 3fa8620 with an empty HOME in 28
+  minutes, beside the whole sign-off.
 
 Open:
 
@@ -163,14 +178,6 @@ Open:
   array and its square root alone synthesize to 129,176 cells. The plan of release 1.1 still
   misses 84,000 by about 98,000 placed cells; nothing within the fixed function, lanes and rate
   gets near it.
-- Views (a project step, which no pending row can list): the SS Liberty view gives the setup of
-  `csi_tvalid`'s falling edge as -1.82 ps where the timer reads 3.41 ps (5.23 ps apart against
-  the check's 3.0 ps), and the TT view 3.89 ps apart; the FF view passes. The timer's latest path
-  for that edge runs through a full adder's arc from its `CON` to its `SN` output, which the
-  view reads as if it left out (not proved); the rising edge matches to 0.00 ps. The layout of commit
-  0f4db3b passed; what moved this path onto that arc was not found, and a layout that held only
-  `phy_ready`'s trunk in the hold repairs gave the same fault. A user of the SS view sees that
-  input's setup 5.2 ps too small.
 - Release 1.1: the half-rate dot, the three-product update with its element stage, the stage-2
   shift registers and the scaler's shared read word are planned but not built; the RTL freeze
   and the new outline at 58% follow them.
@@ -213,6 +220,13 @@ Weaknesses found and not mended:
   68 clock gates of the input queue's copies of the committed set up to 145 um from the CSI pins.
 - The port testbench's `power_up` run starts from a random state in one reset order only, and its
   `commit_across_reset` run takes commits at four edges of the core reset.
+- The views check compares each model at zero clock and data slew only. The other points of a
+  table are compared with the timer only where `flow/view_arcs.tcl` times them, on `csi_tvalid`'s
+  arcs, whose kept tables lie within 0.05 ps. Why the layout of commit 0f4db3b's path for that
+  edge took no such arc was not looked into; its views passed.
+- The views step mends only setup and hold tables: a clock-to-output arc or a clock's latency
+  through a cell with an arc between two outputs would fail the step, not be mended. No output's
+  or clock's cone holds such a cell on main.
 - The accuracy figures in `doc/datapath.rst` are measurements of the model check's channels, not
   limits. The check's interference threshold (k squared times 2 to the -13) exceeds 0 dB above a
   condition number of about 90, so it checks no null there.
@@ -227,7 +241,7 @@ benches, the sign-off command's lock, design, bench, mutant and coverage checks,
 its equivalence proof, the flow at full size through detailed routing with its gate against
 `signoff/pending`, the ECO stage with the same gate on its database, the early sign-off on the
 placed design, the floorplan and scan checks, the scan shift simulation and the equivalence proof
-of the ECO stage's netlist. It took 24 minutes on 15 cores for commit a896183, beside a sign-off
+of the ECO stage's netlist. It took 28 minutes on 15 cores for commit 3fa8620, beside a sign-off
 run.
 
 You need the team's tools that `tools/README.rst` lists (synthesis, place and route, simulation
@@ -241,7 +255,7 @@ command that the project is judged by.
 | `make stack` | the M1 to M7 technology LEF, layer map and extraction rules, built from the installed platform |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, into `build/`, each from the database of the stage before |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC |
-| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 123 minutes in all for commit a896183 (the command 6,504 s on 3 cores), beside CI |
+| `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/jtp.toml`, the project's checks and the equivalence proof of the final netlist against the RTL, and lists what failed against `signoff/pending`; `SIGNOFF_ARGS="-j 3 --record"` passes options to the command. It took 147 minutes in all for commit 3fa8620, beside CI and other runs (123 minutes for commit a896183, the command 6,504 s on 3 cores) |
 | `make checks` | the project's checks of what `signoff` does not measure (`doc/checks.rst`) |
 | `make flow-gate`, `make flow-gate-eco` | the routed and the ECO stage's database against `signoff/pending`, each slack miss against its row's figure (`doc/checks.rst`, section *Flow gate*) |
 | `make track-report` | the tracks that the grid and the signals take on M4 to M7 |
